@@ -1,0 +1,588 @@
+Yttrialite-TSO interface
+========================
+
+This document gives what is seen at the ports of ``tso_top`` and of the
+partition ``tso_port``, the packet and report formats, the one top
+register, and the rules the host must keep. A bench can be written from it
+alone. Byte ``k`` of a bus always lies in bits ``[8k+7:8k]``. Multi-byte
+header fields are big-endian (network order) within the frame. Every
+valid/ready interface transfers one word in each clock cycle in which both
+``valid`` and ``ready`` are 1 at the rising edge. Once raised, ``valid`` and
+its data stay unchanged until the transfer, except when a reset begins
+(see `Resets`_).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 1.0 GHz
+   * - ``ref_clk``
+     - in
+     - 1
+     -
+     - 156.25 MHz Ethernet reference, PLL input
+   * - ``test_clk``
+     - in
+     - 1
+     -
+     - 100 MHz scan clock, used only when ``test_mode`` is 1
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset request, active low
+   * - ``ref_rst_n``
+     - in
+     - 1
+     - async
+     - reference-domain reset, active low
+   * - ``desc_valid``, ``desc_ready``, ``desc_data``
+     - in, out, in
+     - 1, 1, 128
+     - fabric
+     - descriptors and configuration packets
+   * - ``cpl_valid``, ``cpl_tag``, ``cpl_data``, ``cpl_poison``
+     - in
+     - 1, 7, 512, 1
+     - fabric
+     - host read completions, one 64-byte block a beat, no ready
+   * - ``rdreq_valid``, ``rdreq_ready``, ``rdreq_data``
+     - out, in, out
+     - 1, 1, 96
+     - fabric
+     - host read requests, one 64-byte block each
+   * - ``rpt_valid``, ``rpt_ready``, ``rpt_data``
+     - out, in, out
+     - 1, 1, 64
+     - fabric
+     - send reports and error reports
+   * - ``txN_valid``, ``txN_ready``, ``txN_data``, ``txN_bytes``,
+       ``txN_start``, ``txN_end``, ``txN_error`` (N = 0 to 3)
+     - out, in, out, out, out, out, out
+     - 1, 1, 128, 5, 1, 1, 1
+     - core
+     - frame stream of port N
+   * - ``macN_clk`` (N = 0 to 3)
+     - out
+     - 1
+     - core
+     - core clock forwarded to the MAC of port N
+   * - ``macN_rst_n`` (N = 0 to 3)
+     - out
+     - 1
+     - core
+     - reset to the MAC of port N, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects scan shift; 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - test
+     - scan enable; 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - test
+     - scan chains; ``scan_out`` is 0 while ``test_mode`` is 0
+
+The core clock (1.171875 GHz, 853 ps) is made inside the block by the PLL
+from ``ref_clk``. The three input clocks are asynchronous to each other and
+to the core clock. The frame ports are timed to the core clock, which each
+MAC receives on ``macN_clk``. ``macN_clk`` is taken from the core clock tree
+at the same insertion delay as the frame port registers, so a MAC samples
+``txN_*`` and drives ``txN_ready`` on its rising edge.
+
+Packets on ``desc_data``
+------------------------
+
+Every packet starts with a command beat. Bits ``[127:124]`` give its type,
+``[123:122]`` the port and ``[121:116]`` the queue. Bits ``[79:64]`` are a
+host cookie, which comes back in every report that the packet causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - packet
+     - beats
+     - handled by
+   * - 1
+     - send descriptor
+     - 1
+     - partition of its port
+   * - 2
+     - queue setup
+     - 1
+     - partition of its port
+   * - 3
+     - template write
+     - 9 (command and 8 data beats)
+     - partition of its port
+   * - 4
+     - register write
+     - 1
+     - top
+   * - 0, 5 to 15
+     - unknown
+     - 1
+     - partition of its port, answered with error ``BAD_TYPE``
+
+The top passes every packet except a register write, beats in order, to
+the partition named by its port field. A stalled port holds only its own
+descriptor FIFO. ``desc_ready`` falls for all ports when the FIFO of the
+port named by the next beat is full.
+
+Send descriptor (type 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - legal values
+   * - ``[115:102]``
+     - ``mss``, bytes of payload per segment
+     - 64 to 8,064, and ``mss + header_length`` at most 8,192
+   * - ``[101:85]``
+     - ``length``, bytes of payload in the send
+     - 1 to 65,536
+   * - ``[84:80]``
+     - reserved, ignored
+     -
+   * - ``[79:64]``
+     - ``cookie``
+     - any
+   * - ``[63:0]``
+     - ``address``, host byte address of the first payload byte
+     - any alignment
+
+Queue setup (type 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[115:112]``
+     - ``weight``
+     - turns per round, minus one (0 to 15 gives 1 to 16)
+   * - ``[111:104]``
+     - ``header_length``
+     - bytes of header template used, 14 to 128
+   * - ``[103:97]``
+     - ``l3_offset``
+     - byte offset of the IP header in the template
+   * - ``[96:90]``
+     - ``l4_offset``
+     - byte offset of the TCP or UDP header in the template
+   * - ``[89]``
+     - ``ipv6``
+     - 0 IPv4, 1 IPv6
+   * - ``[88]``
+     - ``udp``
+     - 0 TCP, 1 UDP
+
+The partition does not check the geometry. For the frames below to be
+correct the host keeps ``l3_offset + 20 <= l4_offset`` (IPv4) or
+``l3_offset + 40 <= l4_offset`` (IPv6, no extension headers), and
+``l4_offset + 20 <= header_length`` (TCP) or ``l4_offset + 8 <=
+header_length`` (UDP). Outside these the frame contents are not specified,
+but no other queue or port is affected.
+
+Template write (type 3): the command beat is followed by exactly eight data
+beats. Data beat ``i`` holds template bytes ``16i`` to ``16i+15``. The
+template is the first frame's header as the host would build it, with the
+initial IPv4 identification and TCP sequence number in place. Its length,
+total length and checksum fields are ignored and rewritten. The top steers
+all nine beats to the same port.
+
+Register write (type 4): bits ``[115:108]`` give the register address and
+``[31:0]`` the value. A write to an unused address is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bits
+     - reset value
+   * - 0x00
+     - ``PLL_CFG``
+     - ``[7:0]`` feedback divider, ``[11:8]`` reference divider
+     - 15, 2
+
+The PLL runs at ``156.25 MHz * feedback / reference``. The reset value gives
+1.171875 GHz. Any write to ``PLL_CFG`` is a PLL settings load, which resets
+the core (see `Resets`_) and relocks the PLL with the new dividers. Values
+other than the reset value are for test only, since timing is closed at
+853 ps alone.
+
+Host rules
+----------
+
+1. A queue runs one send at a time. The host posts a queue's next
+   descriptor, setup or template only after that queue's report.
+2. After every core reset (a report with code ``RESET``) the host writes
+   each queue's setup and template again before its next descriptor. A
+   descriptor to a queue without both since the last core reset is
+   answered with ``NO_SETUP``.
+3. Every completion answers one request of the same tag, once. A tag is
+   not completed before it was requested.
+4. The host takes reports. A report that is not taken holds the reports
+   behind it, and after a core reset holds ``desc_ready`` at 0.
+
+A descriptor, setup or template to a queue with a send in progress
+breaks rule 1 and is dropped with an error report (``BUSY``). Ports and
+other queues keep moving in every case.
+
+Read requests and completions
+-----------------------------
+
+``rdreq_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[57:0]``
+     - block number (host byte address divided by 64)
+   * - ``[64:58]``
+     - tag
+   * - ``[66:65]``
+     - port that asked for the block
+   * - ``[72:67]``
+     - queue that asked for the block
+   * - ``[95:73]``
+     - reserved, 0
+
+A tag is in use from its request until the core has read its slot. At most
+128 tags are in use. A port may hold at most 56 tags while any other port
+has blocks waiting for a tag or holds one itself. Alone, a port may use
+all 128. Which free tag is given is not specified. The host answers each
+request with one completion beat (``cpl_tag``, ``cpl_data`` with block
+byte ``k`` in ``[8k+7:8k]``, ``cpl_poison`` for the whole block), in any
+order and at any time after the request. A 64 KB send meets its cycle
+target at a host latency (request transfer to completion beat) up to
+300 ns.
+
+Frames
+------
+
+A send of ``length`` bytes at ``mss`` makes ``n = ceil(length / mss)``
+segments. Segment ``i`` (from 0) carries payload bytes ``i*mss`` to
+``min((i+1)*mss, length) - 1`` of the send, read from ``address + i*mss``
+onward. Its payload length is ``P_i``. Its frame is the first
+``header_length`` bytes of the template, rewritten as below, followed by
+the segment's payload.
+
+Frame words leave on ``txN_data`` with byte 0 of the frame in byte 0 of the
+first word. ``txN_start`` marks the first word and ``txN_end`` the last.
+``txN_bytes`` gives the valid bytes of a word (16 on every word but the
+last, 1 to 16 on the last, always counted from byte 0). Bytes above the
+count are not specified. Frames of one queue leave in segment order and
+are never interleaved word by word with other frames. ``txN_error`` is 0 on
+every frame this design sends, since a poisoned segment is dropped before
+its first word. It is reserved for a frame that must be discarded.
+
+Rewrites for segment ``i`` of ``n``, with ``H = header_length``,
+``L3 = l3_offset`` and ``L4 = l4_offset``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - header
+     - field (template bytes)
+     - value
+   * - IPv4
+     - total length (``L3+2``, ``L3+3``)
+     - ``H - L3 + P_i``
+   * - IPv4
+     - identification (``L3+4``, ``L3+5``)
+     - template value ``+ i``, modulo 2^16
+   * - IPv4
+     - header checksum (``L3+10``, ``L3+11``)
+     - ones' complement of the ones' complement sum of the 16-bit words
+       from ``L3`` to ``L4-1``, with this field as 0
+   * - IPv6
+     - payload length (``L3+4``, ``L3+5``)
+     - ``H - L3 - 40 + P_i``
+   * - TCP
+     - sequence number (``L4+4`` to ``L4+7``)
+     - template value ``+ i*mss``, modulo 2^32
+   * - TCP
+     - flags (``L4+13``)
+     - FIN (bit 0) and PSH (bit 3) kept only in the last segment, CWR
+       (bit 7) kept only in the first, other bits unchanged
+   * - TCP
+     - checksum (``L4+16``, ``L4+17``)
+     - ones' complement of the sum of the pseudo-header, bytes ``L4`` to
+       ``H-1`` with this field as 0, and the payload
+   * - UDP
+     - length (``L4+4``, ``L4+5``)
+     - ``H - L4 + P_i``
+   * - UDP
+     - checksum (``L4+6``, ``L4+7``)
+     - as for TCP, and 0xFFFF where the result is 0
+
+The pseudo-header is, for IPv4, the source and destination addresses
+(``L3+12`` to ``L3+19``), a zero byte, the protocol (6 for TCP, 17 for
+UDP, from the setup's ``udp`` bit) and the L4 length ``H - L4 + P_i`` as 16
+bits. For IPv6 it is the addresses (``L3+8`` to ``L3+39``), the L4 length as
+32 bits and the next header (6 or 17) as 32 bits. An odd byte at the end of
+the payload is summed as the high byte of a word whose low byte is 0. All
+other template bytes are sent as written.
+
+Poison: a segment is dropped whole when any 64-byte host block holding one
+of its payload bytes was completed with ``cpl_poison`` 1. A block shared by
+two segments drops both. A dropped segment sends nothing, uses no
+sequence number or identification of its own (the next segment keeps
+``i``), and does not delay other queues.
+
+Scheduling
+----------
+
+Each partition serves its queues by weighted round-robin with one segment
+as a turn. A queue is eligible while it has a send with segments left. The
+pointer stays on a queue for up to ``weight + 1`` consecutive turns and
+then moves to the next eligible queue in increasing order, wrapping. A
+queue that runs out of segments passes the pointer on at once. The next
+queue is chosen first, and its segment then waits for room in the segment
+buffer. Over a round in which every queue stays eligible, queue ``q``
+sends exactly ``weight_q + 1`` segments. Shares are therefore counted in
+segments, not bytes. The bench checks frame order within each queue and
+the shares over whole rounds, and the interleaving between queues is
+otherwise not checked.
+
+Reports
+-------
+
+``rpt_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[63:60]``
+     - code
+   * - ``[59:58]``
+     - port
+   * - ``[57:52]``
+     - queue
+   * - ``[51:40]``
+     - segments sent
+   * - ``[39:28]``
+     - first dropped segment, 0xFFF for none
+   * - ``[27:16]``
+     - segments dropped
+   * - ``[15:0]``
+     - cookie of the packet (bits ``[79:64]`` of its command beat)
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - cause
+   * - 0
+     - ``DONE``
+     - a send ended: its last segment left or was dropped
+   * - 1
+     - ``BUSY``
+     - descriptor, setup or template to a queue with a send in progress
+   * - 2
+     - ``BAD_MSS``
+     - ``mss`` below 64, or ``mss + header_length`` above 8,192
+   * - 3
+     - ``BAD_LENGTH``
+     - ``length`` 0 or above 65,536
+   * - 4
+     - ``NO_SETUP``
+     - descriptor to a queue without setup and template since the last
+       core reset
+   * - 5
+     - ``BAD_QUEUE``
+     - queue number not below ``NUM_QUEUES``
+   * - 6
+     - ``BAD_TYPE``
+     - unknown packet type
+   * - 7
+     - ``RESET``
+     - a core reset ended; every earlier send is lost
+
+Error reports carry segments sent 0, first dropped 0xFFF and segments
+dropped 0. A ``RESET`` report has port 0, queue 0 and cookie 0. Checks are
+made in the order of the codes above (``BUSY`` first). Reports of one
+queue leave in the order of its packets. Reports of different queues and
+ports are merged in an order that is not specified.
+
+Resets
+------
+
+All reset inputs are active low and asynchronous. The core logic is reset
+by one core reset, which has these causes: ``core_rst_n`` low,
+``fabric_rst_n`` low, ``ref_rst_n`` low, PLL lock low, and a PLL settings
+load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - minimum low time
+   * - ``fabric_rst_n``
+     - 16 fabric cycles (16 ns)
+   * - ``core_rst_n``
+     - 16 fabric cycles (16 ns)
+   * - ``ref_rst_n``
+     - 8 reference cycles (51.2 ns)
+
+A core reset runs as follows.
+
+1. The cause is seen in the fabric domain. At the next fabric edge
+   ``desc_ready``, ``rdreq_valid`` and ``rpt_valid`` fall, even in the
+   middle of an offered transfer, and the fabric halves of every crossing
+   FIFO are cleared. With ``fabric_rst_n`` this happens at once.
+2. Only then is the core logic reset: both partitions' and the top's core
+   registers, every ``txN_valid`` and every ``macN_rst_n`` fall. A frame
+   in progress is cut without ``txN_end``, and the MAC ends it as it
+   handles its own reset.
+3. While the core is in reset, completions still write their slot and are
+   counted, and post no notice. Sends accepted earlier are lost.
+4. The core reset ends when every cause is gone, lock is 1 and every
+   requested block has completed. ``macN_rst_n`` then rise, and the fabric
+   side opens.
+5. The fabric side offers one ``RESET`` report on ``rpt_*``.
+   ``desc_ready`` stays 0 until that report has been taken.
+
+``ref_rst_n`` and a PLL settings load first reset the core as above, then
+the PLL controller, whose outputs change only at ``ref_clk`` edges. The PLL
+relocks, taking up to 32 reference cycles. Loss of lock stops the core
+clock at once and starts a core reset. ``fabric_rst_n`` also clears the
+fabric logic and the outstanding count, since the host is reset with it.
+
+Resets of the partition
+-----------------------
+
+The partition's ``rst_n`` is the core reset, asserted and released by the
+top. It clears every queue's state, including the setup and template
+valid bits, and the partition raises ``desc_ready`` once its own reset
+synchronizer has released.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - who meets there
+     - outcome
+   * - tags
+     - four ports' block runs
+     - one tag a cycle, ports served round-robin, caps as above
+   * - reorder slots
+     - completions and core reads
+     - slot = tag; a slot is read only after its notice, and its tag is
+       freed after the last word is read
+   * - bank pairs 0 to 3
+     - four port sequencers
+     - one port per pair a cycle, round-robin, pointer moves past the
+       winner in the same cycle
+   * - status RAM read port
+     - four port sequencers
+     - one read a cycle, round-robin
+   * - segment buffer banks
+     - aligner write and frame read
+     - on one bank in one cycle the read wins and the word waits in a
+       one-word buffer
+   * - queue context RAM
+     - intake and scheduler
+     - intake wins the cycle, the scheduler retries
+   * - template RAMs
+     - template writes and header reads
+     - write wins the cycle; a template is never written while its queue
+       is busy
+   * - report stream of a partition
+     - intake errors and send reports
+     - in the order they arise; order between queues not specified
+   * - top report FIFO
+     - four partitions
+     - round-robin; order between ports not specified
+
+Partition ports (``tso_port``)
+------------------------------
+
+The partition runs on one clock, the core clock on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock, core reset (active low)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - scan chains
+   * - ``desc_valid``, ``desc_ready``, ``desc_data``
+     - in, out, in
+     - 1, 1, 128
+     - packets of this port, beats as on ``desc_data``
+   * - ``rdreq_valid``, ``rdreq_ready``, ``rdreq_data``
+     - out, in, out
+     - 1, 1, 72
+     - block run: ``[57:0]`` first block number, ``[65:58]`` block count
+       (1 to 255), ``[71:66]`` queue
+   * - ``lane_valid``, ``lane_data``, ``lane_poison``, ``lane_last``
+     - in
+     - 1, 128, 1, 1
+     - block words in run order, four a block, no ready; ``lane_poison``
+       on every word of a poisoned block, ``lane_last`` on word 3
+   * - ``lane_credit``
+     - out
+     - 1
+     - one pulse for each word that leaves the input FIFO; the top starts
+       with 12 credits
+   * - ``rpt_valid``, ``rpt_ready``, ``rpt_data``
+     - out, in, out
+     - 1, 1, 64
+     - reports, format as above
+   * - ``tx_valid``, ``tx_ready``, ``tx_data``, ``tx_bytes``,
+       ``tx_start``, ``tx_end``, ``tx_error``
+     - out, in, out, out, out, out, out
+     - 1, 1, 128, 5, 1, 1, 1
+     - frame stream, as ``txN_*``
+
+Lane word ``j`` of a block carries block bytes ``16j`` to ``16j+15``. The
+partition never has more than 12 words in flight to it, and the top
+delivers a port's blocks in the order its runs asked for them.
