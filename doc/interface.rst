@@ -161,7 +161,7 @@ Send descriptor (type 1):
      - legal values
    * - ``[115:102]``
      - ``mss``, bytes of payload per segment
-     - 64 to 8,064, and ``mss + header_length`` at most 8,192
+     - at least 64, and ``mss + header_length`` at most 8,192
    * - ``[101:85]``
      - ``length``, bytes of payload in the send
      - 1 to 65,536
@@ -278,8 +278,9 @@ Read requests and completions
 
 A tag is in use from its request until the core has read its slot. At most
 128 tags are in use. A port may hold at most 56 tags while any other port
-has blocks waiting for a tag or holds one itself. Alone, a port may use
-all 128. Which free tag is given is not specified. The host answers each
+has blocks waiting for a tag or holds one itself. Alone, a port may hold
+up to 104, which leaves 8 tags for each other port to start with. Which
+free tag is given is not specified. The host answers each
 request with one completion beat (``cpl_tag``, ``cpl_data`` with block
 byte ``k`` in ``[8k+7:8k]``, ``cpl_poison`` for the whole block), in any
 order and at any time after the request. A 64 KB send meets its cycle
@@ -463,10 +464,12 @@ A core reset runs as follows.
    ``desc_ready``, ``rdreq_valid`` and ``rpt_valid`` fall, even in the
    middle of an offered transfer, and the fabric halves of every crossing
    FIFO are cleared. With ``fabric_rst_n`` this happens at once.
-2. Only then is the core logic reset: both partitions' and the top's core
-   registers, every ``txN_valid`` and every ``macN_rst_n`` fall. A frame
-   in progress is cut without ``txN_end``, and the MAC ends it as it
-   handles its own reset.
+2. Only then is the core reset asserted. Every ``macN_rst_n`` falls at
+   once, and the core registers, every ``txN_valid`` among them, are
+   cleared at the next core clock edges. After a loss of lock the core
+   clock is stopped, so ``txN_valid`` falls at the first edges after
+   relock, while ``macN_rst_n`` is already 0. A frame in progress is cut
+   without ``txN_end``, and the MAC ends it as it handles its own reset.
 3. While the core is in reset, completions still write their slot and are
    counted, and post no notice. Sends accepted earlier are lost.
 4. The core reset ends when every cause is gone, lock is 1 and every

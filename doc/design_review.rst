@@ -1,0 +1,218 @@
+Yttrialite-TSO design review
+============================
+
+Before design work the plan was read against the requirements by reviewers
+who had no part in it. They worked concrete cases through it and recomputed
+its budgets, and reported only faults they could show with a failing case. A
+second review, of the plan together with the interface, found the last five
+rows. Every row gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the bench run or check that covers
+it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 7 30 16 5
+
+   * - name
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - lane-occupancy
+     - A 64 KB send at MSS 1,448 took 4,900 to 5,400 cycles. Each block
+       waited for its status read, so it cost 5 cycles, and an 8-word credit
+       pool was shorter than the 9 to 10 cycle loop, so the lane fell below
+       the 96% the send needs.
+     - high
+     - The next block's status read overlaps the current block's words, the
+       pool is 12 words, and a block shared by two segments of a queue is
+       fetched once (4,096 lane words).
+     - ``+test=workload``, with ``send64k_cycles`` under 4,500 and lane idle
+       cycles counted
+     - pending
+   * - busy-queue-stall
+     - Descriptors D1 (queue 0, 64 KB), D2 (queue 0) and D3 (queue 1) on
+       port 0. D2 waited in the intake for D1's 4,400 cycles with D3 behind
+       it, and once port 0's FIFO filled ``desc_ready`` fell for every port.
+     - high
+     - The intake never waits on queue state. The host posts a queue's next
+       packet only after its report, and a packet to a busy queue is dropped
+       with a ``BUSY`` report.
+     - ``+test=errors``, posting to a busy queue of port 0 mid-send while
+       other queues and ports keep moving
+     - pending
+   * - large-mss-starvation
+     - With ``tx_ready`` at 2/3, free buffer space first reached the smaller
+       segment's size, so queue 0 (MSS 536) always took it and queue 1
+       (MSS 1,448, equal weight) never sent.
+     - high
+     - The scheduler picks the next queue by weight first, then waits for
+       room for that queue's segment.
+     - ``+test=backpressure``, ``tx_ready`` at 2/3 with MSS 536 and 1,448 at
+       equal weights
+     - pending
+   * - segment-shares
+     - Queue 0 at weight 4 and MSS 536 and queue 1 at weight 1 and MSS 1,448
+       share frame bytes 61/39, not 80/20.
+     - medium
+     - None. The weighted round-robin of the reference documents counts one
+       transfer a turn, so shares are counted in segments, and the interface
+       says so.
+     - ``+test=review_cases``, segment shares against weights over whole
+       rounds
+     - pending
+   * - tag-hoarding
+     - Port 0's head completion came 2 us late, its sequencer stalled, and
+       the allocator kept giving port 0 tags until it held nearly all 128,
+       which stopped port 1.
+     - medium
+     - A port holds at most 56 tags, which leaves each other port a
+       1,448-byte segment's worth. Since tag-cap-latency the cap applies
+       only while another port waits for or holds tags.
+     - ``+test=review_cases``, one completion on port 0 held back 2 us while
+       port 1 streams
+     - pending
+   * - relock-replay
+     - Lock loss or ``ref_rst_n`` reset only the core halves of the crossing
+       FIFOs, and after relock they replayed 37 old descriptors and stale
+       notices and requests.
+     - high
+     - Every cause goes through one core reset, which clears both halves of
+       every crossing FIFO and is released only with lock high and no block
+       outstanding.
+     - ``+test=reset_ref_pll``, ``ref_rst_n`` and lock loss mid-traffic with
+       no frame, report or request repeated
+     - pending
+   * - drain-notice
+     - The notice FIFO's fabric half reopened during the drain. Completions
+       for old tags 3 and 17 posted notices, the reissued tags read the old
+       slots, and wrong payload left with a matching checksum.
+     - high
+     - During the core reset completions write their slot, are counted and
+       post no notice, and both halves of every crossing FIFO leave reset
+       together.
+     - ``+test=reset_min_length``, ``core_rst_n`` at its minimum with 40 tags
+       outstanding and completions in the drain, every later frame checked
+       against the model
+     - pending
+   * - async-handshake-clear
+     - The core reset cleared ``rdreq_valid`` in mid-cycle. The host took
+       tag 9 but the issued count did not, the count ended one low, and
+       tag 9 was reused.
+     - high
+     - Fabric handshakes change only at fabric edges, and the count is taken
+       from the registered ``rdreq`` and ``cpl`` handshakes.
+     - ``+test=reset_core``, ``core_rst_n`` in each phase of a fabric cycle
+       while requests flow, the host's outstanding set equal to the count
+     - pending
+   * - pll-control-disturbed
+     - ``ref_rst_n`` reset ``u_pllctl`` asynchronously, moving the PLL's
+       control pins inside their 150/100 ps window, and the core ran on until
+       lock fell.
+     - medium
+     - ``ref_rst_n`` and a settings load reset the core first, and
+       ``u_pllctl``'s outputs change only at ``ref_clk`` edges.
+     - flat timing of the PLL control window in both modes,
+       ``+test=reset_ref_pll`` with a settings load mid-traffic
+     - pending
+   * - port-backpressure-stall
+     - With ``tx0_ready`` held low and a descriptor waiting for a busy queue,
+       port 0's FIFO filled and the shared input stopped, for good when the
+       MSS could never fit.
+     - medium
+     - As busy-queue-stall, and an MSS beyond the segment buffer's bound is
+       rejected with ``BAD_MSS``.
+     - ``+test=backpressure``, ``tx0_ready`` low for 10,000 cycles while
+       ports 1 to 3 carry traffic, and ``+test=mss_limits``
+     - pending
+   * - frame-port-latency
+     - Counted from the ideal edge, clock latency over a trunk of about
+       1,070 um to port 3 plus clock-to-output exceeded the 483 ps that the
+       340 ps budget leaves.
+     - high as raised
+     - None to the clocking. Port budgets count from the mean clock arrival
+       at the port registers, so latency cancels. The tree keeps port
+       registers near the mean, and ``txN_ready`` hold gets delay cells.
+     - sign-off timing (port budgets, clocks) at both levels, flat timing
+       of all four partitions
+     - pending
+   * - credit-pool-short
+     - By the plan's own pipeline table the credit loop was 9 cycles against
+       8 words, which gave 4,902 cycles for the 64 KB send.
+     - high
+     - As lane-occupancy (12 words, overlapped status read).
+     - ``+test=workload``
+     - pending
+   * - strap-over-pll
+     - At any strap pitch under 45 um a VDD strap on M8 or M9 crosses the
+       45 x 45 um PLL, breaking its keep-out and risking a short to VDDA.
+     - medium
+     - No VDD strap crosses the PLL outline. Only VDDA and VSS do.
+     - keep-out check, seen to fail once on a layout with a strap over the
+       PLL
+     - pending
+   * - partition-halos
+     - Six 84 um RAMs as three back-to-back pairs with the 64x256 fit
+       190 x 140 um only with channels and halos of about 7 um. The stock
+       10 um halo does not fit.
+     - note
+     - The floorplan script sets the halos itself.
+     - floorplan check
+     - pending
+   * - mac-clock
+     - ``txN_*`` were timed to the internal core clock, which no MAC
+       received, so a MAC had no edge to sample them against.
+     - high
+     - ``macN_clk`` beside each frame port, taken from the core tree at the
+       frame-port registers' insertion delay. ``txN_*`` are constrained
+       against the mean arrival at the port registers, which the edge of
+       ``macN_clk`` matches.
+     - MAC clock check (arrival of ``macN_clk`` against that mean at both
+       corners), flat timing
+     - pending
+   * - late-fabric-close
+     - The core reset reached the fabric halves after the core halves.
+       ``desc_ready`` stayed 1 for 2 to 3 fabric edges, and a cleared core
+       write pointer could show an old report or request as new.
+     - high
+     - Every cause is seen first in the fabric domain. The fabric halves
+       close and clear at the next fabric edge, and only then is the core
+       reset asserted. Both halves reopen together.
+     - ``+test=reset_core`` and ``+test=reset_min_length``, resets in each
+       cycle of a transfer between clocks with no transfer accepted and no
+       old report or request after the reset starts
+     - pending
+   * - silent-lock-loss
+     - Loss of lock discarded the sends in progress without a report, so
+       their queues waited for ever.
+     - high
+     - After every core reset the top offers one ``RESET`` report and holds
+       ``desc_ready`` at 0 until it is taken. The report ends every earlier
+       send, and setups and templates must be written again. A descriptor to
+       a queue without them is answered ``NO_SETUP``.
+     - ``+test=reset_ref_pll`` with lock loss mid-traffic, ``+test=errors``
+       for ``NO_SETUP``
+     - pending
+   * - tag-cap-latency
+     - With the 56-tag cap always on, a 64 KB send at a 400 ns tag lifetime
+       took about 8,100 cycles instead of 4,500.
+     - high
+     - The cap applies only while another port waits for or holds tags. A
+       lone port may hold up to 104, which leaves 8 for each other port, so
+       a late completion on the lone port still stops no other port. The covered host latency is 300 ns, and
+       the 64 KB run is made at it.
+     - ``+test=workload`` at 300 ns, ``+test=review_cases`` with two ports
+       sharing tags
+     - pending
+   * - mid-frame-reset
+     - A core reset in the middle of a frame left the MAC with an open
+       frame, and ``txN_valid`` fell asynchronously in mid-cycle.
+     - high
+     - ``macN_rst_n`` to each MAC, asserted with the core reset, makes the
+       MAC end any open frame with an error. ``txN_valid`` takes a
+       synchronous reset and falls at a core clock edge.
+     - ``+test=reset_core`` and ``+test=reset_fabric``, resets mid-frame with
+       the MAC model checking ``macN_rst_n`` and an edge-aligned fall of
+       ``txN_valid``
+     - pending
