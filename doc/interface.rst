@@ -434,9 +434,11 @@ Reports
 
 Error reports carry segments sent 0, first dropped 0xFFF and segments
 dropped 0. A ``RESET`` report has port 0, queue 0 and cookie 0. Checks are
-made in the order of the codes above (``BUSY`` first). Reports of one
-queue leave in the order of its packets. Reports of different queues and
-ports are merged in an order that is not specified.
+made in the order of the codes above (``BUSY`` first). ``DONE`` reports of
+one queue leave in the order of its sends. An error report leaves when its
+packet is refused, so a ``BUSY`` report comes before the ``DONE`` of the
+send that was running. Reports of different queues and ports are merged in
+an order that is not specified.
 
 Resets
 ------
