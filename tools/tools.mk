@@ -1,0 +1,27 @@
+# Tool commands, included by the Makefile
+#
+# synthesis              gatesyn
+# placement and routing  laypnr
+# simulation             poppy
+# equivalence checking   eqcheck
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# The versions go into the stage stamps, so a new tool rebuilds what it made.
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1; $(EQUIV) --version 2>&1 | head -1)
+
+# Synthesis
+# tools/synth.tcl reads the SYNTH_* variables that a rule exports.
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Layout
+# The scripts keep to OpenROAD's commands, so the layout tool only runs them.
+PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -no_init -exit
+
+# Equivalence
+# tools/equiv.sh FOLDER TOP NETLIST: the reference, the job and the proof, in the real folder.
+EQUIV_RUN = tools/equiv.sh
