@@ -1,0 +1,62 @@
+{
+  "top": "tso_port",
+  "files": [
+    "rtl/common/tso_pkg.sv",
+    "rtl/port/tso_port_pkg.sv",
+    "rtl/common/tso_clock_gate.sv",
+    "rtl/common/tso_ram_256x128.sv",
+    "rtl/common/tso_ram_64x256.sv",
+    "rtl/common/tso_reset_sync.sv",
+    "rtl/common/tso_sync.sv",
+    "rtl/port/tso_csa.sv",
+    "rtl/port/tso_sum_words.sv",
+    "rtl/port/tso_fifo.sv",
+    "rtl/port/tso_intake.sv",
+    "rtl/port/tso_qctx.sv",
+    "rtl/port/tso_sched.sv",
+    "rtl/port/tso_fetch.sv",
+    "rtl/port/tso_align.sv",
+    "rtl/port/tso_segbuf.sv",
+    "rtl/port/tso_hdr.sv",
+    "rtl/port/tso_txout.sv",
+    "rtl/port/tso_report.sv",
+    "rtl/port/tso_port.sv"
+  ],
+  "inc": [
+    "rtl/common"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.853,
+      "target_ns": 0.853
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tso_port/setup.tcl",
+    "sdc": [
+      "constraints/tso_port.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,131 @@
+# Stage checks: constraints, macro placement and supplies
+#
+# Each check returns a list of faults. finish_stage writes them to STAGE.checks.rpt, a line
+# a check, and ends the stage with exit status 1 if any check found one.
+
+# Every query of the SDC matched something
+proc check_sdc {} {
+  return [lmap query $::flow_unmatched { string cat "matches nothing: " $query }]
+}
+
+# Every endpoint and register clock pin is timed, with no loop or stray generated clock.
+# Scan inputs are open until the chains are stitched, so this runs from then on.
+proc check_timing {stage} {
+  set report $::flow_reports/$stage.check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+  set stream [open $report]
+  set text [string trim [read $stream]]
+  close $stream
+  if {$text ne ""} {
+    return [list "timing setup: see [file tail $report]"]
+  }
+  return {}
+}
+
+# Each macro is fixed, inside the core, on the manufacturing grid, in an allowed
+# orientation and clear of every other macro
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set faults {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$inst getOrient] ni $::macro_orients} {
+      lappend faults "$name is turned [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name $box
+  }
+  if {![llength $boxes]} {
+    lappend faults "no macro found"
+  }
+  return $faults
+}
+
+# Every supply pin is on a supply net of its kind, and each supply net's grid is joined.
+# Before legalization the cells stand off their rows, so only the grid itself is checked.
+proc check_supplies {legal} {
+  set block [ord::get_db_block]
+  set faults {}
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        incr open
+        if {$open <= 20} {
+          lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+        }
+      }
+    }
+  }
+  if {$open > 20} {
+    lappend faults "[expr {$open - 20}] more supply pins are not on a supply net"
+  }
+
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set name [$net getName]
+    set error_file $::flow_reports/$::flow_stage.grid_$name.rpt
+    set options [list -net $name -error_file $error_file]
+    if {!$legal} {
+      lappend options -floorplanning
+    }
+    if {[catch {check_power_grid {*}$options} message]} {
+      lappend faults "grid of $name: $message"
+    }
+  }
+  return $faults
+}
+
+# Runs the checks named, writes STAGE.checks.rpt and stops the stage on a fault
+proc finish_stage {stage checks} {
+  set report [open $::flow_reports/$stage.checks.rpt w]
+  set failed 0
+  foreach check $checks {
+    switch $check {
+      sdc { set faults [check_sdc] }
+      timing { set faults [check_timing $stage] }
+      macros { set faults [check_macros] }
+      supplies { set faults [check_supplies 0] }
+      supplies_legal { set faults [check_supplies 1] }
+      default { error "unknown check $check" }
+    }
+    if {[llength $faults]} {
+      incr failed
+      puts $report "FAIL $check"
+      foreach fault $faults {
+        puts $report "  $fault"
+      }
+    } else {
+      puts $report "PASS $check"
+    }
+  }
+  close $report
+  if {$failed} {
+    puts "stage $stage failed $failed of its checks: see $::flow_reports/$stage.checks.rpt"
+    exit 1
+  }
+}

@@ -1,0 +1,34 @@
+# ASAP7 views and names for the layout stages
+
+set kit_site asap7sc7p5t
+set kit_tap TAPCELL_ASAP7_75t_R
+set kit_buffer BUFx4_ASAP7_75t_R
+set kit_tracks $::env(KIT_PLATFORM)/openRoad/make_tracks.tcl
+
+# Technology, cells and macros
+proc read_kit_lef {} {
+  read_lef $::env(KIT_TECH_LEF)
+  foreach lef [concat $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+
+# Slow corner, cells first
+proc read_kit_liberty {} {
+  foreach lib $::env(KIT_SLOW_LIBS) {
+    read_liberty $lib
+  }
+}
+
+# Wire values of the platform, and the cells no step may choose
+proc set_kit_rules {} {
+  source $::env(KIT_PLATFORM)/setRC.tcl
+  set_dont_use $::env(KIT_DONT_USE)
+}
+
+# Supply pins of every cell onto VDD and VSS
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}

@@ -1,0 +1,66 @@
+# Start of every layout stage: kit, block settings, design and constraints
+
+set_thread_count $::env(THREADS)
+
+set flow_block $::env(FLOW_BLOCK)
+set flow_stage $::env(FLOW_STAGE)
+set flow_results $::env(FLOW_RESULTS)
+set flow_reports $flow_results/reports
+
+source flow/lib/kit.tcl
+source flow/lib/reports.tcl
+source flow/lib/checks.tcl
+source flow/lib/save.tcl
+source flow/lib/scan.tcl
+source flow/$flow_block/setup.tcl
+
+# Constraints
+# Every query of the SDC is watched while it is read, so that a name that matches nothing
+# fails the stage's checks instead of leaving a warning in the log.
+proc read_constraints {} {
+  set ::flow_unmatched {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::flow_plain_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::flow_plain_QUERY {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        lappend ::flow_unmatched [list QUERY {*}$args]
+      }
+      return $found
+    }]
+  }
+
+  foreach sdc $::env(FLOW_SDC) {
+    read_sdc $sdc
+  }
+
+  foreach query $queries {
+    rename ::$query {}
+    rename ::flow_plain_$query ::$query
+  }
+
+  # The flow leaves these inputs free, so that repair buffers their nets and the scan
+  # paths are timed at the core period; the sign-off's modes hold them by case analysis.
+  foreach port $::flow_free_inputs {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
+# A stage from the synthesized netlist
+proc open_netlist {netlist} {
+  read_kit_lef
+  read_kit_liberty
+  read_verilog $netlist
+  link_design $::flow_block
+  read_constraints
+  set_kit_rules
+}
+
+# A stage from the database of the one before
+proc open_stage {odb} {
+  read_kit_liberty
+  read_db $odb
+  read_constraints
+  set_kit_rules
+}

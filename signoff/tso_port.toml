@@ -1,0 +1,77 @@
+# Sign-off of the partition tso_port, as the flow builds it
+include = "signoff/tso_port.limits.toml"
+design = "designs/tso_port.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/tso_port/1_synth.v"
+def = "$build/tso_port/6_final.def"
+gds = "$build/tso_port/6_final.gds"
+
+# SRAMs
+# fakeram7_64x256 ships no model, and the bench uses the same two models.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tso_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tso_port.shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into four chains after global placement; the RTL ties scan_out low"
+
+# Port budgets of the partition
+# The top keeps 300 ps on the band interfaces, whose far ends are registers in its band,
+# and 390 ps on the frame port: its own 340 ps budget and 50 ps for its port buffer and
+# the wire to the die edge. The constraints derive both.
+[[timing.port]]
+name = ["desc_*", "rdreq_*", "lane_*", "rpt_*", "scan_in*", "scan_out*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["tx_*"]
+modes = ["func"]
+input_ns = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Asynchronous input
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset from the top, taken by the partition's reset synchronizer"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["tx_error"]
+reason = "no frame that this design sends is to be discarded, so tx_error stays 0"
