@@ -792,24 +792,19 @@ the 853 ps period, 30 ps is uncertainty, so 823 ps are shared between the two
 levels on each port path. All budgets count from the mean clock arrival at
 the registers, at both levels.
 
-Each input except ``tx_ready`` comes from a top register in the band right
-above the partition. The top's share is its clock-to-output (55 ps) and
-at most 40 um of wire and a buffer (about 40 ps), about 95 ps, which we round
-up to 200 ps for placement freedom. The partition keeps 823 - 200 = 623 ps.
+Each band port meets a top register in the band right above the partition.
+The top's share of such a path is a band register's clock-to-output (60 ps
+with derate), up to 60 um of band wire with its buffers (60 ps) and 30 ps of
+skew between the two trees around the mean, which we double because the band
+is placed after the partition. That is 300 ps, as input delay on the band
+inputs and output delay on the band outputs, and the partition keeps
+823 - 300 = 523 ps on each path.
 
-Each output except ``tx_*`` goes to a top register in the band. The top
-needs the wire and buffer (40 ps), a load-enable mux (20 ps) and setup
-(20 ps), about 80 ps, and we give it 250 ps. ``desc_ready`` also drives the
-FIFO's read pointer and next output register at the top (about 8 gates), so
-it gets 350 ps.
-
-The frame ports go straight to the die's ``txN_*`` pins through a port
-buffer and about 10 um of wire, with no top register. At the top they have
-the 340 ps budget, which leaves 823 - 340 = 483 ps on chip. The port buffer
-into 4 fF and the wire take about 35 ps at the slow corner, so we keep 60 ps
-for the top and give the partition 400 ps as output delay, leaving it
-423 ps. ``tx_ready`` comes the other way through a port buffer and gets the
-same 400 ps as input delay.
+The frame ports go straight to the die's ``txN_*`` pins through a port buffer
+and under 20 um of wire, with no top register. At the top they have the
+340 ps budget, and the port buffer and wire take about 50 ps at the slow
+corner, so the partition's ``tx_*`` budget is 390 ps and 433 ps stay inside
+it. ``tx_ready`` comes the other way and gets the same 390 ps.
 
 .. list-table::
    :header-rows: 1
@@ -818,68 +813,36 @@ same 400 ps as input delay.
      - dir
      - meets at the top
      - delay, max (ps)
-     - delay, min (ps)
      - left to the partition (ps)
-   * - ``lane_valid``, ``lane_data``, ``lane_poison``, ``lane_last``
+   * - ``lane_*``, ``desc_valid``, ``desc_data``, ``rdreq_ready``, ``rpt_ready``
      - in
-     - lane register of cycle 4
-     - 200
-     - 0
-     - 623
-   * - ``desc_valid``, ``desc_data``
-     - in
-     - descriptor FIFO output register
-     - 200
-     - 0
-     - 623
-   * - ``rdreq_ready``, ``rpt_ready``
-     - in
-     - block-run and report registers
-     - 200
-     - 0
-     - 623
-   * - ``desc_ready``
+     - band registers
+     - 300
+     - 523
+   * - ``desc_ready``, ``rdreq_valid``, ``rdreq_data``, ``rpt_valid``,
+       ``rpt_data``, ``lane_credit``
      - out
-     - descriptor FIFO read pointer and output register
-     - 350
-     - 0
-     - 473
-   * - ``rdreq_valid``, ``rdreq_data``
-     - out
-     - block-run register
-     - 250
-     - 0
-     - 573
-   * - ``rpt_valid``, ``rpt_data``
-     - out
-     - report register
-     - 250
-     - 0
-     - 573
-   * - ``lane_credit``
-     - out
-     - credit register of cycle 9
-     - 250
-     - 0
-     - 573
-   * - ``tx_valid``, ``tx_data``, ``tx_bytes``, ``tx_start``, ``tx_end``,
-       ``tx_error``
-     - out
-     - ``txN_*`` through port buffers
-     - 400
-     - 0
-     - 423
+     - band registers
+     - 300
+     - 523
    * - ``tx_ready``
      - in
-     - ``txN_ready`` through a port buffer
-     - 400
-     - 0
-     - 423
+     - port buffer from ``txN_ready``
+     - 390
+     - 433
+   * - ``tx_*`` outputs
+     - out
+     - port buffer to ``txN_*``
+     - 390
+     - 433
+
+Minimum delays are 0 on every port. In shift every port has 2,000 ps.
 
 ``rst_n`` goes to the partition's own reset synchronizer and is bounded by
 853 ps with no hold check. ``test_mode`` is constant in each mode. In shift
-each partition port takes 3,000 ps against ``clk_test``, which covers the
-top's 2 ns scan budget and up to 800 um of wire from the left edge to port 3.
+each partition port takes 2,000 ps against ``clk_test``, the same as the
+top's scan ports, which leaves 8 ns of the 10 ns period for the wire from
+the left edge to port 3.
 The top holds these budgets in all four contexts, which flat timing checks.
 
 Power
