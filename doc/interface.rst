@@ -285,7 +285,9 @@ request with one completion beat (``cpl_tag``, ``cpl_data`` with block
 byte ``k`` in ``[8k+7:8k]``, ``cpl_poison`` for the whole block), in any
 order and at any time after the request. A 64 KB send meets its cycle
 target at a host latency (request transfer to completion beat) up to
-300 ns.
+300 ns while the other ports are idle. While every port is busy each holds
+at most 56 tags, which keeps a port at its full rate up to a host latency
+of about 200 ns.
 
 Frames
 ------
@@ -462,13 +464,17 @@ load.
 
 A core reset runs as follows.
 
-1. The cause is seen in the fabric domain. At the next fabric edge
-   ``desc_ready``, ``rdreq_valid`` and ``rpt_valid`` fall, even in the
-   middle of an offered transfer, and the fabric halves of every crossing
-   FIFO are cleared. With ``fabric_rst_n`` this happens at once.
+1. The cause is seen in the fabric domain within 5 fabric cycles (20 for
+   ``ref_rst_n``). At the next fabric edge ``desc_ready``, ``rdreq_valid``
+   and ``rpt_valid`` fall, even in the middle of an offered transfer, and
+   the fabric halves of every crossing FIFO stop, with their pointers
+   held. With ``fabric_rst_n`` this happens at once. A cause that arises
+   while a core reset is ending starts the sequence again from here.
 2. Only then is the core reset asserted. Every ``macN_rst_n`` falls at
    once, and the core registers, every ``txN_valid`` among them, are
-   cleared at the next core clock edges. After a loss of lock the core
+   cleared within 4 core clock edges. Both halves of every crossing FIFO
+   are cleared by the core reset, so neither half can read a pointer of
+   the other that went back to zero. After a loss of lock the core
    clock is stopped, so ``txN_valid`` falls at the first edges after
    relock, while ``macN_rst_n`` is already 0. A frame in progress is cut
    without ``txN_end``, and the MAC ends it as it handles its own reset.

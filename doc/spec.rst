@@ -432,7 +432,11 @@ starts in the fabric domain. The reset inputs enter through reset
 synchronizers on the fabric clock and are registered once, and lock and the
 acknowledgement through two-flop synchronizers. A cause is therefore seen
 first in the fabric domain, and the fabric halves of the crossings close
-before the core halves are cleared. Cleared the other way round, a core write pointer at 0
+before the core halves are cleared. The fabric halves are cleared only once
+the core has been seen in reset. A fabric half cleared while its core half
+still runs would let the core read a pointer that went back to zero and
+replay old notices or descriptors, which the message model of the reorder
+protocol showed. Cleared the other way round, a core write pointer at 0
 facing an old fabric read pointer shows an old report or request as new, and
 ``desc_ready`` stays 1 for two or three fabric edges after the core has gone.
 
@@ -449,8 +453,8 @@ facing an old fabric read pointer shows an old report or request as new, and
    * - 2
      - F+1
      - ``desc_ready``, ``rdreq_valid`` and ``rpt_valid`` are registered to 0,
-       and the fabric halves of all crossing FIFOs are held in reset with
-       their pointers cleared
+       and the fabric halves of all crossing FIFOs stop with their pointers
+       held
    * - 3
      - F+2
      - the core reset is asserted. It clears the core control registers of
@@ -459,7 +463,9 @@ facing an old fabric read pointer shows an old report or request as new, and
    * - 4
      - while held
      - completions still write their slots and are counted, and post no
-       notice, because the notice FIFO's fabric half is in reset
+       notice, because the notice FIFO's fabric half is closed. Once the
+       core has been seen in reset, the fabric halves are cleared too, so
+       both halves of each FIFO are cleared while the other is held
    * - 5
      - release
      - when all causes are gone, a PLL restart has been acknowledged, lock
