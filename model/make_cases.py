@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench's cases into tests/cases/, one folder a run."""
 
+import itertools
 import os
 import random
 import sys
@@ -25,6 +26,7 @@ OP_SHARES = 0x08
 OP_PROGRESS = 0x09
 OP_NOT_YET = 0x0A
 OP_HELD = 0x0B
+OP_STALLED = 0x0C
 
 # settings
 SET_HOST_LATENCY = 1
@@ -129,7 +131,7 @@ class Case:
         self.sends = []
         self.poison = set()
         self.epoch = 0
-        self.cookie = 0x0100
+        self.cookies = 0
         self.active = {}
         self.generation = 0
         self.next_address = 0x0000_0010_0000_0000 + (seed << 28)
@@ -147,9 +149,17 @@ class Case:
         self.stream.append((code, arg, data))
 
     def next_cookie(self):
-        self.cookie += 1
-        assert self.cookie < 0x10000
-        return self.cookie
+        """Cookies are the packet count through a 16-bit permutation, so that every bit of the field takes
+        both values on every port and queue, whatever the order in which the packets are spread."""
+        while True:
+            self.cookies += 1
+            assert self.cookies < 0x10000
+            cookie = (self.cookies * 0x9E37) & 0xFFFF
+            cookie ^= cookie >> 8
+            cookie = (cookie * 0x5BD1) & 0xFFFF
+            cookie ^= cookie >> 7
+            if cookie:
+                return cookie
 
     def packet(self, beats, gap=0, flags=0):
         for index, beat in enumerate(beats):
@@ -219,8 +229,9 @@ class Case:
     def tx_ready(self, port, mode, percent=50, hold=0):
         self.set(SET_TX_READY, mode | (percent << 8) | (hold << 16), port)
 
-    def rpt_ready(self, mode, percent=50):
-        self.set(SET_RPT_READY, mode | (percent << 8))
+    def rpt_ready(self, mode, percent=50, hold=0):
+        """A hold keeps rpt_ready low for that many fabric cycles before the pattern runs."""
+        self.set(SET_RPT_READY, mode | (percent << 8) | (hold << 16))
 
     def rdreq_ready(self, mode, percent=50):
         self.set(SET_RDREQ_READY, mode | (percent << 8))
@@ -236,8 +247,13 @@ class Case:
         self.model.core_reset()
         self.active.clear()
 
-    def reset(self, inputs, phase_ps=0, lengths=None, outstanding=0, mid_frame_port=None, random_phase=False):
-        """A reset of the given inputs; the next beat is offered in the first cycle after it ends."""
+    def reset(self, inputs, phase_ps=0, lengths=None, outstanding=0, mid_frame_port=None, random_phase=False,
+              again=None, completions=False):
+        """A reset of the given inputs; the next beat is offered in the first cycle after it ends.
+
+        again: core_rst_n once more for its minimum length, that many fabric edges after macN_rst_n rises.
+        completions: a completion must arrive in every fabric cycle of core_rst_n low.
+        """
         lengths = lengths or {}
         fabric = lengths.get(FABRIC, MIN_FABRIC_PS) if inputs & FABRIC else 0
         core = lengths.get(CORE, MIN_CORE_PS) if inputs & CORE else 0
@@ -245,6 +261,11 @@ class Case:
         data = fabric | (core << 32) | (reference << 64) | (phase_ps << 96) | (outstanding << 112)
         if mid_frame_port is not None:
             data |= (8 | mid_frame_port) << 120
+        if completions:
+            data |= 1 << 124
+        if again is not None:
+            assert 0 <= again < 7
+            data |= (again + 1) << 125
         self.op(OP_RESET, int(random_phase), data)
         self.new_epoch()
 
@@ -269,6 +290,27 @@ class Case:
 
     def held(self, port):
         self.op(OP_HELD, port)
+
+    def stalled(self, port, idle, limit):
+        """Waits until the port has asked for no block for `idle` cycles and holds none at the host."""
+        self.op(OP_STALLED, port, idle | (limit << 32))
+
+    def half_setups(self, plan):
+        """Setup alone or template alone for each (port, queue, kind), then a descriptor to each, which must
+        be answered NO_SETUP. The ports take turns so that the partitions work at once."""
+        by_port = [[entry for entry in plan if entry[0] == port] for port in range(ref.PORTS)]
+        plan = [entry for turn in itertools.zip_longest(*by_port) for entry in turn if entry]
+        for port, queue, kind in plan:
+            geometry = self.queues.get((port, queue), (IPV4_TCP, 0, 0x18))[0]
+            if kind == "setup":
+                self.packet(ref.queue_setup(port, queue, setup_for(geometry), self.next_cookie()))
+            else:
+                self.generation += 1
+                template = make_template(self.rng, port, queue, self.generation, geometry)
+                self.packet(ref.template_write(port, queue, template, self.next_cookie()))
+        for port, queue, _ in plan:
+            self.send(port, queue, 1448, 1000)
+            assert self.reports[-1][2].code == ref.NO_SETUP, (port, queue, self.reports[-1][2])
 
     def probe(self, port, queue, beats, gap=0):
         """A packet that is answered BAD_QUEUE only where queue is not below NUM_QUEUES."""
@@ -352,6 +394,19 @@ def zero_checksum(case, port, queue, geometry, length):
     return address
 
 
+def cleared(case, others=3):
+    """After a core reset one half of a queue's setting is not enough: every queue in use, queue 17 and a
+    few others each get a setup or a template alone, and a descriptor that must be refused NO_SETUP."""
+    plan = []
+    for port in range(ref.PORTS):
+        used = sorted(queue for (owner, queue) in case.queues if owner == port and queue != 17)
+        spare = sorted(set(case.rng.sample(range(32), others)) - set(used) - {17})
+        for index, queue in enumerate(used + spare):
+            plan.append((port, queue, "setup" if index % 2 == 0 else "template"))
+        plan.append((port, 17, "setup"))
+    case.half_setups(plan)
+
+
 def case_workload():
     case = Case("workload", 1)
     case.watchdog(40)
@@ -415,8 +470,8 @@ def case_poison():
         for queue in range(3):
             case.queue(port, queue, GEOMETRIES[(port * 3 + queue) % len(GEOMETRIES)])
 
-    def poisoned_send(port, queue, mss, length, pick):
-        address = case.region(length)
+    def poisoned_send(port, queue, mss, length, pick, aligned=False):
+        address = case.region(length, aligned)
         descriptor = ref.Descriptor(port, queue, mss, length, address, 0)
         for block in pick(descriptor):
             case.poison.add(block)
@@ -460,6 +515,23 @@ def case_poison():
     case.quiet()
     case.send(0, 0, 200, 1000)
     poisoned_send(1, 0, 1448, 2896, shared(0))
+    case.quiet()
+
+    # Blocks alternately poisoned and clean, completed so early that the next block's status is read
+    # while the one ahead is still being read. At mss 64 on aligned blocks every other segment drops.
+    def alternate(start):
+        def pick(descriptor):
+            first = descriptor.address // 64
+            return [block for block in descriptor.blocks() if (block - first) % 2 == start]
+        return pick
+
+    case.host(20, 0, ORDER_OLDEST)
+    poisoned_send(2, 0, 64, 64 * 64, alternate(1), aligned=True)
+    poisoned_send(3, 0, 64, 64 * 40, alternate(0), aligned=True)
+    case.quiet()
+    case.host(40, 60, ORDER_NEWEST)
+    poisoned_send(2, 0, 64, 64 * 64, alternate(0), aligned=True)
+    poisoned_send(3, 1, 200, 64 * 60, alternate(1), aligned=True)
     case.quiet()
     return case
 
@@ -553,6 +625,29 @@ def case_backpressure():
     case.held(0)
     case.not_yet(busy)
     case.quiet()
+
+    # Every port runs and port 3 stops first, so the arbiters last served the other three. A 64 KB send
+    # on port 3 then may idle no more than alone.
+    for port in range(ref.PORTS):
+        case.tx_ready(port, READY_ALWAYS)
+    case.host(300, 0, ORDER_OLDEST)
+    for port in range(ref.PORTS):
+        case.send(port, 1, 1448, 20000 if port == 3 else 30000)
+    case.quiet()
+    case.queue(3, 5, IPV4_TCP)
+    case.wait_cycles(100)
+    case.send(3, 5, 1448, 65536, case.region(65536, aligned=True), measure=True)
+    case.quiet()
+
+    # port 2 held until its lane stops, then let go
+    case.host(200, 100, ORDER_RANDOM)
+    case.tx_ready(2, READY_HOLD, hold=1000000)
+    case.send(2, 0, 1448, 65536)
+    case.send(1, 0, 1448, 20000)
+    case.stalled(2, 400, 30000)
+    case.held(2)
+    case.tx_ready(2, READY_ALWAYS)
+    case.quiet()
     return case
 
 
@@ -607,6 +702,58 @@ def case_errors():
     case.packet(ref.register_write(0xFF, 0x0))
     case.quiet()
 
+    # Since power-up, a setup or a template alone leaves a queue refused. Queues from 32 up are left out,
+    # since the bench allows NUM_QUEUES to start there.
+    plan = []
+    for port in range(ref.PORTS):
+        for queue in range(32):
+            partition = case.model.ports[port].queues[queue]
+            if partition.setup is None and partition.template is None:
+                plan.append((port, queue, "template" if queue % 8 == 6 else "setup"))
+    case.half_setups(plan)
+    case.quiet()
+
+    # a template immediately followed by packets for the other ports
+    for port in range(ref.PORTS):
+        case.queue(port, 4, GEOMETRIES[(port + 2) % len(GEOMETRIES)])
+        for other in range(1, ref.PORTS):
+            case.raw(ref.command_beat(6 + other, (port + other) % ref.PORTS, 30, case.next_cookie()))
+    for port in range(ref.PORTS):
+        case.send(port, 4, 700, 2000)
+    case.quiet()
+
+    # A template, setup and descriptor to a busy queue on every port are refused, and the running send
+    # and the next one keep the old header.
+    for port in range(ref.PORTS):
+        case.send(port, 1, 1448, 40000)
+    case.wait_cycles(400)
+    for port in range(ref.PORTS):
+        case.generation += 1
+        template = make_template(case.rng, port, 1, case.generation, IPV4_TCP, flags=0x99)
+        case.packet(ref.template_write(port, 1, template, case.next_cookie()))
+        case.packet(ref.queue_setup(port, 1, setup_for(Geometry(ipv6=True), 5), case.next_cookie()))
+        case.send(port, 1, 536, 3000)
+    case.quiet()
+    for port in range(ref.PORTS):
+        case.send(port, 1, 1448, 5000)
+    case.quiet()
+
+    # Reports held back until every partition's report path is full: the partitions hold their reports,
+    # then their intakes stall and desc_ready falls.
+    case.rpt_ready(READY_ALWAYS, hold=800)
+    for port in range(ref.PORTS):
+        case.send(port, 0, 536, 1500)
+    for turn in range(12):
+        for port in range(ref.PORTS):
+            queue = 20 + turn % 10
+            if turn % 3 == 0:
+                case.send(port, queue, 1448, 0)
+            elif turn % 3 == 1:
+                case.send(port, queue, 1448, 1000)
+            else:
+                case.raw(ref.command_beat([0, 5, 6, 7, 8, 15][turn % 6], port, queue, case.next_cookie()))
+    case.quiet()
+
     # queue numbers at and above NUM_QUEUES, which lies between 32 and 64
     for queue in range(32, 64):
         case.probe(3, queue, ref.queue_setup(3, queue, setup_for(IPV4_TCP), case.next_cookie()))
@@ -643,6 +790,12 @@ def case_review():
     case.progress([1], 1000, 4, while_late=True)
     case.quiet()
 
+    # one port alone at the host's shortest latency, so a freed tag goes out again at once
+    case.host(1, 0, ORDER_OLDEST)
+    case.send(1, 3, 1448, 65536)
+    case.quiet()
+    case.host(300, 20, ORDER_OLDEST)
+
     # a core reset while port 3 is inside a frame
     case.queue(3, 0, Geometry(ipv6=True, tcp_options=40, extra=14))
     case.queue(3, 1, IPV4_TCP)
@@ -650,6 +803,7 @@ def case_review():
     case.send(3, 1, 1448, 20000)
     case.reset(CORE, mid_frame_port=3)
     case.send(3, 1, 1448, 3000)
+    cleared(case)
     case.resetup()
     case.send(3, 0, 8064, 20000)
     case.send(3, 1, 1448, 20000)
@@ -677,11 +831,13 @@ def case_reset_fabric():
     steady_traffic(case, 16000)
     case.reset(FABRIC, lengths={FABRIC: 40000}, outstanding=40)
     case.send(0, 0, 1448, 2000)
+    cleared(case)
     case.resetup()
     steady_traffic(case)
     case.quiet()
     steady_traffic(case, 16000)
     case.reset(FABRIC, mid_frame_port=1, random_phase=True)
+    cleared(case)
     case.resetup()
     steady_traffic(case)
     case.quiet()
@@ -690,15 +846,49 @@ def case_reset_fabric():
 
 def case_reset_core():
     case = Case("reset_core", 9)
-    case.watchdog(60)
+    case.watchdog(80)
     case.host(300, 50, ORDER_RANDOM)
+    cleared(case)
     setup_two_per_port(case)
+
+    # several hundred descriptors through the crossings before the reset, so no pointer is near zero
     steady_traffic(case, 16000)
+    for index in range(256):
+        case.send(index % ref.PORTS, 2 + index // ref.PORTS % 8, 1448, 0)
     case.reset(CORE, outstanding=40)
     case.send(1, 1, 1448, 2000)
+    cleared(case)
     case.resetup()
     steady_traffic(case)
     case.quiet()
+
+    # core_rst_n again as the core leaves reset, and in each of the next four fabric cycles
+    for edges in range(5):
+        steady_traffic(case, 4000)
+        case.reset(CORE, outstanding=8, again=edges)
+        cleared(case)
+        case.resetup()
+    steady_traffic(case, 4000)
+    case.quiet()
+
+    # the same with the first RESET report offered and not taken when the cause comes
+    case.rpt_ready(READY_ALWAYS, hold=1500)
+    case.reset(CORE, again=4)
+    cleared(case)
+    case.resetup()
+    steady_traffic(case, 4000)
+    case.quiet()
+
+    # the minimum length while a completion arrives in every fabric cycle
+    case.host(60, 0, ORDER_OLDEST)
+    steady_traffic(case, 16000)
+    case.wait_cycles(400)
+    case.reset(CORE, outstanding=40, completions=True)
+    cleared(case)
+    case.resetup()
+    steady_traffic(case)
+    case.quiet()
+    case.host(300, 50, ORDER_RANDOM)
 
     # the core reset asserted in each eighth of a fabric cycle while requests flow
     for phase in range(0, 1000, 125):
@@ -707,6 +897,7 @@ def case_reset_core():
         # once with the RESET report kept waiting by rpt_ready, which holds desc_ready at 0
         case.rpt_ready(READY_BURSTY if phase == 500 else READY_ALWAYS)
         case.reset(CORE, phase_ps=phase, outstanding=8, mid_frame_port=phase // 125 % 4 if phase % 250 else None)
+        cleared(case, 1)
         case.resetup()
     steady_traffic(case)
     case.quiet()
@@ -721,10 +912,12 @@ def case_reset_pll():
     steady_traffic(case, 16000)
     case.reset(REF, lengths={REF: 100000}, outstanding=40)
     case.send(2, 0, 1448, 2000)
+    cleared(case)
     case.resetup()
     steady_traffic(case, 12000)
     case.wait_cycles(1500)
     case.pll_write(ref.PLL_CFG_RESET)
+    cleared(case)
     case.resetup()
     steady_traffic(case)
     case.quiet()
@@ -733,10 +926,12 @@ def case_reset_pll():
     steady_traffic(case, 12000)
     case.wait_cycles(1000)
     case.pll_write((2 << 8) | 12)
+    cleared(case)
     case.resetup()
     steady_traffic(case)
     case.quiet()
     case.pll_write(ref.PLL_CFG_RESET)
+    cleared(case)
     case.resetup()
     steady_traffic(case)
     case.quiet()
@@ -747,11 +942,13 @@ def case_reset_min():
     case = Case("reset_min_length", 11)
     case.watchdog(40)
     case.host(200, 100, ORDER_RANDOM)
+    cleared(case)
     setup_two_per_port(case)
     for inputs in [FABRIC, CORE, REF, FABRIC | CORE | REF, CORE | REF]:
         steady_traffic(case, 10000)
         case.wait_cycles(case.rng.randrange(300, 1500))
         case.reset(inputs, random_phase=True, outstanding=40 if inputs == CORE else 0)
+        cleared(case, 1)
         case.resetup()
     steady_traffic(case)
     case.quiet()

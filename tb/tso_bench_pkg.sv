@@ -14,6 +14,7 @@ package tso_bench_pkg;
   localparam logic [7:0] OP_PROGRESS    = 8'h09;
   localparam logic [7:0] OP_NOT_YET     = 8'h0A;
   localparam logic [7:0] OP_HELD        = 8'h0B;
+  localparam logic [7:0] OP_STALLED     = 8'h0C;
 
   // settings
   localparam int SET_HOST_LATENCY = 1;

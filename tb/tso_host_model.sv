@@ -41,6 +41,8 @@ module tso_host_model
   longint tag_due [128];
   longint tag_order [128];
   int held [4];
+  longint last_request [4];
+  int port_requests [4];
   bit over_alone [4];
   bit over_shared [4];
   int outstanding_count = 0;
@@ -70,6 +72,8 @@ module tso_host_model
     for (int tag = 0; tag < 128; tag++) outstanding[tag] = 1'b0;
     for (int port = 0; port < 4; port++) begin
       held[port] = 0;
+      last_request[port] = 0;
+      port_requests[port] = 0;
       over_alone[port] = 1'b0;
       over_shared[port] = 1'b0;
     end
@@ -101,6 +105,24 @@ module tso_host_model
       end
     end
     return -1;
+  endfunction
+
+  // blocks of the port's posted sends in this epoch that were never asked for
+  function automatic int blocks_unasked(input int port);
+    int total;
+    total = 0;
+    for (int index = 0; index < send_count; index++) begin
+      if (sends[index][247:240] == 8'(port) && sends[index][255:248] == epoch && posted[sends[index][223:208]]) begin
+        logic [63:0] first;
+        logic [63:0] last;
+        first = sends[index][127:64] >> 6;
+        last = (sends[index][127:64] + 64'(sends[index][191:160]) - 64'd1) >> 6;
+        for (logic [63:0] block = first; block <= last; block++) begin
+          if (!requests_of_block.exists(block)) total++;
+        end
+      end
+    end
+    return total;
   endfunction
 
   // Segment s of the measured send is ready once every block of its payload has completed.
@@ -193,6 +215,8 @@ module tso_host_model
           late_pending = 1'b1;
         end
         held[port]++;
+        last_request[port] = now;
+        port_requests[port]++;
         outstanding_count++;
         if (outstanding_count > 128) fail("more than 128 tags in flight");
         // caps, each reported once until the port drops back under it

@@ -14,6 +14,7 @@ module tso_report_check
   int ready_mode = READY_ALWAYS;
   int ready_percent = 100;
   int ready_state = 0;
+  int hold_left = 0;
 
   logic [127:0] expected [REPORT_LINES];
   int count = 0;
@@ -166,7 +167,12 @@ module tso_report_check
     last_valid = rpt_valid;
     last_ready = rpt_ready;
     last_data = rpt_data;
-    rpt_ready <= next_ready(ready_mode, ready_percent, ready_state);
+    if (hold_left > 0) begin
+      hold_left--;
+      rpt_ready <= 1'b0;
+    end else begin
+      rpt_ready <= next_ready(ready_mode, ready_percent, ready_state);
+    end
   end
 
 endmodule

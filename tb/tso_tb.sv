@@ -272,6 +272,30 @@ module tso_tb;
     end
   end
 
+  // A RESET report is taken only with the core out of reset, at most once each time the core leaves it.
+  int reset_reports_since_release = 0;
+
+  always @(posedge mac_rst_n[0]) reset_reports_since_release = 0;
+
+  always @(posedge fabric_clk) begin
+    if (rpt_valid && rpt_ready && rpt_data[63:60] == CODE_RESET) begin
+      if (mac_rst_n != 4'hF) fail($sformatf("RESET report taken with macN_rst_n at %b", mac_rst_n));
+      reset_reports_since_release++;
+      if (reset_reports_since_release > 1) fail("two RESET reports for one end of a core reset");
+    end
+  end
+
+  // completions seen while core_rst_n is low
+  int core_low_edges = 0;
+  int core_low_completions = 0;
+
+  always @(posedge fabric_clk) begin
+    if (!core_rst_n) begin
+      core_low_edges++;
+      if (cpl_valid) core_low_completions++;
+    end
+  end
+
   // The core reset ends only when every requested block has completed.
   for (genvar port = 0; port < 4; port++) begin : g_release
     always @(posedge mac_rst_n[port]) begin
@@ -325,11 +349,13 @@ module tso_tb;
     int core_ps;
     int reference_ps;
     int phase;
+    int again;
     longint limit;
     fabric_ps = int'(data[31:0]);
     core_ps = int'(data[63:32]);
     reference_ps = int'(data[95:64]);
     phase = arg[0] ? int'(random_below(1000)) : int'(data[111:96]);
+    again = int'(data[127:125]);
 
     // wait for the state the case asks for
     limit = fabric_cycles + 10000;
@@ -344,6 +370,8 @@ module tso_tb;
     $display("NOTE %0t reset: fabric %0d ps, core %0d ps, ref %0d ps, %0d ps after a fabric edge, %0d outstanding",
              $time, fabric_ps, core_ps, reference_ps, phase, u_host.outstanding_count);
     begin_reset(fabric_ps > 0 ? 1 : (reference_ps > 0 ? 20 : 5));
+    core_low_edges = 0;
+    core_low_completions = 0;
     fork
       if (fabric_ps > 0) begin
         fabric_rst_n = 1'b0;
@@ -361,6 +389,48 @@ module tso_tb;
         ref_rst_n = 1'b1;
       end
     join
+    if (data[124]) begin
+      if (core_low_edges < 15 || core_low_completions != core_low_edges) begin
+        fail($sformatf("completions in only %0d of the %0d fabric cycles of core_rst_n low", core_low_completions,
+                       core_low_edges));
+      end else begin
+        $display("NOTE %0t a completion in each of the %0d fabric cycles of core_rst_n low", $time, core_low_edges);
+      end
+    end
+    if (again > 0) reset_again(again - 1);
+  endtask
+
+  // core_rst_n again for its minimum length, a number of fabric edges after the core leaves reset
+  task automatic reset_again(input int edges);
+    realtime deadline;
+    deadline = $realtime + 20000.0;
+    while (mac_rst_n[0] !== 1'b0 && $realtime < deadline) #0.05;
+    while (mac_rst_n[0] !== 1'b1 && $realtime < deadline) #0.05;
+    if ($realtime >= deadline) begin
+      fail("the core did not leave reset before core_rst_n was to come again");
+      return;
+    end
+    repeat (edges) @(posedge fabric_clk);
+    #0.2;
+    $display("NOTE %0t core_rst_n again %0d fabric edges after macN_rst_n rose", $time, edges);
+    core_rst_n = 1'b0;
+    #16.0;
+    core_rst_n = 1'b1;
+    if (mac_rst_n != 4'h0) begin
+      fail($sformatf("core_rst_n during the release left macN_rst_n at %b", mac_rst_n));
+      return;
+    end
+
+    // The fabric closes before the core reset, so the first RESET report can no longer be taken. If it
+    // was, this reset needs a report of its own.
+    if (u_reports.resets_taken >= u_reports.resets_expected) begin
+      u_reports.resets_expected++;
+      closing = 1'b1;
+      ports_quiet = 1'b1;
+      requests_quiet = 1'b1;
+      quiet_from = fabric_cycles;
+      mac_reset_seen = '0;
+    end
   endtask
 
   // descriptor driver
@@ -501,6 +571,28 @@ module tso_tb;
     end
   endtask
 
+  // A port's lane has stopped once the port, having asked for blocks since this step began, asks for
+  // nothing more and holds no block at the host.
+  task automatic wait_stalled(input int port, input longint idle, input longint cycles);
+    longint limit;
+    int requests_before;
+    limit = fabric_cycles + cycles;
+    requests_before = u_host.port_requests[port];
+    while (fabric_cycles < limit && !(u_host.port_requests[port] > requests_before && u_host.held[port] == 0
+                                      && u_host.now - u_host.last_request[port] >= idle)) begin
+      @(posedge fabric_clk);
+    end
+    if (fabric_cycles >= limit) begin
+      fail($sformatf("port %0d still fetching after %0d cycles with its output held", port, cycles));
+    end else begin
+      $display("NOTE %0t port %0d stalled after %0d requests: none for %0d cycles, %0d blocks not yet asked for",
+               $time, port, u_host.port_requests[port] - requests_before, idle, u_host.blocks_unasked(port));
+      if (u_host.blocks_unasked(port) == 0) begin
+        fail($sformatf("port %0d asked for every block, so its lane never stopped", port));
+      end
+    end
+  endtask
+
   task automatic wait_quiet();
     longint stable;
     stable = 0;
@@ -566,6 +658,7 @@ module tso_tb;
             SET_RPT_READY: begin
               u_reports.ready_mode = int'(data[7:0]);
               u_reports.ready_percent = int'(data[15:8]);
+              u_reports.hold_left = int'(data[47:16]);
             end
             SET_RDREQ_READY: begin
               u_host.ready_mode = int'(data[7:0]);
@@ -589,6 +682,7 @@ module tso_tb;
           if (u_reports.seen[argument[15:0]]) fail($sformatf("report %h came too late to show progress",
                                                              argument[15:0]));
         end
+        OP_STALLED: wait_stalled(int'(argument[1:0]), longint'(data[31:0]), longint'(data[63:32]));
         OP_HELD: begin
           if (mac_hold(int'(argument[1:0])) == 0) fail($sformatf("port %0d hold ended too early", argument[1:0]));
         end
@@ -667,8 +761,14 @@ module tso_tb;
         2: begin finish = u_mac2.measured_end; idle = u_mac2.idle_waiting; end
         default: begin finish = u_mac3.measured_end; idle = u_mac3.idle_waiting; end
       endcase
-      $display("FIGURE send64k_cycles %0d", finish - start);
-      $display("FIGURE send64k_idle_cycles %0d", idle);
+      // The figures come from the workload; other runs hold their measured send to the same bound.
+      if (test_name == "workload") begin
+        $display("FIGURE send64k_cycles %0d", finish - start);
+        $display("FIGURE send64k_idle_cycles %0d", idle);
+      end else begin
+        $display("NOTE 64 KB send on port %0d: %0d cycles, %0d idle with a segment waiting", port, finish - start,
+                 idle);
+      end
       // The output may idle with a segment waiting for at most the goal's slack over 4,257 frame words.
       if (idle > 4500 - 4257) fail($sformatf("port %0d idle %0d cycles with a segment waiting", port, idle));
     end

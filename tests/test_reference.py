@@ -150,9 +150,43 @@ class Intake(unittest.TestCase):
         self.assertEqual(self.model.core_reset().encode() >> 60, ref.RESET)
         self.assertEqual(self.code(ref.send_descriptor(2, 3, 64, 100, 0, 12)), [ref.NO_SETUP])
 
+    def test_half_a_setting_after_reset(self):
+        # A setup alone or a template alone since the reset is refused; both together are accepted.
+        self.model.core_reset()
+        self.model.packet(ref.queue_setup(2, 3, ref.Setup(0, 54, 14, 34), 13))
+        self.assertEqual(self.code(ref.send_descriptor(2, 3, 64, 100, 0, 14)), [ref.NO_SETUP])
+        self.model.packet(ref.template_write(2, 17, ipv4_tcp_template(0x10), 15))
+        self.assertEqual(self.code(ref.send_descriptor(2, 17, 64, 100, 0, 16)), [ref.NO_SETUP])
+        self.model.packet(ref.template_write(2, 3, ipv4_tcp_template(0x10), 17))
+        self.assertEqual(self.code(ref.send_descriptor(2, 3, 64, 100, 0, 18)), [ref.DONE])
+
+    def test_busy_queue_keeps_its_setting(self):
+        # A template and a setup refused BUSY change neither the running send nor the next one.
+        _, before, _ = self.model.packet(ref.send_descriptor(2, 3, 64, 100, 0x4000, 19))
+        self.assertEqual(self.code(ref.template_write(2, 3, ipv4_tcp_template(0x99), 20)), [ref.BUSY])
+        self.assertEqual(self.code(ref.queue_setup(2, 3, ref.Setup(7, 74, 14, 54, ipv6=True), 21)), [ref.BUSY])
+        self.model.finish(2, 3)
+        _, after, _ = self.model.packet(ref.send_descriptor(2, 3, 64, 100, 0x4000, 22))
+        self.assertEqual([frame.data for frame in after], [frame.data for frame in before])
+
     def test_report_layout(self):
         word = ref.Report(ref.DONE, 3, 63, 0xBEEF, 45, 2, 1).encode()
         self.assertEqual(word, 0x0FF02D002001BEEF)
+
+
+class Cookies(unittest.TestCase):
+    def test_every_bit_varies_on_every_port(self):
+        # The generator spreads packets over the ports in turn; each port's cookies must still vary in
+        # every bit, and no cookie may repeat or be 0, which the RESET report carries.
+        import make_cases
+        case = make_cases.Case("cookies", 1)
+        cookies = [case.next_cookie() for _ in range(4096)]
+        self.assertEqual(len(set(cookies)), len(cookies))
+        self.assertNotIn(0, cookies)
+        for port in range(ref.PORTS):
+            own = cookies[port::ref.PORTS][:64]
+            for bit in range(16):
+                self.assertEqual({(cookie >> bit) & 1 for cookie in own}, {0, 1}, (port, bit))
 
 
 if __name__ == "__main__":
