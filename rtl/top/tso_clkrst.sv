@@ -54,7 +54,7 @@ module tso_clkrst (
   state_t state;
   state_t state_next;
 
-  logic pll_clk_gated;
+  logic core_root;
   logic lock_pll;
   logic core_request_n;
   logic ref_request_n;
@@ -90,28 +90,30 @@ module tso_clkrst (
     .clk_out        (clk_ref)
   );
 
-  // The lock goes through a reset synchronizer on the PLL clock, so that the
+  // The test clock is selected ahead of the lock synchronizer and the gate,
+  // so that both are clocked in shift as well.
+  tso_clock_mux u_core_clock_mux (
+    .clk_functional (pll_clk),
+    .clk_test       (test_clk),
+    .test_mode      (test_mode),
+    .clk_out        (core_root)
+  );
+
+  // The lock goes through a reset synchronizer on the core root, so that the
   // gate closes at once when lock falls, even with the PLL clock stopped, and
   // opens only on an edge of the clock it gates.
   tso_reset_sync u_lock_sync (
-    .clk       (pll_clk),
+    .clk       (core_root),
     .rst_in_n  (pll_lock),
     .test_mode (test_mode),
     .rst_out_n (lock_pll)
   );
 
   tso_clock_gate u_core_clock_gate (
-    .clk_in      (pll_clk),
+    .clk_in      (core_root),
     .enable      (lock_pll),
     .test_enable (test_mode),
-    .clk_out     (pll_clk_gated)
-  );
-
-  tso_clock_mux u_core_clock_mux (
-    .clk_functional (pll_clk_gated),
-    .clk_test       (test_clk),
-    .test_mode      (test_mode),
-    .clk_out        (clk_core)
+    .clk_out     (clk_core)
   );
 
   // fabric domain synchronizers
