@@ -1,0 +1,203 @@
+# Power grid of tso_top, with VDDA to the PLL alone
+
+source flow/lib/setup.tcl
+open_stage $flow_results/2_1_floorplan.odb
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# Pin shapes of an R0 instance on one layer, as {x1 y1 x2 y2} in microns
+proc pin_shapes {inst pin_name layer_name} {
+  lassign [$inst getLocation] origin_x origin_y
+  set shapes {}
+  foreach mpin [[[$inst getMaster] findMTerm $pin_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne $layer_name} continue
+      set corners [list [expr {$origin_x + [$box xMin]}] [expr {$origin_y + [$box yMin]}] \
+        [expr {$origin_x + [$box xMax]}] [expr {$origin_y + [$box yMax]}]]
+      lappend shapes [lmap value $corners { microns $value }]
+    }
+  }
+  return $shapes
+}
+
+set plls [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "core_pll"} continue
+  set inst
+}]
+if {[llength $plls] != 1 || [[lindex $plls 0] getOrient] ne "R0"} {
+  error "expected one core_pll placed R0"
+}
+set pll [lindex $plls 0]
+set pll_box [$pll getBBox]
+
+# Supply nets
+# VDDA reaches only the PLL. It stays out of the voltage domain, so the core
+# grid never carries it.
+foreach {name type} {VDD POWER VSS GROUND VDDA POWER} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  $net setSpecial
+  $net setSigType $type
+}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDA -inst_pattern "^[$pll getName]\$" -pin_pattern {^VDDA$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Rails on M1 and M2, M5 straps down to them, and M8 and M9 straps over the
+# whole L. The notch and the PLL outline are routing blockages, so every
+# strap stops at their edges and no VDD strap crosses the PLL.
+set core_x [microns [[$block getCoreArea] xMin]]
+
+# The PLL's signal lanes leave its keep-out eastward on M4 and turn up just
+# outside it, so the M5 straps stand midway between the keep-out's east
+# edge and the next strap, never on it.
+set keepout {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] <= [$pll_box xMin] && [$box xMax] >= [$pll_box xMax]
+      && [$box yMin] <= [$pll_box yMin] && [$box yMax] >= [$pll_box yMax]} {
+    set keepout $box
+  }
+}
+if {$keepout eq ""} {
+  error "no placement blockage holds the PLL"
+}
+set m5_width 0.12
+set m5_pitch 10.8
+set m5_offset [expr {fmod([microns [$keepout xMax]] + $m5_pitch / 4 - $core_x, $m5_pitch)}]
+
+set m8_width 1.6
+set m8_pitch 20.0
+
+# One M9 VSS strap runs down the middle of the PLL's VSS pin and joins the
+# PLL's ground to the grid straight through the keep-out. The VDD straps on
+# either side, 20 um away, fall on the PLL's obstruction and stop short.
+set m9_width 2.0
+set m9_pitch 40.0
+set vss_pin [lindex [pin_shapes $pll VSS M9] 0]
+set vss_centre [expr {([lindex $vss_pin 0] + [lindex $vss_pin 2]) / 2}]
+set m9_offset [expr {fmod($vss_centre - $core_x, $m9_pitch)}]
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] \
+  -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset $m9_offset -starts_with GROUND
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# The via stack from M5 to M8 and every via between M8 and M9 take a cut
+# pitch of their own, or the V6 and V8 cuts stand closer than the rules allow.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Register files
+# Their supply pins are M4 bars across the full width, crossed here by
+# dense M5 straps that the core's M8 straps pick up.
+define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M8} -cut_pitch 0.078
+
+# Partitions
+# A partition's supply pins are M6 straps. M7 straps across them join them
+# to the top's M8 straps.
+define_pdn_grid -name partition -macro -cells tso_port -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.078
+
+pdngen
+set m9 [$tech findLayer M9]
+
+# PLL ground
+# pdngen stops every strap short of a macro that has no grid of its own, so
+# the VSS strap under the PLL is carried on by hand across the keep-out and
+# the whole VSS pin.
+set vss [$block findNet VSS]
+set strap_x1 [ord::microns_to_dbu [expr {$vss_centre - $m9_width / 2}]]
+set strap_x2 [ord::microns_to_dbu [expr {$vss_centre + $m9_width / 2}]]
+set strap_end {}
+foreach swire [$vss getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box xMin] != $strap_x1 || [$box yMax] > [$pll_box yMin]} {
+      continue
+    }
+    if {$strap_end eq "" || [$box yMax] > $strap_end} {
+      set strap_end [$box yMax]
+    }
+  }
+}
+if {$strap_end eq ""} {
+  error "no M9 VSS strap runs under the PLL's VSS pin"
+}
+set wire [odb::dbSWire_create $vss ROUTED]
+set overlap [ord::microns_to_dbu $m9_width]
+odb::dbSBox_create $wire $m9 $strap_x1 [expr {$strap_end - $overlap}] $strap_x2 [$pll_box yMax] STRIPE
+
+# Bumps
+# VDD and VSS are fed from bumps on the M9 straps, each a block pin 10 um
+# long on its strap. Each rail's bumps lie on a 40 um grid, and the two
+# grids are 20 um apart along the straps. The VSS bumps on the strap over
+# the PLL come down on its VSS pin, beside the VDDA bumps.
+set bump_length 10.0
+set bump_pitch 40.0
+set die_top [microns [[$block getDieArea] yMax]]
+
+proc add_bump {bterm x1 y1 x2 y2} {
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $::m9 {*}[lmap value [list $x1 $y1 $x2 $y2] { ord::microns_to_dbu $value }]
+  $bpin setPlacementStatus FIRM
+}
+
+foreach {name first_y} {VDD 20.0 VSS 40.0} {
+  set net [$block findNet $name]
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  set count 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+      lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }] x1 y1 x2 y2
+      for {set y $first_y} {$y < $die_top} {set y [expr {$y + $bump_pitch}]} {
+        if {$y - $bump_length / 2 < $y1 || $y + $bump_length / 2 > $y2} continue
+        add_bump $bterm $x1 [expr {$y - $bump_length / 2}] $x2 [expr {$y + $bump_length / 2}]
+        incr count
+      }
+    }
+  }
+  puts "$name bumps: $count"
+}
+
+# VDDA
+# VDDA has two block pins, one on each of the PLL's own VDDA pins, where its
+# two dedicated bumps land. Nothing else carries VDDA. (A special wire drawn
+# over the PLL's pins instead left the router with no access point on the
+# PLL's signal pins.)
+set vdda [$block findNet VDDA]
+set vdda_pin [odb::dbBTerm_create $vdda VDDA]
+$vdda_pin setSigType POWER
+$vdda_pin setIoType INOUT
+foreach shape [pin_shapes $pll VDDA M9] {
+  lassign $shape x1 y1 x2 y2
+  set y [expr {($y1 + $y2) / 2}]
+  add_bump $vdda_pin $x1 [expr {$y - $bump_length / 2}] $x2 [expr {$y + $bump_length / 2}]
+}
+
+save_stage $flow_stage
+report_stage $flow_stage
+finish_stage $flow_stage {sdc macros supplies}
