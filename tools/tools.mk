@@ -19,8 +19,14 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
 # Layout
-# The scripts keep to OpenROAD's commands, so the layout tool only runs them.
-PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -no_init -exit
+# The scripts keep to OpenROAD's commands, so the layout tool only runs them. Steps that
+# need laypnr's own commands find them in the hooks file.
+PNR_HOOKS := tools/pnr_hooks.tcl
+PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(THREADS) -no_splash -no_init -exit
+
+# Simulation
+# tools/sim.sh TOP FILELIST LOG: one four-state run, cell models without their specify blocks.
+SIM_RUN = tools/sim.sh
 
 # Equivalence
 # tools/equiv.sh FOLDER TOP NETLIST: the reference, the job and the proof, in the real folder.

@@ -1,0 +1,18 @@
+# laypnr's own commands and options, for the layout steps that call flow_hook
+
+# Tree limits that OpenROAD's builder lacks: slew at the register clock pins, and all skew,
+# without which laypnr spends skew on timing
+proc hook_clock_tree_options {} {
+  return [list -max_slew $::clock_max_slew -max_skew $::clock_max_skew]
+}
+
+# Setup and hold repair on extracted wires, rerouting and extracting again after each round
+proc hook_routed_repair {setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $::env(KIT_RC_RULES)]
+}
+
+# Opens, dead ends and loops in the wiring, by metal alone
+proc hook_wiring_faults {} {
+  return [check_wiring]
+}
