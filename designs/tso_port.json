@@ -37,7 +37,39 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "tso_tb",
+    "files": [
+      "rtl/common/tso_regfile_128x64.sv",
+      "rtl/top/tso_*.sv",
+      "tb/models/core_pll.sv",
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/tso_bench_pkg.sv",
+      "tb/tso_host_model.sv",
+      "tb/tso_mac_model.sv",
+      "tb/tso_report_check.sv",
+      "tb/tso_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=ipv6_udp +seed=2",
+      "+test=poison +seed=3",
+      "+test=mss_limits +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=errors +seed=6",
+      "+test=review_cases +seed=7",
+      "+test=reset_fabric +seed=8",
+      "+test=reset_core +seed=9",
+      "+test=reset_ref_pll +seed=10",
+      "+test=reset_min_length +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+    ],
+    "instance": "dut.u_port0"
+  },
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [

@@ -31,10 +31,10 @@ sdc = ["constraints/tso_port.shift.sdc"]
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched into four chains after global placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and stitched into four chains after global placement; the RTL ties scan_out low; test_mode and scan_en are 0 in functional operation, and the shift mode is tested by the scan shift simulation"
 
 # Port budgets of the partition
 # The top keeps 300 ps on the band interfaces, whose far ends are registers in its band,
@@ -62,6 +62,14 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Registers that synthesis renames
+# Synthesis names the bits of the header rewriter's unpacked field array (read_field, 16
+# lanes of 4 bits) by lane and bit, which the RTL check reads as one flat vector and pairs
+# only in part. Equivalence checking of the placed netlist with the RTL proves them.
+[[retimed]]
+registers = ["u_hdr.read_field"]
+reason = "synthesis names the bits of the unpacked array read_field by lane and bit; equivalence checking of the placed netlist with the RTL proves them"
 
 # Asynchronous input
 [[crossing]]

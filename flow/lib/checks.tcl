@@ -100,6 +100,43 @@ proc check_supplies {legal} {
   return $faults
 }
 
+# Port registers lie within the window around the mean clock arrival at every corner
+proc check_clock {} {
+  if {![info exists ::flow_clock_offset]} {
+    return [list "no clock tree report"]
+  }
+  if {$::flow_clock_offset > $::clock_port_window} {
+    return [list [format "a port register is %.1f ps from the mean clock arrival, over %.1f" \
+      $::flow_clock_offset $::clock_port_window]]
+  }
+  return {}
+}
+
+# The routed design is free of router and antenna violations, and of wiring faults where the
+# layout tool counts them
+proc check_routing {} {
+  set faults {}
+  foreach {name label} {flow_drc_count "router violations" flow_antenna_count "antenna violations"} {
+    if {![info exists ::$name]} {
+      lappend faults "$label not counted"
+    } elseif {[set ::$name] > 0} {
+      lappend faults "[set ::$name] $label"
+    }
+  }
+  if {[info exists ::flow_wiring_faults] && $::flow_wiring_faults > 0} {
+    lappend faults "$::flow_wiring_faults wiring faults"
+  }
+  return $faults
+}
+
+# Violations listed in a report of the router's checker
+proc drc_count {report} {
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
 # Runs the checks named, writes STAGE.checks.rpt and stops the stage on a fault
 proc finish_stage {stage checks} {
   set report [open $::flow_reports/$stage.checks.rpt w]
@@ -111,6 +148,8 @@ proc finish_stage {stage checks} {
       macros { set faults [check_macros] }
       supplies { set faults [check_supplies 0] }
       supplies_legal { set faults [check_supplies 1] }
+      clock { set faults [check_clock] }
+      routing { set faults [check_routing] }
       default { error "unknown check $check" }
     }
     if {[llength $faults]} {

@@ -4,6 +4,13 @@ set kit_site asap7sc7p5t
 set kit_tap TAPCELL_ASAP7_75t_R
 set kit_buffer BUFx4_ASAP7_75t_R
 set kit_tracks $::env(KIT_PLATFORM)/openRoad/make_tracks.tcl
+# Each threshold flavour has its own implant, so a gap takes fill of its neighbours' flavour.
+set kit_fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend kit_fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # Technology, cells and macros
 proc read_kit_lef {} {
@@ -17,6 +24,16 @@ proc read_kit_lef {} {
 proc read_kit_liberty {} {
   foreach lib $::env(KIT_SLOW_LIBS) {
     read_liberty $lib
+  }
+}
+
+# Several corners, named slow, typical and fast after their library lists
+proc read_kit_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(KIT_[string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 

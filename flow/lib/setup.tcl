@@ -14,6 +14,18 @@ source flow/lib/save.tcl
 source flow/lib/scan.tcl
 source flow/$flow_block/setup.tcl
 
+# Steps that need commands of the layout tool beyond OpenROAD's call flow_hook, which runs
+# the tool's own hook of that name if PNR_HOOKS brings one and returns its result.
+proc flow_hook {name args} {
+  if {[info commands ::hook_$name] eq ""} {
+    return {}
+  }
+  return [::hook_$name {*}$args]
+}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 # Constraints
 # Every query of the SDC is watched while it is read, so that a name that matches nothing
 # fails the stage's checks instead of leaving a warning in the log.
@@ -57,10 +69,26 @@ proc open_netlist {netlist} {
   set_kit_rules
 }
 
-# A stage from the database of the one before
-proc open_stage {odb} {
+# A stage from the database of the one before, at the slow corner or at the corners named.
+# Behind the clock tree the constraints wait for the parasitics: see read_constraints_on_tree.
+proc open_stage {odb {corners {}}} {
+  if {[llength $corners]} {
+    read_kit_corners $corners
+    read_db $odb
+    set_kit_rules
+    return
+  }
   read_kit_liberty
   read_db $odb
   read_constraints
   set_kit_rules
+}
+
+# Constraints on the built tree. The port delays count from the register nearest the mean
+# clock arrival, which the SDC finds once ::clock_tree_built is set, so parasitics must be
+# in place before this.
+proc read_constraints_on_tree {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
 }

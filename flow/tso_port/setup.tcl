@@ -46,3 +46,32 @@ set flow_free_inputs {scan_en}
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+# Leaves aim at 50 ps at the slow corner, which keeps every register clock pin well under
+# the 60 ps limit at the typical one. Port registers must stay within 30 ps of the mean
+# arrival, so the tree's own skew is held to 20 ps. The wires are estimated on M5, where
+# most of the tree is routed. LVT buffers take the insertion delay from about 350 to 290 ps
+# at the slow corner, and with it the part of the 5% derates that hold repair must cover.
+set clock_name clk_core
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_slew 50
+set clock_max_skew 20
+set clock_estimate_layer M5
+set clock_port_window 30.0
+set clock_port_inputs {desc_* rdreq_ready lane_* rpt_ready tx_ready scan_in*}
+set clock_port_outputs {desc_ready rdreq_valid rdreq_data* lane_credit rpt_valid rpt_data* tx_* scan_out*}
+
+# Timing repair
+# The SRAMs ask 50 ps of hold at every input. The hold margin covers the few ps that flat
+# timing at the top reads worse than the block alone. Every further ps costs about 300
+# hold buffers at the fast corner, where many register-to-register paths end within 15 ps.
+set setup_margin 10.0
+set hold_margin 6.0
+
+# Routing
+# A fifth of each layer's tracks is kept back in global routing for the detailed router's
+# detours around pins and vias. With a quarter, two gcells at the SRAM pin channels and the
+# frame pins ended one track over.
+set route_layer_adjustment 0.20

@@ -1,0 +1,6 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+tso_port-first-pass-1,e51a7f0+,tso_port,signoff,37.5,0,6.3,0,0,5569.3,SIGNOFF FAIL: rtl (read_field naming) and ir (VSS 0.546%) and mutants (80%)
+tso_port-first-pass-2,e51a7f0+,tso_port,signoff,25.2,0,7.5,0,0,5555.3,SIGNOFF OPEN: mutants 83% pending; M5 straps at 2.7 um and read_field under [[retimed]]
+tso_port-first-pass-3,e51a7f0+,tso_port,signoff,25.2,0,7.5,0,0,5555.3,SIGNOFF OPEN: mutants 83% pending; same layout as run 2 and record passed
+tso_port-first-pass-4,f32ad74+,tso_port,signoff,32.7,0,7.3,0,0,5554.3,SIGNOFF OPEN: mutants 83% pending; global route keeps a fifth of the tracks and no gcell is over
+tso_port-first-pass-5,f32ad74+,tso_port,signoff,32.7,0,7.3,0,0,5554.3,SIGNOFF PASS: bench entry takes all eleven runs of the top bench and mutants 30 of 30
