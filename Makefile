@@ -38,6 +38,14 @@ export KIT_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)
 export KIT_MACRO_LEFS := $(foreach macro,$(KIT_MACROS),$(PLATFORM)/lef/$(macro).lef)
 export KIT_SLOW_LIBS := $(call kit_libs,SS) $(foreach macro,$(KIT_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
 
+# Typical (TT, 0.7 V, 25 C) and fast (FF, 0.77 V, 0 C) corners, from the clock tree on. The
+# SRAMs have one typical view, which serves every corner.
+export KIT_TYPICAL_LIBS := $(call kit_libs,TT) $(foreach macro,$(KIT_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+export KIT_FAST_LIBS := $(call kit_libs,FF) $(foreach macro,$(KIT_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+export KIT_RC_RULES := $(PLATFORM)/rcx_patterns.rules
+export KIT_LAYERS := $(PLATFORM)/KLayout/asap7.lyt
+export KIT_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # Cells that no step may choose: the platform's weak and narrow cells, the full adder (its
 # carry took 90 ps a stage at the slow corner in the checksum trees, 35 ps of placed slack),
 # scan flops (swapped in by the layout), clock gates (only the RTL places them), the
@@ -122,6 +130,84 @@ $(PORT_DIR)/stamps/place: FORCE | $(PORT_DIR)/3_1_global.odb
 $(PORT_DIR)/3_2_place.odb: $(PORT_DIR)/stamps/place
 	$(call pnr,flow/$(PORT)/place.tcl,3_2_place,FLOW_STEP=detail)
 
+# 4 Clock tree and timing repair at the slow and fast corners
+PNR_CORNER_SETTINGS = $(PNR_SETTINGS) $(KIT_FAST_LIBS) $(KIT_TYPICAL_LIBS) $(KIT_RC_RULES)
+
+$(PORT_DIR)/stamps/cts: FORCE | $(PORT_DIR)/3_2_place.odb
+	$(call stamp,$@,$(PORT_DIR)/3_2_place.odb $(PORT_SDC) $(FLOW_LIB) $(PORT_SETUP) flow/$(PORT)/cts.tcl $(PNR_HOOKS),$(PNR_CORNER_SETTINGS))
+
+$(PORT_DIR)/4_1_cts.odb: $(PORT_DIR)/stamps/cts
+	$(call pnr,flow/$(PORT)/cts.tcl,4_1_cts)
+
+# 5 Routing: global route and repair, detailed route and repair, then fill, checks and
+# extraction. The final DEF is what sign-off reads.
+$(PORT_DIR)/stamps/grt: FORCE | $(PORT_DIR)/4_1_cts.odb
+	$(call stamp,$@,$(PORT_DIR)/4_1_cts.odb $(PORT_SDC) $(FLOW_LIB) $(PORT_SETUP) flow/$(PORT)/route.tcl $(PNR_HOOKS),$(PNR_CORNER_SETTINGS))
+
+$(PORT_DIR)/5_1_grt.odb: $(PORT_DIR)/stamps/grt
+	$(call pnr,flow/$(PORT)/route.tcl,5_1_grt,FLOW_STEP=global)
+
+$(PORT_DIR)/stamps/route: FORCE | $(PORT_DIR)/5_1_grt.odb
+	$(call stamp,$@,$(PORT_DIR)/5_1_grt.odb $(PORT_SDC) $(FLOW_LIB) $(PORT_SETUP) flow/$(PORT)/route.tcl $(PNR_HOOKS),$(PNR_CORNER_SETTINGS))
+
+$(PORT_DIR)/5_2_route.odb: $(PORT_DIR)/stamps/route
+	$(call pnr,flow/$(PORT)/route.tcl,5_2_route,FLOW_STEP=detail)
+
+$(PORT_DIR)/stamps/final: FORCE | $(PORT_DIR)/5_2_route.odb
+	$(call stamp,$@,$(PORT_DIR)/5_2_route.odb $(PORT_SDC) $(FLOW_LIB) $(PORT_SETUP) flow/$(PORT)/route.tcl $(PNR_HOOKS),$(PNR_CORNER_SETTINGS))
+
+$(PORT_DIR)/6_final.odb: $(PORT_DIR)/stamps/final
+	$(call pnr,flow/$(PORT)/route.tcl,6_final,FLOW_STEP=final)
+
+# 6 GDS: the final DEF with the kit's cell layouts. The SRAMs have no layout in the kit and
+# stay empty, as black boxes.
+GDS_SCRIPT := flow/stream_gds.py
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+$(PORT_DIR)/stamps/gds: FORCE | $(PORT_DIR)/6_final.odb
+	$(call stamp,$@,$(PORT_DIR)/6_final.def $(GDS_SCRIPT) $(KIT_LAYERS) $(KIT_CELL_GDS),$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS))
+
+$(PORT_DIR)/6_final.gds: $(PORT_DIR)/stamps/gds
+	$(PYTHON_KLAYOUT) $(GDS_SCRIPT) --def $(PORT_DIR)/6_final.def --layers $(KIT_LAYERS) \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --gds $(KIT_CELL_GDS) \
+	  --allow-empty 'fakeram.*' --out $@ > $(PORT_DIR)/logs/6_final_gds.log 2>&1 \
+	  || { cat $(PORT_DIR)/logs/6_final_gds.log; exit 1; }
+
+# Hand-off views for the top: the LEF abstract, timing views at SS, TT and FF, each from a
+# session of its own, and the GDS under the partition's name
+PORT_VIEWS := $(PORT_DIR)/$(PORT).lef $(foreach corner,ss tt ff,$(PORT_DIR)/$(PORT)_$(corner).lib)
+
+$(PORT_DIR)/stamps/views: FORCE | $(PORT_DIR)/6_final.odb
+	$(call stamp,$@,$(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.spef $(PORT_SDC) $(FLOW_LIB) $(PORT_SETUP) flow/$(PORT)/abstract.tcl,$(PNR_CORNER_SETTINGS))
+
+$(PORT_DIR)/$(PORT).lef: $(PORT_DIR)/stamps/views
+	$(call pnr,flow/$(PORT)/abstract.tcl,views_lef,FLOW_VIEW=lef)
+
+$(PORT_DIR)/$(PORT)_%.lib: $(PORT_DIR)/stamps/views
+	$(call pnr,flow/$(PORT)/abstract.tcl,views_$*,FLOW_VIEW=$*)
+
+$(PORT_DIR)/$(PORT).gds: $(PORT_DIR)/6_final.gds
+	cp $< $@
+
+# Layout picture of the routed partition from the final DEF
+PICTURE_SCRIPT := flow/picture.tcl
+
+$(PORT_DIR)/stamps/picture: FORCE | $(PORT_DIR)/6_final.odb
+	$(call stamp,$@,$(PORT_DIR)/6_final.def $(PICTURE_SCRIPT),$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS))
+
+runs/$(PORT).png: $(PORT_DIR)/stamps/picture
+	mkdir -p $(dir $@)
+	PICTURE_DEF=$(PORT_DIR)/6_final.def PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -no_init -exit $(PICTURE_SCRIPT) > $(PORT_DIR)/logs/picture.log 2>&1 \
+	  || { tail -20 $(PORT_DIR)/logs/picture.log; exit 1; }
+
+# Sign-off of the routed partition, in full. Its reports go to $(BUILD)/signoff/$(PORT).
+.PHONY: signoff-port
+# SIGNOFF_ARGS=--record renews the partition's row in runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff-port: $(PORT_DIR)/6_final.gds $(PORT_VIEWS)
+	signoff run signoff/$(PORT).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(PORT_DIR)/logs/signoff.log
+
 # Floorplan and scan targets of the placed partition
 $(PORT_DIR)/stamps/floorplan_check: FORCE | $(PORT_DIR)/3_1_global.odb
 	$(call stamp,$@,$(PORT_DIR)/3_1_global.def $(PORT_DIR)/reports/flow_settings.json scripts/check_floorplan.py,)
@@ -158,6 +244,19 @@ check-stage-bad: $(PORT_DIR)/3_1_global.odb
 	done < tests/cases/stage_checks_bad/expected.txt
 	@echo "the stage checks refused the planted faults as expected"
 
+# The routing and clock checks must refuse a routed partition with a short and a late port
+# register planted.
+.PHONY: check-route-bad
+check-route-bad: $(PORT_DIR)/6_final.odb
+	@rm -f $(PORT_DIR)/reports/route_faults.checks.rpt
+	@if FLOW_BLOCK=$(PORT) FLOW_RESULTS=$(PORT_DIR) FLOW_SDC='$(PORT_SDC)' FLOW_STAGE=route_faults \
+	    $(PNR_RUN) tests/cases/route_checks_bad/faults.tcl > $(PORT_DIR)/logs/route_faults.log 2>&1; then \
+	  echo "the routing checks passed a faulty partition"; exit 1; fi
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(PORT_DIR)/reports/route_faults.checks.rpt || { echo "missed: $$expected"; exit 1; }; \
+	done < tests/cases/route_checks_bad/expected.txt
+	@echo "the routing checks refused the planted faults as expected"
+
 # Equivalence of the last CI netlist with the RTL
 # The netlist is compared in functional mode: scan_en and test_mode are held at 0, and the
 # scan outputs, which the RTL ties low, are left out on both sides.
@@ -178,9 +277,280 @@ early-port: $(PORT_DIR)/3_1_global.odb
 	signoff run signoff/$(PORT).toml -D build=$(BUILD) --early $(PORT_DIR)/3_1_global.def
 
 # Targets
-.PHONY: synth-port place-port ci-port ci
+.PHONY: synth-port place-port cts-port route-port gds-port abstract-port picture-port ci-port ci
 synth-port: $(PORT_DIR)/1_synth.v
 place-port: $(PORT_DIR)/3_2_place.odb
+cts-port: $(PORT_DIR)/4_1_cts.odb
+route-port: $(PORT_DIR)/6_final.odb
+gds-port: $(PORT_DIR)/6_final.gds
+abstract-port: $(PORT_VIEWS) $(PORT_DIR)/$(PORT).gds
+picture-port: runs/$(PORT).png
 ci-port: $(PORT_DIR)/3_1_global.odb $(PORT_DIR)/reports/floorplan_check.rpt check-floorplan-bad check-stage-bad \
   $(PORT_DIR)/eq/report.json
 ci: ci-port early-port
+
+include flow/tso_top/rules.mk
+
+# Project checks
+# What sign-off does not measure: scan shift, four-state outputs after reset, the SLVT share,
+# the top floorplan and PLL keep-out, the IR drop split between the levels, clock arrival at
+# port registers across both levels, and flat timing. Each check reads the latest layout of
+# each level and fails, naming the file, where that layout is not built yet. Each -bad twin
+# runs the check on small faulty inputs from tests/cases/ and passes only when it fails as
+# expected. Reports go to $(CHECKS_DIR).
+CHECKS_DIR := $(BUILD)/checks
+CHECK_THREADS ?= 4
+CHECK_TOP := tso_top
+CHECK_TOP_DIR ?= $(BUILD)/$(CHECK_TOP)
+CHECK_PORT_NETLIST ?= $(PORT_DIR)/6_final.v
+CHECK_PORT_DEF ?= $(PORT_DIR)/6_final.def
+CHECK_PORT_SPEF ?= $(PORT_DIR)/6_final.spef
+CHECK_PORT_LEF ?= $(PORT_DIR)/$(PORT).lef
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_DIR)/final.v
+CHECK_TOP_DEF ?= $(CHECK_TOP_DIR)/final.def
+CHECK_TOP_SPEF ?= $(CHECK_TOP_DIR)/final.spef
+CHECK_BLOCKS := u_port0 u_port1 u_port2 u_port3
+
+CHECK_SLOW_LIBS := $(KIT_SLOW_LIBS) $(KIT_LIB_DIR)/fakeregfile_128x64.lib views/core_pll_ss.lib
+CHECK_FAST_LIBS := $(call kit_libs,FF) $(foreach macro,$(KIT_MACROS) fakeregfile_128x64,$(KIT_LIB_DIR)/$(macro).lib) \
+  views/core_pll_ff.lib
+CHECK_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(PLATFORM)/lef/fakeregfile_128x64.lef views/core_pll.lef
+
+check-scan-shift check-scan-shift-port check-scan-shift-top check-scan-shift-bad check-port-clocks \
+check-port-clocks-bad check-flat-timing check-flat-timing-bad: THREADS := $(CHECK_THREADS)
+
+# $(call expect_failure,COMMAND,OUTPUT,EXPECTED[,REPORT]): COMMAND, its output in OUTPUT, must
+# fail, and REPORT (default OUTPUT) must hold each line of the file EXPECTED, with runs of
+# spaces taken as one.
+define expect_failure
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "passed a faulty input"; exit 1; fi
+	@while read -r expected; do \
+	  tr -s ' ' < $(or $(4),$(2)) | grep -qF -- "$$expected" || { cat $(or $(4),$(2)); echo "missed: $$expected"; exit 1; }; \
+	done < $(3)
+endef
+
+# Scan shift
+# A pattern is shifted through every chain of the final netlist on the test clock, with the
+# kit's cell models. The bench's clock gate model is left out, since the kit has its own.
+CHECK_CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(PLATFORM)/verilog/stdcell/*.v))
+CHECK_MACRO_MODELS := $(filter-out %/ICGx1_ASAP7_75t_R.sv,$(wildcard tb/models/*.sv))
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --cell-models $(CHECK_CELL_MODELS) --simulator 'env SIM_THREADS=$(THREADS) $(SIM_RUN)'
+
+.PHONY: check-scan-shift check-scan-shift-port check-scan-shift-top check-scan-shift-bad
+check-scan-shift: check-scan-shift-port check-scan-shift-top
+
+check-scan-shift-port:
+	@mkdir -p $(CHECKS_DIR)/scan_shift
+	$(SCAN_SHIFT) --netlist $(CHECK_PORT_NETLIST) --top $(PORT) --clock clk --liberty $(CHECK_SLOW_LIBS) \
+	  --macro-models $(CHECK_MACRO_MODELS) --work $(CHECKS_DIR)/scan_shift/$(PORT) | tee $(CHECKS_DIR)/scan_shift/$(PORT).rpt
+
+check-scan-shift-top:
+	@mkdir -p $(CHECKS_DIR)/scan_shift
+	$(SCAN_SHIFT) --netlist $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) --top $(CHECK_TOP) --clock test_clk \
+	  --liberty $(CHECK_SLOW_LIBS) --macro-models $(CHECK_MACRO_MODELS) --work $(CHECKS_DIR)/scan_shift/$(CHECK_TOP) \
+	  | tee $(CHECKS_DIR)/scan_shift/$(CHECK_TOP).rpt
+
+check-scan-shift-bad:
+	@mkdir -p $(CHECKS_DIR)/scan_shift
+	$(call expect_failure,$(SCAN_SHIFT) --netlist tests/cases/scan_shift_bad/bad.v --top scan_bad --clock clk \
+	  --liberty $(CHECK_SLOW_LIBS) --work $(CHECKS_DIR)/scan_shift/bad,$(CHECKS_DIR)/scan_shift/bad.rpt,tests/cases/scan_shift_bad/expected.txt)
+	@echo "scan_shift refused the bad netlist as expected"
+
+# Four-state outputs after reset
+# The harnesses in tests/four_state/ reset the RTL as the interface's Resets section gives it
+# and then check every control output for x and z at each 100 ps.
+CHECK_PORT_RTL := $(PORT_RTL) $(wildcard tb/models/*.sv)
+CHECK_TOP_RTL := rtl/common/tso_pkg.sv rtl/port/tso_port_pkg.sv \
+  $(filter-out %/tso_pkg.sv,$(wildcard rtl/common/*.sv)) $(filter-out %/tso_port_pkg.sv,$(wildcard rtl/port/*.sv)) \
+  $(wildcard rtl/top/tso_*.sv) $(wildcard tb/models/*.sv)
+CHECK_BAD_PORT := tests/cases/four_state_bad/tso_port.sv
+
+FOUR_STATE_PORT ?= $(PORT)
+FOUR_STATE_TOP ?= $(CHECK_TOP)
+
+# $(call four_state,NAME,HARNESS,FILES): one run, its log in $(CHECKS_DIR)/four_state/NAME.log
+define four_state
+	@mkdir -p $(CHECKS_DIR)/four_state
+	@printf '%s\n' $(3) tests/four_state/$(2)_tb.sv > $(CHECKS_DIR)/four_state/$(1).f
+	$(SIM_RUN) four_state_$(2)_tb $(CHECKS_DIR)/four_state/$(1).f $(CHECKS_DIR)/four_state/$(1).log \
+	  || { grep -E 'ERROR|error|four_state' $(CHECKS_DIR)/four_state/$(1).log | head -20; exit 1; }
+	@grep -E '^four_state' $(CHECKS_DIR)/four_state/$(1).log
+	@grep -q '^four_state .*: PASS' $(CHECKS_DIR)/four_state/$(1).log
+endef
+
+.PHONY: check-four-state check-four-state-port check-four-state-top check-four-state-bad
+check-four-state: check-four-state-port check-four-state-top
+
+check-four-state-port:
+	$(call four_state,$(FOUR_STATE_PORT),port,$(CHECK_PORT_RTL))
+
+check-four-state-top:
+	$(call four_state,$(FOUR_STATE_TOP),top,$(CHECK_TOP_RTL))
+
+check-four-state-bad:
+	@mkdir -p $(CHECKS_DIR)/four_state
+	$(call expect_failure,$(MAKE) --no-print-directory check-four-state-port FOUR_STATE_PORT=bad_port \
+	  CHECK_PORT_RTL='$(CHECK_BAD_PORT) $(wildcard tb/models/*.sv)',$(CHECKS_DIR)/four_state/bad_port.out,\
+	  tests/cases/four_state_bad/expected_port.txt)
+	$(call expect_failure,$(MAKE) --no-print-directory check-four-state-top FOUR_STATE_TOP=bad_top \
+	  CHECK_TOP_RTL='$(subst rtl/port/tso_port.sv,$(CHECK_BAD_PORT),$(CHECK_TOP_RTL))',$(CHECKS_DIR)/four_state/bad_top.out,\
+	  tests/cases/four_state_bad/expected_top.txt)
+	@echo "four_state refused a partition with an unreset frame valid, alone and in the top"
+
+# SLVT share
+# At most 28% of the standard cells of each level's final netlist are SLVT.
+.PHONY: check-slvt check-slvt-port check-slvt-top check-slvt-bad
+check-slvt: check-slvt-port check-slvt-top
+
+check-slvt-port: CHECK_SLVT_NETLIST = $(CHECK_PORT_NETLIST)
+check-slvt-top: CHECK_SLVT_NETLIST = $(CHECK_TOP_NETLIST)
+check-slvt-port check-slvt-top: check-slvt-%:
+	@mkdir -p $(CHECKS_DIR)/slvt
+	@test -f $(CHECK_SLVT_NETLIST) || { echo "FAIL slvt: no netlist $(CHECK_SLVT_NETLIST)"; exit 1; }
+	$(PYTHON) scripts/netlist_cells.py --max-slvt 28 $(CHECK_SLVT_NETLIST) 2>&1 | tee $(CHECKS_DIR)/slvt/$*.rpt
+
+check-slvt-bad:
+	@mkdir -p $(CHECKS_DIR)/slvt
+	$(call expect_failure,$(PYTHON) scripts/netlist_cells.py --max-slvt 28 tests/cases/slvt_bad/bad.v,\
+	  $(CHECKS_DIR)/slvt/bad.rpt,tests/cases/slvt_bad/expected.txt)
+	@echo "the SLVT count refused the bad netlist as expected"
+
+# Top floorplan and PLL keep-out
+FLOORPLAN_TOP = $(PYTHON) scripts/floorplan_top.py
+FLOORPLAN_CASES := tests/cases/floorplan_top_bad
+
+.PHONY: check-floorplan-top check-floorplan-top-bad
+check-floorplan-top:
+	@mkdir -p $(CHECKS_DIR)/floorplan_top
+	$(FLOORPLAN_TOP) --top-def $(CHECK_TOP_DEF) --partition-def $(CHECK_PORT_DEF) \
+	  --partition-settings $(PORT_DIR)/reports/flow_settings.json --lef $(CHECK_LEFS) $(CHECK_PORT_LEF) \
+	  | tee $(CHECKS_DIR)/floorplan_top/report.rpt
+
+# The base case must pass, and each case with one fault planted must fail on that fault.
+check-floorplan-top-bad:
+	@mkdir -p $(CHECKS_DIR)/floorplan_top
+	$(FLOORPLAN_TOP) --top-def $(FLOORPLAN_CASES)/top.def --partition-def $(FLOORPLAN_CASES)/partition.def \
+	  --partition-settings $(FLOORPLAN_CASES)/partition_settings.json --lef $(CHECK_LEFS) $(FLOORPLAN_CASES)/tso_port.lef \
+	  > $(CHECKS_DIR)/floorplan_top/base.rpt || { cat $(CHECKS_DIR)/floorplan_top/base.rpt; exit 1; }
+	@for fault in $$(cut -d' ' -f1 $(FLOORPLAN_CASES)/expected.txt | sort -u); do \
+	  top=$(FLOORPLAN_CASES)/top.def; partition=$(FLOORPLAN_CASES)/partition.def; \
+	  case $$fault in top_*) top=$(FLOORPLAN_CASES)/$$fault;; *) partition=$(FLOORPLAN_CASES)/$$fault;; esac; \
+	  report=$(CHECKS_DIR)/floorplan_top/$${fault%.def}.rpt; \
+	  if $(FLOORPLAN_TOP) --top-def $$top --partition-def $$partition \
+	      --partition-settings $(FLOORPLAN_CASES)/partition_settings.json \
+	      --lef $(CHECK_LEFS) $(FLOORPLAN_CASES)/tso_port.lef > $$report; then \
+	    cat $$report; echo "passed $$fault"; exit 1; fi; \
+	  grep -F "$$fault " $(FLOORPLAN_CASES)/expected.txt | cut -d' ' -f2- | while read -r expected; do \
+	    grep -qF -- "$$expected" $$report || { cat $$report; echo "$$fault missed: $$expected"; exit 1; }; \
+	  done; \
+	done
+	@echo "floorplan_top passed the base case and refused each planted fault"
+
+# IR drop between the levels, from sign-off's report of each
+IR_CASES := tests/cases/ir_split_bad
+
+.PHONY: check-ir-split check-ir-split-bad
+check-ir-split:
+	@mkdir -p $(CHECKS_DIR)/ir_split
+	$(PYTHON) scripts/ir_split.py --partition $(BUILD)/signoff/$(PORT)/report.json \
+	  --top $(BUILD)/signoff/$(CHECK_TOP)/report.json | tee $(CHECKS_DIR)/ir_split/report.rpt
+
+check-ir-split-bad:
+	@mkdir -p $(CHECKS_DIR)/ir_split
+	$(PYTHON) scripts/ir_split.py --partition $(IR_CASES)/partition.json --top $(IR_CASES)/top.json > $(CHECKS_DIR)/ir_split/base.rpt
+	$(PYTHON) scripts/ir_split.py --partition $(IR_CASES)/partition_level.json --top $(IR_CASES)/top.json > $(CHECKS_DIR)/ir_split/level.rpt
+	@while read -r partition top expected; do \
+	  report=$(CHECKS_DIR)/ir_split/$${top%.json}_$${partition%.json}.rpt; \
+	  if $(PYTHON) scripts/ir_split.py --partition $(IR_CASES)/$$partition --top $(IR_CASES)/$$top > $$report; then \
+	    cat $$report; echo "passed $$partition with $$top"; exit 1; fi; \
+	  tr -s ' ' < $$report | grep -qF -- "$$expected" || { cat $$report; echo "missed: $$expected"; exit 1; }; \
+	done < $(IR_CASES)/cases.txt
+	@echo "ir_split passed the good reports and refused each bad one"
+
+# Flat sessions in the router
+# $(call flat_run,SCRIPT,MODE,CORNER,REPORT,DESIGN): one session at one mode and corner
+# (slow or fast), the shell's corner variable taken as slow unless it is fast.
+flat_run = CHECK_NAME=$(basename $(notdir $(1))) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_REPORT=$(4) \
+  CHECK_LIBS="$$(if [ $(3) = fast ]; then echo '$(CHECK_FAST_LIBS)'; else echo '$(CHECK_SLOW_LIBS)'; fi)" $(5) \
+  $(PNR_RUN) $(1)
+
+CHECK_FLAT_DESIGN = CHECK_NETLISTS='$(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST)' CHECK_TOP=$(CHECK_TOP) \
+  CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_BLOCK_SPEF=$(CHECK_PORT_SPEF) CHECK_BLOCKS='$(CHECK_BLOCKS)'
+
+# Port registers and forwarded clocks
+# The registers on port paths are held to sign-off's bar for ASAP7, the larger of 5% of the
+# period and 30 ps off the mean, here with the partitions' registers in place. macN_clk is held
+# to 30 ps of the mean arrival at port N's frame registers.
+CHECK_CLOCK_SETTINGS = CHECK_PORT_EXCLUDE='fabric_clk ref_clk test_clk fabric_rst_n core_rst_n ref_rst_n test_mode scan_en scan_in* scan_out* mac*_clk' \
+  CHECK_BLOCK_FRAME='tx_*' CHECK_SKEW_SHARE=0.05 CHECK_SKEW_LEAST=30 CHECK_MAC_LIMIT=30
+CLOCK_CASES := tests/cases/port_clocks_bad
+
+.PHONY: check-port-clocks check-port-clocks-bad
+check-port-clocks:
+	@mkdir -p $(CHECKS_DIR)/port_clocks
+	@failed=0; for corner in slow fast; do \
+	  report=$(CHECKS_DIR)/port_clocks/func_$$corner.rpt; \
+	  $(call flat_run,scripts/port_clocks.tcl,func,$$corner,$$report,$(CHECK_FLAT_DESIGN) CHECK_SDC=constraints/$(CHECK_TOP).func.sdc \
+	    $(CHECK_CLOCK_SETTINGS) CHECK_MAC_CLOCKS='mac0_clk mac1_clk mac2_clk mac3_clk' CHECK_FRAME_PORTS='tx0_* tx1_* tx2_* tx3_*') \
+	    > $${report%.rpt}.log 2>&1 || failed=1; \
+	  cat $$report 2>/dev/null || tail -20 $${report%.rpt}.log; \
+	done; test $$failed -eq 0
+
+check-port-clocks-bad:
+	@mkdir -p $(CHECKS_DIR)/port_clocks
+	$(call expect_failure,$(call flat_run,scripts/port_clocks.tcl,func,slow,$(CHECKS_DIR)/port_clocks/bad.rpt,\
+	  CHECK_NETLISTS='$(CLOCK_CASES)/port.v $(CLOCK_CASES)/top.v' CHECK_TOP=tiny_top CHECK_TOP_SPEF=$(CLOCK_CASES)/top.spef \
+	  CHECK_BLOCK_SPEF=$(CLOCK_CASES)/port.spef CHECK_BLOCKS='u_port0 u_port1' CHECK_SDC=$(CLOCK_CASES)/func.sdc \
+	  $(CHECK_CLOCK_SETTINGS) CHECK_MAC_CLOCKS='mac0_clk mac1_clk' CHECK_FRAME_PORTS='tx0_* tx1_*'),\
+	  $(CHECKS_DIR)/port_clocks/bad.log,$(CLOCK_CASES)/expected.txt,$(CHECKS_DIR)/port_clocks/bad.rpt)
+	@echo "port_clocks refused the late MAC clock as expected"
+
+# Flat timing
+# Both modes at the slow and the fast corner, one session each. The PLL's control pins are
+# timed to the reference with its Liberty's 150 ps setup and 100 ps hold.
+CHECK_PLL_PINS := u_pll/enable u_pll/fb_div[*] u_pll/ref_div[*]
+TIMING_CASES := tests/cases/flat_timing_bad
+
+.PHONY: check-flat-timing check-flat-timing-bad
+check-flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@failed=0; for mode in func shift; do for corner in slow fast; do \
+	  report=$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.rpt; \
+	  $(call flat_run,scripts/flat_timing.tcl,$$mode,$$corner,$$report,$(CHECK_FLAT_DESIGN) \
+	    CHECK_SDC=constraints/$(CHECK_TOP).$$mode.sdc CHECK_PLL_PINS='$(CHECK_PLL_PINS)') > $${report%.rpt}.log 2>&1 \
+	    || failed=1; \
+	  cat $$report 2>/dev/null || tail -20 $${report%.rpt}.log; \
+	done; done; test $$failed -eq 0
+
+TIMING_CASE_DESIGN = CHECK_NETLISTS='$(TIMING_CASES)/port.v $(TIMING_CASES)/top.v' CHECK_TOP=tiny_top \
+  CHECK_BLOCK_SPEF=$(TIMING_CASES)/port.spef CHECK_BLOCKS='u_port0 u_port1' CHECK_SDC=$(TIMING_CASES)/func.sdc \
+  CHECK_PLL_PINS=u_pll/enable
+
+check-flat-timing-bad:
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	$(call expect_failure,$(call flat_run,scripts/flat_timing.tcl,func,slow,$(CHECKS_DIR)/flat_timing/bad.rpt,\
+	  $(TIMING_CASE_DESIGN) CHECK_TOP_SPEF=$(TIMING_CASES)/top.spef),$(CHECKS_DIR)/flat_timing/bad.log,\
+	  $(TIMING_CASES)/expected.txt,$(CHECKS_DIR)/flat_timing/bad.rpt)
+	$(call expect_failure,$(call flat_run,scripts/flat_timing.tcl,func,slow,$(CHECKS_DIR)/flat_timing/unrouted.rpt,\
+	  $(TIMING_CASE_DESIGN) CHECK_TOP_SPEF=$(TIMING_CASES)/unrouted.spef),$(CHECKS_DIR)/flat_timing/unrouted.log,\
+	  $(TIMING_CASES)/expected_missing.txt,$(CHECKS_DIR)/flat_timing/unrouted.rpt)
+	@echo "flat_timing refused the PLL hold fault and the short budget, and a top without parasitics"
+
+# All checks, each level on its own, and their twins, each to the end with one line of result
+CHECK_RUNS := check-scan-shift-port check-scan-shift-top check-four-state-port check-four-state-top check-slvt-port \
+  check-slvt-top check-floorplan-top check-ir-split check-port-clocks check-flat-timing
+CHECK_TWINS := $(addsuffix -bad,check-scan-shift check-four-state check-slvt check-floorplan-top check-ir-split \
+  check-port-clocks check-flat-timing)
+.PHONY: checks
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@passed=0; failed=0; \
+	for target in $(CHECK_RUNS) $(CHECK_TWINS); do \
+	  if $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/$$target.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass $$target"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$target: $$(grep -hE '^FAIL|missing|missed|Error' $(CHECKS_DIR)/$$target.log | head -1)"; \
+	  fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
