@@ -287,9 +287,20 @@ abstract-port: $(PORT_VIEWS) $(PORT_DIR)/$(PORT).gds
 picture-port: runs/$(PORT).png
 ci-port: $(PORT_DIR)/3_1_global.odb $(PORT_DIR)/reports/floorplan_check.rpt check-floorplan-bad check-stage-bad \
   $(PORT_DIR)/eq/report.json
-ci: ci-port early-port
-
 include flow/tso_top/rules.mk
+
+# Function checks of the sign-off command on the top: the bench runs, coverage and mutants
+.PHONY: ci-function
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci-function
+
+# Everything CI runs at each landing
+ci: ci-function ci-port early-port early-top
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model
 
 # Project checks
 # What sign-off does not measure: scan shift, four-state outputs after reset, the SLVT share,
