@@ -435,7 +435,7 @@ Reports
      - a core reset ended; every earlier send is lost
 
 Error reports carry segments sent 0, first dropped 0xFFF and segments
-dropped 0. A ``RESET`` report has port 0, queue 0 and cookie 0. Checks are
+dropped 0. A ``RESET`` report has every field 0 except its code. Checks are
 made in the order of the codes above (``BUSY`` first). ``DONE`` reports of
 one queue leave in the order of its sends. An error report leaves when its
 packet is refused, so a ``BUSY`` report comes before the ``DONE`` of the
