@@ -137,9 +137,9 @@ class Case:
         self.next_address = 0x0000_0010_0000_0000 + (seed << 28)
         self.queues = {}
 
-    def region(self, length, aligned=False):
+    def region(self, length, aligned=False, rng=None):
         """A fresh host address range that shares no block with any other send."""
-        offset = 0 if aligned else self.rng.randrange(64)
+        offset = 0 if aligned else (rng or self.rng).randrange(64)
         address = self.next_address + offset
         self.next_address += (length + offset + 4095) // 4096 * 4096 + 4096
         return address
@@ -176,10 +176,10 @@ class Case:
             self.sends.append((self.epoch, flags, descriptor))
         return reports
 
-    def queue(self, port, queue, geometry, weight=0, flags=0x18, gap=0):
+    def queue(self, port, queue, geometry, weight=0, flags=0x18, gap=0, rng=None):
         """Setup and template for one queue; returns the template."""
         self.generation += 1
-        template = make_template(self.rng, port, queue, self.generation, geometry, flags)
+        template = make_template(rng or self.rng, port, queue, self.generation, geometry, flags)
         self.queues[(port, queue)] = (geometry, weight, flags)
         self.packet(ref.queue_setup(port, queue, setup_for(geometry, weight), self.next_cookie()), gap)
         self.packet(ref.template_write(port, queue, template, self.next_cookie()))
@@ -405,6 +405,64 @@ def cleared(case, others=3):
             plan.append((port, queue, "setup" if index % 2 == 0 else "template"))
         plan.append((port, 17, "setup"))
     case.half_setups(plan)
+
+
+def first_setup_checks(case, port, rng):
+    """Every queue of the port gets a template alone after another queue's setup, and is refused NO_SETUP.
+
+    Queue 63 takes the first setup since power-up, so that no queue below it has a setup of its own. Packets
+    for queues from 32 up are probes where they could be answered BAD_QUEUE."""
+    case.probe(port, 63, ref.queue_setup(port, 63, setup_for(IPV4_TCP), case.next_cookie()))
+    for queue in range(63):
+        case.generation += 1
+        template = make_template(rng, port, queue, case.generation, IPV4_TCP)
+        beats = ref.template_write(port, queue, template, case.next_cookie())
+        if queue < 32:
+            case.packet(beats)
+        else:
+            case.probe(port, queue, beats)
+    for queue in range(64):
+        case.send(port, queue, 1448, 1000, address=0x1000)
+        assert case.reports[-1][2].code == ref.NO_SETUP
+
+
+def busy_probe(case, port, queue, rng):
+    """A descriptor, setup or template to a queue whose send is running, which must be answered BUSY."""
+    kind = queue % 3
+    if kind == 0:
+        case.send(port, queue, 536, 3000, address=0x1000)
+    elif kind == 1:
+        case.packet(ref.queue_setup(port, queue, setup_for(Geometry(ipv6=True), 7), case.next_cookie()))
+    else:
+        case.generation += 1
+        template = make_template(rng, port, queue, case.generation, IPV4_TCP, flags=0x99)
+        case.packet(ref.template_write(port, queue, template, case.next_cookie()))
+    assert case.reports[-1][2].code == ref.BUSY
+
+
+def busy_checks(case, port, rng):
+    """Queues 0 to 31 of the port, in increasing order, each start a send and at once get a packet that is
+    refused BUSY, while two sends at mss 64 keep the report path busy with drops.
+
+    In this order each queue is refused before any queue whose number differs from its own in one bit has
+    started a send. The sends are short and the host fast, since at mss 64 a port moves few segments."""
+    for queue in range(32):
+        if queue == 4:
+            # 320 segments, the first dropped at 300
+            address = case.region(64 * 320 - 5, aligned=True)
+            case.poison.update(address // 64 + segment for segment in [300, 302, 303, 311])
+            case.send(port, queue, 64, 64 * 320 - 5, address)
+            assert (case.reports[-1][2].first_dropped, case.reports[-1][2].dropped) == (300, 4)
+        elif queue == 5:
+            # 300 segments, all but every tenth dropped, so the send ends on a drop
+            address = case.region(64 * 300, aligned=True)
+            case.poison.update(address // 64 + segment for segment in range(300) if segment % 10)
+            case.send(port, queue, 64, 64 * 300, address)
+            assert (case.reports[-1][2].sent, case.reports[-1][2].dropped) == (30, 270)
+        else:
+            length = rng.randrange(1, 200)
+            case.send(port, queue, 64, length, case.region(length, rng=rng))
+        busy_probe(case, port, queue, rng)
 
 
 def case_workload():
@@ -653,8 +711,10 @@ def case_backpressure():
 
 def case_errors():
     case = Case("errors", 6)
-    case.watchdog(40)
+    case.watchdog(70)
     case.host(200, 50, ORDER_RANDOM)
+    side = random.Random(106)
+    first_setup_checks(case, 0, side)
     for port in range(ref.PORTS):
         case.queue(port, 0, GEOMETRIES[port])
         case.queue(port, 1, IPV4_TCP)
@@ -761,6 +821,16 @@ def case_errors():
     for port in range(ref.PORTS):
         case.send(port, 1, 1000, 7000)
     case.quiet()
+
+    # port 0 alone: every queue refused BUSY in its send, then set up again once idle without a report
+    for queue in range(32):
+        case.queue(0, queue, GEOMETRIES[queue % len(GEOMETRIES)], weight=queue % 3, rng=side)
+    case.host(30, 20, ORDER_RANDOM)
+    busy_checks(case, 0, side)
+    case.quiet()
+    for queue in range(32):
+        geometry, weight, _ = case.queues[(0, queue)]
+        case.packet(ref.queue_setup(0, queue, setup_for(geometry, weight), case.next_cookie()))
     return case
 
 

@@ -85,6 +85,8 @@ module tso_report_check
   task automatic take(input logic [63:0] word);
     int key;
     int found;
+    int ahead;
+    int skipped [$];
     taken++;
     if (word[63:60] == CODE_RESET) begin
       if (resets_expected <= resets_taken) fail($sformatf("RESET report with no reset: %s", describe(word)));
@@ -99,13 +101,18 @@ module tso_report_check
     if (only_reset) fail($sformatf("report while the core reset runs: %s", describe(word)));
     key = 64 * int'(word[59:58]) + int'(word[57:52]);
     found = -1;
+    ahead = 0;
+    skipped.delete();
 
-    // An error report may pass the DONE of the send that made its queue busy, nothing else.
+    // An error report may pass the DONE of the send that made its queue busy, nothing else. A probe that
+    // a later report of its queue passes was never answered, so its queue lies below NUM_QUEUES.
     foreach (pending[key][position]) begin
       logic [127:0] entry;
       entry = expected[pending[key][position]];
       if (entry[15:0] == word[15:0] && found < 0) found = position;
-      if (found < 0 && entry[63:60] != CODE_DONE) break;
+      if (found < 0 && entry[112]) skipped.push_back(position);
+      else if (found < 0) ahead++;
+      if (found < 0 && entry[63:60] != CODE_DONE && !entry[112]) break;
     end
     if (found < 0) begin
       fail($sformatf("unexpected report: %s", describe(word)));
@@ -114,7 +121,7 @@ module tso_report_check
     begin
       logic [127:0] entry;
       entry = expected[pending[key][found]];
-      if (found > 0 && word[63:60] == CODE_DONE) begin
+      if (ahead > 0 && word[63:60] == CODE_DONE) begin
         fail($sformatf("DONE overtakes an earlier report of its queue: %s", describe(word)));
       end
       if (entry[112]) begin
@@ -126,6 +133,11 @@ module tso_report_check
       end
       seen[word[15:0]] = 1'b1;
       pending[key].delete(found);
+      for (int index = skipped.size() - 1; index >= 0; index--) begin
+        probe_good[word[57:52]] = 1'b1;
+        probe_used = 1'b1;
+        pending[key].delete(skipped[index]);
+      end
     end
   endtask
 

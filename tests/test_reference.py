@@ -122,6 +122,18 @@ class Poison(unittest.TestCase):
         self.assertEqual(frames[0].data[18:20].hex(), "0001")
         self.assertEqual(report.encode(), ref.Report(ref.DONE, 1, 5, 9, 1, 0, 2).encode())
 
+    def test_counts_above_255(self):
+        # 300 aligned segments at mss 64, one block each, with all but every tenth poisoned: 30 sent,
+        # the first drop at 1 and 270 (0x10e) dropped, and the send ends on a dropped segment.
+        setup = ref.Setup(0, 54, 14, 34)
+        descriptor = ref.Descriptor(0, 5, 64, 64 * 300, 0x10000, 3)
+        poisoned = [0x10000 // 64 + segment for segment in range(300) if segment % 10]
+        frames, report = ref.send_frames(setup, ipv4_tcp_template(0x19), descriptor, poisoned)
+        self.assertEqual([frame.segment for frame in frames], list(range(0, 300, 10)))
+        self.assertEqual(report.encode(), 0x00501E00110E0003)
+        # The last frame sent is segment 290, which is not the send's last, so FIN and PSH are cleared.
+        self.assertEqual(frames[-1].data[47], 0x10)
+
 
 class Intake(unittest.TestCase):
     def setUp(self):
