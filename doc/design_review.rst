@@ -177,8 +177,9 @@ it. Bench runs are named by their ``+test=`` argument.
        write pointer could show an old report or request as new.
      - high
      - Every cause is seen first in the fabric domain. The fabric halves
-       close and clear at the next fabric edge, and only then is the core
-       reset asserted. Both halves reopen together.
+       close at the next fabric edge, and only then is the core reset
+       asserted. Both halves of each FIFO are cleared once the core is seen
+       in reset, and reopen after the release.
      - ``+test=reset_core`` and ``+test=reset_min_length``, resets in each
        cycle of a transfer between clocks with no transfer accepted and no
        old report or request after the reset starts
@@ -200,8 +201,8 @@ it. Bench runs are named by their ``+test=`` argument.
      - high
      - The cap applies only while another port waits for or holds tags. A
        lone port may hold up to 104, which leaves 8 for each other port, so
-       a late completion on the lone port still stops no other port. The covered host latency is 300 ns, and
-       the 64 KB run is made at it.
+       a late completion on the lone port still stops no other port. The
+       covered host latency is 300 ns, and the 64 KB run is made at it.
      - ``+test=workload`` at 300 ns, ``+test=review_cases`` with two ports
        sharing tags
      - pending
