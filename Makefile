@@ -297,6 +297,13 @@ ci-function:
 # Everything CI runs at each landing
 ci: ci-function ci-port early-port early-top
 
+# Both levels from a clean checkout to GDS, the sign-off command on each, then the project's checks
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-port
+	$(MAKE) signoff-top
+	$(MAKE) checks
+
 # Protocol models, outside CI
 .PHONY: model
 model:

@@ -78,5 +78,8 @@ set_false_path -hold -from [get_ports ref_rst_n]
 
 # Lock is asynchronous to the test clock too and goes only to
 # synchronizers, so it is held to one test period and has no hold check.
+# That lock reaches nothing but a synchronizer's first stage is proved on
+# the final netlist by the sign-off crossings check, whose synchronizer
+# entry for u_pll/lock holds in every mode.
 set_max_delay 10000 -ignore_clock_latency -from [get_pins u_pll/lock]
 set_false_path -hold -from [get_pins u_pll/lock]

@@ -53,9 +53,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched by location after global placement; the RTL has the scan ports with scan_out tied low; test_mode and scan_en are 0 in functional operation, and the shift mode is tested by the scan shift simulation"
 
+# Lockup latches join the top's chains where they pass from the core tree
+# to the fabric tree and from the fabric tree to the reference tree.
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "scan lockup latches between clock trees, open while the earlier tree's clock is low so that the bit is held for half a cycle; inserted with the scan chains, transparent only in shift"
+
+# The read request's reserved bits are 0 by the interface.
+[[allow]]
+what = "constant_output"
+names = ["rdreq_data[73]", "rdreq_data[74]", "rdreq_data[75]", "rdreq_data[76]", "rdreq_data[77]", "rdreq_data[78]", "rdreq_data[79]", "rdreq_data[80]", "rdreq_data[81]", "rdreq_data[82]", "rdreq_data[83]", "rdreq_data[84]", "rdreq_data[85]", "rdreq_data[86]", "rdreq_data[87]", "rdreq_data[88]", "rdreq_data[89]", "rdreq_data[90]", "rdreq_data[91]", "rdreq_data[92]", "rdreq_data[93]", "rdreq_data[94]", "rdreq_data[95]"]
+reason = "rdreq_data[95:73] is reserved and driven 0, as the interface specification gives it"
+
 # crossings
-# Drafts from crossings/unlisted.toml of a run with a stand-in partition view;
-# to be confirmed once the partition's own timing views exist.
+# Checked on the routed top with the partition's own timing views: each of
+# the 2,048 crossings matches one of these entries, and every entry matches
+# some.
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n", "core_rst_n", "ref_rst_n"]

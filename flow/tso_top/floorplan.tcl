@@ -113,39 +113,12 @@ proc ports {patterns} {
   return $names
 }
 
-# Die and core
-# The die is the L's bounding box. The flow's tools take only a rectangular
-# die, so the notch (the top-right quarter, where the PCIe controller sits)
-# is closed below by placement and routing blockages on every layer and has
-# no rows.
-set die_width 810.0
-set die_height 376.0
-set notch_width 405.0
-set notch_height 188.0
-set notch_x [expr {$die_width - $notch_width}]
-set notch_y [expr {$die_height - $notch_height}]
-set core_margin 2.16
-
-initialize_floorplan -site $kit_site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
-source $kit_tracks
-
-create_blockage -region [list $notch_x $notch_y $die_width $die_height]
-foreach layer [routing_layers] {
-  block_routing $layer $notch_x $notch_y $die_width $die_height
-}
-
-# The rows end half a micron short of the notch, so that the via stacks on
-# the last rail keep their spacing to its blockage.
-remove_rows $notch_x [expr {$notch_y - 0.5}] $die_width $die_height
-
 # Partitions
 # Four identical partitions in one row along the bottom edge, all R0, with
 # room below them for the frame ports' buffers. Their origins sit on a
 # 1.728 um grid, a common multiple of the site and of the M5 and M7 track
 # pitches, and 0.192 um in y for M4 and M6, so that their pins land on the
-# top's tracks.
+# top's tracks. The die is sized from the partition's abstract.
 set partitions [instances_of tso_port]
 if {[llength $partitions] != 4} {
   error "expected four tso_port instances, found [llength $partitions]"
@@ -165,11 +138,42 @@ if {$channel > 12.0} {
   error "partition channel of [format %.2f $channel] um is over 12 um"
 }
 set row_width [expr {3 * $partition_step + $partition_width}]
-set partition_x [snap [expr {($die_width - $row_width) / 2}] $grid_x]
-if {$partition_x < $core_margin} {
-  error "four partitions of [format %.2f $partition_width] um do not fit the die"
+
+# Die and core
+# The die is the L's bounding box: the partition row with a 10 um strip at
+# each end, and twice the bottom arm (frame strip, partitions and a 40 um
+# band) in height, both rounded up to 2.16 um (eight rows). The flow's tools
+# take only a rectangular die, so the notch (the top-right quarter, where
+# the PCIe controller sits) is closed below by placement and routing
+# blockages on every layer and has no rows.
+set end_strip 10.0
+set band_height 40.0
+set die_step 2.16
+set die_width [expr {ceil(($row_width + 2 * $end_strip) / $die_step) * $die_step}]
+set die_height [expr {ceil(2 * ($partition_y + $partition_height + $band_height) / $die_step) * $die_step}]
+set notch_width [expr {$die_width / 2}]
+set notch_height [expr {$die_height / 2}]
+set notch_x [expr {$die_width - $notch_width}]
+set notch_y [expr {$die_height - $notch_height}]
+set core_margin 2.16
+
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $kit_tracks
+
+create_blockage -region [list $notch_x $notch_y $die_width $die_height]
+foreach layer [routing_layers] {
+  block_routing $layer $notch_x $notch_y $die_width $die_height
 }
 
+# The rows end half a micron short of the notch on both of its inner edges,
+# so that the via stacks and the ends of the last rails keep their spacing
+# to its blockage.
+set row_clearance 0.5
+remove_rows [expr {$notch_x - $row_clearance}] [expr {$notch_y - $row_clearance}] $die_width $die_height
+
+set partition_x [snap [expr {($die_width - $row_width) / 2}] $grid_x]
 set x $partition_x
 foreach partition $partitions {
   place_at $partition $x $partition_y R0
@@ -248,7 +252,8 @@ set ring_x2 [expr {$pll_x2 + $keepout}]
 set ring_y2 [expr {$pll_y2 + $keepout}]
 
 create_blockage -region [list $ring_x1 $ring_y1 $ring_x2 $ring_y2]
-remove_rows $ring_x1 $ring_y1 $ring_x2 $ring_y2
+remove_rows [expr {$ring_x1 - $row_clearance}] [expr {$ring_y1 - $row_clearance}] \
+  [expr {$ring_x2 + $row_clearance}] [expr {$ring_y2 + $row_clearance}]
 
 set lanes {}
 set pin_layers {}
@@ -332,6 +337,78 @@ tapcell -distance $tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap
 
 # Scan flops
 puts "scan flops: [scan_swap $scan_twins $scan_enable]"
+
+# Clock roots
+# The core clock's mux and gate, the lock synchronizer on the gate's input
+# and the reference mux stand fixed just east of the keep-out, level with
+# the PLL's clk_out and ref_clk pins, so that both clocks leave the PLL on
+# short wires and the core trunk starts there.
+proc place_fixed {inst x y} {
+  set row ""
+  foreach candidate [$::block getRows] {
+    set box [$candidate getBBox]
+    if {[$box yMin] <= [dbu $y] && [dbu $y] < [$box yMax] && [$box xMin] <= [dbu $x] && [dbu $x] < [$box xMax]} {
+      set row $candidate
+      break
+    }
+  }
+  if {$row eq ""} {
+    error "no row under ([format %.2f $x], [format %.2f $y]) for [$inst getName]"
+  }
+  lassign [$row getOrigin] origin_x origin_y
+  set site [$row getSpacing]
+  set width [[$inst getMaster] getWidth]
+  set left [expr {$origin_x + (([dbu $x] - $origin_x + $site - 1) / $site) * $site}]
+  foreach other [$::block getInsts] {
+    set box [$other getBBox]
+    if {[$other getPlacementStatus] eq "NONE" || [$box yMin] > $origin_y || [$box yMax] <= $origin_y} continue
+    if {[$box xMax] > $left && [$box xMin] < $left + $width} {
+      set left [expr {$origin_x + (([$box xMax] - $origin_x + $site - 1) / $site) * $site}]
+    }
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left $origin_y
+  $inst setPlacementStatus FIRM
+  return [microns [expr {$left + $width}]]
+}
+
+proc pin_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "nothing drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_y {inst pin_name} {
+  set box [[$inst findITerm $pin_name] getBBox]
+  return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set clock_gate [$block findInst u_clkrst.u_core_clock_gate.u_icg]
+if {$clock_gate eq "NULL"} {
+  error "no core clock gate u_clkrst.u_core_clock_gate.u_icg"
+}
+set core_mux [pin_driver [$clock_gate findITerm CLK]]
+set ref_mux [pin_driver [$pll findITerm ref_clk]]
+set lock_stages [lmap name {u_clkrst.u_lock_sync.stage1* u_clkrst.u_lock_sync.stage2*} {
+  set found [lsearch -inline -glob [lmap inst [$block getInsts] { $inst getName }] $name]
+  if {$found eq ""} {
+    error "no lock synchronizer stage $name"
+  }
+  $block findInst $found
+}]
+
+set x [expr {$ring_x2 + 2.0}]
+set y [pin_y $pll clk_out]
+set x [place_fixed $core_mux $x $y]
+place_fixed $clock_gate [expr {$x + 0.5}] $y
+set x [expr {$ring_x2 + 2.0}]
+foreach stage $lock_stages {
+  set x [expr {[place_fixed $stage $x [expr {$y + 0.27}]] + 0.5}]
+}
+place_fixed $ref_mux [expr {$ring_x2 + 2.0}] [pin_y $pll ref_clk]
 
 # Port buffers
 buffer_ports -inputs -outputs

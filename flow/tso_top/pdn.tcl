@@ -53,10 +53,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Rails on M1 and M2, M5 straps down to them, and M8 and M9 straps over the
-# whole L. The notch and the PLL outline are routing blockages, so every
-# strap stops at their edges and no VDD strap crosses the PLL.
+# Rails on M1 and M2, M5 and M6 straps over the top's rows as in the
+# partitions, and M8 and M9 straps over the whole L, which the M5 straps
+# reach by stacked vias. The notch and the PLL outline are routing
+# blockages, so every strap stops at their edges and no VDD strap crosses
+# the PLL. The kit's upper layers have 0.4 ohm a square, so the M8 and M9
+# straps are wide and close: with 2 um M9 straps 40 um apart and M5 straps
+# 10.8 um apart, VDD dropped 4.9%.
 set core_x [microns [[$block getCoreArea] xMin]]
+set core_y [microns [[$block getCoreArea] yMin]]
 
 # The PLL's signal lanes leave its keep-out eastward on M4 and turn up just
 # outside it, so the M5 straps stand midway between the keep-out's east
@@ -72,18 +77,15 @@ foreach blockage [$block getBlockages] {
 if {$keepout eq ""} {
   error "no placement blockage holds the PLL"
 }
-set m5_width 0.12
-set m5_pitch 10.8
+set m5_pitch 2.7
 set m5_offset [expr {fmod([microns [$keepout xMax]] + $m5_pitch / 4 - $core_x, $m5_pitch)}]
 
-set m8_width 1.6
-set m8_pitch 20.0
-
-# One M9 VSS strap runs down the middle of the PLL's VSS pin and joins the
-# PLL's ground to the grid straight through the keep-out. The VDD straps on
-# either side, 20 um away, fall on the PLL's obstruction and stop short.
-set m9_width 2.0
-set m9_pitch 40.0
+# One M9 VSS strap runs down the middle of the PLL's VSS pin, as wide as the
+# pin, and joins the PLL's ground to the grid straight through the
+# keep-out. The VDD straps on either side fall on the PLL's obstruction and
+# stop short.
+set m9_width 6.0
+set m9_pitch 24.0
 set vss_pin [lindex [pin_shapes $pll VSS M9] 0]
 set vss_centre [expr {([lindex $vss_pin 0] + [lindex $vss_pin 2]) / 2}]
 set m9_offset [expr {fmod($vss_centre - $core_x, $m9_pitch)}]
@@ -91,32 +93,33 @@ set m9_offset [expr {fmod($vss_centre - $core_x, $m9_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] \
-  -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
-  -pitch $m8_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset $m9_offset -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
 # The via stack from M5 to M8 and every via between M8 and M9 take a cut
 # pitch of their own, or the V6 and V8 cuts stand closer than the rules allow.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Register files
-# Their supply pins are M4 bars across the full width, crossed here by
-# dense M5 straps that the core's M8 straps pick up.
+# Their supply pins are M4 bars across the full width, crossed here by wide
+# M5 straps that the core's M8 straps pick up. With 0.12 um straps and M8
+# 20 um apart, each file dropped 30 mV at 1.5 mW.
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
-add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid regfile -layer M5 -width 0.504 -spacing 0.576 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M8} -cut_pitch 0.078
 
 # Partitions
-# A partition's supply pins are M6 straps. M7 straps across them join them
-# to the top's M8 straps.
+# A partition's supply pins are M6 straps. M7 straps across them, twice as
+# wide and close as over the top's rows, join them to the top's M8 straps.
 define_pdn_grid -name partition -macro -cells tso_port -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid partition -layer M7 -width 1.0 -spacing 1.7 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.078
 
@@ -149,12 +152,14 @@ set overlap [ord::microns_to_dbu $m9_width]
 odb::dbSBox_create $wire $m9 $strap_x1 [expr {$strap_end - $overlap}] $strap_x2 [$pll_box yMax] STRIPE
 
 # Bumps
-# VDD and VSS are fed from bumps on the M9 straps, each a block pin 10 um
-# long on its strap. Each rail's bumps lie on a 40 um grid, and the two
-# grids are 20 um apart along the straps. The VSS bumps on the strap over
-# the PLL come down on its VSS pin, beside the VDDA bumps.
-set bump_length 10.0
+# VDD and VSS are fed from bumps on every second M9 strap of their net,
+# each a block pin 16 um long on its strap, the size of a bump's pad. Each
+# rail's bumps lie on a 48 x 40 um grid, and the two grids are 20 um apart
+# along the straps. The VSS bumps on the strap over the PLL come down on
+# its VSS pin, beside the VDDA bumps.
+set bump_length 16.0
 set bump_pitch 40.0
+set bump_strap_step [expr {int(round(48.0 / $m9_pitch))}]
 set die_top [microns [[$block getDieArea] yMax]]
 
 proc add_bump {bterm x1 y1 x2 y2} {
@@ -173,6 +178,8 @@ foreach {name first_y} {VDD 20.0 VSS 40.0} {
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $m9} continue
       lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }] x1 y1 x2 y2
+      set strap [expr {int(floor(($x1 - $vss_centre + $m9_width / 2) / $m9_pitch + 1e-6))}]
+      if {$strap % $bump_strap_step} continue
       for {set y $first_y} {$y < $die_top} {set y [expr {$y + $bump_pitch}]} {
         if {$y - $bump_length / 2 < $y1 || $y + $bump_length / 2 > $y2} continue
         add_bump $bterm $x1 [expr {$y - $bump_length / 2}] $x2 [expr {$y + $bump_length / 2}]

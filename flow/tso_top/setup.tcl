@@ -32,9 +32,79 @@ foreach flavour {R L SL} {
 }
 set scan_first_stages {*.stage1*}
 
+# The top's own chains start at scan port 16; ports 0 to 15 pass to the
+# partitions. The flops are taken tree by tree, and a latch open on the low
+# phase of the earlier tree's clock joins two trees.
+set scan_first_port 16
+set scan_clocks {clk_core clk_fabric clk_ref}
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
+
 # Inputs that the flow leaves free of case analysis, so that their nets get
-# port buffers and repair; the sign-off's modes hold them.
-set flow_free_inputs {scan_en scan_in[*]}
+# port buffers and repair; the sign-off's modes hold them. Bits 15 to 0 pass
+# straight to the partitions and are timed in shift alone.
+set flow_free_inputs {scan_en scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
+
+# Outputs that no stage check may count as unconstrained: the forwarded
+# clocks, whose generated clocks stand on the ports themselves.
+set unchecked_outputs {mac*_clk}
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+# clk_core leaves the gate beside the PLL on a trunk of root buffers, one
+# every 90 um, east along the top arm and down the register files' pin
+# channel into the band at the inner corner, where the tree builder takes
+# over. Leaves aim at 50 ps at the slow corner, under the 60 ps limit at the
+# typical one, with the tree's own skew held to 20 ps. The wires are
+# estimated on M5, where most of the tree is routed.
+set clock_name clk_core
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_slew 50
+set clock_max_skew 20
+set clock_estimate_layer M5
+set clock_trunk_step 90.0
+set clock_trunk_inset 10.0
+
+# Port registers are held to 40 ps of the mean arrival. At the top they are
+# the fabric clock's, at the host and descriptor ports, where sign-off's
+# bar is 50 ps (5% of the 1 ns period); 10 ps stay for routing.
+set clock_port_window 40.0
+set clock_port_clock clk_fabric
+set clock_port_inputs {cpl_* desc_valid desc_data* rdreq_ready rpt_ready}
+set clock_port_outputs {desc_ready rdreq_valid rdreq_data* rpt_valid rpt_data*}
+
+# Partitions and forwarded clocks
+# A partition's registers see the edge 224 ps after its clock pin at the
+# slow corner (142 ps fast), the mean over them on the partition's extracted
+# layout with an ideal edge at the pin; the pin's own slew at the top adds
+# about 10 ps. The top's registers are brought to that time, and each
+# macN_clk leaves the branch at u_portN/clk and is delayed to it. Delay
+# buffers stop within the tolerance.
+set partition_clock_latency 235.0
+set clock_delay_tolerance 8.0
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set mac_branch_buffer BUFx8_ASAP7_75t_L
+
+# Each register file's clock pin has a buffer of its own, and its edge
+# comes no later than this ahead of its registers' mean arrival: for the
+# write clock, most of the files' 50 ps hold time. With 50 ps the
+# completions' setup to the write pins missed by 7 ps at the slow corner.
+set regfile_clock_buffer BUFx4_ASAP7_75t_L
+set regfile_clock_advance {rclk 0.0 wclk 30.0}
+
+# In shift test_clk enters the core, fabric and reference roots, whose
+# trees differ by several hundred ps. Delay buffers on the test legs bring
+# the three trees' registers to one edge within the tolerance.
+set test_clock_tolerance 15.0
+
+# Timing repair
+# The register files ask 50 ps of hold at every input, and the PLL's
+# control pins 100 ps against the reference.
+set setup_margin 10.0
+set hold_margin 6.0
+
+# Routing
+set route_layer_adjustment 0.20

@@ -1,0 +1,37 @@
+# Stage checks of tso_top that differ from the library's
+
+# check_setup as the library's timing check, but neither a forwarded clock's port nor an
+# endpoint that a set_max_delay bounds (a synchronizer's first stage behind an
+# asynchronous input) counts as unconstrained. Ends the stage on a fault.
+proc top_check_timing {stage} {
+  set report $::flow_reports/$stage.check_setup.rpt
+  with_output_to_variable text {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  }
+  set kept {}
+  set unconstrained 0
+  foreach line [split $text \n] {
+    set word [string trim $line]
+    if {$word eq "" || [regexp {^Warning: There are \d+ unconstrained endpoints} $word]} continue
+    set skip 0
+    foreach pattern $::unchecked_outputs {
+      if {[string match $pattern $word]} {
+        set skip 1
+      }
+    }
+    set pin [get_pins -quiet $word]
+    if {[llength $pin] && [llength [find_timing_paths -to $pin -path_delay max]]} {
+      set skip 1
+    }
+    if {!$skip} {
+      lappend kept $line
+    }
+  }
+  set stream [open $report w]
+  puts -nonewline $stream [join $kept \n]
+  close $stream
+  if {[llength $kept]} {
+    puts "stage $stage: timing setup, see [file tail $report]"
+    exit 1
+  }
+}

@@ -1,0 +1,492 @@
+# tso_top clock trees, forwarded clocks and the timing repair behind them
+
+source flow/lib/setup.tcl
+source flow/$flow_block/scan.tcl
+source flow/$flow_block/checks.tcl
+open_stage $flow_results/3_2_place.odb {slow fast}
+read_constraints
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+set block [ord::get_db_block]
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Clock wires
+# The platform prices clock wires at about 51 ohm/um, but the trees are routed mostly on
+# M5, which has 19.
+set_wire_rc -clock -layer $clock_estimate_layer
+estimate_parasitics -placement
+
+# Roots
+set clock_gate [$block findInst u_clkrst.u_core_clock_gate.u_icg]
+set core_net [output_net $clock_gate]
+set fabric_net ""
+foreach iterm [[port_net_inside fabric_clk] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set fabric_net [output_net [$iterm getInst]]
+  }
+}
+set pll [$block findInst u_pll]
+set ref_net [[$pll findITerm ref_clk] getNet]
+
+# Register files off the trees
+# The tree builder would put them on a macro tree of their own, clocked well before the
+# registers, so their clock pins wait until the register trees stand.
+set regfile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    lappend regfile_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# Lock synchronizer off the tree
+# Its two flops share the gate's input clock and feed the gate's enable. Balanced with the
+# registers they would launch the enable 700 ps after the gate's own edge, so they stay
+# on the gate's clock net.
+set lock_stages {}
+foreach iterm [[[$clock_gate findITerm CLK] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match u_clkrst.u_lock_sync.* [$inst getName]]} {
+    lappend lock_stages $iterm
+    $iterm disconnect
+  }
+}
+if {[llength $lock_stages] != 2} {
+  error "expected the two lock synchronizer flops on the core gate's clock, found [llength $lock_stages]"
+}
+
+# Forwarded clocks off the tree
+# The buffers between the core clock and each macN_clk port go; each port gets a branch of
+# its own once the tree stands.
+foreach index {0 1 2 3} {
+  set chain {}
+  set net [[$block findBTerm mac${index}_clk] getNet]
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+    if {$net eq $core_net || [llength [$net getITerms]] > 2} break
+  }
+  foreach inst [lreverse $chain] {
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {![llength [$input getITerms]] && ![llength [$input getBTerms]]} {
+      odb::dbNet_destroy $input
+    }
+  }
+  set mac_net($index) [[$block findBTerm mac${index}_clk] getNet]
+}
+
+# Core trunk
+# Root buffers from the gate east along the top arm, level with the gate, to the register
+# files' pin channel just west of the notch, and down that channel into the band.
+set die [$block getDieArea]
+set corner_x [expr {[ord::dbu_to_microns [$die xMax]] / 2 - $clock_trunk_inset}]
+set band_y [expr {[ord::dbu_to_microns [$die yMax]] / 2 - 2 * $clock_trunk_inset}]
+lassign [$clock_gate getLocation] gate_x gate_y
+set gate_x [ord::dbu_to_microns $gate_x]
+set gate_y [ord::dbu_to_microns $gate_y]
+set points {}
+set east [expr {$corner_x - $gate_x}]
+set south [expr {$gate_y - $band_y}]
+set steps [expr {int(ceil(($east + $south) / $clock_trunk_step))}]
+for {set step 1} {$step <= $steps} {incr step} {
+  set along [expr {$step * ($east + $south) / $steps}]
+  if {$along <= $east} {
+    lappend points [list [expr {$gate_x + $along}] $gate_y]
+  } else {
+    lappend points [list $corner_x [expr {$gate_y - ($along - $east)}]]
+  }
+}
+
+# The trunk is legalized, then fixed and kept from the tree builder, which would otherwise
+# move its buffers into the band and route the root as it likes.
+set trunk_net $core_net
+set trunk {}
+foreach point $points {
+  set buffer [insert_buffer -net [get_nets [$trunk_net getName]] -buffer_cell $clock_root_buffer -location $point \
+    -buffer_name clk_core_trunk -net_name clk_core_trunk_net]
+  lappend trunk [$block findInst [get_full_name $buffer]]
+  set trunk_net [output_net [lindex $trunk end]]
+}
+detailed_placement
+foreach buffer $trunk {
+  $buffer setPlacementStatus FIRM
+}
+set_dont_touch [lmap buffer $trunk { get_cells [$buffer getName] }]
+puts "core trunk: [llength $points] buffers to [format {(%.1f, %.1f)} {*}[lindex $points end]]"
+
+# Trees
+# Built from the clock sources, so that branches behind the clock gates are balanced with
+# the rest. The partitions' clock pins are reached early by the insertion delay of their
+# timing views.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[flow_hook clock_tree_options]
+foreach iterm $lock_stages {
+  $iterm connect [[$clock_gate findITerm CLK] getNet]
+}
+connect_supplies
+estimate_parasitics -placement
+
+# Forwarded clocks
+# A branch drops from the band down the channel west of the partition into the frame strip
+# and runs along it to macN_clk. It leaves the tree one level above u_portN/clk, and is
+# timed once the partitions and the registers are aligned.
+foreach index {0 1 2 3} {
+  set partition [$block findInst u_port$index]
+  set box [$partition getBBox]
+  set left [expr {[ord::dbu_to_microns [$box xMin]] + 1.0}]
+  set top [expr {[ord::dbu_to_microns [$box yMax]] + 3.0}]
+  set strip [expr {[ord::dbu_to_microns [$box yMin]] - 3.0}]
+  set port_box [[lindex [[$block findBTerm mac${index}_clk] getBPins] 0] getBBox]
+  set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+
+  # buffers at the top corner, at the foot of the channel, and at most a trunk step apart
+  # along the strip
+  set points [list [list $left $top] [list $left $strip]]
+  set run [expr {$port_x - $left}]
+  set hops [expr {int(ceil($run / $clock_trunk_step))}]
+  for {set hop 1} {$hop <= $hops} {incr hop} {
+    lappend points [list [expr {$left + $hop * $run / $hops}] $strip]
+  }
+  set source [[[net_driver [[$partition findITerm clk] getNet]] getInst] findITerm A]
+  set net [$source getNet]
+  set branch_head ""
+  for {set hop 0} {$hop < [llength $points]} {incr hop} {
+    set point [lindex $points $hop]
+    if {$hop == [llength $points] - 1} {
+      set next $mac_net($index)
+    } else {
+      set next [odb::dbNet_create $block mac${index}_branch${hop}_net]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $mac_branch_buffer] mac${index}_branch$hop]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation [dbu [lindex $point 0]] [dbu [lindex $point 1]]
+    $buffer setPlacementStatus PLACED
+    if {$branch_head eq ""} {
+      set branch_head $buffer
+    }
+    set net $next
+  }
+  set mac_head($index) $branch_head
+}
+connect_supplies
+estimate_parasitics -placement
+
+# Partitions against the registers
+# The builder leaves the partitions' clock pins a few tens of ps apart, and their registers
+# later than the top's. Delay buffers first bring every pin to the latest one, and then the
+# branches that feed only the top's registers to the partitions' registers.
+proc pin_arrival {pin} {
+  return [clock_pin_arrival $pin slow clk_core]
+}
+
+proc register_mean {{clock clk_core}} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match u_port* [get_full_name $pin]] || [string match u_rob.* [get_full_name $pin]]} continue
+    set time [clock_pin_arrival $pin slow $clock]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Delay buffers ahead of a load pin until its clock arrives by delay later
+proc delay_pin {pin_name delay name} {
+  set start [pin_arrival [get_pins $pin_name]]
+  set count 0
+  while {[pin_arrival [get_pins $pin_name]] - $start < $delay - $::clock_delay_tolerance && $count < 40} {
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [list [get_pins $pin_name]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+    estimate_parasitics -placement
+    incr count
+  }
+  return $count
+}
+
+set partition_pins [lmap index {0 1 2 3} { string cat u_port$index/clk }]
+set latest [tcl::mathfunc::max {*}[lmap pin $partition_pins { pin_arrival [get_pins $pin] }]]
+foreach pin $partition_pins {
+  set delay [expr {$latest - [pin_arrival [get_pins $pin]]}]
+  set count [delay_pin $pin $delay [string map {/ _} $pin]_delay]
+  puts [format "%s: %d delay buffers for %.1f ps" $pin $count $delay]
+}
+
+# The nets from the trunk's end to the partitions' pins, and the loads on them that lead
+# only to the top's registers
+set partition_nets {}
+foreach pin $partition_pins {
+  set net [[$block findITerm $pin] getNet]
+  while {$net ne $trunk_net && $net ni $partition_nets} {
+    lappend partition_nets $net
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver getInst] in $trunk} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+lappend partition_nets $trunk_net
+set register_roots {}
+foreach net $partition_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [output_net $inst] in $partition_nets || $inst in [array get mac_head]} continue
+    lappend register_roots "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+}
+set mean [register_mean]
+set delay [expr {$latest + $partition_clock_latency - $mean}]
+puts [format "partition pins at %.1f ps, their registers at %.1f, the top's registers at %.1f" \
+  $latest [expr {$latest + $partition_clock_latency}] $mean]
+if {$delay > $clock_delay_tolerance} {
+  foreach root $register_roots {
+    set count [delay_pin $root $delay register_tree_delay]
+    puts [format "%s: %d delay buffers for %.1f ps" $root $count $delay]
+  }
+}
+puts [format "the top's registers at %.1f ps" [register_mean]]
+
+# Forwarded clocks in time
+# Each branch moves up the tree while its port is late, and delay buffers at its start then
+# bring the port to the time at which the partition's registers see the edge.
+proc port_arrival {port} {
+  with_output_to_variable text { report_arrival -scene slow -digits 3 [get_ports $port] }
+  if {[regexp {\(clk_(?:core|mac\d) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  error "no clock arrival at $port"
+}
+
+foreach index {0 1 2 3} {
+  set branch_head $mac_head($index)
+  # up the tree while the port is late
+  set target [expr {[pin_arrival [get_pins u_port$index/clk]] + $partition_clock_latency}]
+  set arrival [port_arrival mac${index}_clk]
+  set levels 1
+  while {$arrival - $target > $clock_delay_tolerance} {
+    set driver [net_driver [[$branch_head findITerm A] getNet]]
+    if {$driver eq "" || [$driver getInst] in $trunk} break
+    [$branch_head findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    set target [expr {[pin_arrival [get_pins u_port$index/clk]] + $partition_clock_latency}]
+    set arrival [port_arrival mac${index}_clk]
+    incr levels
+  }
+
+  # delay while it is early
+  set delays 0
+  while {$target - $arrival > $clock_delay_tolerance && $delays < 40} {
+    lassign [$branch_head getLocation] x y
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list [get_pins [$branch_head getName]/A]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name mac${index}_delay -net_name mac${index}_delay_net
+    estimate_parasitics -placement
+    set target [expr {[pin_arrival [get_pins u_port$index/clk]] + $partition_clock_latency}]
+    set arrival [port_arrival mac${index}_clk]
+    incr delays
+  }
+  puts [format "mac%d_clk: %d levels above the partition's pin, %d delay buffers, arrival %.1f ps against %.1f at the frame registers" \
+    $index $levels $delays $arrival $target]
+}
+
+
+# Register files on the register trees
+# Each clock pin (25 fF) gets a buffer of its own beside it, fed from the tree of its own
+# clock at the leaf nearest it, or further up until the pin's edge comes no later than
+# the registers' mean arrival. The write clock comes ahead of the mean by the register
+# files' hold time as well: the completion inputs reach the write pins straight from their
+# ports, and their budget counts from the fabric registers' mean arrival.
+proc leaf_nets {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match regfile_clock* [$inst getName]]} continue
+      if {[$master isSequential] && $net ni $leaves} {
+        lappend leaves $net
+      }
+      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        set next [output_net $inst]
+        if {$next ne "NULL" && $next ni $seen} {
+          lappend seen $next
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+set regfile_target [dict create \
+  rclk [expr {[register_mean clk_core] - [dict get $regfile_clock_advance rclk]}] \
+  wclk [expr {[register_mean clk_fabric] - [dict get $regfile_clock_advance wclk]}]]
+set regfile_count 0
+foreach entry $regfile_pins {
+  lassign $entry iterm root
+  set pin_name [[$iterm getMTerm] getName]
+  set clock [expr {$pin_name eq "wclk" ? "clk_fabric" : "clk_core"}]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_nets $root] {
+    set driver [net_driver $leaf]
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf net under [$root getName] for [[$iterm getInst] getName]/$pin_name"
+  }
+  set name regfile_clock$regfile_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $regfile_clock_buffer] $name]
+  set pin_net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  connect_supplies
+  estimate_parasitics -placement
+  set pin [get_pins "[[$iterm getInst] getName]/$pin_name"]
+  while {[clock_pin_arrival $pin slow $clock] > [dict get $regfile_target $pin_name]} {
+    set driver [[net_driver [[$buffer findITerm A] getNet]] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]] || [string match regfile_clock* [$driver getName]]} break
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+  }
+  incr regfile_count
+  puts [format "%s/%s from %s at %.1f ps, the registers at %.1f" [[$iterm getInst] getName] $pin_name \
+    [[[$buffer findITerm A] getNet] getName] [clock_pin_arrival $pin slow $clock] \
+    [expr {[dict get $regfile_target $pin_name] + [dict get $regfile_clock_advance $pin_name]}]]
+}
+connect_supplies
+estimate_parasitics -placement
+
+# Test clock legs
+# In shift test_clk reaches the registers through the test leg of each root mux and the
+# functional tree behind it. The trees' latencies differ by several hundred ps, which the
+# chains' lockup latches cover but the shift mode's other paths and its ports do not, so
+# every leg but the latest gets delay buffers ahead of its mux. The legs are timed with a
+# clock of the flow's own on test_clk, since the functional constraints hold it at 0.
+set test_legs {}
+set queue [list [[$block findBTerm test_clk] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend queue [output_net $inst]
+    } else {
+      dict lappend test_legs [$inst getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[dict size $test_legs] != 3} {
+  error "expected test_clk at three root muxes, found [dict keys $test_legs]"
+}
+
+unset_case_analysis [get_ports test_clk]
+create_clock -name flow_test_clock -period 10000 [get_ports test_clk]
+set_propagated_clock [get_clocks flow_test_clock]
+set leg_time {}
+dict for {mux pins} $test_legs {
+  set output [get_pins $mux/Y]
+  set clock ""
+  foreach candidate {clk_core clk_fabric clk_ref} {
+    if {[clock_pin_arrival $output slow $candidate] ne ""} {
+      set clock $candidate
+    }
+  }
+  if {$clock eq ""} {
+    error "no functional clock leaves the mux $mux"
+  }
+  set latency [expr {[register_mean $clock] - [clock_pin_arrival $output slow $clock]}]
+  set arrival [clock_pin_arrival [get_pins [lindex $pins 0]] slow flow_test_clock]
+  dict set leg_time $mux [expr {$arrival + $latency}]
+  puts [format "test leg at %s (%s): %.1f ps to the mux, %.1f ps behind it" $mux $clock $arrival $latency]
+}
+set latest [tcl::mathfunc::max {*}[dict values $leg_time]]
+dict for {mux time} $leg_time {
+  set pins [dict get $test_legs $mux]
+  set start [clock_pin_arrival [get_pins [lindex $pins 0]] slow flow_test_clock]
+  set count 0
+  while {$latest - $time - ([clock_pin_arrival [get_pins [lindex $pins 0]] slow flow_test_clock] - $start) \
+      > $test_clock_tolerance && $count < 60} {
+    set iterm [$block findITerm [lindex $pins 0]]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $pins] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name test_leg_delay -net_name test_leg_delay_net
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "test leg at %s: %d delay buffers, %.1f ps later" $mux $count \
+    [expr {[clock_pin_arrival [get_pins [lindex $pins 0]] slow flow_test_clock] - $start}]]
+}
+delete_clock [get_clocks flow_test_clock]
+set_case_analysis 0 [get_ports test_clk]
+
+detailed_placement
+check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
+
+# Port budgets on the built trees
+estimate_parasitics -placement
+read_constraints_on_tree
+report_clock_tree ${flow_stage}_tree $clock_name {tx*_ready} {tx*_valid}
+report_clock_tree ${flow_stage}_tree_$clock_port_clock $clock_port_clock $clock_port_inputs $clock_port_outputs
+report_corners ${flow_stage}_tree
+
+# Repair
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
+
+estimate_parasitics -placement
+report_clock_tree $flow_stage $clock_name {tx*_ready} {tx*_valid}
+set flow_clock_offset [report_clock_tree ${flow_stage}_$clock_port_clock $clock_port_clock $clock_port_inputs $clock_port_outputs]
+save_stage $flow_stage
+report_stage $flow_stage
+report_corners $flow_stage
+report_worst_paths $flow_stage 20
+top_check_timing $flow_stage
+finish_stage $flow_stage {sdc macros supplies_legal clock}

@@ -1,0 +1,62 @@
+# tso_top placement: global placement with the scan chains, then repair and legalization
+
+source flow/lib/setup.tcl
+source flow/$flow_block/scan.tcl
+source flow/$flow_block/checks.tcl
+set step $::env(FLOW_STEP)
+
+if {$step eq "global"} {
+  open_stage $flow_results/2_2_pdn.odb
+  set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+  global_placement -timing_driven -density $place_density
+  set latches [top_scan_stitch $scan_chains $scan_first_port scan_in scan_out $scan_clocks $scan_first_stages \
+    $scan_lockup_cell $scan_out_gate]
+  puts "lockup latches: $latches"
+
+  # Port buffers
+  # buffer_ports passes over inputs under case analysis, and the chains' outputs are new,
+  # so every signal port that still meets logic directly gets a buffer of its own.
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} continue
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} continue
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $kit_buffer -buffer_name port_buffer \
+      -net_name port_buffer_net
+    puts "port buffer at [$bterm getName]"
+  }
+  connect_supplies
+  global_placement -incremental -timing_driven -density $place_density
+
+  estimate_parasitics -placement
+  save_stage $flow_stage
+  report_stage $flow_stage
+  report_worst_paths $flow_stage 20
+  top_check_timing $flow_stage
+  finish_stage $flow_stage {sdc macros supplies}
+}
+
+if {$step eq "detail"} {
+  open_stage $flow_results/3_1_global.odb
+  set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
+
+  # Congestion estimate
+  set_global_routing_layer_adjustment $routing_layers 0.25
+  log_begin $flow_reports/$flow_stage.global_route.rpt
+  global_route -allow_congestion -verbose
+  log_end
+  estimate_parasitics -global_routing
+
+  save_stage $flow_stage
+  report_stage $flow_stage
+  report_worst_paths $flow_stage 20
+  top_check_timing $flow_stage
+  finish_stage $flow_stage {sdc macros supplies_legal}
+}
