@@ -30,7 +30,7 @@ it. Bench runs are named by their ``+test=`` argument.
        fetched once (4,096 lane words).
      - ``+test=workload``, with ``send64k_cycles`` under 4,500 and lane idle
        cycles counted
-     - pending
+     - passes (bench at fccf739)
    * - busy-queue-stall
      - Descriptors D1 (queue 0, 64 KB), D2 (queue 0) and D3 (queue 1) on
        port 0. D2 waited in the intake for D1's 4,400 cycles with D3 behind
@@ -41,7 +41,7 @@ it. Bench runs are named by their ``+test=`` argument.
        with a ``BUSY`` report.
      - ``+test=errors``, posting to a busy queue of port 0 mid-send while
        other queues and ports keep moving
-     - pending
+     - passes (bench at fccf739)
    * - large-mss-starvation
      - With ``tx_ready`` at 2/3, free buffer space first reached the smaller
        segment's size, so queue 0 (MSS 536) always took it and queue 1
@@ -51,7 +51,7 @@ it. Bench runs are named by their ``+test=`` argument.
        room for that queue's segment.
      - ``+test=backpressure``, ``tx_ready`` at 2/3 with MSS 536 and 1,448 at
        equal weights
-     - pending
+     - passes (bench at fccf739)
    * - segment-shares
      - Queue 0 at weight 4 and MSS 536 and queue 1 at weight 1 and MSS 1,448
        share frame bytes 61/39, not 80/20.
@@ -61,7 +61,7 @@ it. Bench runs are named by their ``+test=`` argument.
        says so.
      - ``+test=review_cases``, segment shares against weights over whole
        rounds
-     - pending
+     - passes (bench at fccf739)
    * - tag-hoarding
      - Port 0's head completion came 2 us late, its sequencer stalled, and
        the allocator kept giving port 0 tags until it held nearly all 128,
@@ -72,7 +72,7 @@ it. Bench runs are named by their ``+test=`` argument.
        only while another port waits for or holds tags.
      - ``+test=review_cases``, one completion on port 0 held back 2 us while
        port 1 streams
-     - pending
+     - passes (bench at fccf739)
    * - relock-replay
      - Lock loss or ``ref_rst_n`` reset only the core halves of the crossing
        FIFOs, and after relock they replayed 37 old descriptors and stale
@@ -83,7 +83,7 @@ it. Bench runs are named by their ``+test=`` argument.
        outstanding.
      - ``+test=reset_ref_pll``, ``ref_rst_n`` and lock loss mid-traffic with
        no frame, report or request repeated
-     - pending
+     - passes (bench at fccf739)
    * - drain-notice
      - The notice FIFO's fabric half reopened during the drain. Completions
        for old tags 3 and 17 posted notices, the reissued tags read the old
@@ -95,7 +95,7 @@ it. Bench runs are named by their ``+test=`` argument.
      - ``+test=reset_min_length``, ``core_rst_n`` at its minimum with 40 tags
        outstanding and completions in the drain, every later frame checked
        against the model
-     - pending
+     - passes (bench at fccf739)
    * - async-handshake-clear
      - The core reset cleared ``rdreq_valid`` in mid-cycle. The host took
        tag 9 but the issued count did not, the count ended one low, and
@@ -105,7 +105,7 @@ it. Bench runs are named by their ``+test=`` argument.
        from the registered ``rdreq`` and ``cpl`` handshakes.
      - ``+test=reset_core``, ``core_rst_n`` in each phase of a fabric cycle
        while requests flow, the host's outstanding set equal to the count
-     - pending
+     - passes (bench at fccf739)
    * - pll-control-disturbed
      - ``ref_rst_n`` reset ``u_pllctl`` asynchronously, moving the PLL's
        control pins inside their 150/100 ps window, and the core ran on until
@@ -115,7 +115,7 @@ it. Bench runs are named by their ``+test=`` argument.
        ``u_pllctl``'s outputs change only at ``ref_clk`` edges.
      - flat timing of the PLL control window in both modes,
        ``+test=reset_ref_pll`` with a settings load mid-traffic
-     - pending
+     - passes (bench at fccf739)
    * - port-backpressure-stall
      - With ``tx0_ready`` held low and a descriptor waiting for a busy queue,
        port 0's FIFO filled and the shared input stopped, for good when the
@@ -125,7 +125,7 @@ it. Bench runs are named by their ``+test=`` argument.
        rejected with ``BAD_MSS``.
      - ``+test=backpressure``, ``tx0_ready`` low for 10,000 cycles while
        ports 1 to 3 carry traffic, and ``+test=mss_limits``
-     - pending
+     - passes (bench at fccf739)
    * - frame-port-latency
      - Counted from the ideal edge, clock latency over a trunk of about
        1,070 um to port 3 plus clock-to-output exceeded the 483 ps that the
@@ -136,14 +136,14 @@ it. Bench runs are named by their ``+test=`` argument.
        registers near the mean, and ``txN_ready`` hold gets delay cells.
      - sign-off timing (port budgets, clocks) at both levels, flat timing
        of all four partitions
-     - pending
+     - partition passes its sign-off timing; top and flat timing open
    * - credit-pool-short
      - By the plan's own pipeline table the credit loop was 9 cycles against
        8 words, which gave 4,902 cycles for the 64 KB send.
      - high
      - As lane-occupancy (12 words, overlapped status read).
      - ``+test=workload``
-     - pending
+     - passes (bench at fccf739)
    * - strap-over-pll
      - At any strap pitch under 45 um a VDD strap on M8 or M9 crosses the
        45 x 45 um PLL, breaking its keep-out and risking a short to VDDA.
@@ -151,7 +151,7 @@ it. Bench runs are named by their ``+test=`` argument.
      - No VDD strap crosses the PLL outline. Only VDDA and VSS do.
      - keep-out check, seen to fail once on a layout with a strap over the
        PLL
-     - pending
+     - the check refuses its bad input; on the routed top, see the run records
    * - partition-halos
      - Six 84 um RAMs as three back-to-back pairs with the 64x256 fit
        190 x 140 um only with channels and halos of about 7 um. The stock
@@ -159,7 +159,7 @@ it. Bench runs are named by their ``+test=`` argument.
      - note
      - The floorplan script sets the halos itself.
      - floorplan check
-     - pending
+     - passes (floorplan check in CI)
    * - mac-clock
      - ``txN_*`` were timed to the internal core clock, which no MAC
        received, so a MAC had no edge to sample them against.
@@ -170,7 +170,7 @@ it. Bench runs are named by their ``+test=`` argument.
        ``macN_clk`` matches.
      - MAC clock check (arrival of ``macN_clk`` against that mean at both
        corners), flat timing
-     - pending
+     - the check refuses its bad input; on the routed top, see the run records
    * - late-fabric-close
      - The core reset reached the fabric halves after the core halves.
        ``desc_ready`` stayed 1 for 2 to 3 fabric edges, and a cleared core
@@ -183,7 +183,7 @@ it. Bench runs are named by their ``+test=`` argument.
      - ``+test=reset_core`` and ``+test=reset_min_length``, resets in each
        cycle of a transfer between clocks with no transfer accepted and no
        old report or request after the reset starts
-     - pending
+     - passes (bench at fccf739)
    * - silent-lock-loss
      - Loss of lock discarded the sends in progress without a report, so
        their queues waited for ever.
@@ -194,7 +194,7 @@ it. Bench runs are named by their ``+test=`` argument.
        a queue without them is answered ``NO_SETUP``.
      - ``+test=reset_ref_pll`` with lock loss mid-traffic, ``+test=errors``
        for ``NO_SETUP``
-     - pending
+     - passes (bench at fccf739)
    * - tag-cap-latency
      - With the 56-tag cap always on, a 64 KB send at a 400 ns tag lifetime
        took about 8,100 cycles instead of 4,500.
@@ -205,7 +205,7 @@ it. Bench runs are named by their ``+test=`` argument.
        covered host latency is 300 ns, and the 64 KB run is made at it.
      - ``+test=workload`` at 300 ns, ``+test=review_cases`` with two ports
        sharing tags
-     - pending
+     - passes (bench at fccf739)
    * - mid-frame-reset
      - A core reset in the middle of a frame left the MAC with an open
        frame, and ``txN_valid`` fell asynchronously in mid-cycle.
@@ -216,4 +216,4 @@ it. Bench runs are named by their ``+test=`` argument.
      - ``+test=reset_core`` and ``+test=reset_fabric``, resets mid-frame with
        the MAC model checking ``macN_rst_n`` and an edge-aligned fall of
        ``txN_valid``
-     - pending
+     - passes (bench at fccf739)
