@@ -52,6 +52,14 @@ fixed afterwards. It sizes the scheduler, the per-queue state bits and the
 range behind ``BAD_QUEUE``. The context and template RAMs keep their 64
 entries whatever its value.
 
+At the first synthesis with the flow's settings (slow corner, full adder
+barred), 64 queues gave 25,905 cells a partition and 32 gave 25,490. Most of
+a queue's state lives in the context RAM, so the queue count moves the size
+by only 1.6%, far less than the plan expected, and neither value comes near
+23,000. We keep the planned 64, since halving the queues would cost the
+host half its queues for 415 cells. The whole block then synthesizes to
+about 4 x 25,900 + 22,000 = 125,600 cells.
+
 Clocks and modes
 ----------------
 
