@@ -83,3 +83,10 @@ set_false_path -hold -from [get_ports ref_rst_n]
 # entry for u_pll/lock holds in every mode.
 set_max_delay 10000 -ignore_clock_latency -from [get_pins u_pll/lock]
 set_false_path -hold -from [get_pins u_pll/lock]
+
+# scan flops
+# In shift scan_en selects SI at every scan flop, so no flop samples D. The
+# kit's scan flop gives its D checks no condition on SE, which would hold
+# the functional paths between the trees to the test clock, so they are cut
+# in this mode.
+set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]

@@ -320,11 +320,13 @@ foreach index {0 1 2 3} {
 
 
 # Register files on the register trees
-# Each clock pin (25 fF) gets a buffer of its own beside it, fed from the tree of its own
-# clock at the leaf nearest it, or further up until the pin's edge comes no later than
-# the registers' mean arrival. The write clock comes ahead of the mean by the register
-# files' hold time as well: the completion inputs reach the write pins straight from their
-# ports, and their budget counts from the fabric registers' mean arrival.
+# Each clock pin (25 fF) gets a buffer of its own beside it, fed by a second buffer at the
+# tree net that it taps, so that the wire to the file loads no net of the tree. The tap is
+# the leaf nearest the file, or a net further up until the pin's edge comes no later than
+# the registers' mean arrival. The write clock comes ahead of the mean by most of the
+# register files' hold time: the completion inputs reach the write pins straight from
+# their ports, and their budget counts from the fabric registers' mean arrival. Fed
+# straight from higher nets, the files' wires had spread the fabric tree by 50 ps.
 proc leaf_nets {root} {
   set leaves {}
   set queue [list $root]
@@ -377,24 +379,31 @@ foreach entry $regfile_pins {
   }
   set name regfile_clock$regfile_count
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $regfile_clock_buffer] $name]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $regfile_clock_buffer] ${name}_tap]
   set pin_net [odb::dbNet_create $block ${name}_net]
-  [$buffer findITerm A] connect $best
+  set wire_net [odb::dbNet_create $block ${name}_tap_net]
+  [$tap findITerm A] connect $best
+  [$tap findITerm Y] connect $wire_net
+  [$buffer findITerm A] connect $wire_net
   [$buffer findITerm Y] connect $pin_net
   $iterm connect $pin_net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $tap setLocation {*}[lrange [[net_driver $best] getAvgXY] 1 2]
+  $tap setPlacementStatus PLACED
   connect_supplies
   estimate_parasitics -placement
   set pin [get_pins "[[$iterm getInst] getName]/$pin_name"]
   while {[clock_pin_arrival $pin slow $clock] > [dict get $regfile_target $pin_name]} {
-    set driver [[net_driver [[$buffer findITerm A] getNet]] getInst]
+    set driver [[net_driver [[$tap findITerm A] getNet]] getInst]
     if {![string match BUF* [[$driver getMaster] getName]] || [string match regfile_clock* [$driver getName]]} break
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$tap findITerm A] connect [[$driver findITerm A] getNet]
+    $tap setLocation {*}[lrange [[$driver findITerm A] getAvgXY] 1 2]
     estimate_parasitics -placement
   }
   incr regfile_count
   puts [format "%s/%s from %s at %.1f ps, the registers at %.1f" [[$iterm getInst] getName] $pin_name \
-    [[[$buffer findITerm A] getNet] getName] [clock_pin_arrival $pin slow $clock] \
+    [[[$tap findITerm A] getNet] getName] [clock_pin_arrival $pin slow $clock] \
     [expr {[dict get $regfile_target $pin_name] + [dict get $regfile_clock_advance $pin_name]}]]
 }
 connect_supplies
@@ -427,6 +436,7 @@ if {[dict size $test_legs] != 3} {
 unset_case_analysis [get_ports test_clk]
 create_clock -name flow_test_clock -period 10000 [get_ports test_clk]
 set_propagated_clock [get_clocks flow_test_clock]
+estimate_parasitics -placement
 set leg_time {}
 dict for {mux pins} $test_legs {
   set output [get_pins $mux/Y]

@@ -410,6 +410,21 @@ foreach stage $lock_stages {
 }
 place_fixed $ref_mux [expr {$ring_x2 + 2.0}] [pin_y $pll ref_clk]
 
+# The fabric mux stands fixed in the band under the fabric_clk pin, at the
+# notch's inner corner. Left to the placer it sat 150 ps of wire away, pulled
+# toward test_clk on the left edge, and the whole fabric tree came that much
+# later.
+set fabric_mux ""
+foreach iterm [[[$block findBTerm fabric_clk] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set fabric_mux [$iterm getInst]
+  }
+}
+if {$fabric_mux eq ""} {
+  error "nothing takes fabric_clk"
+}
+place_fixed $fabric_mux [expr {$notch_x + 4.0}] [expr {$notch_y - 2.0}]
+
 # Port buffers
 buffer_ports -inputs -outputs
 

@@ -84,18 +84,39 @@ set m5_offset [expr {fmod([microns [$keepout xMax]] + $m5_pitch / 4 - $core_x, $
 # pin, and joins the PLL's ground to the grid straight through the
 # keep-out. The VDD straps on either side fall on the PLL's obstruction and
 # stop short.
+# Wide straps keep 1 um from the notch's blockage only if no strap runs
+# along its edges, so the M9 pitch is set near 24 um such that the notch's
+# west edge falls midway between two straps, and the M8 straps are offset
+# such that its south edge does.
 set m9_width 6.0
-set m9_pitch 24.0
 set vss_pin [lindex [pin_shapes $pll VSS M9] 0]
 set vss_centre [expr {([lindex $vss_pin 0] + [lindex $vss_pin 2]) / 2}]
+set notch ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [[$block getDieArea] xMax] && [$box yMax] == [[$block getDieArea] yMax]} {
+    set notch $box
+  }
+}
+if {$notch eq ""} {
+  error "no placement blockage holds the notch"
+}
+set notch_x [microns [$notch xMin]]
+set notch_y [microns [$notch yMin]]
+set half_pitches [expr {round(($notch_x - $vss_centre) / 12.0 - 0.5)}]
+set m9_pitch [expr {2 * ($notch_x - $vss_centre) / ($half_pitches + 0.5)}]
 set m9_offset [expr {fmod($vss_centre - $core_x, $m9_pitch)}]
+set m8_width 2.0
+set m8_pitch 8.0
+set m8_offset [expr {fmod($notch_y - $core_y - $m8_pitch / 4, $m8_pitch / 2)}]
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset $m9_offset -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}

@@ -42,8 +42,13 @@ if {$step eq "detail"} {
   open_stage $flow_results/3_1_global.odb
   set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
+  # The functional constraints hold test_mode at 0, and repair leaves constant nets alone,
+  # but sign-off holds its nets to the slew limit in both modes: the inverted test_mode
+  # reaches all three clock muxes and reached them at 322 ps.
   estimate_parasitics -placement
+  unset_case_analysis [get_ports test_mode]
   repair_design
+  set_case_analysis 0 [get_ports test_mode]
   detailed_placement
   check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
 

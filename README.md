@@ -30,7 +30,13 @@ and merged to GDS, and its first full sign-off run is recorded in
 `runs/tso_top-first-pass.rst`; what it left open is listed in
 `signoff/pending`. RTL freeze has not been declared.
 
-TOP_STATUS
+The top's first full run, recorded in `runs/tso_top-first-pass.rst`, had
+failed on hold in the shift mode (563 endpoints, -102 ps), hold on
+`txN_ready` into the partitions (-39 ps at FF), one setup path (-7.7 ps) and
+three slew pins, and had not finished DRC, routing, mutants and levels when it
+was recorded. Flat timing across the levels and the keep-out and MAC clock
+checks have not been run on the routed top. The partition's utilization ends
+at 56.1% against 54%. Each open item is a row of `signoff/pending`.
 
 Targets against measured figures. Partition figures come from the sign-off
 run recorded in `runs/tso_port-first-pass.rst` (layout of commit 2a0cd80,
@@ -38,17 +44,17 @@ bench of f32ad74); top figures from `runs/tso_top-first-pass.rst`.
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV | 853 ps | partition +32.7 ps slack; TOP_SETUP |
-| hold at SS and FF | 0 ps | partition +7.3 ps (FF); TOP_HOLD |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV | 853 ps | partition +32.7 ps slack; top -7.7 ps on 2 endpoints (open) |
+| hold at SS and FF | 0 ps | partition +7.3 ps (FF); top -39 ps at FF in func, -102 ps in shift (open) |
 | 64 KB send at MSS 1,448 from first completion | 4,500 cycles | 4,381 cycles (bench workload run) |
 | partition cells, first synthesis | about 23,000 | 25,905 (33,034 after clock tree and repair) |
 | top cells, first synthesis | about 16,000 | about 22,000 |
-| SLVT share | 28% of cells | partition 2.4%; TOP_SLVT |
+| SLVT share | 28% of cells | partition 2.4%; top 7.8% |
 | partition utilization | 54% | 54.5% placed, 56.1% after clock tree and hold repair (open) |
 | channels between partitions | 12 um | 10.4 um |
-| static IR drop, VDD and VSS | 0.5% partition + 2.0% top | partition 0.23%; TOP_IR |
-| PLL keep-out: no cell within 10 um, no signal wire over it | 0 | TOP_KEEPOUT |
-| clock-pin slew at TT | 60 ps | partition 33 ps; TOP_SLEW |
+| static IR drop, VDD and VSS | 0.5% partition + 2.0% top | partition 0.23%; top 1.47% VDD, 1.09% VSS; VDDA read 0.00%, not trusted (open) |
+| PLL keep-out: no cell within 10 um, no signal wire over it | 0 | not yet checked on the routed top (check written, refuses its bad inputs) |
+| clock-pin slew at TT | 60 ps | partition 33 ps; top passes the sign-off clocks check |
 | port registers around the mean arrival | 30 ps | partition within 10 ps |
 | bench coverage (lines and branches) | 90% | passes |
 | mutants caught | 26 of 30, 14 of 20 control | top 26 of 30 and 19 of 20; partition 30 of 30 and 19 of 20 |
