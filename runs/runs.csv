@@ -4,4 +4,4 @@ tso_port-first-pass-2,e51a7f0+,tso_port,signoff,25.2,0,7.5,0,0,5555.3,SIGNOFF OP
 tso_port-first-pass-3,e51a7f0+,tso_port,signoff,25.2,0,7.5,0,0,5555.3,SIGNOFF OPEN: mutants 83% pending; same layout as run 2 and record passed
 tso_port-first-pass-4,f32ad74+,tso_port,signoff,32.7,0,7.3,0,0,5554.3,SIGNOFF OPEN: mutants 83% pending; global route keeps a fifth of the tracks and no gcell is over
 tso_port-first-pass-5,f32ad74+,tso_port,signoff,32.7,0,7.3,0,0,5554.3,SIGNOFF PASS: bench entry takes all eleven runs of the top bench and mutants 30 of 30
-tso_top-first-pass-1,03c8e96+,tso_top,signoff,-7.7,-7.9,-39.0,0,,7146.6,SIGNOFF FAIL so far: slack (shift hold 563 endpoints; tx0_ready hold; rdreq_ready setup) and electrical (3 slew pins); drc routing mutants levels not finished at record time
+tso_top-first-pass-1,03c8e96+,tso_top,signoff,-7.7,-7.9,-39.0,0,,7146.6,SIGNOFF FAIL so far: slack (shift hold 563 endpoints; tx0_ready hold; rdreq_ready setup) and electrical (3 slew pins); routing and mutants pass; drc and levels not finished at record time

@@ -55,8 +55,8 @@ Sign-off
 
 One full run of the sign-off command on this layout was read while it ran;
 the lines below are its output for every check that had finished at the time
-of this record. The DRC, routing, mutants, levels, goals and record checks had
-not finished, so their results are not given here.
+of this record. The DRC, levels, goals and record checks had not finished,
+so their results are not given here.
 
 ::
 
@@ -76,6 +76,8 @@ not finished, so their results are not given here.
     PASS  clocks       10 of 10 items passed
     PASS  sdc          22 of 22 items passed
     PASS  ir           3 of 3 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  mutants      2 of 2 items passed
 
 The static drop read 1.47% on VDD and 1.09% on VSS against the top's 2.0%,
 so with the partition's 0.23% the sum stays under 2.5%. VDDA read 0.00%, which

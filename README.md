@@ -33,8 +33,8 @@ and merged to GDS, and its first full sign-off run is recorded in
 The top's first full run, recorded in `runs/tso_top-first-pass.rst`, had
 failed on hold in the shift mode (563 endpoints, -102 ps), hold on
 `txN_ready` into the partitions (-39 ps at FF), one setup path (-7.7 ps) and
-three slew pins, and had not finished DRC, routing, mutants and levels when it
-was recorded. Flat timing across the levels and the keep-out and MAC clock
+three slew pins, passed routing and mutants, and had not finished DRC and
+levels when it was recorded. Flat timing across the levels and the keep-out and MAC clock
 checks have not been run on the routed top. The partition's utilization ends
 at 56.1% against 54%. Each open item is a row of `signoff/pending`.
 
