@@ -204,12 +204,12 @@ proc pin_arrival {pin} {
   return [clock_pin_arrival $pin slow clk_core]
 }
 
-proc register_mean {{clock clk_core}} {
+proc register_mean {{clock clk_core} {corner slow}} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {[string match u_port* [get_full_name $pin]] || [string match u_rob.* [get_full_name $pin]]} continue
-    set time [clock_pin_arrival $pin slow $clock]
+    set time [clock_pin_arrival $pin $corner $clock]
     if {$time ne ""} {
       set sum [expr {$sum + $time}]
       incr count
@@ -379,7 +379,7 @@ foreach entry $regfile_pins {
   }
   set name regfile_clock$regfile_count
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $regfile_clock_buffer] $name]
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $regfile_clock_buffer] ${name}_tap]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $regfile_tap_buffer] ${name}_tap]
   set pin_net [odb::dbNet_create $block ${name}_net]
   set wire_net [odb::dbNet_create $block ${name}_tap_net]
   [$tap findITerm A] connect $best
@@ -414,7 +414,11 @@ estimate_parasitics -placement
 # functional tree behind it. The trees' latencies differ by several hundred ps, which the
 # chains' lockup latches cover but the shift mode's other paths and its ports do not, so
 # every leg but the latest gets delay buffers ahead of its mux. The legs are timed with a
-# clock of the flow's own on test_clk, since the functional constraints hold it at 0.
+# clock of the flow's own on test_clk, since the functional constraints hold it at 0. The
+# fabric tree comes a margin later than the others: its leg is the longest wire, which the
+# estimate prices worst, and the host ports' outputs, launched on it, count from the mean
+# arrival that the core registers set. Balanced without it at the slow corner, those outputs
+# missed hold by 27 ps at the fast one; balanced at the fast one, by 214 ps at the slow one.
 set test_legs {}
 set queue [list [[$block findBTerm test_clk] getNet]]
 while {[llength $queue]} {
@@ -452,6 +456,7 @@ dict for {mux pins} $test_legs {
   set latency [expr {[register_mean $clock] - [clock_pin_arrival $output slow $clock]}]
   set arrival [clock_pin_arrival [get_pins [lindex $pins 0]] slow flow_test_clock]
   dict set leg_time $mux [expr {$arrival + $latency}]
+  dict set leg_margin $mux [expr {$clock eq "clk_fabric" ? $test_clock_fabric_margin : 0.0}]
   puts [format "test leg at %s (%s): %.1f ps to the mux, %.1f ps behind it" $mux $clock $arrival $latency]
 }
 set latest [tcl::mathfunc::max {*}[dict values $leg_time]]
@@ -459,7 +464,7 @@ dict for {mux time} $leg_time {
   set pins [dict get $test_legs $mux]
   set start [clock_pin_arrival [get_pins [lindex $pins 0]] slow flow_test_clock]
   set count 0
-  while {$latest - $time - ([clock_pin_arrival [get_pins [lindex $pins 0]] slow flow_test_clock] - $start) \
+  while {$latest + [dict get $leg_margin $mux] - $time - ([clock_pin_arrival [get_pins [lindex $pins 0]] slow flow_test_clock] - $start) \
       > $test_clock_tolerance && $count < 60} {
     set iterm [$block findITerm [lindex $pins 0]]
     lassign [$iterm getAvgXY] found x y
@@ -484,6 +489,14 @@ read_constraints_on_tree
 report_clock_tree ${flow_stage}_tree $clock_name {tx*_ready} {tx*_valid}
 report_clock_tree ${flow_stage}_tree_$clock_port_clock $clock_port_clock $clock_port_inputs $clock_port_outputs
 report_corners ${flow_stage}_tree
+
+# Frame ports' ready inputs
+# On txN_ready into u_portN/tx_ready no delay meets both setup at SS and hold at FF: the
+# budgets on either side fill the period and leave nothing for the derates on the clock
+# latency. Left to repair, the path swung by up to 75 ps of setup from one build to the
+# next, so its two nets stay as they are, at the setup side.
+set_dont_touch [get_nets -of_objects [get_ports tx*_ready]]
+set_dont_touch [get_nets -of_objects [get_pins u_port*/tx_ready]]
 
 # Repair
 repair_timing -setup -setup_margin $setup_margin

@@ -54,12 +54,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Rails on M1 and M2, M5 and M6 straps over the top's rows as in the
-# partitions, and M8 and M9 straps over the whole L, which the M5 straps
-# reach by stacked vias. The notch and the PLL outline are routing
-# blockages, so every strap stops at their edges and no VDD strap crosses
-# the PLL. The kit's upper layers have 0.4 ohm a square, so the M8 and M9
-# straps are wide and close: with 2 um M9 straps 40 um apart and M5 straps
-# 10.8 um apart, VDD dropped 4.9%.
+# partitions, and M7, M8 and M9 straps over the whole L, partitions
+# included. Each layer joins only the next, since a via stack between
+# straps two layers apart leaves landing pads in between as wide as the
+# upper strap, which the kit's deck caps at 640 nm on M6 and M7 (M8 and M9
+# at 2 um). The notch and the PLL outline are routing blockages, so every
+# strap stops at their edges and no VDD strap crosses the PLL. The kit's
+# upper layers have 0.4 ohm a square, so the straps above M6 stand close:
+# with 2 um M9 straps 40 um apart and M5 straps 10.8 um apart, VDD dropped
+# 4.9%.
 set core_x [microns [[$block getCoreArea] xMin]]
 set core_y [microns [[$block getCoreArea] yMin]]
 
@@ -80,15 +83,14 @@ if {$keepout eq ""} {
 set m5_pitch 2.7
 set m5_offset [expr {fmod([microns [$keepout xMax]] + $m5_pitch / 4 - $core_x, $m5_pitch)}]
 
-# One M9 VSS strap runs down the middle of the PLL's VSS pin, as wide as the
-# pin, and joins the PLL's ground to the grid straight through the
-# keep-out. The VDD straps on either side fall on the PLL's obstruction and
-# stop short.
-# Wide straps keep 1 um from the notch's blockage only if no strap runs
-# along its edges, so the M9 pitch is set near 24 um such that the notch's
+# One M9 VSS strap runs down the middle of the PLL's VSS pin and joins the
+# PLL's ground to the grid straight through the keep-out. The VDD straps
+# on either side fall on the PLL's obstruction and stop short. Wide
+# straps keep their spacing to the notch's blockage only if none runs
+# along its edges, so the M9 pitch is set near 10 um such that the notch's
 # west edge falls midway between two straps, and the M8 straps are offset
 # such that its south edge does.
-set m9_width 6.0
+set m9_width 2.0
 set vss_pin [lindex [pin_shapes $pll VSS M9] 0]
 set vss_centre [expr {([lindex $vss_pin 0] + [lindex $vss_pin 2]) / 2}]
 set notch ""
@@ -103,7 +105,7 @@ if {$notch eq ""} {
 }
 set notch_x [microns [$notch xMin]]
 set notch_y [microns [$notch yMin]]
-set half_pitches [expr {round(($notch_x - $vss_centre) / 12.0 - 0.5)}]
+set half_pitches [expr {round(($notch_x - $vss_centre) / 5.0 - 0.5)}]
 set m9_pitch [expr {2 * ($notch_x - $vss_centre) / ($half_pitches + 0.5)}]
 set m9_offset [expr {fmod($vss_centre - $core_x, $m9_pitch)}]
 set m8_width 2.0
@@ -115,6 +117,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
@@ -122,30 +125,59 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch /
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The via stack from M5 to M8 and every via between M8 and M9 take a cut
-# pitch of their own, or the V6 and V8 cuts stand closer than the rules allow.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The vias above M6 take a cut pitch of their own, or the V6 and V8 cuts
+# stand closer than the rules allow.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Register files
-# Their supply pins are M4 bars across the full width, crossed here by wide
-# M5 straps that the core's M8 straps pick up. With 0.12 um straps and M8
-# 20 um apart, each file dropped 30 mV at 1.5 mW.
+# Their supply pins are M4 bars across the full width, crossed here by
+# dense M5 straps and M6 straps over them, which the core's M7 straps pick
+# up. With M5 alone, reaching M8 only where it crossed, each file dropped
+# 30 mV at 1.5 mW.
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
-add_pdn_stripe -grid regfile -layer M5 -width 0.504 -spacing 0.576 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid regfile -layer M6 -width 0.288 -spacing 0.912 -pitch 2.4 -offset 0.5
 add_pdn_connect -grid regfile -layers {M4 M5}
-add_pdn_connect -grid regfile -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch 0.078
 
 # Partitions
-# A partition's supply pins are M6 straps. M7 straps across them, twice as
-# wide and close as over the top's rows, join them to the top's M8 straps.
+# A partition's supply pins are M6 straps, which the core's M7 straps cross
+# and join.
 define_pdn_grid -name partition -macro -cells tso_port -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
-add_pdn_stripe -grid partition -layer M7 -width 1.0 -spacing 1.7 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 set m9 [$tech findLayer M9]
+
+# M8 at the notch
+# pdngen ends the M8 straps west of the notch 0.888 um from its blockage,
+# but a 2 um strap needs 1 um there. They are cut back, and any via to M8
+# that reaches past the cut goes.
+set m8 [$tech findLayer M8]
+set cut [ord::microns_to_dbu [expr {$notch_x - 1.2}]]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box yMax] <= [$notch yMin] || [$box xMax] <= $cut || [$box xMin] >= [$notch xMin]} continue
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {$m8 in [list [$via getTopLayer] [$via getBottomLayer]]} {
+          odb::dbSBox_destroy $box
+        }
+      } elseif {[$box getTechLayer] eq $m8} {
+        odb::dbSBox_create $swire $m8 [$box xMin] [$box yMin] $cut [$box yMax] STRIPE
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+}
 
 # PLL ground
 # pdngen stops every strap short of a macro that has no grid of its own, so

@@ -42,13 +42,13 @@ if {$step eq "detail"} {
   open_stage $flow_results/3_1_global.odb
   set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
-  # The functional constraints hold test_mode at 0, and repair leaves constant nets alone,
-  # but sign-off holds its nets to the slew limit in both modes: the inverted test_mode
-  # reaches all three clock muxes and reached them at 322 ps.
+  # The functional constraints hold test_mode and test_clk at 0, and repair leaves constant
+  # nets alone, but sign-off holds their nets to the slew limit in both modes: the inverted
+  # test_mode reached the three clock muxes at 322 ps, and test_clk crosses the die.
   estimate_parasitics -placement
-  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports {test_mode test_clk}]
   repair_design
-  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports {test_mode test_clk}]
   detailed_placement
   check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
 

@@ -67,12 +67,22 @@ proc top_scan_stitch {chain_count first in_port out_port clocks first_stages lat
     }
     dict lappend flops_by_tree [dict get $tree_of $name] $inst
   }
+  # A tree's last flop feeds the lockup latch into the next tree, so, as at a chain's end,
+  # the last flop that is not a synchronizer's first stage moves to the end of its tree.
   set order {}
   set eastward 1
   foreach clock $clocks {
     if {[dict exists $flops_by_tree $clock]} {
       puts "scan flops on $clock: [llength [dict get $flops_by_tree $clock]]"
-      foreach flop [scan_serpentine [dict get $flops_by_tree $clock] $column_width $eastward] {
+      set tree [scan_serpentine [dict get $flops_by_tree $clock] $column_width $eastward]
+      set keep [expr {[llength $tree] - 1}]
+      while {$keep >= 0 && [scan_is_first_stage [lindex $tree $keep] $first_stages]} {
+        incr keep -1
+      }
+      if {$keep >= 0} {
+        set tree [linsert [lreplace $tree $keep $keep] end [lindex $tree $keep]]
+      }
+      foreach flop $tree {
         lappend order [list $flop $clock]
       }
       set eastward [expr {!$eastward}]

@@ -93,12 +93,14 @@ set mac_branch_buffer BUFx8_ASAP7_75t_L
 # write clock, most of the files' 50 ps hold time. With 50 ps the
 # completions' setup to the write pins missed by 7 ps at the slow corner.
 set regfile_clock_buffer BUFx4_ASAP7_75t_L
+set regfile_tap_buffer BUFx12_ASAP7_75t_L
 set regfile_clock_advance {rclk 0.0 wclk 30.0}
 
 # In shift test_clk enters the core, fabric and reference roots, whose
 # trees differ by several hundred ps. Delay buffers on the test legs bring
 # the three trees' registers to one edge within the tolerance.
 set test_clock_tolerance 15.0
+set test_clock_fabric_margin 80.0
 
 # Timing repair
 # The register files ask 50 ps of hold at every input, and the PLL's
