@@ -47,9 +47,20 @@ set_output_delay {*}$core -min 0 $band_outputs
 # The top's frame ports carry 340 ps outside the die. The top adds its port buffer and
 # under 20 um of wire from the partition's bottom edge, about 50 ps, so the partition's
 # tx_* budget is 390 ps and 433 ps stay inside.
+#
+# tx_ready is held tighter for setup. At the top it counts from a top register at the mean
+# arrival, and that register's clock path and the partition's share no point that the
+# timer credits, so the 5% derates fall on both whole paths, about 850 ps at SS, and the
+# top's clock scales differently from the partition's between the corners. In the top's
+# sixth sign-off run (slack only) its setup on txN_ready was 63 ps below the partition's own slack at
+# SS and its hold 46 ps below the partition's at FF, which left no delay at the top that
+# mended hold without breaking setup. With 540 ps here the partition's paths from tx_ready
+# to its port registers came 83 ps shorter at SS (153 ps of slack against the 390 ps
+# budget, where 70 ps was left before), which leaves the top room for the delay cells that
+# its hold needs. Hold stays at the mean arrival: the padding goes in at the top.
 set frame_inputs [get_ports tx_ready]
 set frame_outputs [get_ports {tx_valid tx_data[*] tx_bytes[*] tx_start tx_end tx_error}]
-set_input_delay {*}$core -max 390 $frame_inputs
+set_input_delay {*}$core -max 540 $frame_inputs
 set_input_delay {*}$core -min 0 $frame_inputs
 set_output_delay {*}$core -max 390 $frame_outputs
 set_output_delay {*}$core -min 0 $frame_outputs

@@ -138,6 +138,42 @@ proc drc_count {report} {
 }
 
 # Runs the checks named, writes STAGE.checks.rpt and stops the stage on a fault
+# Signal ports that meet logic with no buffer of their own between. A clock's source port
+# is left to the tree builder.
+proc bare_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} continue
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} continue
+    lappend found [$bterm getName]
+  }
+  return $found
+}
+
+# Timing repair may take a port's buffer out or hang logic beside it, and sign-off wants a
+# buffer at each port that switches: each bare port gets one back.
+proc buffer_bare_ports {} {
+  foreach port [bare_ports] {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $::kit_buffer -buffer_name port_buffer \
+      -net_name port_buffer_net
+    puts "port buffer at $port"
+  }
+}
+
+proc check_port_buffers {} {
+  return [lmap port [bare_ports] { list $port "meets logic with no buffer of its own" }]
+}
+
 proc finish_stage {stage checks} {
   set report [open $::flow_reports/$stage.checks.rpt w]
   set failed 0
@@ -150,6 +186,7 @@ proc finish_stage {stage checks} {
       supplies_legal { set faults [check_supplies 1] }
       clock { set faults [check_clock] }
       routing { set faults [check_routing] }
+      ports { set faults [check_port_buffers] }
       default { error "unknown check $check" }
     }
     if {[llength $faults]} {

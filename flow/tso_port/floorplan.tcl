@@ -73,7 +73,7 @@ set row_height [um [[$db findMaster $kit_tap] getHeight]]
 # of 0.432 um across (sites, M3 and M5 tracks) and 2.16 um up (rows and M4 tracks), so that
 # macros sit on rows and their pins on tracks.
 set least_height [expr {$ram_height + [on_grid $macro_halo $grid_y] + $context_height}]
-set area [expr {$cell_area + $scan_area + $port_area + $macro_area}]
+set area [expr {($cell_area + $scan_area + $port_area) * $floorplan_growth + $macro_area}]
 set core_height $least_height
 set core_width 100.0
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -168,6 +168,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 # Settings that the floorplan check holds to the targets
 write_flow_settings $flow_reports/flow_settings.json [dict create \
   utilization_pct $floorplan_utilization \
+  growth $floorplan_growth \
   macro_halo_um $macro_halo \
   macro_orients $macro_orients \
   routing_layers $routing_layers \

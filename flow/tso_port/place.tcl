@@ -28,6 +28,7 @@ if {$step eq "detail"} {
 
   estimate_parasitics -placement
   repair_design
+  buffer_bare_ports
   detailed_placement
   check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
 
