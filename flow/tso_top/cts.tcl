@@ -147,6 +147,67 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[f
 foreach iterm $lock_stages {
   $iterm connect [[$clock_gate findITerm CLK] getNet]
 }
+
+# Root muxes on one net a clock
+# Synthesis builds each root mux as one gate that takes the functional clock on two pins,
+# and the builder gives each pin a leaf buffer of its own. The timer then launches through
+# the slower leg and captures through the faster one, with no common path credited past
+# the shared net: at the first full sign-off the core mux's two legs were 25 ps apart at SS
+# and 13 ps at FF on every core path. The leaves that feed only the mux go, and the mux's
+# pins that one clock reaches share the net above them.
+proc mux_leaf {iterm} {
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq ""} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![string match clkbuf_* [$inst getName]]} {
+    return ""
+  }
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal] && [$load getInst] ne [$iterm getInst]} {
+      return ""
+    }
+  }
+  if {[llength [[$iterm getNet] getBTerms]]} {
+    return ""
+  }
+  return $inst
+}
+
+set clock_muxes [list [net_driver [[$clock_gate findITerm CLK] getNet]] [net_driver $ref_net]]
+foreach iterm [$fabric_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lappend clock_muxes $iterm
+  }
+}
+foreach output $clock_muxes {
+  set mux [$output getInst]
+  set by_source {}
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set leaf [mux_leaf $iterm]
+    set source [expr {$leaf eq "" ? [$iterm getNet] : [[$leaf findITerm A] getNet]}]
+    dict lappend by_source [$source getName] [list $iterm $leaf]
+  }
+  dict for {source pins} $by_source {
+    set leaves [lsort -unique [lmap pin $pins { lindex $pin 1 }]]
+    if {[llength $pins] < 2 || $leaves eq [list {}]} continue
+    set net [$block findNet $source]
+    foreach pin $pins {
+      lassign $pin iterm leaf
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach leaf $leaves {
+      if {$leaf eq ""} continue
+      set output_net [output_net $leaf]
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $output_net
+    }
+    puts "clock mux [$mux getName]: [llength $pins] pins on $source, [llength [lsearch -all -not $leaves {}]] leaves removed"
+  }
+}
 connect_supplies
 estimate_parasitics -placement
 
@@ -437,11 +498,56 @@ if {[dict size $test_legs] != 3} {
   error "expected test_clk at three root muxes, found [dict keys $test_legs]"
 }
 
+# Repeaters on the long legs
+# test_clk enters on the west edge, and the fabric mux stands at the notch's corner, about
+# 450 um away. Left to the repair of the placement step, that leg reached its mux 807 ps
+# after the pin at SS and 716 ps at FF: a wire's delay, which scales little between the
+# corners, against the core tree's buffers, which scale by half, so no delay cell could
+# balance the two at both corners. A leg longer than the trunk's step gets root buffers a
+# step apart along the way, so that it scales as the trees do.
+dict for {mux pins} $test_legs {
+  set pin_iterm [$block findITerm [lindex $pins 0]]
+  set driver [net_driver [$pin_iterm getNet]]
+  lassign [$driver getAvgXY] found from_x from_y
+  lassign [$pin_iterm getAvgXY] found to_x to_y
+  set from_x [ord::dbu_to_microns $from_x]
+  set from_y [ord::dbu_to_microns $from_y]
+  set to_x [ord::dbu_to_microns $to_x]
+  set to_y [ord::dbu_to_microns $to_y]
+  set across [expr {$to_x - $from_x}]
+  set up [expr {$to_y - $from_y}]
+  set length [expr {abs($across) + abs($up)}]
+  set steps [expr {int(floor($length / $clock_trunk_step))}]
+  set net ""
+  for {set step 1} {$step <= $steps} {incr step} {
+    set along [expr {$step * $length / ($steps + 1)}]
+    if {$along <= abs($across)} {
+      set point [list [expr {$from_x + ($across < 0 ? -$along : $along)}] $from_y]
+    } else {
+      set rest [expr {$along - abs($across)}]
+      set point [list $to_x [expr {$from_y + ($up < 0 ? -$rest : $rest)}]]
+    }
+    if {$net eq ""} {
+      set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $pins] -location $point \
+        -buffer_name test_leg_repeater -net_name test_leg_repeater_net]
+    } else {
+      set buffer [insert_buffer -net [get_nets $net] -buffer_cell $clock_root_buffer -location $point \
+        -buffer_name test_leg_repeater -net_name test_leg_repeater_net]
+    }
+    set net [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+  }
+  puts [format "test leg at %s: %.0f um from its driver, %d repeaters" $mux $length $steps]
+}
+
 unset_case_analysis [get_ports test_clk]
 create_clock -name flow_test_clock -period 10000 [get_ports test_clk]
 set_propagated_clock [get_clocks flow_test_clock]
 estimate_parasitics -placement
+# Each leg is timed at the slow and the fast corner, since its wire and its delay buffers
+# scale apart: balanced at the slow corner alone with an 80 ps margin on the fabric leg, the
+# host outputs' shift hold met by 46 ps at SS and missed by 43 ps at FF.
 set leg_time {}
+set leg_margin {}
 dict for {mux pins} $test_legs {
   set output [get_pins $mux/Y]
   set clock ""
@@ -453,20 +559,41 @@ dict for {mux pins} $test_legs {
   if {$clock eq ""} {
     error "no functional clock leaves the mux $mux"
   }
-  set latency [expr {[register_mean $clock] - [clock_pin_arrival $output slow $clock]}]
-  set arrival [clock_pin_arrival [get_pins [lindex $pins 0]] slow flow_test_clock]
-  dict set leg_time $mux [expr {$arrival + $latency}]
+  foreach corner {slow fast} {
+    set latency [expr {[register_mean $clock $corner] - [clock_pin_arrival $output $corner $clock]}]
+    set arrival [clock_pin_arrival [get_pins [lindex $pins 0]] $corner flow_test_clock]
+    dict set leg_time $corner $mux [expr {$arrival + $latency}]
+    puts [format "test leg at %s (%s, %s): %.1f ps to the mux, %.1f ps behind it" $mux $clock $corner $arrival $latency]
+  }
   dict set leg_margin $mux [expr {$clock eq "clk_fabric" ? $test_clock_fabric_margin : 0.0}]
-  puts [format "test leg at %s (%s): %.1f ps to the mux, %.1f ps behind it" $mux $clock $arrival $latency]
 }
-set latest [tcl::mathfunc::max {*}[dict values $leg_time]]
-dict for {mux time} $leg_time {
-  set pins [dict get $test_legs $mux]
-  set start [clock_pin_arrival [get_pins [lindex $pins 0]] slow flow_test_clock]
+set latest {}
+foreach corner {slow fast} {
+  dict set latest $corner [tcl::mathfunc::max {*}[dict values [dict get $leg_time $corner]]]
+}
+
+# How far a leg still lies ahead of where it should be, at the worse of the two corners
+proc leg_shortfall {mux pin starts} {
+  global leg_time latest leg_margin
+  set worst -1e9
+  foreach corner {slow fast} {
+    set added [expr {[clock_pin_arrival [get_pins $pin] $corner flow_test_clock] - [dict get $starts $corner]}]
+    set short [expr {[dict get $latest $corner] + [dict get $leg_margin $mux] \
+      - [dict get $leg_time $corner $mux] - $added}]
+    set worst [expr {max($worst, $short)}]
+  }
+  return $worst
+}
+
+dict for {mux pins} $test_legs {
+  set pin [lindex $pins 0]
+  set starts {}
+  foreach corner {slow fast} {
+    dict set starts $corner [clock_pin_arrival [get_pins $pin] $corner flow_test_clock]
+  }
   set count 0
-  while {$latest + [dict get $leg_margin $mux] - $time - ([clock_pin_arrival [get_pins [lindex $pins 0]] slow flow_test_clock] - $start) \
-      > $test_clock_tolerance && $count < 60} {
-    set iterm [$block findITerm [lindex $pins 0]]
+  while {[leg_shortfall $mux $pin $starts] > $test_clock_tolerance && $count < 60} {
+    set iterm [$block findITerm $pin]
     lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $pins] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -474,8 +601,9 @@ dict for {mux time} $leg_time {
     estimate_parasitics -placement
     incr count
   }
-  puts [format "test leg at %s: %d delay buffers, %.1f ps later" $mux $count \
-    [expr {[clock_pin_arrival [get_pins [lindex $pins 0]] slow flow_test_clock] - $start}]]
+  puts [format "test leg at %s: %d delay buffers, %.1f ps later at SS and %.1f at FF" $mux $count \
+    [expr {[clock_pin_arrival [get_pins $pin] slow flow_test_clock] - [dict get $starts slow]}] \
+    [expr {[clock_pin_arrival [get_pins $pin] fast flow_test_clock] - [dict get $starts fast]}]]
 }
 delete_clock [get_clocks flow_test_clock]
 set_case_analysis 0 [get_ports test_clk]
@@ -491,16 +619,13 @@ report_clock_tree ${flow_stage}_tree_$clock_port_clock $clock_port_clock $clock_
 report_corners ${flow_stage}_tree
 
 # Frame ports' ready inputs
-# On txN_ready into u_portN/tx_ready no delay meets both setup at SS and hold at FF: the
-# budgets on either side fill the period and leave nothing for the derates on the clock
-# latency. Left to repair, the path swung by up to 75 ps of setup from one build to the
-# next, so its two nets stay as they are, at the setup side.
-set_dont_touch [get_nets -of_objects [get_ports tx*_ready]]
-set_dont_touch [get_nets -of_objects [get_pins u_port*/tx_ready]]
+# txN_ready into u_portN/tx_ready needs delay cells for hold at FF. The partition's budget
+# on tx_ready leaves its setup at SS the room that they take, so repair places them.
 
 # Repair
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports
 detailed_placement
 check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
 

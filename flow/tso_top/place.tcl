@@ -17,16 +17,7 @@ if {$step eq "global"} {
   # Port buffers
   # buffer_ports passes over inputs under case analysis, and the chains' outputs are new,
   # so every signal port that still meets logic directly gets a buffer of its own.
-  set block [ord::get_db_block]
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} continue
-    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
-    if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} continue
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $kit_buffer -buffer_name port_buffer \
-      -net_name port_buffer_net
-    puts "port buffer at [$bterm getName]"
-  }
+  buffer_bare_ports
   connect_supplies
   global_placement -incremental -timing_driven -density $place_density
 

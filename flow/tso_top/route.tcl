@@ -29,6 +29,7 @@ if {$step eq "global"} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  buffer_bare_ports
   detailed_placement
   global_route -end_incremental
   check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
@@ -83,7 +84,7 @@ if {$step eq "detail"} {
   report_corners $flow_stage
   report_worst_paths $flow_stage 20
   top_check_timing $flow_stage
-  finish_stage $flow_stage {sdc macros supplies_legal}
+  finish_stage $flow_stage {sdc macros supplies_legal ports}
 }
 
 if {$step eq "final"} {
@@ -117,5 +118,5 @@ if {$step eq "final"} {
   report_corners $flow_stage
   report_worst_paths $flow_stage 20
   top_check_timing $flow_stage
-  finish_stage $flow_stage {sdc macros supplies_legal clock routing}
+  finish_stage $flow_stage {sdc macros supplies_legal clock routing ports}
 }

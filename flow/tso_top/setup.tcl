@@ -42,8 +42,12 @@ set scan_out_gate AND2x2_ASAP7_75t_R
 
 # Inputs that the flow leaves free of case analysis, so that their nets get
 # port buffers and repair; the sign-off's modes hold them. Bits 15 to 0 pass
-# straight to the partitions and are timed in shift alone.
-set flow_free_inputs {scan_en scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
+# straight to the partitions: held at 0, they missed hold in shift by up to
+# 37 ps at FF at the fifth sign-off run, over about 20 um of wire.
+set flow_free_inputs {scan_en}
+for {set bit 0} {$bit < 20} {incr bit} {
+  lappend flow_free_inputs scan_in\[$bit\]
+}
 
 # Outputs that no stage check may count as unconstrained: the forwarded
 # clocks, whose generated clocks stand on the ports themselves.
@@ -98,9 +102,13 @@ set regfile_clock_advance {rclk 0.0 wclk 30.0}
 
 # In shift test_clk enters the core, fabric and reference roots, whose
 # trees differ by several hundred ps. Delay buffers on the test legs bring
-# the three trees' registers to one edge within the tolerance.
+# the three trees' registers to one edge within the tolerance, at the slow
+# and the fast corner. The fabric tree comes a little later, for the host
+# outputs' shift hold; the flow's own constraints pad those outputs for the
+# rest, since the register files' write clock on the same tree takes the
+# completions, whose shift hold wants the tree no later than the mean.
 set test_clock_tolerance 15.0
-set test_clock_fabric_margin 80.0
+set test_clock_fabric_margin 30.0
 
 # Timing repair
 # The register files ask 50 ps of hold at every input, and the PLL's
