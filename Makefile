@@ -324,9 +324,9 @@ CHECK_PORT_NETLIST ?= $(PORT_DIR)/6_final.v
 CHECK_PORT_DEF ?= $(PORT_DIR)/6_final.def
 CHECK_PORT_SPEF ?= $(PORT_DIR)/6_final.spef
 CHECK_PORT_LEF ?= $(PORT_DIR)/$(PORT).lef
-CHECK_TOP_NETLIST ?= $(CHECK_TOP_DIR)/final.v
-CHECK_TOP_DEF ?= $(CHECK_TOP_DIR)/final.def
-CHECK_TOP_SPEF ?= $(CHECK_TOP_DIR)/final.spef
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_DIR)/6_final.v
+CHECK_TOP_DEF ?= $(CHECK_TOP_DIR)/6_final.def
+CHECK_TOP_SPEF ?= $(CHECK_TOP_DIR)/6_final.spef
 CHECK_BLOCKS := u_port0 u_port1 u_port2 u_port3
 
 CHECK_SLOW_LIBS := $(KIT_SLOW_LIBS) $(KIT_LIB_DIR)/fakeregfile_128x64.lib views/core_pll_ss.lib
@@ -352,6 +352,11 @@ endef
 # kit's cell models. The bench's clock gate model is left out, since the kit has its own.
 CHECK_CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(PLATFORM)/verilog/stdcell/*.v))
 CHECK_MACRO_MODELS := $(filter-out %/ICGx1_ASAP7_75t_R.sv,$(wildcard tb/models/*.sv))
+# The functional data inputs take random values on every shift cycle: the shift constraints
+# cut the D checks of the scan flops, and the partitions' tx_ready, on the ground that no
+# scan flop samples them in shift.
+PORT_SHIFT_TOGGLED := 'desc_*' 'lane_*' rdreq_ready rpt_ready tx_ready
+TOP_SHIFT_TOGGLED := 'desc_*' 'cpl_*' rdreq_ready rpt_ready 'tx*_ready'
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --cell-models $(CHECK_CELL_MODELS) --simulator 'env SIM_THREADS=$(THREADS) $(SIM_RUN)'
 
 .PHONY: check-scan-shift check-scan-shift-port check-scan-shift-top check-scan-shift-bad
@@ -360,19 +365,24 @@ check-scan-shift: check-scan-shift-port check-scan-shift-top
 check-scan-shift-port:
 	@mkdir -p $(CHECKS_DIR)/scan_shift
 	$(SCAN_SHIFT) --netlist $(CHECK_PORT_NETLIST) --top $(PORT) --clock clk --liberty $(CHECK_SLOW_LIBS) \
+	  --toggle $(PORT_SHIFT_TOGGLED) \
 	  --macro-models $(CHECK_MACRO_MODELS) --work $(CHECKS_DIR)/scan_shift/$(PORT) | tee $(CHECKS_DIR)/scan_shift/$(PORT).rpt
 
 check-scan-shift-top:
 	@mkdir -p $(CHECKS_DIR)/scan_shift
 	$(SCAN_SHIFT) --netlist $(CHECK_PORT_NETLIST) $(CHECK_TOP_NETLIST) --top $(CHECK_TOP) --clock test_clk \
-	  --liberty $(CHECK_SLOW_LIBS) --macro-models $(CHECK_MACRO_MODELS) --work $(CHECKS_DIR)/scan_shift/$(CHECK_TOP) \
+	  --toggle $(TOP_SHIFT_TOGGLED) --liberty $(CHECK_SLOW_LIBS) --macro-models $(CHECK_MACRO_MODELS) --work $(CHECKS_DIR)/scan_shift/$(CHECK_TOP) \
 	  | tee $(CHECKS_DIR)/scan_shift/$(CHECK_TOP).rpt
 
 check-scan-shift-bad:
 	@mkdir -p $(CHECKS_DIR)/scan_shift
 	$(call expect_failure,$(SCAN_SHIFT) --netlist tests/cases/scan_shift_bad/bad.v --top scan_bad --clock clk \
 	  --liberty $(CHECK_SLOW_LIBS) --work $(CHECKS_DIR)/scan_shift/bad,$(CHECKS_DIR)/scan_shift/bad.rpt,tests/cases/scan_shift_bad/expected.txt)
-	@echo "scan_shift refused the bad netlist as expected"
+	$(SCAN_SHIFT) --netlist tests/cases/scan_shift_toggle_bad/bad.v --top scan_toggle_bad --clock clk \
+	  --liberty $(CHECK_SLOW_LIBS) --work $(CHECKS_DIR)/scan_shift/toggle_held > $(CHECKS_DIR)/scan_shift/toggle_held.rpt
+	$(call expect_failure,$(SCAN_SHIFT) --netlist tests/cases/scan_shift_toggle_bad/bad.v --top scan_toggle_bad \
+	  --clock clk --toggle data_in --liberty $(CHECK_SLOW_LIBS) --work $(CHECKS_DIR)/scan_shift/toggle_bad,$(CHECKS_DIR)/scan_shift/toggle_bad.rpt,tests/cases/scan_shift_toggle_bad/expected.txt)
+	@echo "scan_shift refused the bad netlist, and the one whose clock a toggled input gates, as expected"
 
 # Four-state outputs after reset
 # The harnesses in tests/four_state/ reset the RTL as the interface's Resets section gives it

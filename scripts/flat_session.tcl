@@ -84,6 +84,29 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail_run "cannot read the parasitic annotation report"
 }
+# A driver whose net has no load, such as a register file's unused read bit, has no wire
+# and times nothing; every other driver must have its parasitics.
+set unloaded 0
+if {$unannotated && !$partial} {
+  set listed [regexp -all -inline -line {^ (\S+)$} $annotation]
+  set loaded {}
+  foreach {line name} $listed {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    set loads [expr {$net eq "" ? "" : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+    if {$pin eq "" || ($net ne "" && ($loads ne "" || [get_ports -quiet -of_objects $net] ne ""))} {
+      lappend loaded $name
+    }
+  }
+  if {[llength $listed] / 2 == $unannotated && ![llength $loaded]} {
+    set unloaded $unannotated
+    set unannotated 0
+    note "$unloaded drivers without a load have no parasitics and time nothing"
+  }
+}
 if {$unannotated || $partial} {
   puts $annotation
   fail_run "$unannotated drivers have no parasitics and $partial only some"

@@ -5,10 +5,14 @@ Each chain is traced from scan_in[i] to scan_out[i] with test_mode and scan_en h
 scan flops, lockup latches, sub-blocks and any gate that the held inputs leave transparent, which
 gives its length and its polarity (an ASAP7 scan flop drives QN, so each flop inverts). A
 testbench then shifts a known pattern into every chain on the test clock and checks that it
-emerges at scan_out after exactly the chain's length, in the expected polarity.
+emerges at scan_out after exactly the chain's length, in the expected polarity. The inputs named
+by --toggle take new random values on every shift cycle, so that a pattern that still emerges
+whole shows that in shift no scan flop samples them: the shift mode's constraints cut the
+checks on those paths on that ground.
 """
 
 import argparse
+import fnmatch
 import gzip
 import os
 import random
@@ -587,7 +591,7 @@ def bit_index(name):
     return int(name[name.index('[') + 1:-1]) if '[' in name else None
 
 
-def write_bench(path, module, clock, held, chains, scan_in, scan_out, pattern_length, period_ns):
+def write_bench(path, module, clock, held, chains, scan_in, scan_out, pattern_length, period_ns, toggled=()):
     count = len(chains)
     longest = max(length for _, _, length, _ in chains)
     bits = [pattern(index, pattern_length) for index in range(count)]
@@ -621,6 +625,7 @@ def write_bench(path, module, clock, held, chains, scan_in, scan_out, pattern_le
               '      for (int chain = 0; chain < CHAINS; chain++) begin',
               f"        {scan_in}[IN_BIT[chain]] = cycle < PATTERN ? BITS[chain][cycle] : 1'b0;",
               '      end',
+              *[f"      {port} = {toggle_value(module, port)};" for port in toggled],
               f'      @(posedge {clock});',
               f'      @(negedge {clock});',
               '      for (int chain = 0; chain < CHAINS; chain++) begin',
@@ -642,6 +647,14 @@ def write_bench(path, module, clock, held, chains, scan_in, scan_out, pattern_le
               '  end', '', 'endmodule']
     with open(path, 'w') as stream:
         stream.write('\n'.join(lines) + '\n')
+
+
+def toggle_value(module, port):
+    """A new random value for every bit of an input."""
+    width = module.widths.get(port)
+    bits = abs(width[0] - width[1]) + 1 if width else 1
+    words = (bits + 31) // 32
+    return '{' + ', '.join(['$urandom'] * words) + '}' if words > 1 else '$urandom'
 
 
 # Cell models
@@ -669,6 +682,8 @@ def main():
     parser.add_argument('--macro-models', nargs='*', default=[])
     parser.add_argument('--clock', required=True, help='test clock port')
     parser.add_argument('--hold', nargs='*', default=['test_mode=1', 'scan_en=1'])
+    parser.add_argument('--toggle', nargs='*', default=[],
+                        help='inputs (glob patterns) that take random values on every shift cycle')
     parser.add_argument('--scan-in', default='scan_in')
     parser.add_argument('--scan-out', default='scan_out')
     parser.add_argument('--period-ns', type=float, default=10.0)
@@ -701,6 +716,18 @@ def main():
             if port not in top.ports:
                 raise Failure(f'{args.top} has no port {port}')
 
+        toggled = []
+        for pattern_text in args.toggle:
+            matched = [port for port in top.port_order if top.ports.get(port) == 'input'
+                       and fnmatch.fnmatchcase(port, pattern_text)]
+            if not matched:
+                raise Failure(f'{args.top} has no input like {pattern_text}')
+            for port in matched:
+                if port in held or port in (args.clock, args.scan_in):
+                    raise Failure(f'{port} is held, the clock or the scan input, and cannot toggle')
+                if port not in toggled:
+                    toggled.append(port)
+
         cells = read_liberty(args.liberty)
         design = Design(modules, cells, args.scan_in, args.scan_out, held)
         used = {master for module in modules.values() for master, _, _ in module.instances}
@@ -730,7 +757,10 @@ def main():
                     for match in [re.search(r'_ASAP7_75t_(\w+)$', master)] if match and match.group(1) != 'R'}
         models = list(args.cell_models) + flavour_models(args.cell_models, flavours, args.work)
         bench = os.path.join(args.work, 'scan_shift_tb.sv')
-        write_bench(bench, top, args.clock, held, chains, args.scan_in, args.scan_out, args.pattern, args.period_ns)
+        write_bench(bench, top, args.clock, held, chains, args.scan_in, args.scan_out, args.pattern, args.period_ns,
+                    toggled)
+        if toggled:
+            print(f'toggled on every shift cycle: {" ".join(toggled)}')
         files = os.path.join(args.work, 'files.f')
         with open(files, 'w') as stream:
             stream.write('\n'.join(models + list(args.macro_models) + list(args.netlist) + [bench]) + '\n')
