@@ -51,16 +51,17 @@ set_output_delay {*}$core -min 0 $band_outputs
 # tx_ready is held tighter for setup. At the top it counts from a top register at the mean
 # arrival, and that register's clock path and the partition's share no point that the
 # timer credits, so the 5% derates fall on both whole paths, about 850 ps at SS, and the
-# top's clock scales differently from the partition's between the corners. In the top's
-# sixth sign-off run (slack only) its setup on txN_ready was 63 ps below the partition's own slack at
-# SS and its hold 46 ps below the partition's at FF, which left no delay at the top that
-# mended hold without breaking setup. With 540 ps here the partition's paths from tx_ready
-# to its port registers came 83 ps shorter at SS (153 ps of slack against the 390 ps
-# budget, where 70 ps was left before), which leaves the top room for the delay cells that
-# its hold needs. Hold stays at the mean arrival: the padding goes in at the top.
+# top's tree scales differently from the partition's between the corners. In the top's
+# sixth sign-off run (slack only) its setup on txN_ready was 63 ps below the partition's
+# own slack at SS and its hold 46 ps below the partition's at FF, which left no delay at
+# the top that mended hold without breaking setup. With 565 ps here the paths from
+# tx_ready to the port registers came about 128 ps shorter at SS than under 390 ps (23 ps
+# of slack left against 565, where 70 ps was left against 390; at 575 the partition
+# missed by 6 ps), which leaves the top room for the delay cells that its hold needs.
+# Hold stays at the mean arrival: the padding goes in at the top.
 set frame_inputs [get_ports tx_ready]
 set frame_outputs [get_ports {tx_valid tx_data[*] tx_bytes[*] tx_start tx_end tx_error}]
-set_input_delay {*}$core -max 540 $frame_inputs
+set_input_delay {*}$core -max 565 $frame_inputs
 set_input_delay {*}$core -min 0 $frame_inputs
 set_output_delay {*}$core -max 390 $frame_outputs
 set_output_delay {*}$core -min 0 $frame_outputs
