@@ -26,7 +26,19 @@ set_false_path -from [get_ports scan_en] -to [get_pins u_port*/scan_en]
 # corners, the outputs' shift hold met by 50 ps at FF and the completions'
 # missed by 29 ps; their setup into the register files has no room for
 # padding. So the fabric tree comes closer to the core's, and the flow holds
-# the host outputs 50 ps past the edge in the functional mode, which pads
+# the host outputs 90 ps past the edge in the functional mode, which pads
 # them for shift; their setup budget (500 and 450 ps of the fabric clock's
-# 1,000) has room for it.
-set_output_delay {*}[at_mean_arrival clk_fabric] -min -50 [get_ports {rdreq_valid rdreq_data[*] desc_ready rpt_valid rpt_data[*]}]
+# 1,000) has room for it. Flat timing takes the partitions' registers into
+# the mean arrival too, which comes later there: at 50 ps these outputs met
+# shift hold by 50 ps at FF with the partitions' timing views and missed it
+# by 34 ps flat.
+set_output_delay {*}[at_mean_arrival clk_fabric] -min -90 [get_ports {rdreq_valid rdreq_data[*] desc_ready rpt_valid rpt_data[*]}]
+
+# Thin hold margins at sign-off
+# The flow's repair holds 6 ps of hold in hand, but sign-off's own
+# extraction left txN_ready into u_port0 at -0.5 ps at FF, and flat timing
+# left the completions into the register files at -0.5 ps in shift. Both
+# have setup to spare (about 20 ps at SS), so the flow holds them 8 ps
+# further.
+set_input_delay {*}[at_mean_arrival clk_core] -min -8 [get_ports {tx*_ready}]
+set_input_delay {*}[at_mean_arrival clk_fabric] -min -8 [get_ports {cpl_valid cpl_tag[*] cpl_data[*] cpl_poison}]

@@ -35,3 +35,12 @@ proc top_check_timing {stage} {
     exit 1
   }
 }
+
+# The arrival of the core clock's edge at a forwarded clock's port, at the slow corner
+proc port_arrival {port} {
+  with_output_to_variable text { report_arrival -scene slow -digits 3 [get_ports $port] }
+  if {[regexp {\(clk_(?:core|mac\d) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  error "no clock arrival at $port"
+}

@@ -339,13 +339,6 @@ puts [format "the top's registers at %.1f ps" [register_mean]]
 # Forwarded clocks in time
 # Each branch moves up the tree while its port is late, and delay buffers at its start then
 # bring the port to the time at which the partition's registers see the edge.
-proc port_arrival {port} {
-  with_output_to_variable text { report_arrival -scene slow -digits 3 [get_ports $port] }
-  if {[regexp {\(clk_(?:core|mac\d) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  error "no clock arrival at $port"
-}
 
 foreach index {0 1 2 3} {
   set branch_head $mac_head($index)

@@ -26,6 +26,30 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_corners ${flow_stage}_routes
   global_route -start_incremental
+
+  # Forwarded clocks on the routes
+  # The clock tree step brings each macN_clk to the partition's port registers on wires
+  # estimated at M5, but the long branches route higher and faster: routed, the ports came
+  # 95 to 114 ps before the registers at SS. On the global routes each port gets delay
+  # buffers at the head of its branch until it meets the registers' time.
+  foreach index {0 1 2 3} {
+    set head [get_pins mac${index}_branch0/A]
+    set delays 0
+    while {$delays < 40} {
+      set target [expr {[clock_pin_arrival [get_pins u_port$index/clk] slow clk_core] + $partition_clock_latency}]
+      set arrival [port_arrival mac${index}_clk]
+      if {$target - $arrival <= $clock_delay_tolerance} break
+      set location [[[ord::get_db_block] findInst mac${index}_branch0] getLocation]
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $head] \
+        -location [lmap value $location { ord::dbu_to_microns $value }] \
+        -buffer_name mac${index}_route_delay -net_name mac${index}_route_delay_net
+      estimate_parasitics -global_routing
+      incr delays
+    }
+    puts [format "mac%d_clk on the routes: %d delay buffers, arrival %.1f ps against %.1f at the frame registers" \
+      $index $delays $arrival $target]
+  }
+
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin

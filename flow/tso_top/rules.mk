@@ -86,7 +86,11 @@ TOP_TYPICAL_LIBS := $(KIT_TYPICAL_LIBS) $(KIT_LIB_DIR)/fakeregfile_128x64.lib vi
 TOP_FAST_LIBS := $(KIT_FAST_LIBS) $(KIT_LIB_DIR)/fakeregfile_128x64.lib views/core_pll_ff.lib $(PORT_DIR)/$(PORT)_ff.lib
 TOP_KIT += KIT_TYPICAL_LIBS='$(TOP_TYPICAL_LIBS)' KIT_FAST_LIBS='$(TOP_FAST_LIBS)'
 TOP_CORNER_SETTINGS = $(TOP_PNR_SETTINGS) $(TOP_FAST_LIBS) $(TOP_TYPICAL_LIBS) $(KIT_RC_RULES)
-TOP_LAYOUT_SCRIPTS := $(FLOW_LIB) $(TOP_SETUP) flow/$(TOP)/scan.tcl flow/$(TOP)/checks.tcl
+# The partition's clock report gives the time at which its registers see the edge after its
+# clock pin, which the top's trees and forwarded clocks are built to.
+TOP_PARTITION_CLOCKS := $(PORT_DIR)/reports/6_final.clock.rpt
+TOP_KIT += FLOW_PARTITION_CLOCKS=$(TOP_PARTITION_CLOCKS)
+TOP_LAYOUT_SCRIPTS := $(FLOW_LIB) $(TOP_SETUP) flow/$(TOP)/scan.tcl flow/$(TOP)/checks.tcl $(TOP_PARTITION_CLOCKS)
 
 $(TOP_DIR)/stamps/cts: FORCE | $(TOP_DIR)/3_2_place.odb
 	$(call stamp,$@,$(TOP_DIR)/3_2_place.odb $(TOP_FLOW_SDC) $(TOP_LAYOUT_SCRIPTS) flow/$(TOP)/cts.tcl $(PNR_HOOKS),$(TOP_CORNER_SETTINGS))

@@ -81,13 +81,28 @@ set clock_port_inputs {cpl_* desc_valid desc_data* rdreq_ready rpt_ready}
 set clock_port_outputs {desc_ready rdreq_valid rdreq_data* rpt_valid rpt_data*}
 
 # Partitions and forwarded clocks
-# A partition's registers see the edge 224 ps after its clock pin at the
-# slow corner (142 ps fast), the mean over them on the partition's extracted
-# layout with an ideal edge at the pin; the pin's own slew at the top adds
-# about 10 ps. The top's registers are brought to that time, and each
-# macN_clk leaves the branch at u_portN/clk and is delayed to it. Delay
-# buffers stop within the tolerance.
-set partition_clock_latency 235.0
+# A partition's port registers see the edge some 260 ps after its clock pin
+# at the slow corner: the mean over them on the partition's extracted layout
+# with an ideal edge at the pin, from the partition's clock report; the pin's
+# own slew at the top adds about 10 ps. The top's registers are brought to
+# that time, and each macN_clk leaves the branch at u_portN/clk and is
+# delayed to it. Delay buffers stop within the tolerance. A constant of
+# 235 ps, measured on an earlier partition, left the partitions' registers
+# 36 ps later than the top thought.
+set partition_pin_slew_delay 10.0
+set partition_clock_latency ""
+if {[info exists ::env(FLOW_PARTITION_CLOCKS)] && [file exists $::env(FLOW_PARTITION_CLOCKS)]} {
+  set stream [open $::env(FLOW_PARTITION_CLOCKS)]
+  foreach line [split [read $stream] \n] {
+    if {[lindex $line 0] eq "slow" && [string is double -strict [lindex $line 3]]} {
+      set partition_clock_latency [expr {[lindex $line 3] + $partition_pin_slew_delay}]
+    }
+  }
+  close $stream
+}
+if {$partition_clock_latency eq "" && $flow_stage ni {1_synth 2_1_floorplan 2_2_pdn 3_1_global 3_2_place}} {
+  error "no slow-corner mean clock latency in the partition's clock report (FLOW_PARTITION_CLOCKS)"
+}
 set clock_delay_tolerance 8.0
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set mac_branch_buffer BUFx8_ASAP7_75t_L
@@ -108,7 +123,7 @@ set regfile_clock_advance {rclk 0.0 wclk 30.0}
 # rest, since the register files' write clock on the same tree takes the
 # completions, whose shift hold wants the tree no later than the mean.
 set test_clock_tolerance 15.0
-set test_clock_fabric_margin 30.0
+set test_clock_fabric_margin 15.0
 
 # Timing repair
 # The register files ask 50 ps of hold at every input, and the PLL's
