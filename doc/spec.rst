@@ -629,6 +629,12 @@ and the partition is 140 um tall. The width is then 26,431 / 140 = 188.8 um,
 which we round to 190 um. At 190 x 140 um the utilization is 14,273 / 26,600
 = 53.7%.
 
+The floorplan script sizes the outline from the synthesized netlist. Sized
+from its cells at 54%, the first routed partition ended at 56.1%: the clock
+tree, timing repair and hold buffers added about 585 um\ :sup:`2`, 12% of the
+logic's area. The script therefore counts the logic 12% larger, so that the
+routed partition, not the synthesized one, lands at 54%.
+
 The macros are R0 or MY only, with their pins (on the west edge in R0) facing
 the logic that uses them. The six 84 um RAMs stand as three back-to-back
 pairs, 6 x 16.72 = 100.3 um wide. The segment buffer's two pairs lie between
@@ -817,8 +823,22 @@ inputs and output delay on the band outputs, and the partition keeps
 The frame ports go straight to the die's ``txN_*`` pins through a port buffer
 and under 20 um of wire, with no top register. At the top they have the
 340 ps budget, and the port buffer and wire take about 50 ps at the slow
-corner, so the partition's ``tx_*`` budget is 390 ps and 433 ps stay inside
-it. ``tx_ready`` comes the other way and gets the same 390 ps.
+corner, so the partition's ``tx_*`` output budget is 390 ps and 433 ps stay
+inside it.
+
+``tx_ready`` comes the other way, and at first got the same 390 ps. At the
+top it counts from a top register at the mean arrival, whose clock path and
+the partition's share no point that the timer credits, so the 5% derates
+fall on both whole clock paths (about 850 ps at SS), and the top's tree
+scales differently from the partition's between the corners. In the top's
+sign-off runs its setup on ``txN_ready`` came out 63 ps below the
+partition's own slack at SS and its hold 46 ps below the partition's at FF,
+and no delay at the top could mend hold at FF without breaking setup at SS.
+The partition therefore takes ``tx_ready`` at 565 ps, which shortened its
+paths from ``tx_ready`` to the port registers by about 128 ps at SS (at
+575 ps the partition missed by 6 ps), and the top's repair puts the delay
+cells for hold on ``txN_ready``, as the plan foresaw. Its minimum delay
+stays 0.
 
 .. list-table::
    :header-rows: 1
@@ -842,8 +862,8 @@ it. ``tx_ready`` comes the other way and gets the same 390 ps.
    * - ``tx_ready``
      - in
      - port buffer from ``txN_ready``
-     - 390
-     - 433
+     - 565
+     - 258
    * - ``tx_*`` outputs
      - out
      - port buffer to ``txN_*``

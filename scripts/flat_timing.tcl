@@ -22,6 +22,12 @@ judge "setup TNS" [design_figure {report_tns -max -digits 3} {tns max (-?[\d.]+)
 judge "hold WNS" [design_figure {report_worst_slack -min -digits 3} {worst slack min (-?[\d.]+)}]
 judge "hold TNS" [design_figure {report_tns -min -digits 3} {tns min (-?[\d.]+)}]
 
+# The worst endpoints of each side and the worst path in full go to the log, for diagnosis.
+foreach side {max min} {
+  report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
+  report_checks -path_delay $side -format full_clock_expanded -digits 3
+}
+
 # Partition budgets
 # The worst path through each port of each placed copy, by port name. A port timed in some
 # copies and not in others, or a copy with no timed path at all, is a linking fault.
