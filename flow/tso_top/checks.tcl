@@ -44,3 +44,38 @@ proc port_arrival {port} {
   }
   error "no clock arrival at $port"
 }
+
+# The mean clock arrival at the top's own registers of a clock, partitions and register
+# files aside
+proc register_mean {{clock clk_core} {corner slow}} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match u_port* [get_full_name $pin]] || [string match u_rob.* [get_full_name $pin]]} continue
+    set time [clock_pin_arrival $pin $corner $clock]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# The driver of a net, and the net on an instance's output
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}

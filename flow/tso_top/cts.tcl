@@ -13,23 +13,6 @@ proc dbu {microns} {
   return [ord::microns_to_dbu $microns]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
 
 # Clock wires
 # The platform prices clock wires at about 51 ohm/um, but the trees are routed mostly on
@@ -265,19 +248,6 @@ proc pin_arrival {pin} {
   return [clock_pin_arrival $pin slow clk_core]
 }
 
-proc register_mean {{clock clk_core} {corner slow}} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[string match u_port* [get_full_name $pin]] || [string match u_rob.* [get_full_name $pin]]} continue
-    set time [clock_pin_arrival $pin $corner $clock]
-    if {$time ne ""} {
-      set sum [expr {$sum + $time}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count}]
-}
 
 # Delay buffers ahead of a load pin until its clock arrives by delay later
 proc delay_pin {pin_name delay name} {

@@ -90,9 +90,12 @@ TOP_CORNER_SETTINGS = $(TOP_PNR_SETTINGS) $(TOP_FAST_LIBS) $(TOP_TYPICAL_LIBS) $
 # clock pin, which the top's trees and forwarded clocks are built to.
 TOP_PARTITION_CLOCKS := $(PORT_DIR)/reports/6_final.clock.rpt
 TOP_KIT += FLOW_PARTITION_CLOCKS=$(TOP_PARTITION_CLOCKS)
-TOP_LAYOUT_SCRIPTS := $(FLOW_LIB) $(TOP_SETUP) flow/$(TOP)/scan.tcl flow/$(TOP)/checks.tcl $(TOP_PARTITION_CLOCKS)
+# The stages from the clock tree on time the partition at all three corners, so its
+# views are inputs of theirs.
+TOP_LAYOUT_SCRIPTS := $(FLOW_LIB) $(TOP_SETUP) flow/$(TOP)/scan.tcl flow/$(TOP)/checks.tcl $(TOP_PARTITION_CLOCKS) \
+  $(PORT_VIEWS)
 
-$(TOP_DIR)/stamps/cts: FORCE | $(TOP_DIR)/3_2_place.odb
+$(TOP_DIR)/stamps/cts: FORCE | $(TOP_DIR)/3_2_place.odb $(PORT_VIEWS)
 	$(call stamp,$@,$(TOP_DIR)/3_2_place.odb $(TOP_FLOW_SDC) $(TOP_LAYOUT_SCRIPTS) flow/$(TOP)/cts.tcl $(PNR_HOOKS),$(TOP_CORNER_SETTINGS))
 
 $(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/stamps/cts
