@@ -98,3 +98,11 @@ set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
 # drives every functional input with new random values on each shift
 # cycle and still sees every chain's pattern come out whole.
 set_disable_timing -from clk -to tx_ready [get_lib_cells */tso_port]
+
+# The register files hold no scan state and feed only the D pins of scan
+# flops, which scan_en deselects, so in shift nothing that they are written
+# with reaches a chain: their write checks are cut in this mode. The scan
+# shift simulation toggles the completion inputs on every shift cycle and
+# still sees every chain's pattern whole. With them timed, the completions
+# into the write pins missed shift hold by up to 10 ps in flat timing.
+set_disable_timing -from wclk [get_lib_cells */fakeregfile_128x64]

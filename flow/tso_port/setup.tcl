@@ -6,8 +6,9 @@ set floorplan_utilization 54.0
 # The outline is sized for the utilization that the routed partition ends at. The clock
 # tree, timing repair and hold buffers add to the logic's area: at the first pass the
 # partition aimed at 54.0% from the synthesized cells and ended at 56.1%, about 585 um2 or
-# 12% over the logic's 4,970 um2, so the logic counts 12% larger.
-set floorplan_growth 1.12
+# 12% over the logic's 4,970 um2. Counted 12% larger, the logic ended at 54.06% routed but
+# at 52.40% placed, outside the placed check's 1.5 points; 10% puts both inside.
+set floorplan_growth 1.10
 set floorplan_aspect [expr {140.0 / 190.0}]
 set floorplan_margin 2.16
 

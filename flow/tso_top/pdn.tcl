@@ -105,7 +105,9 @@ if {$notch eq ""} {
 }
 set notch_x [microns [$notch xMin]]
 set notch_y [microns [$notch yMin]]
-set half_pitches [expr {round(($notch_x - $vss_centre) / 5.0 - 0.5)}]
+# Rounded down, so that the pitch never falls below the 10 um aimed at: rounded to the
+# nearest, one outline gave 9.943 um, under the layer's least pitch for this width.
+set half_pitches [expr {int(floor(($notch_x - $vss_centre) / 5.0 - 0.5))}]
 set m9_pitch [expr {2 * ($notch_x - $vss_centre) / ($half_pitches + 0.5)}]
 set m9_offset [expr {fmod($vss_centre - $core_x, $m9_pitch)}]
 set m8_width 2.0
@@ -189,11 +191,15 @@ set strap_x2 [ord::microns_to_dbu [expr {$vss_centre + $m9_width / 2}]]
 set strap_end {}
 foreach swire [$vss getSWires] {
   foreach box [$swire getWires] {
-    if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box xMin] != $strap_x1 || [$box yMax] > [$pll_box yMin]} {
+    # The strap's edges land on the manufacturing grid, so it is found by its centre.
+    if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box yMax] > [$pll_box yMin]
+        || abs(([$box xMin] + [$box xMax]) - ($strap_x1 + $strap_x2)) > [ord::microns_to_dbu 0.2]} {
       continue
     }
     if {$strap_end eq "" || [$box yMax] > $strap_end} {
       set strap_end [$box yMax]
+      set found_x1 [$box xMin]
+      set found_x2 [$box xMax]
     }
   }
 }
@@ -202,7 +208,7 @@ if {$strap_end eq ""} {
 }
 set wire [odb::dbSWire_create $vss ROUTED]
 set overlap [ord::microns_to_dbu $m9_width]
-odb::dbSBox_create $wire $m9 $strap_x1 [expr {$strap_end - $overlap}] $strap_x2 [$pll_box yMax] STRIPE
+odb::dbSBox_create $wire $m9 $found_x1 [expr {$strap_end - $overlap}] $found_x2 [$pll_box yMax] STRIPE
 
 # Bumps
 # VDD and VSS are fed from bumps on every second M9 strap of their net,

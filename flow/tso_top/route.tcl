@@ -31,12 +31,15 @@ if {$step eq "global"} {
   # The clock tree step brings each macN_clk to the partition's port registers on wires
   # estimated at M5, but the long branches route higher and faster: routed, the ports came
   # 95 to 114 ps before the registers at SS. On the global routes each port gets delay
-  # buffers at the head of its branch until it meets the registers' time.
+  # buffers at the head of its branch until it meets the registers' time, less the drift
+  # from the global to the detailed routes: aligned to the registers' time itself, the
+  # routed ports came 9 to 29 ps later than the global routes had them (-4 ps once).
   foreach index {0 1 2 3} {
     set head [get_pins mac${index}_branch0/A]
     set delays 0
     while {$delays < 40} {
-      set target [expr {[clock_pin_arrival [get_pins u_port$index/clk] slow clk_core] + $partition_clock_latency}]
+      set target [expr {[clock_pin_arrival [get_pins u_port$index/clk] slow clk_core] + $partition_clock_latency \
+        - $forwarded_clock_route_drift}]
       set arrival [port_arrival mac${index}_clk]
       if {$target - $arrival <= $clock_delay_tolerance} break
       set location [[[ord::get_db_block] findInst mac${index}_branch0] getLocation]

@@ -104,6 +104,10 @@ if {$partition_clock_latency eq "" && $flow_stage ni {1_synth 2_1_floorplan 2_2_
   error "no slow-corner mean clock latency in the partition's clock report (FLOW_PARTITION_CLOCKS)"
 }
 set clock_delay_tolerance 8.0
+# The forwarded clocks come this much later on the detailed routes than on the
+# global ones (9 to 29 ps measured, 13 on average), so the global-route step
+# aims that much early.
+set forwarded_clock_route_drift 13.0
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set mac_branch_buffer BUFx8_ASAP7_75t_L
 
