@@ -59,9 +59,15 @@ flop inverts, and repair may add inverters. A chain that forks, stops, loops or
 ends on another ``scan_out`` bit fails here, as does a scan flop outside every
 chain.
 
-A testbench is then written for the netlist. Every other input is held at 0,
-which also asserts the active-low resets, so the run shows that ``test_mode``
-holds them off as the specification's section Scan requires. A 64-bit pattern
+A testbench is then written for the netlist. The functional data inputs
+named by ``--toggle`` (the host and frame inputs at the top, the band and
+frame inputs of the partition) take new random values on every shift cycle,
+so a pattern that still comes out whole shows that no scan flop takes them in
+shift. This is the assertion behind the shift mode's cut checks: the D pins
+of the scan flops, and the partitions' ``tx_ready``, whose 158 endpoints
+inside the partition are all D pins of scan flops. Every other input is held
+at 0, which also asserts the active-low resets, so the run shows that
+``test_mode`` holds them off as the specification's section Scan requires. A 64-bit pattern
 that starts with 0011, so that it holds both transitions, is followed by bits
 of its own for each chain, and is shifted on the test clock at 100 MHz. The
 simulator runs the netlist in four states from x with the kit's cell models.
@@ -75,6 +81,14 @@ through a clock gate whose test enable is tied low. The trace passes, and the
 simulation fails::
 
    scan_out[1] is x after 3 shifts, expected bit 0 of the pattern inverted
+   FAIL scan_shift: the simulation ended with status 1
+
+A second bad input, one chain of three flops whose middle flop's clock is
+ORed with a functional input, passes with that input held low and fails when
+it toggles::
+
+   toggled on every shift cycle: data_in
+   scan_shift: 1 chains, 64 bits compared, 19 wrong
    FAIL scan_shift: the simulation ended with status 1
 
 Four-state outputs
@@ -209,11 +223,14 @@ netlist for each of ``u_port0`` to ``u_port3``, reads the top's parasitics and
 the partition's for each instance (``read_spef -path``), and reads the top's
 constraints of one mode with the clock tree taken as built. The parasitics are
 read again after the constraints, because a load set after them is timed
-wrongly until then, and every driver must be annotated. One session covers one
+wrongly until then, and every driver must be annotated, but for a driver whose
+net has no load: the status register file's 63 unused read bits have no wire,
+time nothing and are named in the report. One session covers one
 mode (func or shift) at one corner (SS or FF), four sessions in all. Each
 reports:
 
-* setup and hold WNS and TNS of the whole design,
+* setup and hold WNS and TNS of the whole design, with the ten worst endpoints
+  of each side and the worst path in full in the session's log,
 * the worst setup and hold slack of the paths through each partition
   instance's input and output pins, which shows whether the partition budgets
   of the specification's section Partition port budgets hold in all four
@@ -236,7 +253,7 @@ the partitions' SRAMs are timed flat with the 5% derate of other cells.
 State
 -----
 
-The partition has been routed once and the top is being floorplanned.
+On the layouts that commit b04533b builds (``make checks``):
 
 .. list-table::
    :header-rows: 1
@@ -245,25 +262,27 @@ The partition has been routed once and the top is being floorplanned.
      - partition
      - top
    * - scan shift
-     - pass, 4 chains of 2,045 flops in the final netlist
-     - not run, no final netlist
+     - pass, 4 chains of 2,045 flops, inputs toggled
+     - pass, 20 chains (4 of the top's, 1,830 or 1,831 flops), inputs toggled
    * - four-state
      - pass
      - pass
    * - SLVT share
-     - pass, 2.4%
-     - not run, no final netlist
+     - pass, 4.8%
+     - pass, 7.1%
    * - floorplan
-     - fail, 56.17% in the final DEF (54.49% as placed)
-     - not run, no DEF
+     - pass, 52.70% placed (CI), 54.32% in the final DEF
+     - pass: channels 10.4 um, keep-out clear
    * - IR split
-     - fail, the partition's ir check did not run
-     - not run, no report
+     - pass, 0.27% VDD, 0.23% VSS
+     - pass, 1.45% VDD and 1.75% VSS, sums 1.72% and 1.98%; VDDA 0.0004%
    * - port clocks
      - not judged alone
-     - not run, no final netlist or parasitics
+     - fail: ``mac1_clk`` 15.6 ps early at FF leaves the MAC's ``tx1_ready`` hold
+       13.8 ps short; port registers within 30.2 ps of the mean, the forwarded
+       clocks within 19.3 ps
    * - flat timing
      - not judged alone
-     - not run, no final netlist or parasitics
+     - pass: func setup +10.7 ps (SS), hold +1.8 ps (FF); shift hold +7.8 ps (FF)
 
 Every ``-bad`` twin fails its check as expected.

@@ -8,3 +8,12 @@ tso_top-first-pass-1,03c8e96+,tso_top,signoff,-7.7,-7.9,-39.0,0,,7146.6,SIGNOFF 
 tso_top-first-pass-3,03c8e96+,tso_top,signoff,-12.9,,-24.7,0,0,7258,SIGNOFF FAIL: crossings (lockup latch after a synchronizer's first stage) and slack; DRC and LVS pass on the M7-M9 grid
 tso_top-first-pass-4,03c8e96+,tso_top,signoff,,,-37.6,0,,7258,stopped after 17 min: shift output hold on 140 host outputs (-214 ps at SS) after the test legs were balanced at FF
 tso_top-first-pass-5,03c8e96+,tso_top,signoff,22.3,0,-58.9,0,0,6980.3,SIGNOFF OPEN: slack only (txN_ready hold in both modes; scan_in[3:1] hold in shift)
+tso_port-second-pass-1,0bc3465+,tso_port,signoff,,,,0,0,5679.9,SIGNOFF FAIL on record alone: the outline grew for 54% at the end (tx_ready at 540 ps)
+tso_port-second-pass-2,c3600c2,tso_port,signoff,19.2,0,6.9,0,0,5582,SIGNOFF PASS with --record: tx_ready at 565 ps; utilization 54.06% routed
+tso_top-q6,0bc3465+,tso_top,slack,7.0,,-23.8,0,,,slack only: root mux leaves removed; txN_ready hold -23.8 ps FF; host outputs shift hold -43 ps FF
+tso_top-q10,2d5d74b,tso_top,slack,12.5,0,6.7,0,,,slack only passes; flat timing: txN_ready setup -14.9 ps SS, shift hold -33.7 ps FF; forwarded clocks 95-114 ps early
+tso_top-q12,0798c06-,tso_top,slack,13.6,0,1.2,0,,,slack only passes; flat shift hold -5.4 ps FF; forwarded clocks within 21 ps
+tso_top-q14,0798c06,tso_top,slack,15.9,0,5.3,0,,,slack only passes; flat timing passes (func +12.3/+4.9 ps, shift hold +7.0 ps)
+tso_top-second-pass-7,0455060,tso_top,signoff,15.9,0,5.3,0,0,7187.5,SIGNOFF PASS; port_clocks failed on the register files' read clocks (46.6/53.4 ps) and CI's placed utilization on the partition (52.40%)
+tso_port-second-pass-3,b04533b,tso_port,signoff,11.2,0,8.0,0,0,5553.9,SIGNOFF PASS on the final outline (10% growth): 52.70% placed and 54.32% routed
+tso_top-second-pass-8,b04533b,tso_top,signoff,18.4,0,12.7,0,0,7341.3,SIGNOFF PASS (figures recorded); flat timing passes; port_clocks fails on mac1_clk against tx1_ready hold (-13.8 ps)

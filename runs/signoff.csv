@@ -16,16 +16,16 @@ tso_port,timed_endpoints,35529
 tso_port,wire_length_um,296574
 tso_top,bench_send64k_cycles,4381
 tso_top,bench_send64k_idle_cycles,100
-tso_top,cell_area_um2,6980.34
-tso_top,core_area_um2,326811
-tso_top,die_area_um2,332130
+tso_top,cell_area_um2,7341.32
+tso_top,core_area_um2,335545
+tso_top,die_area_um2,340939
 tso_top,excepted_endpoints,1468
-tso_top,exceptions,28
-tso_top,hold_slack_ns,-0.058896
+tso_top,exceptions,30
+tso_top,hold_slack_ns,0.012681
 tso_top,max_delays_ns,11.853
 tso_top,period_ns,1
-tso_top,power_mw,283.956
-tso_top,setup_slack_ns,0.022264
-tso_top,synth_cells,22031
-tso_top,timed_endpoints,27165
-tso_top,wire_length_um,658145
+tso_top,power_mw,283.775
+tso_top,setup_slack_ns,0.018365
+tso_top,synth_cells,21965
+tso_top,timed_endpoints,26576
+tso_top,wire_length_um,666675

@@ -310,6 +310,9 @@ Excerpt of the fifth run (``signoff run signoff/tso_top.toml``, 59.5 minutes on 
 Open items
 ----------
 
+These were the items open after the fifth run; ``runs/closure-second-pass.rst`` follows
+their closure.
+
 ``txN_ready`` into ``u_portN/tx_ready`` misses hold at FF (and TT, and in shift) while its setup
 at SS is within a few ps of zero, so no delay can mend both. The budget on that path is 340
 ps at the top and 433 ps inside the partition, 823 ps together, which leaves nothing for the

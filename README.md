@@ -24,40 +24,51 @@ that decided something).
 
 ## Status
 
-The design is not signed off. The partition `tso_port` passes every check
-of the sign-off command (SIGNOFF PASS). The top `tso_top` is placed, routed
-and merged to GDS, and its first full sign-off run is recorded in
-`runs/tso_top-first-pass.rst`; what it left open is listed in
-`signoff/pending`. RTL freeze has not been declared.
+RTL freeze is declared at commit 4214896: the RTL of both levels has not
+changed since, and a later RTL change needs a reason from a report, a review
+or a failing test.
 
-The top's first full run, recorded in `runs/tso_top-first-pass.rst`, had
-failed on hold in the shift mode (563 endpoints, -102 ps), hold on
-`txN_ready` into the partitions (-39 ps at FF), one setup path (-7.7 ps) and
-three slew pins, passed routing and mutants, and had not finished DRC and
-levels when it was recorded. Flat timing across the levels and the keep-out and MAC clock
-checks have not been run on the routed top. The partition's utilization ends
-at 56.1% against 54%. Each open item is a row of `signoff/pending`.
+Both levels are routed, merged to GDS and judged by full runs of the
+sign-off command in both modes, on the layouts that commit b04533b builds.
+The partition `tso_port` passes every check (SIGNOFF PASS; the figures in
+`runs/signoff.csv` are those of its run on the previous outline, c3600c2,
+which the final run's record check found within their bounds). The top
+`tso_top` passes every check too (SIGNOFF PASS, figures recorded in
+`runs/signoff.csv`).
 
-Targets against measured figures. Partition figures come from the sign-off
-run recorded in `runs/tso_port-first-pass.rst` (layout of commit 2a0cd80,
-bench of f32ad74); top figures from `runs/tso_top-first-pass.rst`.
+The closure of both levels after their first pass is recorded in
+`runs/closure-second-pass.rst`, the first passes in
+`runs/tso_port-first-pass.rst` and `runs/tso_top-first-pass.rst`. Of the
+project's own checks (`make checks`, `doc/signoff.rst`) all pass on the final
+layouts but `port_clocks`: `mac1_clk` comes 15.6 ps before port 1's frame
+registers at FF, inside its 30 ps, but that leaves the MAC's hold on
+`tx1_ready` 13.8 ps short. That row stands in `signoff/pending`. The margins
+are thin: top hold at FF is +1.8 ps in flat timing and +12.7 ps with the
+partition's timing views.
+
+Targets against measured figures, on the layouts of commit b04533b: sign-off
+figures from the full runs of each level recorded in
+`runs/closure-second-pass.rst`, the others from `make checks` on the same
+layouts.
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV | 853 ps | partition +32.7 ps slack; top -7.7 ps on 2 endpoints (open) |
-| hold at SS and FF | 0 ps | partition +7.3 ps (FF); top -39 ps at FF in func, -102 ps in shift (open) |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV | 853 ps | partition +11.2 ps; top +18.4 ps |
+| hold at SS, TT and FF | 0 ps | partition +8.0 ps (FF); top +12.7 ps (FF, func), +16.1 ps (FF, shift) |
+| flat timing across both levels, both modes, SS and FF | 0 ps | func setup +10.7 ps (SS), hold +1.8 ps (FF); shift hold +7.8 ps (FF) |
 | 64 KB send at MSS 1,448 from first completion | 4,500 cycles | 4,381 cycles (bench workload run) |
-| partition cells, first synthesis | about 23,000 | 25,905 (33,034 after clock tree and repair) |
-| top cells, first synthesis | about 16,000 | about 22,000 |
-| SLVT share | 28% of cells | partition 2.4%; top 7.8% |
-| partition utilization | 54% | 54.5% placed, 56.1% after clock tree and hold repair (open) |
+| partition cells, first synthesis | about 23,000 | 25,926 (33,487 routed) |
+| top cells, first synthesis | about 16,000 | 21,965 (61,558 routed, 39,600 of them buffers) |
+| SLVT share | 28% of cells | partition 4.8%; top 7.1% |
+| partition utilization | 54% | 52.70% placed, 54.32% routed |
 | channels between partitions | 12 um | 10.4 um |
-| static IR drop, VDD and VSS | 0.5% partition + 2.0% top | partition 0.23%; top 1.47% VDD, 1.09% VSS; VDDA read 0.00%, not trusted (open) |
-| PLL keep-out: no cell within 10 um, no signal wire over it | 0 | not yet checked on the routed top (check written, refuses its bad inputs) |
-| clock-pin slew at TT | 60 ps | partition 33 ps; top passes the sign-off clocks check |
-| port registers around the mean arrival | 30 ps | partition within 10 ps |
-| bench coverage (lines and branches) | 90% | passes |
-| mutants caught | 26 of 30, 14 of 20 control | top 26 of 30 and 19 of 20; partition 30 of 30 and 19 of 20 |
+| static IR drop, VDD and VSS | 0.5% partition + 2.0% top | partition 0.27%; top 1.45% VDD, 1.75% VSS (sums 1.72% and 1.98%); VDDA 0.0004% (bumps on the PLL's own pins) |
+| PLL keep-out: no cell within 10 um, no signal wire over it | 0 | passes on the routed top |
+| clock-pin slew at TT | 60 ps | partition 30.0 ps; top 36.0 ps |
+| port registers around the mean arrival | 5% or 30 ps | partition 11.7 ps; top, flat, 30.2 ps (SS) |
+| `macN_clk` against the frame registers | 30 ps | 1.2 to 19.3 ps; the MAC's `tx1_ready` hold 13.8 ps short (open) |
+| bench coverage (lines and branches) | 90% | partition 99.8% and 99.3%; top 99.7% and 99.2% |
+| mutants caught | 85% all, 70% control | partition 30 of 30 and 19 of 20; top 26 of 30 and 19 of 20 |
 
 ## Building and testing
 
