@@ -192,6 +192,12 @@ the MAC's hold on ``tx1_ready`` 13.8 ps short once the offset is taken off the 1
 flat hold slack. ``mac3_clk`` on the build before, aimed without the drift allowance, was
 32.4 ps late at SS.
 
+A last try on a third build folder had the flow hold ``txN_ready`` 20 ps past the edge
+instead of 8. Flat hold on ``tx1_ready`` rose from 1.8 to 9.4 ps but on ``tx0_ready`` fell
+from 6.5 to 5.9 ps, since the flow judges the partitions by their views, and
+``port_clocks`` still failed on ``mac0_clk`` (-0.3 ps) and ``mac1_clk`` (-6.2 ps). It was
+taken back.
+
 Excerpt of run 8 (``signoff run signoff/tso_top.toml --record``, 9 threads)::
 
   PASS  slack        39 of 39 items passed
