@@ -35,3 +35,9 @@ uncertainty_ns = [0.010, 0.200]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at the specification's 54% utilization, fixed at RTL freeze:
+# about 30,300 um2 as routed, with 1% for rounding to the placement grid.
+[[goal]]
+figure = "die_area_um2"
+max = 30600

@@ -89,3 +89,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_send64k_cycles"
 max = 4500
+
+# The L's bounding box, set by the row of partitions at 54% utilization,
+# fixed at RTL freeze: 340,939 um2 as routed, with 1% for rounding to the
+# placement grid.
+[[goal]]
+figure = "die_area_um2"
+max = 344000
