@@ -816,9 +816,10 @@ Each band port meets a top register in the band right above the partition.
 The top's share of such a path is a band register's clock-to-output (60 ps
 with derate), up to 60 um of band wire with its buffers (60 ps) and 30 ps of
 skew between the two trees around the mean, which we double because the band
-is placed after the partition. That is 300 ps, as input delay on the band
-inputs and output delay on the band outputs, and the partition keeps
-823 - 300 = 523 ps on each path.
+is placed after the partition. These parts come to 180 ps. The constraints
+give the top 300 ps, as input delay on the band inputs and output delay on
+the band outputs, so 120 ps of the top's share is margin, and the partition
+keeps 823 - 300 = 523 ps on each path.
 
 The frame ports go straight to the die's ``txN_*`` pins through a port buffer
 and under 20 um of wire, with no top register. At the top they have the
@@ -834,11 +835,14 @@ scales differently from the partition's between the corners. In the top's
 sign-off runs its setup on ``txN_ready`` came out 63 ps below the
 partition's own slack at SS and its hold 46 ps below the partition's at FF,
 and no delay at the top could mend hold at FF without breaking setup at SS.
-The partition therefore takes ``tx_ready`` at 565 ps, which shortened its
-paths from ``tx_ready`` to the port registers by about 128 ps at SS (at
-575 ps the partition missed by 6 ps), and the top's repair puts the delay
-cells for hold on ``txN_ready``, as the plan foresaw. Its minimum delay
-stays 0.
+The partition therefore takes ``tx_ready`` at the larger input delay in the
+table below. That shortens its paths from ``tx_ready`` to the port registers,
+and the top's repair puts the delay cells for hold on ``txN_ready``, as the
+plan foresaw. The steps to that figure are in the run record Second pass: top
+timing closure, flat timing and forwarded clocks. Its minimum delay stays 0.
+
+The table gives the functional mode. The ``tx_ready`` row holds the one
+figure that sets its budget, that of commit b04533b.
 
 .. list-table::
    :header-rows: 1
@@ -847,37 +851,106 @@ stays 0.
      - dir
      - meets at the top
      - delay, max (ps)
+     - delay, min (ps)
      - left to the partition (ps)
-   * - ``lane_*``, ``desc_valid``, ``desc_data``, ``rdreq_ready``, ``rpt_ready``
+   * - ``lane_valid``, ``lane_data``, ``lane_poison``, ``lane_last``,
+       ``desc_valid``, ``desc_data``, ``rdreq_ready``, ``rpt_ready``
      - in
      - band registers
      - 300
+     - 0
      - 523
    * - ``desc_ready``, ``rdreq_valid``, ``rdreq_data``, ``rpt_valid``,
        ``rpt_data``, ``lane_credit``
      - out
      - band registers
      - 300
+     - 0
      - 523
    * - ``tx_ready``
      - in
-     - port buffer from ``txN_ready``
-     - 565
-     - 258
-   * - ``tx_*`` outputs
+     - ``txN_ready`` (340 ps outside the die) through the port buffer and
+       the hold delay cells
+     - 565 (commit b04533b)
+     - 0
+     - the rest of 823
+   * - ``tx_valid``, ``tx_data``, ``tx_bytes``, ``tx_start``, ``tx_end``,
+       ``tx_error``
      - out
-     - port buffer to ``txN_*``
+     - port buffer to ``txN_*`` (340 ps outside the die)
      - 390
+     - 0
      - 433
+   * - ``scan_in``, ``scan_en``
+     - in
+     - the top's scan wiring from the left edge
+     - 300
+     - 0
+     - 523
+   * - ``scan_out``
+     - out
+     - the top's scan wiring to the left edge
+     - 300
+     - 0
+     - 523
+   * - ``rst_n``
+     - in
+     - the core reset from ``u_clkrst``
+     - bounded by 853 ps, no hold check
+     -
+     -
+   * - ``test_mode``
+     - in
+     - the ``test_mode`` port
+     - constant in each mode
+     -
+     -
 
-Minimum delays are 0 on every port. In shift every port has 2,000 ps.
+The scan ports carry no function in this mode, but they run through the band
+and stay timed like it. ``rst_n`` goes to the partition's own reset
+synchronizer alone. ``tx_error`` is tied low inside the partition, and the
+top holds ``u_portN/tx_error`` at 0 by case analysis in both modes, so its
+row times nothing at the top.
 
-``rst_n`` goes to the partition's own reset synchronizer and is bounded by
-853 ps with no hold check. ``test_mode`` is constant in each mode. In shift
-each partition port takes 2,000 ps against ``clk_test``, the same as the
-top's scan ports, which leaves 8 ns of the 10 ns period for the wire from
-the left edge to port 3.
-The top holds these budgets in all four contexts, which flat timing checks.
+In shift every signal port of the partition, ``rst_n`` and the functional
+ports included, takes 2,000 ps for its maximum delay and 0 for its minimum
+against ``clk_test``, the same as the top's scan ports. That leaves 8 ns of
+the 10 ns period for the wire from the left edge to port 3. The top's shift
+constraints cut the check from ``clk`` to ``tx_ready`` on the partition's
+timing view, because ``tx_ready`` ends only on D pins of scan flops inside the
+partition, which ``scan_en`` deselects in shift.
+
+Drivers and loads
+~~~~~~~~~~~~~~~~~
+
+Both levels take the same boundary. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output drives 4 fF, in both modes, in the
+partition's constraints as in the top's. In the top the real driver and load
+of each partition pin are the band's cells and the port buffers, and these
+meet the pin through the partition's own port cells: the partition's
+floorplan puts a buffer on every signal port, and its repair keeps them, so
+an input pin loads one buffer input and an output pin is driven by one
+buffer.
+
+How the top holds them
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's constraints do not name the partition's pins. The top's sign-off
+times each path through a partition with the partition's timing view of that
+corner (SS, TT or FF), and flat timing times it with the partition's netlist
+and parasitics in each of the four placed contexts. Each timing view is
+written in a session of one corner from the partition's functional
+constraints without the ``set_driving_cell`` lines, since the view would
+otherwise count the driver of the clock port into every arc. The 4 fF loads
+stay in.
+
+The top's functional constraints give ``txN_ready`` 340 ps and a minimum of
+0 against the mean arrival of ``clk_core``. The layout flow reads a few lines
+more than sign-off, among them a minimum input delay of -8 ps on
+``txN_ready``, so that repair holds those paths 8 ps beyond what sign-off
+asks. Flat timing then shows whether the budgets hold in all four contexts:
+it reports the worst setup and hold slack through each partition's input
+and output pins, in both modes at SS and FF.
 
 Power
 -----
