@@ -1,0 +1,397 @@
+Yttrialite-TSO integration notes
+================================
+
+Yttrialite-TSO is the transmit segmentation offload of a four-port 100GbE NIC,
+in ASAP7 with a core clock of 1.171875 GHz (853 ps). It goes to the chip as
+one hard block, ``tso_top``. The block is an L: the PCIe controller takes its
+missing top-right quarter, and the four MACs sit along its bottom edge. Inside
+it the top level holds tag allocation, the reorder buffer in nine two-clock
+register files, the read arbiters, the crossbar, the report merge,
+configuration and the core PLL. Four copies of one hardened partition,
+``tso_port``, stand in a row along the bottom edge, one per port.
+
+These notes give what the chip needs to place, connect, clock, reset, power
+and test the block. What the ports carry is specified in Yttrialite-TSO
+interface, and the reasons for the numbers below are in Yttrialite-TSO
+specification.
+
+Unless a figure names another run, it comes from the layouts that commit
+b04533b builds. Sign-off figures are from the top's full run
+tso_top-second-pass-8 (run 8 in the run record Second pass: top timing
+closure, flat timing and forwarded clocks) and the partition's full run
+tso_port-second-pass-3 on the same commit. The project's own checks are from
+``make checks`` on the same layouts, as Yttrialite-TSO sign-off checks,
+section State, lists them. A figure marked (estimate) rests on the typical-only
+models of the SRAMs and register files, on the partition's timing views
+rather than its netlist, or on powers assigned to macros rather than
+measured.
+
+Outline
+-------
+
+The flow's tools take only a rectangular die, so the block's die is the L's
+bounding box. The notch, where the PCIe controller sits, is closed inside it
+by a placement blockage and a routing blockage on every layer and holds no
+rows. The floorplan script derives the outline from the partition's
+abstract: four partitions with 10 um channels and a 10 um strip at each end
+set the width, and twice the bottom arm (8 um frame strip, partition, 40 um
+band) sets the height, each rounded up to 2.16 um. The first cut in
+Yttrialite-TSO specification, section Floorplan, sized it from a 190 x 140 um
+partition. The built outline, from the reports of run 8, is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lower left (um)
+     - upper right (um)
+     - size (um)
+   * - die (bounding box)
+     - 0, 0
+     - 853.2, 399.6
+     - 853.2 x 399.6, 340,939 um\ :sup:`2`
+   * - notch (PCIe controller)
+     - 426.6, 199.8
+     - 853.2, 399.6
+     - 426.6 x 199.8
+   * - core
+     - 2.16, 2.16
+     - 851.04, 397.44
+     -
+   * - ``u_port0`` to ``u_port3``, all R0
+     - 8.64 + 210.816N, 8.064
+     - 209.088 + 210.816N, 159.264
+     - 200.448 x 151.2 each
+   * - channels between partitions
+     -
+     -
+     - 10.368 wide
+   * - band above the partitions
+     - y = 159.264
+     - y = 199.8
+     - 40.536 tall
+   * - ``u_pll`` (``core_pll``), R0
+     - 13.824, 342.336
+     - 58.824, 387.336
+     - 45 x 45
+   * - PLL keep-out ring
+     - 3.824, 332.336
+     - 68.824, 397.336
+     - 65 x 65
+
+The L itself covers 255,704 um\ :sup:`2`. The nine register files stand in
+two rows just west of the notch's vertical edge, from 2 um above its lower
+edge, with the completion pins beside them.
+
+The top routes signals on M1 to M7, and M8 and M9 carry its power grid over
+the whole L, partitions included. The chip has no routing layer over the
+block. The top's LEF view gives the L as its outline with the notch as an
+obstruction (see `Hand-off views`_), and the chip's floorplan must let the
+PCIe controller overlap the bounding box there.
+
+Pins
+----
+
+Signal pins are 0.5 um long on the routing tracks. Pins on the horizontal
+edges are on M5 and pins on the vertical edges on M4. The pins on the notch's
+two inner edges lie on the L's side of the blockage, 0.2 um clear of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - layer
+     - placement
+   * - bottom (y = 0)
+     - ``txN_*``, then ``macN_clk`` and ``macN_rst_n``
+     - 4 x 140
+     - M5
+     - each frame pin straight under ``u_portN``'s own ``tx_*`` pin; the MAC
+       clock and reset 1.92 um east of the last frame pin, 0.96 um apart
+   * - notch, vertical inner edge (x = 426.6)
+     - ``cpl_*``
+     - 521
+     - M4
+     - one every 0.192 um, upward from the first row of register files
+   * - notch, horizontal inner edge (y = 199.8)
+     - ``fabric_clk`` (nearest the corner), ``desc_*``, ``rdreq_*``,
+       ``rpt_*``
+     - 295
+     - M5
+     - one every 0.96 um, eastward from 4 um east of the corner
+   * - top (y = 399.6)
+     - ``ref_clk``
+     - 1
+     - M5
+     - 4 um east of the PLL's keep-out ring
+   * - left (x = 0)
+     - ``test_clk``, ``test_mode``, ``scan_en``, ``ref_rst_n``,
+       ``fabric_rst_n``, ``core_rst_n``
+     - 6
+     - M4
+     - one every 0.96 um, downward from 4 um below the keep-out ring
+   * - left (x = 0)
+     - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 40
+     - M4
+     - one every 0.96 um, downward from 2 um below the band's top
+   * - top face, M9
+     - ``VDD``, ``VSS``, ``VDDA``
+     - bump sites
+     - M9
+     - see `Power`_
+
+Every port is timed with a ``BUFx2_ASAP7_75t_R`` as its external driver and
+4 fF as its external load. The PCIe controller and the MACs must therefore
+sit next to the block's edge, as the specification plans, so that each
+connection is a short on-die hop.
+
+Clocks
+------
+
+The block takes three clocks and makes the core clock itself. The three input
+clocks are asynchronous to each other and to the core clock, and the block
+needs no phase between them. Every crossing goes through a synchronizer, a
+Gray-pointer FIFO or a handshake (Yttrialite-TSO specification, section
+Clocks and modes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period (ps)
+     - uncertainty, setup and hold (ps)
+     - tree
+     - timed in
+   * - ``clk_ref``
+     - ``ref_clk`` in
+     - 6,400 (156.25 MHz)
+     - 200, 10
+     - the reference mux beside the PLL, then the PLL's reference pin and
+       ``u_pllctl``
+     - top sign-off; flat timing for the PLL's control window in both modes
+   * - ``clk_core``
+     - ``u_pll/clk_out``, inside
+     - 853
+     - 30, 10 (PLL jitter included)
+     - lock gate and test mux beside the PLL, a trunk of six root buffers
+       east along the top arm and down into the band, then the partitions
+       and the top's registers
+     - top sign-off with the partitions' timing views; flat timing
+   * - ``clk_fabric``
+     - ``fabric_clk`` in
+     - 1,000
+     - 30, 10
+     - local to the inner corner, from a mux fixed under the pin
+     - top sign-off
+   * - ``clk_macN``
+     - ``macN_clk`` out
+     - 853
+     - 30, 10
+     - a branch of the core tree down the channel west of ``u_portN``
+     - top sign-off (frame ports); the port clock check
+   * - ``clk_test``
+     - ``test_clk`` in
+     - 10,000 (100 MHz)
+     - 200, 10
+     - enters the core, fabric and reference roots in shift
+     - top and partition sign-off, shift mode
+
+The PLL multiplies ``ref_clk`` by 15 / 2 with the reset value of ``PLL_CFG``.
+Timing is closed at 853 ps alone, so other divider values are for test only.
+Its control pins (``enable``, ``fb_div``, ``ref_div``) need 150 ps of setup
+and 100 ps of hold to the reference, and flat timing on b04533b meets that
+window on every pin in both modes. After a reset or a settings load the PLL
+relocks within 32 reference cycles.
+
+The frame ports are timed to the core clock, and each MAC receives that clock
+on ``macN_clk`` beside its frame pins. The top's constraints count ``txN_*``
+from the mean arrival of ``clk_core`` at the registers, and the tree brings
+the edge at ``macN_clk`` to the mean arrival at port N's frame registers. A
+MAC that samples ``txN_*`` and drives ``txN_ready`` on ``macN_clk`` then sees
+the 340 ps budget. The project's port clock check holds each ``macN_clk`` to
+30 ps of those registers and takes the offset off the frame ports' slack. On
+b04533b the forwarded clocks lie 1.2 to 19.3 ps from their registers, and
+``mac1_clk`` comes 15.6 ps early at FF, which leaves the MAC's hold on
+``tx1_ready`` 13.8 ps short (see `Known limitations`_). In shift each
+``macN_clk`` carries the test clock.
+
+Port budgets
+------------
+
+These are the budgets of the block's own ports, in the functional mode,
+counted from the mean clock arrival at the registers of the named clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock
+     - delay, max and min (ps)
+   * - ``cpl_valid``, ``cpl_tag``, ``cpl_data``, ``cpl_poison``,
+       ``rdreq_ready``
+     - in
+     - ``clk_fabric``
+     - 500, 0
+   * - ``rdreq_valid``, ``rdreq_data``
+     - out
+     - ``clk_fabric``
+     - 500, 0
+   * - ``desc_valid``, ``desc_data``, ``rpt_ready``
+     - in
+     - ``clk_fabric``
+     - 450, 0
+   * - ``desc_ready``, ``rpt_valid``, ``rpt_data``
+     - out
+     - ``clk_fabric``
+     - 450, 0
+   * - ``txN_ready``
+     - in
+     - ``clk_core``
+     - 340, 0
+   * - ``txN_valid``, ``txN_data``, ``txN_bytes``, ``txN_start``,
+       ``txN_end``, ``txN_error``
+     - out
+     - ``clk_core``
+     - 340, 0
+   * - ``fabric_rst_n``, ``core_rst_n``, ``ref_rst_n``
+     - in
+     - none
+     - bounded by 853 ps to their synchronizers, no hold check
+   * - ``macN_rst_n``
+     - out
+     - none
+     - bounded by 853 ps, no hold check
+
+In shift every data and scan port takes 2,000 ps against ``clk_test``, and
+``ref_rst_n`` is bounded by one test period. In the functional mode the
+constraints hold ``test_mode``, ``scan_en``, ``test_clk`` and ``scan_in`` at
+0, so the chip must keep them there in operation.
+
+The constraints take each port delay with the sign-off command's SDC
+procedure ``at_mean_arrival``. After the clock tree it gives the delay
+against the register nearest the clock's mean arrival, as a reference pin. A
+timer at the chip needs that procedure or the same reference.
+
+The partition's own budgets, and how the top holds them in all four placed
+contexts, are derived in Yttrialite-TSO specification, section Partition port
+budgets. Flat timing on b04533b found every group of partition pins positive
+in all four contexts, in both modes at SS and FF. The least slack through
+them was 1.8 ps of hold at FF, on ``tx_ready`` of ``u_port1``.
+
+Resets
+------
+
+Each reset input is active low, asserted asynchronously and released through
+a reset synchronizer on the fabric clock. One controller in ``u_clkrst`` owns
+the single core reset. Its causes are ``core_rst_n``, ``fabric_rst_n``,
+``ref_rst_n``, lock low and a PLL settings load. The sequence is given in
+Yttrialite-TSO interface, section Resets, and the design behind it in
+Yttrialite-TSO specification, section Reset and lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - minimum low time
+     - clears
+   * - ``fabric_rst_n``
+     - 16 fabric cycles (16 ns)
+     - the fabric logic at once, the outstanding count and the core
+   * - ``core_rst_n``
+     - 16 fabric cycles (16 ns)
+     - the core, after the fabric halves of the crossings close
+   * - ``ref_rst_n``
+     - 8 reference cycles (51.2 ns)
+     - the core first, then ``u_pllctl``; the PLL relocks
+
+The minimum lengths count cycles of the input clocks, and a cause is seen
+only at fabric clock edges, so ``fabric_clk`` and ``ref_clk`` must run while
+the resets are low. The project's four-state check holds all three low
+together from power-up and releases each after its minimum length. The core
+reset then ends only when lock is high and no requested block is
+outstanding.
+
+Each MAC gets ``macN_rst_n``. It falls asynchronously with the core reset,
+also when lock loss has stopped the core clock, and rises at a core clock
+edge after the core reset ends. The MAC ends any open frame with an error
+when ``macN_rst_n`` falls and takes no word while it is low. ``txN_valid``
+falls at a core clock edge within four edges of the core reset.
+
+After every core reset, power-up included, the top offers one ``RESET``
+report on ``rpt_*`` before any other, and ``desc_ready`` stays 0 until the
+host takes it. The host then writes each queue's setup and template again.
+In shift ``test_mode`` holds every reset inactive, ``macN_rst_n`` included.
+
+Test
+----
+
+Scan has 20 chains, shifted at 100 MHz from ``test_clk``. The scan flops of
+ASAP7 have only an inverted output, so a chain's polarity follows from the
+number of flops on it and any inverters that repair added. The lengths and
+polarities below are those of the scan shift check on b04533b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - owner
+     - flops
+     - polarity
+   * - ``scan_in[4N+3:4N]`` to ``scan_out[4N+3:4N]``
+     - ``u_portN``, four chains
+     - 2,045 each
+     - inverted
+   * - ``scan_in[19]`` to ``scan_out[19]``
+     - top
+     - 1,831
+     - inverted
+   * - ``scan_in[18]`` to ``scan_out[18]``
+     - top
+     - 1,830
+     - true
+   * - ``scan_in[17]`` to ``scan_out[17]``
+     - top
+     - 1,831
+     - inverted
+   * - ``scan_in[16]`` to ``scan_out[16]``
+     - top
+     - 1,830
+     - true
+
+The top's chains take its flops tree by tree. Chain 19 passes from the core
+tree to the fabric tree and from the fabric tree to the reference tree, each
+time through a lockup latch. No chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+     - what else holds
+   * - functional
+     - 0
+     - 0
+     - PLL for the core, ``fabric_clk`` and ``ref_clk``; ``test_clk`` held low
+     - ``scan_out`` is 0
+   * - shift
+     - 1
+     - 1
+     - ``test_clk`` at the core, fabric and reference roots, the PLL bypassed;
+       ``fabric_clk`` and ``ref_clk`` held low
+     - every reset inactive, clock gates open through their test enable
+
+Of the test modes only shift is timed. Its constraints cut the D checks of the
+scan flops, the partitions' ``tx_ready`` and the register files' write pins,
+since ``scan_en`` selects the scan input at every flop. The scan shift check
+drives the functional inputs with new random values on every shift cycle and
+sees every chain's pattern come out whole, which shows that none of them
+reaches a chain in shift. A capture mode is neither constrained nor checked,
+and no test patterns were generated.
+
