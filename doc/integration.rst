@@ -395,3 +395,156 @@ sees every chain's pattern come out whole, which shows that none of them
 reaches a chain in shift. A capture mode is neither constrained nor checked,
 and no test patterns were generated.
 
+Power
+-----
+
+VDD and VSS feed every cell and the register files and SRAMs. VDDA feeds the
+PLL alone and never touches the core grid. The supply is 0.7 V typical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - top
+     - partition
+   * - M1, M2
+     - rails on every row
+     - rails on every row
+   * - M5
+     - 0.12 um straps every 2.7 um
+     - 0.12 um straps every 2.7 um
+   * - M6
+     - 0.288 um straps every 5.4 um
+     - 0.288 um straps every 5.4 um, the partition's supply pins
+   * - M7
+     - 0.544 um straps every 5.4 um over the whole L, joining the partitions'
+       M6 pins and the register files' own M5 and M6 straps
+     -
+   * - M8
+     - 2 um straps every 8 um
+     -
+   * - M9
+     - 2 um straps about every 10 um, where the bumps land
+     -
+
+At the top each layer joins only the next. The M9 pitch is set so that the
+notch's west edge falls midway between two straps, and the M8 straps so that
+its south edge does. No VDD strap crosses the PLL outline, and only VDDA and
+VSS do.
+
+VDD and VSS are fed at bump sites modelled as block pins on M9, each 16 um
+long on a strap of its net. They stand on every fifth M9 strap of the net and
+40 um apart along it, VDD from y = 20 um and VSS from y = 40 um, so each
+rail's bumps lie on a grid of about 50 x 40 um and the two grids are 20 um
+apart along the straps. Run 8 counted 123 VDD and 108 VSS pin shapes. The
+package must bring its bumps down on these sites, since the IR figures below
+are fed there.
+
+The drops of the two levels add, because a cell in a partition sees the
+top's drop at the partition's M6 pins plus its own. Yttrialite-TSO
+specification, section Power, splits the 2.5% limit into 0.5% inside the
+partition and 2.0% at the top, and holds VDDA to 2.0%. The figures are static
+drops on the workload's power at TT. They are estimates, because each SRAM,
+register file and the PLL count a power assigned to them (3 mW for a
+256x128, 1.5 mW for any other SRAM or register file, 4 mW for the PLL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - partition (limit 0.5%)
+     - top (limit 2.0%)
+     - sum (limit 2.5%)
+   * - VDD
+     - 0.271%
+     - 1.447%
+     - 1.719%
+   * - VSS
+     - 0.234%
+     - 1.750%
+     - 1.984%
+   * - VDDA
+     -
+     - 0.0004%
+     -
+
+The worst drop of both nets at the top lies at the partitions. The sums are
+the project's IR split check, which adds the two levels' sign-off reports.
+
+VDDA
+~~~~
+
+VDDA comes from two dedicated bumps. The package must place them over the
+PLL at the top-left corner, straight on the PLL's two VDDA pins, which are M9
+bars 6 um wide over the PLL's full height, at x = 17.824 to 23.824 um and
+x = 48.824 to 54.824 um, from y = 342.336 to 387.336 um. The block pins that
+stand for the two bumps are 16 um long and centred on these pins, from
+y = 356.836 to 372.836 um. Between them, an M9 VSS strap runs down the middle
+of the PLL's VSS pin, which spans x = 33.324 to 39.324 um, straight through
+the keep-out, and carries VSS bumps beside the VDDA bumps.
+
+The VDDA figure of run 8 (0.0004%) does not measure the wire from the bumps
+to the PLL. The bump sites sit on the PLL's own M9 pins, so the solver lands
+the PLL's 4 mW on a node that the bumps feed directly and sees no wire in
+between. The current still crosses about 11 um of the 6 um M9 pins, from a
+bump to the middle of each half of its pin, about 0.4 ohm for the two pins
+together, or about 2 mV (0.3%) at 5.7 mA. That figure is an
+estimate, made by hand in the run record tso_top first pass to GDS, section
+Power grid, and no run has measured it. It lies well inside the 2.0% (14 mV)
+that VDDA may drop at the top.
+
+Partition placement
+-------------------
+
+The partition is placed four times by the top's floorplan. The rules below
+are what its views and budgets assume, and the project's floorplan check
+holds the routed top to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+     - on b04533b
+   * - instances
+     - four of ``tso_port``, identical, from one set of views
+     - four
+   * - orientation
+     - one for all four (R0)
+     - all R0
+   * - channels between partitions
+     - plain routing channels, at most 12 um, holding only repeaters and the
+       ``macN_clk`` branches
+     - 10.368 um
+   * - origin grid
+     - x on 1.728 um, y on 0.192 um, so that the partition's pins land on the
+       top's tracks
+     - x = 8.64 + 210.816N, y = 8.064
+   * - utilization
+     - 54% +- 1.5 points, counted as cells, taps and macros over the core
+     - 54.32% routed
+   * - routing over it
+     - M7 alone for the top's signals, M7 to M9 for power
+     -
+   * - band
+     - a top register above each partition for every band port
+     - 40.536 um band
+
+The partition routes on M1 to M6. Its pins are on M5, all on the top edge but
+``tx_*``, which are on the bottom edge, with ``clk`` at the middle of the top
+edge. Its supply pins are its M6 straps, 28 shapes each of VDD and VSS, which
+the top's M7 straps cross and join. The top's tree reaches each partition's
+``clk`` early by the partition's own insertion delay, read from the
+partition's clock report (248 ps at SS on b04533b) plus about 10 ps for the
+pin's slew, so that the band's registers and the partition's registers are
+clocked together.
+
+The top reads these views of the partition:
+
+* the LEF abstract, with the pins and every layer that the partition uses
+  blocked whole,
+* the timing views at SS, TT and FF,
+* the clock report, for its insertion delay,
+* the netlist and parasitics, for flat timing,
+* the GDS, merged into the top's.
+
