@@ -548,3 +548,151 @@ The top reads these views of the partition:
 * the netlist and parasitics, for flat timing,
 * the GDS, merged into the top's.
 
+Known limitations
+-----------------
+
+The segment rate at a small MSS has not been measured. A partition emits one
+word a cycle within a frame, but at MSS 64 with a 54-byte header a frame is
+only eight words, so the port's throughput depends on how closely whole
+segments follow each other. No run in
+this repository records that rate. The bench's ``mss_limits`` run sends
+64 KB at MSS 64 (1,024 segments) on port 0 and checks every frame, but it
+times nothing.
+
+``BAD_QUEUE`` cannot be reached. The queue field of a packet has 6 bits and
+``NUM_QUEUES`` is 64, so every queue number is in range. The bench's
+``errors`` run probes queues from 32 up and reports no ``BAD_QUEUE`` up to
+queue 63 (the ``errors`` run in the bench of run 8).
+
+The MAC of port 1 is 13.8 ps short of hold on ``tx1_ready`` at FF, once the
+15.6 ps by which ``mac1_clk`` leads port 1's frame registers is taken off the
+1.8 ps of flat hold slack. The port clock check fails on it, and the item
+stands open in the sign-off configuration's pending list. Until it is closed,
+that MAC's output must hold ``tx1_ready`` at least 13.8 ps past the edge of
+``mac1_clk`` at FF. A try that held ``txN_ready`` 20 ps longer in the flow
+moved the miss to ports 0 and 1 and was taken back.
+
+The hold margins are thin: 1.8 ps in flat timing and 12.7 ps in the top's
+sign-off with the partitions' views (estimate), both at FF on
+``txN_ready``. The top's worst setup at SS, 18.4 ps, is a completion into a
+register file (estimate).
+
+The host latency that the block covers depends on how many ports are busy.
+A 64 KB send alone on its port meets its cycle target at up to 300 ns, and
+the bench measured 4,381 cycles against 4,500 (workload run, runs 8 and
+tso_port-second-pass-3). With four ports busy, the 128 tags carry all four at
+the MAC rate only while a tag lives up to about 164 ns, and at 300 ns the
+block carries about half of that, as Yttrialite-TSO specification, section
+Tags and host latency, derives.
+
+``txN_error`` is always 0, since a poisoned segment is dropped before its
+first word.
+
+Not checked
+-----------
+
+* SRAM, register file and PLL timing rests on typical-only or written
+  views. The register files are derated 10% at the top, and the partitions'
+  SRAMs 10% inside the partition but 5% in flat timing.
+* The PLL's views were written by the project from its requirements, not
+  characterized.
+* The GDS holds no layout for the SRAMs, the register files or the PLL.
+  They stay as empty cells named after their macros, for the chip to fill.
+* DRC ran the kit's deck in the sign-off command on a sample of windows
+  (688 of 3,440 at the top in run 8, 68 of 336 in the partition's final run),
+  and 781,065 markers of 16 rules that stock blocks also break were not
+  judged at the top.
+* LVS traced the metal and vias to the cells' pins and extracted no device,
+  since the kit has no LVS deck. At the top the partition is traced to its
+  pins only.
+* Antenna rules: the kit has none, and none were checked.
+* Power and IR drop are static and estimated as above. Dynamic drop and
+  electromigration were not analysed, and the bumps are modelled as block
+  pins with no package.
+* One set of RC rules serves the slow and the fast corner, so there is one
+  extraction.
+* Crosstalk was not analysed.
+* Flat timing runs at SS and FF only. The four-state check of the outputs
+  after reset runs on the RTL only.
+* Equivalence of the netlists with the RTL was proved with ``scan_en`` and
+  ``test_mode`` at 0, and the scan outputs were left out.
+* The sign-off crossings check is structural. Gray coding and the stability
+  of data across crossings are left to the bench, and crossings inside the
+  register files are not seen.
+* Scan capture and test patterns, as above.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of each level into
+``build/handoff/<level>/``, one folder for ``tso_top`` and one for
+``tso_port``, from the layouts that the same checkout builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``tso_top``
+     - ``tso_port``
+   * - GDS
+     - the merged GDS, the partition's GDS included
+     - the merged GDS
+   * - LEF
+     - the L as outline, with the notch as an obstruction
+     - the abstract, with its pins and blockages
+   * - Liberty
+     - SS, TT and FF
+     - SS, TT and FF
+   * - netlist
+     - with and without the physical cells (taps, fill and decaps)
+     - with and without the physical cells
+   * - SPEF
+     - one for each extraction corner
+     - one for each extraction corner
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+   * - PLL views
+     - ``core_pll`` LEF and Liberty at SS, TT and FF, as the project wrote
+       them
+     -
+   * - manifest
+     - each file's size and checksum
+     - each file's size and checksum
+
+Each Liberty view is written in a session of its own with one corner loaded,
+from the mode's constraints without the ``set_driving_cell`` lines. With
+several corners loaded every view would get the slow corner's clock to
+output, and a driving cell on the clock port would be counted into every arc.
+The kit gives one set of RC rules today, so each level has one SPEF. The SDC
+files are the sign-off constraints of each mode, not the layout flow's
+additions, and they need the procedure named under `Port budgets`_.
+
+Liberty against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+To be filled from the views of the hand-off. For each corner, the table will
+give the worst setup and hold slack of each port group of the partition
+(band inputs, band outputs, ``tx_ready``, ``tx_*`` outputs) as the top's
+sign-off times it through the partition's Liberty view, beside the same
+figure from the partition's own sign-off on its extracted layout and, at SS
+and FF, from flat timing. The difference shows how far the views can be
+trusted at the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port group
+     - check
+     - Liberty view (ps)
+     - partition sign-off (ps)
+     - flat timing (ps)
+     - difference (ps)
+   * -
+     -
+     -
+     -
+     -
+     -
+     -
