@@ -3,8 +3,9 @@ Yttrialite-TSO integration notes
 
 Yttrialite-TSO is the transmit segmentation offload of a four-port 100GbE NIC,
 in ASAP7 with a core clock of 1.171875 GHz (853 ps). It goes to the chip as
-one hard block, ``tso_top``. The block is an L: the PCIe controller takes its
-missing top-right quarter, and the four MACs sit along its bottom edge. Inside
+one hard block, ``tso_top``. The block is an L whose missing top-right
+quarter holds the PCIe controller, and the four MACs sit along its bottom
+edge. Inside
 it the top level holds tag allocation, the reorder buffer in nine two-clock
 register files, the read arbiters, the crossbar, the report merge,
 configuration and the core PLL. Four copies of one hardened partition,
@@ -33,9 +34,9 @@ The flow's tools take only a rectangular die, so the block's die is the L's
 bounding box. The notch, where the PCIe controller sits, is closed inside it
 by a placement blockage and a routing blockage on every layer and holds no
 rows. The floorplan script derives the outline from the partition's
-abstract: four partitions with 10 um channels and a 10 um strip at each end
-set the width, and twice the bottom arm (8 um frame strip, partition, 40 um
-band) sets the height, each rounded up to 2.16 um. The first cut in
+abstract. The width is four partitions with channels of at least 10 um and a
+10 um strip at each end, and the height is twice the bottom arm (8 um frame
+strip, partition and 40 um band), each rounded up to 2.16 um. The first cut in
 Yttrialite-TSO specification, section Floorplan, sized it from a 190 x 140 um
 partition. The built outline, from the reports of run 8, is as follows.
 
@@ -177,9 +178,9 @@ Clocks and modes).
      - ``u_pll/clk_out``, inside
      - 853
      - 30, 10 (PLL jitter included)
-     - lock gate and test mux beside the PLL, a trunk of six root buffers
-       east along the top arm and down into the band, then the partitions
-       and the top's registers
+     - lock gate and test mux beside the PLL, a trunk of root buffers every
+       90 um east along the top arm and down into the band, then the
+       partitions and the top's registers
      - top sign-off with the partitions' timing views; flat timing
    * - ``clk_fabric``
      - ``fabric_clk`` in
@@ -488,10 +489,10 @@ to the PLL. The bump sites sit on the PLL's own M9 pins, so the solver lands
 the PLL's 4 mW on a node that the bumps feed directly and sees no wire in
 between. The current still crosses about 11 um of the 6 um M9 pins, from a
 bump to the middle of each half of its pin, about 0.4 ohm for the two pins
-together, or about 2 mV (0.3%) at 5.7 mA. That figure is an
-estimate, made by hand in the run record tso_top first pass to GDS, section
-Power grid, and no run has measured it. It lies well inside the 2.0% (14 mV)
-that VDDA may drop at the top.
+together, or about 2 mV (0.3%) at 5.7 mA. That figure is an estimate, made
+by hand in the run record tso_top first pass to GDS, section Power grid, and
+no run has measured it. It lies well inside the 2.0% (14 mV) that VDDA may
+drop at the top.
 
 Partition placement
 -------------------
@@ -551,13 +552,12 @@ The top reads these views of the partition:
 Known limitations
 -----------------
 
-The segment rate at a small MSS has not been measured. A partition emits one
-word a cycle within a frame, but at MSS 64 with a 54-byte header a frame is
-only eight words, so the port's throughput depends on how closely whole
-segments follow each other. No run in
-this repository records that rate. The bench's ``mss_limits`` run sends
-64 KB at MSS 64 (1,024 segments) on port 0 and checks every frame, but it
-times nothing.
+The segment rate at a small MSS has not been measured. A partition emits
+one word a cycle within a frame, but at MSS 64 with a 54-byte header a frame
+is only eight words, so the port's throughput depends on how closely whole
+segments follow each other. No run in this repository records that rate.
+The bench's ``mss_limits`` run sends 64 KB at MSS 64 (1,024 segments) on
+port 0 and checks every frame, but it times nothing.
 
 ``BAD_QUEUE`` cannot be reached. The queue field of a packet has 6 bits and
 ``NUM_QUEUES`` is 64, so every queue number is in range. The bench's
@@ -572,8 +572,8 @@ that MAC's output must hold ``tx1_ready`` at least 13.8 ps past the edge of
 ``mac1_clk`` at FF. A try that held ``txN_ready`` 20 ps longer in the flow
 moved the miss to ports 0 and 1 and was taken back.
 
-The hold margins are thin: 1.8 ps in flat timing and 12.7 ps in the top's
-sign-off with the partitions' views (estimate), both at FF on
+The hold margins are thin, with 1.8 ps in flat timing and 12.7 ps in the
+top's sign-off with the partitions' views (estimate), both at FF on
 ``txN_ready``. The top's worst setup at SS, 18.4 ps, is a completion into a
 register file (estimate).
 
@@ -599,13 +599,13 @@ Not checked
 * The GDS holds no layout for the SRAMs, the register files or the PLL.
   They stay as empty cells named after their macros, for the chip to fill.
 * DRC ran the kit's deck in the sign-off command on a sample of windows
-  (688 of 3,440 at the top in run 8, 68 of 336 in the partition's final run),
+  (688 of 3,440 at the top in run 8, 68 of 336 in tso_port-second-pass-3),
   and 781,065 markers of 16 rules that stock blocks also break were not
   judged at the top.
 * LVS traced the metal and vias to the cells' pins and extracted no device,
   since the kit has no LVS deck. At the top the partition is traced to its
   pins only.
-* Antenna rules: the kit has none, and none were checked.
+* The kit has no antenna rules, and no antenna check was made.
 * Power and IR drop are static and estimated as above. Dynamic drop and
   electromigration were not analysed, and the bumps are modelled as block
   pins with no package.
