@@ -18,7 +18,9 @@ segment until its checksum is summed, rewrites the header and emits one
 The design is described in `doc/spec.rst` (specification, floorplan,
 clocking, power, scan), `doc/interface.rst` (ports, formats, registers,
 resets, shared resources), `doc/design_review.rst` (review findings and the
-tests that cover them) and `doc/signoff.rst` (the project's own checks).
+tests that cover them), `doc/signoff.rst` (the project's own checks) and
+`doc/integration.rst` (outline, pins, clocks, resets, test, power, known
+limitations and hand-off views for the chip).
 The runs are recorded in `runs/` (`runs/runs.csv` and one record per run
 that decided something).
 
