@@ -927,7 +927,7 @@ Both levels take the same boundary. Every input is driven by a
 ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF, in both modes, in the
 partition's constraints as in the top's. In the top the real driver and load
 of each partition pin are the band's cells and the port buffers, and these
-meet the pin through the partition's own port cells: the partition's
+meet the pin through the partition's own port cells. The partition's
 floorplan puts a buffer on every signal port, and its repair keeps them, so
 an input pin loads one buffer input and an output pin is driven by one
 buffer.
@@ -948,9 +948,9 @@ The top's functional constraints give ``txN_ready`` 340 ps and a minimum of
 0 against the mean arrival of ``clk_core``. The layout flow reads a few lines
 more than sign-off, among them a minimum input delay of -8 ps on
 ``txN_ready``, so that repair holds those paths 8 ps beyond what sign-off
-asks. Flat timing then shows whether the budgets hold in all four contexts:
-it reports the worst setup and hold slack through each partition's input
-and output pins, in both modes at SS and FF.
+asks. Flat timing then shows whether the budgets hold in all four contexts.
+It reports the worst setup and hold slack through each partition's input and
+output pins, in both modes at SS and FF.
 
 Power
 -----
