@@ -910,7 +910,7 @@ The scan ports carry no function in this mode, but they run through the band
 and stay timed like it. ``rst_n`` goes to the partition's own reset
 synchronizer alone. ``tx_error`` is tied low inside the partition, and the
 top holds ``u_portN/tx_error`` at 0 by case analysis in both modes, so its
-row times nothing at the top.
+pin times nothing at the top.
 
 In shift every signal port of the partition, ``rst_n`` and the functional
 ports included, takes 2,000 ps for its maximum delay and 0 for its minimum
@@ -935,14 +935,14 @@ buffer.
 How the top holds them
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top's constraints do not name the partition's pins. The top's sign-off
-times each path through a partition with the partition's timing view of that
-corner (SS, TT or FF), and flat timing times it with the partition's netlist
-and parasitics in each of the four placed contexts. Each timing view is
-written in a session of one corner from the partition's functional
-constraints without the ``set_driving_cell`` lines, since the view would
-otherwise count the driver of the clock port into every arc. The 4 fF loads
-stay in.
+The top's constraints set no delay on the partition's pins. The top's
+sign-off times each path through a partition with the partition's timing
+view of that corner (SS, TT or FF), and flat timing times it with the
+partition's netlist and parasitics in each of the four placed contexts.
+Each timing view is written in a session of one corner from the partition's
+functional constraints without the ``set_driving_cell`` lines, since the
+view would otherwise count the driver of the clock port into every arc. The
+4 fF loads stay in.
 
 The top's functional constraints give ``txN_ready`` 340 ps and a minimum of
 0 against the mean arrival of ``clk_core``. The layout flow reads a few lines
