@@ -134,6 +134,19 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/gds | $(PORT_DIR)/$(PORT).gds
 	  --allow-empty 'fakeram.*|fakeregfile.*|core_pll' --out $@ > $(TOP_DIR)/logs/6_final_gds.log 2>&1 \
 	  || { cat $(TOP_DIR)/logs/6_final_gds.log; exit 1; }
 
+# Hand-off views of the top, as the partition's: the LEF abstract with the L outline, and
+# timing views at SS, TT and FF, each from a session of its own and the functional SDC alone
+TOP_VIEWS := $(TOP_DIR)/$(TOP).lef $(foreach corner,ss tt ff,$(TOP_DIR)/$(TOP)_$(corner).lib)
+
+$(TOP_DIR)/stamps/views: FORCE | $(TOP_DIR)/6_final.odb
+	$(call stamp,$@,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_SDC) $(TOP_LAYOUT_SCRIPTS) flow/$(TOP)/abstract.tcl,$(TOP_CORNER_SETTINGS))
+
+$(TOP_DIR)/$(TOP).lef: $(TOP_DIR)/stamps/views
+	$(call top_pnr,flow/$(TOP)/abstract.tcl,views_lef,FLOW_VIEW=lef)
+
+$(TOP_DIR)/$(TOP)_%.lib: $(TOP_DIR)/stamps/views
+	$(call top_pnr,flow/$(TOP)/abstract.tcl,views_$*,FLOW_VIEW=$* FLOW_SDC=$(TOP_SDC))
+
 # Layout picture of the routed top from the final DEF
 $(TOP_DIR)/stamps/picture: FORCE | $(TOP_DIR)/6_final.odb
 	$(call stamp,$@,$(TOP_DIR)/6_final.def $(PICTURE_SCRIPT),$(TOP_GDS_LEFS))
@@ -146,11 +159,12 @@ runs/$(TOP).png: $(TOP_DIR)/stamps/picture
 
 # Sign-off of the routed top, in full, once the partition's views and GDS are in place. Its
 # reports go to $(BUILD)/signoff/$(TOP).
-.PHONY: place-top cts-top route-top gds-top picture-top signoff-top
+.PHONY: place-top cts-top route-top gds-top abstract-top picture-top signoff-top
 place-top: $(TOP_DIR)/3_2_place.odb
 cts-top: $(TOP_DIR)/4_1_cts.odb
 route-top: $(TOP_DIR)/6_final.odb
 gds-top: $(TOP_DIR)/6_final.gds
+abstract-top: $(TOP_VIEWS)
 picture-top: runs/$(TOP).png
 signoff-top: $(TOP_DIR)/6_final.gds $(PORT_VIEWS) $(PORT_DIR)/$(PORT).gds
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(TOP_DIR)/logs/signoff.log
