@@ -288,6 +288,7 @@ picture-port: runs/$(PORT).png
 ci-port: $(PORT_DIR)/3_1_global.odb $(PORT_DIR)/reports/floorplan_check.rpt check-floorplan-bad check-stage-bad \
   $(PORT_DIR)/eq/report.json
 include flow/tso_top/rules.mk
+include flow/handoff.mk
 
 # Function checks of the sign-off command on the top: the bench runs, coverage and mutants
 .PHONY: ci-function
