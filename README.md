@@ -90,6 +90,18 @@ Other targets: `make place-port`, `make signoff-port`, `make place-top`,
 of the reorder buffer, outside CI). `build/` holds every result and may be a
 link to a cache folder.
 
+`make handoff`, run after `make signoff`, writes what chip integration takes
+of each level into `build/handoff/tso_port/` and `build/handoff/tso_top/`,
+all from the final routed databases: the merged GDS, the LEF abstract (the
+top's covers the L and leaves the PCIe notch free), Liberty at SS, TT and FF,
+the netlist without and with physical cells, the SPEF (the kit's extraction
+rules have one corner, which serves all three), each sign-off mode's SDC as
+committed and as the timer writes it out at each corner, the PLL's views with
+the top, and `MANIFEST.txt` with every file's size and SHA-256.
+`liberty_check.rpt` sets each level's Liberty beside its own sign-off timing.
+The top's Liberty times only the fabric and reference ports, because the core
+clock starts inside it at the PLL.
+
 The project needs the sign-off command `signoff` (1.6d, configured in
 `signoff/`), the synthesis, layout, simulation and equivalence tools named
 in `tools/README.rst` (which also says which tool runs each step), OpenROAD
