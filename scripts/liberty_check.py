@@ -486,7 +486,7 @@ def compare(view, signoff, kind, pattern, typical_only):
         value = period - uncertainty - delay + late - slack
     else:
         value = slack + early - delay + uncertainty
-    clock_slew, data_slew = port_slews(signoff, clock, port)
+    clock_slew, data_slew, slew_port = port_slews(signoff, clock, port)
     if field == "start":
         at = {"related_pin_transition": clock_slew, "constrained_pin_transition": data_slew}
     else:
@@ -503,6 +503,8 @@ def compare(view, signoff, kind, pattern, typical_only):
         liberty *= signoff.derates[side]
     other = row["end"] if field == "start" else row["start"]
     source = f"slack {slack:.1f} ps, {'to' if field == 'start' else 'from'} {other}"
+    if field == "start" and slew_port != port:
+        source = f"data slew of {slew_port}; " + source
     estimate = signoff.typical_only(other, typical_only)
     return kind, port, liberty, value, at, source, estimate
 
@@ -514,7 +516,7 @@ def port_slews(signoff, clock, port):
         raise CheckError(f"{signoff.folder}: no reported input path of {clock} gives the slews at the ports")
     own = [path for path in paths if path["port"] == port]
     path = (own or paths)[0]
-    return path["clock_slew"], path["data_slew"]
+    return path["clock_slew"], path["data_slew"], path["port"]
 
 
 def describe(at):
@@ -554,8 +556,10 @@ def main():
         print("Sign-off values are implied by its slack with the port delays, uncertainty and reference arrival")
         print("of its constraints (no clock reconvergence credit), or read from a reported path from the clock")
         print("port's pin and the data port's pin on. Slack-based values include the delay of the driving cell")
-        print("that sign-off puts on each input, the clock included. Views are read at sign-off's slews and load,")
-        print("their clock-to-output arcs with the level's cell derate, as a timer at the next level reads them.")
+        print("that sign-off puts on each input, the clock included, which grows with the port's load. Views are")
+        print("read at sign-off's slews and load, where a reported path gives them, their clock-to-output arcs")
+        print("with the level's cell derate, as a timer at the next level reads them. An input's slack-based value")
+        print("follows the worst path that sign-off lists for some endpoint, so its own worst path may be hidden.")
         print("Times in ps; difference = view - sign-off. Rows marked 'estimate' rest on a macro with a")
         print("typical-only model.")
         rows = []
