@@ -132,6 +132,7 @@ $(HANDOFF_PORT)/liberty_check.rpt: $(PORT_DIR)/stamps/handoff_liberty_check
 	$(call handoff_liberty_check,$(PORT),$(PORT_DIR),$(HANDOFF_PORT),$(HANDOFF_PORT_ARCS))
 
 $(HANDOFF_PORT)/MANIFEST.txt: $(HANDOFF_PORT_FILES)
+	@test -n "$(HANDOFF_PORT_MODES)" || { echo "signoff/$(PORT).toml gives no modes"; exit 1; }
 	$(handoff_manifest)
 
 # Top, with the PLL's views as written
@@ -180,6 +181,7 @@ $(HANDOFF_TOP)/liberty_check.rpt: $(TOP_DIR)/stamps/handoff_liberty_check
 	$(call handoff_liberty_check,$(TOP),$(TOP_DIR),$(HANDOFF_TOP),$(HANDOFF_TOP_ARCS))
 
 $(HANDOFF_TOP)/MANIFEST.txt: $(HANDOFF_TOP_FILES)
+	@test -n "$(HANDOFF_TOP_MODES)" || { echo "signoff/$(TOP).toml gives no modes"; exit 1; }
 	$(handoff_manifest)
 
 .PHONY: handoff handoff-port handoff-top
