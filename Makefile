@@ -59,7 +59,10 @@ PORT_DESIGN := designs/$(PORT).json
 PORT_RTL ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PORT_DESIGN))
 PORT_INCLUDE := rtl/common
 PORT_SDC := constraints/$(PORT).func.sdc
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+# The routing steps' library is sourced by the routing scripts alone, so it is an input of
+# the routing stages only.
+FLOW_ROUTE_LIB := flow/lib/route.tcl
+FLOW_LIB := $(filter-out $(FLOW_ROUTE_LIB),$(sort $(wildcard flow/lib/*.tcl)))
 PORT_SETUP := flow/$(PORT)/setup.tcl
 
 # Stamps
@@ -142,19 +145,19 @@ $(PORT_DIR)/4_1_cts.odb: $(PORT_DIR)/stamps/cts
 # 5 Routing: global route and repair, detailed route and repair, then fill, checks and
 # extraction. The final DEF is what sign-off reads.
 $(PORT_DIR)/stamps/grt: FORCE | $(PORT_DIR)/4_1_cts.odb
-	$(call stamp,$@,$(PORT_DIR)/4_1_cts.odb $(PORT_SDC) $(FLOW_LIB) $(PORT_SETUP) flow/$(PORT)/route.tcl $(PNR_HOOKS),$(PNR_CORNER_SETTINGS))
+	$(call stamp,$@,$(PORT_DIR)/4_1_cts.odb $(PORT_SDC) $(FLOW_LIB) $(FLOW_ROUTE_LIB) $(PORT_SETUP) flow/$(PORT)/route.tcl $(PNR_HOOKS),$(PNR_CORNER_SETTINGS))
 
 $(PORT_DIR)/5_1_grt.odb: $(PORT_DIR)/stamps/grt
 	$(call pnr,flow/$(PORT)/route.tcl,5_1_grt,FLOW_STEP=global)
 
 $(PORT_DIR)/stamps/route: FORCE | $(PORT_DIR)/5_1_grt.odb
-	$(call stamp,$@,$(PORT_DIR)/5_1_grt.odb $(PORT_SDC) $(FLOW_LIB) $(PORT_SETUP) flow/$(PORT)/route.tcl $(PNR_HOOKS),$(PNR_CORNER_SETTINGS))
+	$(call stamp,$@,$(PORT_DIR)/5_1_grt.odb $(PORT_SDC) $(FLOW_LIB) $(FLOW_ROUTE_LIB) $(PORT_SETUP) flow/$(PORT)/route.tcl $(PNR_HOOKS),$(PNR_CORNER_SETTINGS))
 
 $(PORT_DIR)/5_2_route.odb: $(PORT_DIR)/stamps/route
 	$(call pnr,flow/$(PORT)/route.tcl,5_2_route,FLOW_STEP=detail)
 
 $(PORT_DIR)/stamps/final: FORCE | $(PORT_DIR)/5_2_route.odb
-	$(call stamp,$@,$(PORT_DIR)/5_2_route.odb $(PORT_SDC) $(FLOW_LIB) $(PORT_SETUP) flow/$(PORT)/route.tcl $(PNR_HOOKS),$(PNR_CORNER_SETTINGS))
+	$(call stamp,$@,$(PORT_DIR)/5_2_route.odb $(PORT_SDC) $(FLOW_LIB) $(FLOW_ROUTE_LIB) $(PORT_SETUP) flow/$(PORT)/route.tcl $(PNR_HOOKS),$(PNR_CORNER_SETTINGS))
 
 $(PORT_DIR)/6_final.odb: $(PORT_DIR)/stamps/final
 	$(call pnr,flow/$(PORT)/route.tcl,6_final,FLOW_STEP=final)

@@ -5,116 +5,55 @@
 # fill, the router's checks, extraction and timing at the slow and fast corners.
 
 source flow/lib/setup.tcl
+source flow/lib/route.tcl
 set step $::env(FLOW_STEP)
 
 if {$step eq "global"} {
-  open_stage $flow_results/4_1_cts.odb {slow fast}
-  set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-  set_wire_rc -clock -layer $clock_estimate_layer
-  estimate_parasitics -placement
-  read_constraints_on_tree
-
-  # Global route
-  # Without -allow_congestion any overflow that is left stops the stage. The router writes
-  # the congestion report only where some gcell is over its adjusted capacity.
-  set_global_routing_layer_adjustment $routing_layers $route_layer_adjustment
-  set congestion $flow_reports/$flow_stage.congestion.rpt
-  file delete $congestion
-  log_begin $flow_reports/$flow_stage.global_route.rpt
-  global_route -congestion_report_file $congestion -verbose
-  log_end
-  set congested [expr {[file exists $congestion] ? [drc_count $congestion] : 0}]
+  open_routing $flow_results/4_1_cts.odb
+  set congested [route_global]
 
   # Repair on the routes
   estimate_parasitics -global_routing
   report_corners ${flow_stage}_routes
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-  buffer_bare_ports
-  detailed_placement
+  repair_on_routes
   global_route -end_incremental
   check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
-
-  # Antennas
-  # ASAP7's technology LEF has no antenna rules, so the check finds nothing there; it stays
-  # for a kit that has them.
-  set flow_antenna_count [check_antennas -report_file $flow_reports/$flow_stage.antenna.rpt]
-  if {$flow_antenna_count > 0} {
-    repair_antennas -jumper_only
-    set flow_antenna_count [check_antennas -report_file $flow_reports/$flow_stage.antenna.rpt]
-  }
+  set flow_antenna_count [check_route_antennas]
 
   estimate_parasitics -global_routing
   set flow_clock_offset [report_clock_tree $flow_stage $clock_name $clock_port_inputs $clock_port_outputs]
   save_stage $flow_stage
-  report_stage $flow_stage
-  set summary [open $flow_reports/$flow_stage.summary.rpt a]
-  puts $summary "congested_gcells $congested"
-  close $summary
-  report_corners $flow_stage
-  report_worst_paths $flow_stage 20
+  report_routing $flow_stage [dict create congested_gcells $congested]
   finish_stage $flow_stage {sdc timing macros supplies_legal clock}
 }
 
 if {$step eq "detail"} {
-  open_stage $flow_results/5_1_grt.odb {slow fast}
-  set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-  set_wire_rc -clock -layer $clock_estimate_layer
-  estimate_parasitics -placement
-  read_constraints_on_tree
-
-  # Detailed route
-  detailed_route -output_drc $flow_reports/$flow_stage.route_drc.rpt \
-    -bottom_routing_layer [lindex [split $routing_layers -] 0] \
-    -top_routing_layer [lindex [split $routing_layers -] 1] -verbose 1
+  open_routing $flow_results/5_1_grt.odb
+  route_detail
 
   # Repair on extracted wires, where the layout tool has a step for it
-  extract_parasitics -ext_model_file $::env(KIT_RC_RULES)
-  write_spef $flow_results/$flow_stage.spef
-  read_spef $flow_results/$flow_stage.spef
+  read_extracted $flow_stage
   report_corners ${flow_stage}_extracted
   flow_hook routed_repair $setup_margin $hold_margin
 
   save_stage $flow_stage
-  extract_parasitics -ext_model_file $::env(KIT_RC_RULES)
-  write_spef $flow_results/$flow_stage.spef
-  read_spef $flow_results/$flow_stage.spef
-  report_stage $flow_stage
-  report_corners $flow_stage
-  report_worst_paths $flow_stage 20
+  read_extracted $flow_stage
+  report_routing $flow_stage
   finish_stage $flow_stage {sdc timing macros supplies_legal ports}
 }
 
 if {$step eq "final"} {
   open_stage $flow_results/5_2_route.odb {slow fast}
-
-  # Fill
-  filler_placement $kit_fill_cells
-  connect_supplies
-  check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
-
-  # Router checks
-  drt::check_drc -output_file $flow_reports/$flow_stage.drc.rpt
-  set flow_drc_count [drc_count $flow_reports/$flow_stage.drc.rpt]
-  set flow_antenna_count [check_antennas -report_file $flow_reports/$flow_stage.antenna.rpt]
-  set wiring [flow_hook wiring_faults]
-  if {$wiring ne ""} {
-    set flow_wiring_faults $wiring
-  }
+  fill_and_check
 
   # The database and DEF are written before extraction, which drops the router's patches.
   save_stage $flow_stage
 
   # Timing on extracted wires
-  extract_parasitics -ext_model_file $::env(KIT_RC_RULES)
-  write_spef $flow_results/$flow_stage.spef
-  read_spef $flow_results/$flow_stage.spef
+  read_extracted $flow_stage
   read_constraints_on_tree
   set flow_clock_offset [report_clock_tree $flow_stage $clock_name $clock_port_inputs $clock_port_outputs]
-  report_stage $flow_stage
-  report_corners $flow_stage
-  report_worst_paths $flow_stage 20
+  report_routing $flow_stage
   finish_stage $flow_stage {sdc timing macros supplies_legal clock routing ports}
 }

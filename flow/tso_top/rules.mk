@@ -104,19 +104,19 @@ $(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/stamps/cts
 # 5 Routing: global route and repair, detailed route and repair, then fill, checks and
 # extraction. The final DEF is what sign-off reads.
 $(TOP_DIR)/stamps/grt: FORCE | $(TOP_DIR)/4_1_cts.odb
-	$(call stamp,$@,$(TOP_DIR)/4_1_cts.odb $(TOP_FLOW_SDC) $(TOP_LAYOUT_SCRIPTS) flow/$(TOP)/route.tcl $(PNR_HOOKS),$(TOP_CORNER_SETTINGS))
+	$(call stamp,$@,$(TOP_DIR)/4_1_cts.odb $(TOP_FLOW_SDC) $(TOP_LAYOUT_SCRIPTS) $(FLOW_ROUTE_LIB) flow/$(TOP)/route.tcl $(PNR_HOOKS),$(TOP_CORNER_SETTINGS))
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/stamps/grt
 	$(call top_pnr,flow/$(TOP)/route.tcl,5_1_grt,FLOW_STEP=global)
 
 $(TOP_DIR)/stamps/route: FORCE | $(TOP_DIR)/5_1_grt.odb
-	$(call stamp,$@,$(TOP_DIR)/5_1_grt.odb $(TOP_FLOW_SDC) $(TOP_LAYOUT_SCRIPTS) flow/$(TOP)/route.tcl $(PNR_HOOKS),$(TOP_CORNER_SETTINGS))
+	$(call stamp,$@,$(TOP_DIR)/5_1_grt.odb $(TOP_FLOW_SDC) $(TOP_LAYOUT_SCRIPTS) $(FLOW_ROUTE_LIB) flow/$(TOP)/route.tcl $(PNR_HOOKS),$(TOP_CORNER_SETTINGS))
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/route
 	$(call top_pnr,flow/$(TOP)/route.tcl,5_2_route,FLOW_STEP=detail)
 
 $(TOP_DIR)/stamps/final: FORCE | $(TOP_DIR)/5_2_route.odb
-	$(call stamp,$@,$(TOP_DIR)/5_2_route.odb $(TOP_FLOW_SDC) $(TOP_LAYOUT_SCRIPTS) flow/$(TOP)/route.tcl $(PNR_HOOKS),$(TOP_CORNER_SETTINGS))
+	$(call stamp,$@,$(TOP_DIR)/5_2_route.odb $(TOP_FLOW_SDC) $(TOP_LAYOUT_SCRIPTS) $(FLOW_ROUTE_LIB) flow/$(TOP)/route.tcl $(PNR_HOOKS),$(TOP_CORNER_SETTINGS))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/final
 	$(call top_pnr,flow/$(TOP)/route.tcl,6_final,FLOW_STEP=final)
