@@ -6,9 +6,17 @@ proc hook_clock_tree_options {} {
   return [list -max_slew $::clock_max_slew -max_skew $::clock_max_skew]
 }
 
+# Hold repair. Without -hold_missed_only, repair_timing also pads every end that meets the
+# margin narrowly: at the top that put about 9,800 buffers on scan hops that met hold by 10
+# to 30 ps, where the ends under the margin took 48.
+proc hook_hold_repair {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
+
 # Setup and hold repair on extracted wires, rerouting and extracting again after each round
 proc hook_routed_repair {setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -hold_args [list -hold_missed_only] \
     -extract_args [list -ext_model_file $::env(KIT_RC_RULES)]
 }
 
