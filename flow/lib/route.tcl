@@ -27,7 +27,7 @@ proc route_global {} {
 proc repair_on_routes {} {
   repair_design
   repair_timing -setup -setup_margin $::setup_margin
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_hold $::hold_margin
   buffer_bare_ports
   detailed_placement
 }

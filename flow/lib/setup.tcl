@@ -26,6 +26,16 @@ if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
 
+# Hold repair to the margin. The layout tool's own repair also pads ends that already meet
+# the margin, so where its hook exists it keeps to the ends that miss.
+proc repair_hold {margin} {
+  if {[info commands ::hook_hold_repair] ne ""} {
+    ::hook_hold_repair $margin
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
+}
+
 # Constraints
 # Every query of the SDC is watched while it is read, so that a name that matches nothing
 # fails the stage's checks instead of leaving a warning in the log.

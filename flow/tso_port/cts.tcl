@@ -29,7 +29,7 @@ report_corners ${flow_stage}_tree
 
 # Repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 buffer_bare_ports
 detailed_placement
 check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
