@@ -6,6 +6,14 @@ proc hook_clock_tree_options {} {
   return [list -max_slew $::clock_max_slew -max_skew $::clock_max_skew]
 }
 
+# Settings of every stage's session
+# The tool's repair cures crosstalk on every net into or over a hardened block by
+# buffering it for sharper edges: about 4,200 buffers at the top's global route, for noise
+# that sign-off does not analyse and no limit asks for.
+proc hook_session_settings {} {
+  set_signoff_parts -noise_cures 0
+}
+
 # Hold repair. Without -hold_missed_only, repair_timing also pads every end that meets the
 # margin narrowly: at the top that put about 9,800 buffers on scan hops that met hold by 10
 # to 30 ps, where the ends under the margin took 48.
