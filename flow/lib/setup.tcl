@@ -75,6 +75,7 @@ proc open_netlist {netlist} {
   read_kit_liberty
   read_verilog $netlist
   link_design $::flow_block
+  flow_hook session_settings
   read_constraints
   set_kit_rules
 }
@@ -85,11 +86,13 @@ proc open_stage {odb {corners {}}} {
   if {[llength $corners]} {
     read_kit_corners $corners
     read_db $odb
+    flow_hook session_settings
     set_kit_rules
     return
   }
   read_kit_liberty
   read_db $odb
+  flow_hook session_settings
   read_constraints
   set_kit_rules
 }
