@@ -308,6 +308,23 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) checks
 
+# Buffers of each level by kind, by the class of their loads and by the stage that placed
+# them, from the stage databases of the latest layout
+CENSUS_STAGES := 2_1_floorplan 3_1_global 3_2_place 4_1_cts 5_1_grt 5_2_route 6_final
+.PHONY: census census-port census-top
+census: census-port census-top
+census-port: CENSUS_LEVEL_DIR = $(PORT_DIR)
+census-top: CENSUS_LEVEL_DIR = $(BUILD)/$(TOP)
+census-port census-top:
+	@rm -rf $(CENSUS_LEVEL_DIR)/census && mkdir -p $(CENSUS_LEVEL_DIR)/census
+	@for stage in $(CENSUS_STAGES); do \
+	  CENSUS_STAGES='$(CENSUS_STAGES)' CENSUS_STAGE=$$stage CENSUS_DIR=$(CENSUS_LEVEL_DIR) \
+	    CENSUS_WORK=$(CENSUS_LEVEL_DIR)/census CENSUS_REPORT=$(CENSUS_LEVEL_DIR)/reports/buffer_census.rpt \
+	    $(PNR_RUN) scripts/buffer_census.tcl > $(CENSUS_LEVEL_DIR)/census/$$stage.log 2>&1 \
+	    || { tail -5 $(CENSUS_LEVEL_DIR)/census/$$stage.log; exit 1; }; \
+	done
+	@cat $(CENSUS_LEVEL_DIR)/reports/buffer_census.rpt
+
 # Protocol models, outside CI
 .PHONY: model
 model:
