@@ -1,9 +1,10 @@
 // Frame output.
 // Header words and payload words wait in their own FIFOs, filled ahead by the header
-// unit and the segment buffer. The last header word of a frame whose header does not
-// end on a word boundary is joined with the first payload word, and the next frame
-// starts in the cycle after the previous one ends. The port registers form a two-entry
-// skid buffer, so tx_ready only steers the output registers.
+// unit and the segment buffer, and the last header word of a frame whose header does not
+// end on a word boundary is joined with the first payload word. Words leave through two
+// word registers written in turn and read through a read pointer, and a word is emitted
+// only while the registered occupancy shows room. tx_ready steers only the read pointer,
+// the occupancy and valid flops and the send-end bookkeeping, never the word registers.
 module tso_txout
   import tso_port_pkg::*;
 #(
@@ -77,9 +78,12 @@ module tso_txout
   logic [9:0]   words_after;
   logic [15:0]  header_lanes;
   out_word_t    word;
-  out_word_t    port_word;
-  out_word_t    skid_word;
-  logic         skid_valid;
+  out_word_t    entry_0;
+  out_word_t    entry_1;
+  out_word_t    head;
+  logic         write_pointer;
+  logic         read_pointer;
+  logic         buffer_full;
   logic         transfer;
   logic [1:0]   done_held;
   logic         done_allowed;
@@ -147,7 +151,7 @@ module tso_txout
   always_comb begin
     emit_header  = 1'b0;
     emit_payload = 1'b0;
-    if (!skid_valid && frame_available) begin
+    if (!buffer_full && frame_available) begin
       if (in_payload) begin
         emit_payload = payload_available && ((payload_left != 10'd1) || !frame_head.send_last || done_allowed);
       end else if (header_available) begin
@@ -205,42 +209,55 @@ module tso_txout
     end
   end
 
-  // port registers and skid entry
-  assign transfer = tx_valid && tx_ready;
-
+  // output buffer
+  // The word registers are written only on emit, so tx_ready never reaches their enables.
+  // Their start and end bits are reset to keep tx_start and tx_end known out of reset.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      tx_valid   <= 1'b0;
-      skid_valid <= 1'b0;
-      port_word  <= '0;
-    end else begin
-      if (transfer || !tx_valid) begin
-        if (skid_valid) begin
-          port_word  <= skid_word;
-          skid_valid <= 1'b0;
-          tx_valid   <= 1'b1;
-        end else begin
-          tx_valid <= emit;
-          if (emit) begin
-            port_word <= word;
-          end
-        end
-      end else if (emit) begin
-        skid_valid <= 1'b1;
+      entry_0.start <= 1'b0;
+      entry_0.stop  <= 1'b0;
+      entry_1.start <= 1'b0;
+      entry_1.stop  <= 1'b0;
+    end else if (emit) begin
+      if (write_pointer) begin
+        entry_1 <= word;
+      end else begin
+        entry_0 <= word;
       end
     end
   end
 
+  assign transfer = tx_valid && tx_ready;
+
   always_ff @(posedge clk) begin
-    if (emit) begin
-      skid_word <= word;
+    if (!reset_n) begin
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      tx_valid      <= 1'b0;
+      buffer_full   <= 1'b0;
+    end else begin
+      if (emit) begin
+        write_pointer <= !write_pointer;
+      end
+      if (transfer) begin
+        read_pointer <= !read_pointer;
+      end
+      if (emit && !transfer) begin
+        tx_valid    <= 1'b1;
+        buffer_full <= tx_valid;
+      end else if (transfer && !emit) begin
+        tx_valid    <= buffer_full;
+        buffer_full <= 1'b0;
+      end
     end
   end
 
-  assign tx_data  = port_word.data;
-  assign tx_bytes = port_word.bytes;
-  assign tx_start = port_word.start;
-  assign tx_end   = port_word.stop;
+  assign head = read_pointer ? entry_1 : entry_0;
+
+  assign tx_data  = head.data;
+  assign tx_bytes = head.bytes;
+  assign tx_start = head.start;
+  assign tx_end   = head.stop;
   assign tx_error = 1'b0;
 
   // send ends, reported once the last word has left
@@ -249,11 +266,11 @@ module tso_txout
       done_valid <= 1'b0;
       done_held  <= '0;
     end else begin
-      done_valid <= transfer && port_word.done;
-      done_held  <= done_held + ((emit && word.done) ? 2'd1 : 2'd0) - ((transfer && port_word.done) ? 2'd1 : 2'd0);
+      done_valid <= transfer && head.done;
+      done_held  <= done_held + ((emit && word.done) ? 2'd1 : 2'd0) - ((transfer && head.done) ? 2'd1 : 2'd0);
     end
-    done_queue <= port_word.queue;
-    done_count <= port_word.count;
+    done_queue <= head.queue;
+    done_count <= head.count;
   end
 
 endmodule
