@@ -374,7 +374,8 @@ Partition
        ID, sequence number, flags and checksums
    * - ``u_txout``
      - merges the last header word with the first payload word and emits
-       ``tx_*`` back to back through a two-entry skid buffer
+       ``tx_*`` back to back through a two-word output buffer (see
+       `Frame output`_)
    * - ``u_report``
      - one report per send when its last segment leaves or is dropped, and
        the intake's error reports, in the order they arise
@@ -390,6 +391,68 @@ first.
 A segment whose blocks include a poisoned one is dropped before its header is
 read. Its buffer space is released, and the next segment keeps its own
 sequence number and IP ID.
+
+Frame output
+~~~~~~~~~~~~
+
+``u_txout`` takes header words and payload words from two small FIFOs and
+joins the last header word of a frame with its first payload word where the
+header does not end on a word boundary. Each word it emits is written into
+one of two word registers, chosen in turn by a write pointer, and ``tx_*``
+show the register that a read pointer selects. A word is emitted only while
+the buffer is not full, which is read from a register. With ``tx_ready``
+held at 1 the buffer holds one word, and in each cycle one word is sent and
+the next is written, so the port sends a word every cycle. While
+``tx_ready`` is 0, ``tx_valid`` and its word stay as they are and at most
+one more word is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - reset
+     - changes on
+   * - ``entry_0``, ``entry_1``
+     - 153 each: data, byte count, start, end, send end, queue, segment
+       count
+     - start and end to 0
+     - emit, the one that ``write_pointer`` selects
+   * - ``write_pointer``
+     - 1
+     - 0
+     - emit
+   * - ``read_pointer``
+     - 1
+     - 0
+     - transfer
+   * - ``tx_valid``, ``buffer_full``
+     - 1, 1
+     - 0
+     - emit or transfer, but not both
+   * - ``done_valid``, ``done_held``
+     - 1, 2
+     - 0
+     - emit or transfer of a send's last word
+
+We built the buffer this way for the timing of ``tx_ready``. A transfer
+only moves the read pointer, the occupancy (``tx_valid`` and
+``buffer_full``) and the count of send ends, so ``tx_ready`` reaches six
+flops and never the word registers' enables. The skid buffer that came
+before loaded its 153-bit output word on every transfer, and ``tx_ready``
+drove those enables through a buffer tree of about 290 ps at SS in the
+layouts of the second closure pass (see `Partition port budgets`_). The
+large fanout now belongs to the read pointer, whose paths to the ``tx_*``
+outputs have the 433 ps that the output budget leaves. The start and end bits are reset so that ``tx_start`` and
+``tx_end`` are known from reset on, while the other bits of the word
+registers have no reset.
+
+A send's end goes to ``u_report`` when the send's last word is transferred.
+``u_report`` offers room for four ends (``done_room``), and a send's last
+word is emitted only while that room is larger than the ends held in the
+buffer (``done_held``, at most 2) plus the one being passed on
+(``done_valid``). The FIFO of ends in ``u_report`` therefore never
+overflows, however long ``tx_ready`` stays 0.
 
 Buffer sizes
 ~~~~~~~~~~~~
@@ -524,8 +587,8 @@ stopped, and rises at a core edge after the core reset is released. The MAC
 ends any open frame with an error when ``macN_rst_n`` falls and takes no word
 while it is low.
 
-``tx_valid`` in the partition, and the skid buffer's control bits behind it,
-take a synchronous reset from a two-flop synchronizer of ``rst_n``. So
+``tx_valid`` in the partition, and the output buffer's pointers and full
+flag behind it, take a synchronous reset from a two-flop synchronizer of ``rst_n``. So
 ``txN_valid`` falls at a core clock edge, within three core cycles of the
 core reset, and not in the middle of a cycle. When lock loss has stopped
 the clock, ``txN_valid`` keeps its value until the clock returns and falls at
@@ -843,6 +906,14 @@ timing closure, flat timing and forwarded clocks. Its minimum delay stays 0.
 
 The table gives the functional mode. The ``tx_ready`` row holds the one
 figure that sets its budget, that of commit b04533b.
+
+The frame output's two-word buffer (see `Frame output`_) has since taken
+``tx_ready`` off the word registers. In the partition's synthesized netlist
+it reached 158 flops before that change and reaches six after it (one
+synthesis run on each side of the change), so its budget can move back
+toward the derived 390 ps. The figure in the table below is the one that
+the last layout closed with, and the next budget will be set from the
+partition's layout.
 
 .. list-table::
    :header-rows: 1
