@@ -92,9 +92,9 @@ set_false_path -hold -from [get_pins u_pll/lock]
 set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
 
 # The partitions' tx_ready ends only on the D pins of scan flops inside
-# them (its 158 endpoints in the partition's own timing), which scan_en
-# deselects as at the top's flops above, so its check against the
-# partition's clock is cut in this mode too. The scan shift simulation
+# them (the frame output's read pointer, occupancy and send-end flops),
+# which scan_en deselects as at the top's flops above, so its check
+# against the partition's clock is cut in this mode too. The scan shift simulation
 # drives every functional input with new random values on each shift
 # cycle and still sees every chain's pattern come out whole.
 set_disable_timing -from clk -to tx_ready [get_lib_cells */tso_port]

@@ -64,8 +64,9 @@ named by ``--toggle`` (the host and frame inputs at the top, the band and
 frame inputs of the partition) take new random values on every shift cycle,
 so a pattern that still comes out whole shows that no scan flop takes them in
 shift. This is the assertion behind the shift mode's cut checks: the D pins
-of the scan flops, and the partitions' ``tx_ready``, whose 158 endpoints
-inside the partition are all D pins of scan flops. Every other input is held
+of the scan flops, and the partitions' ``tx_ready``, whose endpoints inside
+the partition are all D pins of scan flops (the frame output's read pointer,
+occupancy and send-end flops). Every other input is held
 at 0, which also asserts the active-low resets, so the run shows that
 ``test_mode`` holds them off as the specification's section Scan requires. A 64-bit pattern
 that starts with 0011, so that it holds both transitions, is followed by bits
