@@ -425,9 +425,22 @@ foreach entry $regfile_pins {
     $tap setLocation {*}[lrange [[$driver findITerm A] getAvgXY] 1 2]
     estimate_parasitics -placement
   }
+
+  # A tap one net higher can land the edge far ahead of the target: bank 4's read clock
+  # came 43 ps early, beyond the port registers' 42.65 ps limit at SS. Delay buffers beside
+  # the file bring it back to within the tolerance.
+  set delays 0
+  while {[clock_pin_arrival $pin slow $clock] < [dict get $regfile_target $pin_name] - $clock_delay_tolerance \
+    && $delays < 20} {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list [get_pins $name/A]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_delay -net_name ${name}_delay_net
+    estimate_parasitics -placement
+    incr delays
+  }
   incr regfile_count
-  puts [format "%s/%s from %s at %.1f ps, the registers at %.1f" [[$iterm getInst] getName] $pin_name \
-    [[[$tap findITerm A] getNet] getName] [clock_pin_arrival $pin slow $clock] \
+  puts [format "%s/%s from %s and %d delay buffers at %.1f ps, the registers at %.1f" [[$iterm getInst] getName] \
+    $pin_name [[[$tap findITerm A] getNet] getName] $delays [clock_pin_arrival $pin slow $clock] \
     [expr {[dict get $regfile_target $pin_name] + [dict get $regfile_clock_advance $pin_name]}]]
 }
 connect_supplies
