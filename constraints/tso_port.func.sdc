@@ -48,21 +48,19 @@ set_output_delay {*}$core -min 0 $band_outputs
 # under 20 um of wire from the partition's bottom edge, about 50 ps, so the partition's
 # tx_* budget is 390 ps and 433 ps stay inside.
 #
-# tx_ready is held tighter for setup. At the top it counts from a top register at the mean
-# arrival, and that register's clock path and the partition's share no point that the
-# timer credits, so the 5% derates fall on both whole paths, about 850 ps at SS, and the
-# top's tree scales differently from the partition's between the corners. In the top's
-# sixth sign-off run (slack only) its setup on txN_ready was 63 ps below the partition's
-# own slack at SS and its hold 46 ps below the partition's at FF, which left no delay at
-# the top that mended hold without breaking setup. With 565 ps here the paths from
-# tx_ready to the port registers came about 128 ps shorter at SS than under 390 ps (23 ps
-# of slack left against 565, where 70 ps was left against 390; at 575 the partition
-# missed by 6 ps), which leaves the top room for the delay cells that its hold needs.
-# Hold stays at the mean arrival: the padding goes in at the top.
+# tx_ready reaches only the frame output's read pointer, occupancy and send-end flops, a
+# few gates from the pin, and the top must land it between their hold and setup. Those
+# flops sit about 40 ps before the mean arrival at SS with the slow derate and 27 ps after
+# it at FF with the fast one, and their shortest paths are one or two gates. At 390 ps
+# synthesis let the longest grow to 410 ps at SS, so the top met neither setup (-13 ps)
+# nor hold (-60 ps). So the partition takes tx_ready at 565 ps, which keeps its paths
+# short, and holds its flops 10 ps past the mean arrival, which pads the shortest ones
+# inside: held 50 ps past, its own repair stopped 49 ps short where setup had 15 ps left,
+# and 15 ps past left 1.9 ps.
 set frame_inputs [get_ports tx_ready]
 set frame_outputs [get_ports {tx_valid tx_data[*] tx_bytes[*] tx_start tx_end tx_error}]
 set_input_delay {*}$core -max 565 $frame_inputs
-set_input_delay {*}$core -min 0 $frame_inputs
+set_input_delay {*}$core -min -10 $frame_inputs
 set_output_delay {*}$core -max 390 $frame_outputs
 set_output_delay {*}$core -min 0 $frame_outputs
 

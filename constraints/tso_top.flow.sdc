@@ -9,9 +9,14 @@
 # are timed to the core clock alone. Sign-off does not read this file: its
 # modes hold these inputs by case analysis, and its shift mode times them
 # to the test clock.
+# The scan inputs are held 10 ps further: sign-off's shift mode takes the
+# first registers on the test clock, whose tree reaches them a few ps
+# after the core clock's mean, and with 0 here three of them missed hold
+# by up to 2.6 ps at FF.
 set flow_scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk_core] -max 0 $flow_scan_inputs
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 $flow_scan_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] -min -10 [get_ports {scan_in[*]}]
 set_false_path -from $flow_scan_inputs -to [get_clocks {clk_fabric clk_ref}]
 
 # The partitions' scan_en pins are timed in shift alone, against the test
@@ -34,11 +39,13 @@ set_false_path -from [get_ports scan_en] -to [get_pins u_port*/scan_en]
 # by 34 ps flat.
 set_output_delay {*}[at_mean_arrival clk_fabric] -min -90 [get_ports {rdreq_valid rdreq_data[*] desc_ready rpt_valid rpt_data[*]}]
 
-# Thin hold margins at sign-off
-# The flow's repair holds 6 ps of hold in hand, but sign-off's own
-# extraction left txN_ready into u_port0 at -0.5 ps at FF, and flat timing
-# left the completions into the register files at -0.5 ps in shift. Both
-# have setup to spare (about 20 ps at SS), so the flow holds them 8 ps
-# further.
-set_input_delay {*}[at_mean_arrival clk_core] -min -8 [get_ports {tx*_ready}]
+# Hold margins at sign-off
+# The flow's repair holds 8 ps of hold in hand, but flat timing left the
+# completions into the register files at -0.5 ps in shift, and the MAC
+# launches txN_ready on its forwarded clock, which lands up to 12 ps
+# before the partition's frame registers once routed (up to 30 ps
+# allowed). Both have setup to spare, so the flow holds the completions
+# 8 ps further and txN_ready 15 ps. Held 25 ps, txN_ready's setup came
+# to 5 ps at SS; held 40 ps, it missed.
+set_input_delay {*}[at_mean_arrival clk_core] -min -15 [get_ports {tx*_ready}]
 set_input_delay {*}[at_mean_arrival clk_fabric] -min -8 [get_ports {cpl_valid cpl_tag[*] cpl_data[*] cpl_poison}]

@@ -71,10 +71,11 @@ set clock_port_outputs {desc_ready rdreq_valid rdreq_data* lane_credit rpt_valid
 
 # Timing repair
 # The SRAMs ask 50 ps of hold at every input. The hold margin covers the few ps that flat
-# timing at the top reads worse than the block alone. Every further ps costs about 300
-# hold buffers at the fast corner, where many register-to-register paths end within 15 ps.
+# timing at the top reads worse than the block alone, and the 4 ps by which sign-off's
+# extraction read scan hops worse than the flow's: with 6 ps here, seven hops ended
+# between 2.1 and 5 ps at FF in sign-off.
 set setup_margin 10.0
-set hold_margin 6.0
+set hold_margin 10.0
 
 # Routing
 # A fifth of each layer's tracks is kept back in global routing for the detailed router's

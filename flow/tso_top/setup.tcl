@@ -131,9 +131,10 @@ set test_clock_fabric_margin 15.0
 
 # Timing repair
 # The register files ask 50 ps of hold at every input, and the PLL's
-# control pins 100 ps against the reference.
+# control pins 100 ps against the reference. The hold margin leaves a few ps
+# for sign-off's extraction, which reads the short paths slightly worse.
 set setup_margin 10.0
-set hold_margin 6.0
+set hold_margin 8.0
 
 # Routing
 set route_layer_adjustment 0.20
