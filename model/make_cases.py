@@ -27,6 +27,7 @@ OP_PROGRESS = 0x09
 OP_NOT_YET = 0x0A
 OP_HELD = 0x0B
 OP_STALLED = 0x0C
+OP_RATE = 0x0D
 
 # settings
 SET_HOST_LATENCY = 1
@@ -294,6 +295,12 @@ class Case:
     def stalled(self, port, idle, limit):
         """Waits until the port has asked for no block for `idle` cycles and holds none at the host."""
         self.op(OP_STALLED, port, idle | (limit << 32))
+
+    def rate(self, ports, window, warmup, limit):
+        """Prints each port's segment and word rate over `window` fabric cycles, opened once every port has
+        sent `warmup` frames since this step (within `limit` cycles), and fails if a port runs dry inside it."""
+        mask = sum(1 << port for port in ports)
+        self.op(OP_RATE, mask, window | (warmup << 32) | (limit << 64))
 
     def half_setups(self, plan):
         """Setup alone or template alone for each (port, queue, kind), then a descriptor to each, which must
@@ -625,6 +632,31 @@ def case_mss():
     for mss, length in [(64, 1), (64, 64), (64, 65), (8064, 8065), (8064, 1)]:
         case.send(2, 0, mss, length)
         case.quiet()
+    return case
+
+
+def case_small_mss_rate():
+    case = Case("small_mss_rate", 12)
+    case.watchdog(80)
+    case.host(300, 0, ORDER_OLDEST)
+    for port in range(ref.PORTS):
+        for queue in range(2):
+            case.queue(port, queue, IPV4_TCP)
+
+    # Two 16 KB sends at MSS 64, 512 segments, on port 0 alone and then on every port. The window of 8,000
+    # fabric cycles opens after each port's first 32 frames, so it closes inside the load at down to 21 cycles
+    # a segment.
+    length = 16384
+    for queue in range(2):
+        case.send(0, queue, 64, length, case.region(length, aligned=True))
+    case.rate([0], 8000, 32, 4000)
+    case.quiet()
+
+    for queue in range(2):
+        for port in range(ref.PORTS):
+            case.send(port, queue, 64, length, case.region(length, aligned=True))
+    case.rate(range(ref.PORTS), 8000, 32, 4000)
+    case.quiet()
     return case
 
 
@@ -1026,8 +1058,8 @@ def case_reset_min():
 
 
 def main():
-    for build in [case_workload, case_ipv6_udp, case_poison, case_mss, case_backpressure, case_errors,
-                  case_review, case_reset_fabric, case_reset_core, case_reset_pll, case_reset_min]:
+    for build in [case_workload, case_ipv6_udp, case_poison, case_mss, case_small_mss_rate, case_backpressure,
+                  case_errors, case_review, case_reset_fabric, case_reset_core, case_reset_pll, case_reset_min]:
         build().write()
 
 

@@ -197,6 +197,24 @@ module tso_tb;
     endcase
   endfunction
 
+  function automatic int mac_words(input int port);
+    case (port)
+      0: return u_mac0.words_done;
+      1: return u_mac1.words_done;
+      2: return u_mac2.words_done;
+      default: return u_mac3.words_done;
+    endcase
+  endfunction
+
+  function automatic longint mac_cycles(input int port);
+    case (port)
+      0: return u_mac0.cycles;
+      1: return u_mac1.cycles;
+      2: return u_mac2.cycles;
+      default: return u_mac3.cycles;
+    endcase
+  endfunction
+
   function automatic bit mac_in_frame(input int port);
     case (port)
       0: return u_mac0.in_frame;
@@ -571,6 +589,59 @@ module tso_tb;
     end
   endtask
 
+  // Segment and word rate of the ports in arg, in core cycles, over a window of fabric cycles. The window
+  // opens once each port has sent a number of frames since this step began, and must close while every
+  // port still has frames to send, so that it lies inside the sustained load.
+  task automatic measure_rate(input logic [23:0] arg, input logic [127:0] data);
+    int frames_at_start [4];
+    int words_at_start [4];
+    longint cycles_at_start [4];
+    int frames;
+    int words;
+    longint cycles;
+    longint limit;
+    bit warm;
+    for (int port = 0; port < 4; port++) frames_at_start[port] = mac_frames(port);
+
+    // warm-up
+    limit = fabric_cycles + longint'(data[95:64]);
+    do begin
+      @(posedge fabric_clk);
+      warm = 1'b1;
+      for (int port = 0; port < 4; port++) begin
+        if (arg[port] && mac_frames(port) - frames_at_start[port] < int'(data[63:32])) warm = 1'b0;
+      end
+    end while (!warm && fabric_cycles < limit);
+    if (!warm) begin
+      fail($sformatf("rate window never opened: ports %b had not sent %0d frames", arg[3:0], data[63:32]));
+      return;
+    end
+
+    for (int port = 0; port < 4; port++) begin
+      frames_at_start[port] = mac_frames(port);
+      words_at_start[port] = mac_words(port);
+      cycles_at_start[port] = mac_cycles(port);
+    end
+    wait_fabric(longint'(data[31:0]));
+    for (int port = 0; port < 4; port++) begin
+      if (arg[port]) begin
+        frames = mac_frames(port) - frames_at_start[port];
+        words = mac_words(port) - words_at_start[port];
+        cycles = mac_cycles(port) - cycles_at_start[port];
+        if (mac_left(port) == 0) fail($sformatf("port %0d ran out of frames inside the rate window", port));
+        if (frames == 0) begin
+          fail($sformatf("port %0d sent no frame in the rate window", port));
+        end else begin
+          $display("NOTE %0t rate of port %0d with ports %b busy: %0d segments, %0d words in %0d core cycles",
+                   $time, port, arg[3:0], frames, words, cycles);
+          $display("NOTE %0t rate of port %0d: %0.2f cycles a segment, %0.4f segments and %0.3f words a cycle",
+                   $time, port, real'(cycles) / real'(frames), real'(frames) / real'(cycles),
+                   real'(words) / real'(cycles));
+        end
+      end
+    end
+  endtask
+
   // A port's lane has stopped once the port, having asked for blocks since this step began, asks for
   // nothing more and holds no block at the host.
   task automatic wait_stalled(input int port, input longint idle, input longint cycles);
@@ -683,6 +754,7 @@ module tso_tb;
                                                              argument[15:0]));
         end
         OP_STALLED: wait_stalled(int'(argument[1:0]), longint'(data[31:0]), longint'(data[63:32]));
+        OP_RATE: measure_rate(argument, data);
         OP_HELD: begin
           if (mac_hold(int'(argument[1:0])) == 0) fail($sformatf("port %0d hold ended too early", argument[1:0]));
         end
