@@ -552,12 +552,17 @@ The top reads these views of the partition:
 Known limitations
 -----------------
 
-The segment rate at a small MSS has not been measured. A partition emits
-one word a cycle within a frame, but at MSS 64 with a 54-byte header a frame
-is only eight words, so the port's throughput depends on how closely whole
-segments follow each other. No run in this repository records that rate.
-The bench's ``mss_limits`` run sends 64 KB at MSS 64 (1,024 segments) on
-port 0 and checks every frame, but it times nothing.
+At a small MSS a port is limited by its segment rate, not by its word rate.
+A partition emits one word a cycle within a frame, but at MSS 64 with a
+54-byte header a frame is only eight words, and the bench measured one
+segment every 42.2 core cycles on each port, alone and with all four ports
+busy (the ``small_mss_rate`` run on f9aa628). That is 0.19 words a cycle,
+about 28 million segments a second per port, under a third of what the MAC
+takes at that frame size. Only MSS 64 was measured, with aligned payloads,
+the 54-byte IPv4 and TCP header, the host at 300 ns and ``tx_ready`` always
+high. Other sizes, offsets and host latencies are not measured.
+Yttrialite-TSO specification, section Segment rate at a small MSS, gives the
+run and its figures.
 
 ``BAD_QUEUE`` cannot be reached. The queue field of a packet has 6 bits and
 ``NUM_QUEUES`` is 64, so every queue number is in range. The bench's

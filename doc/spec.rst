@@ -1020,9 +1020,11 @@ would load the node that has to resolve metastability. In ``func``
 Throughput
 ----------
 
-A partition emits one 128-bit word a cycle. The requirement we size for is a
-64 KB send alone on its port, at an MSS of 1,448, which must leave within
-4,500 core cycles of its first completion.
+A partition emits one 128-bit word a cycle within a frame. At a small MSS the
+time it spends on each segment limits it instead, to one segment every 42.2
+core cycles at MSS 64 (see `Segment rate at a small MSS`_). The requirement
+we size for is a 64 KB send alone on its port, at an MSS of 1,448, which
+must leave within 4,500 core cycles of its first completion.
 
 The send makes 65,536 / 1,448 = 45 full segments (65,160 bytes) and one of
 376 bytes. With a 54-byte IPv4 and TCP header a full frame is 1,502 bytes,
@@ -1099,3 +1101,59 @@ aligned to 64 bytes, the 54-byte IPv4 and TCP header, a host latency of
 300 ns, ``tx_ready`` held at 1 and no traffic on the other ports, and prints
 ``FIGURE send64k_cycles N``. The bench also counts lane idle cycles while a
 port has words waiting.
+
+Segment rate at a small MSS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between frames a partition spends time on each segment that does not shrink
+with the segment, so at a small MSS the segment rate limits a port rather
+than the word rate. The bench's ``small_mss_rate`` run measures it at MSS 64
+with the 54-byte IPv4 and TCP header, where a frame is 118 bytes, eight
+words. Each port in the run gets two 16 KB sends on two queues (512
+segments), with payloads aligned to 64 bytes, the host at 300 ns answering in
+request order and ``tx_ready`` held at 1. Port 0 runs alone first, then all
+four ports run together. Once a port has sent 32 frames, the bench counts its
+frames, words and core cycles over 8,000 fabric cycles (9,375 core cycles).
+The run fails if a port runs out of frames before the window closes, so the
+count always comes from a busy port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports busy
+     - port
+     - segments
+     - words
+     - core cycles
+     - cycles a segment
+     - words a cycle
+   * - 1
+     - 0
+     - 222
+     - 1,776
+     - 9,375
+     - 42.2
+     - 0.19
+   * - 4
+     - each of 0 to 3
+     - 222
+     - 1,776
+     - 9,375
+     - 42.2
+     - 0.19
+
+The figures are those of the run on commit f9aa628. The window can cut a
+segment at either end, so the rate is good to about 0.2 cycles a segment. A
+port moves one segment every 42.2 core cycles, about 28 million segments a
+second, and each of the four ports keeps that rate with the others busy, so
+nothing that they share limits them at this size. At 0.19 words a cycle a
+port uses under a third of the two thirds of a word a cycle that its MAC
+takes.
+
+Only MSS 64 was measured, with one header length, aligned payloads, one host
+latency and two queues of equal weight a port. The rate at other MSS values,
+offsets, header lengths and weights, and with ``tx_ready`` held low at times,
+is not measured. If each segment keeps taking about 42 cycles, frames of 43
+words or more, an MSS above about 620 bytes with this header, would leave
+back to back (estimate). The workload run's frames at MSS 1,448 do, but the
+MSS at which the limit moves from segments to words has not been measured.
