@@ -428,10 +428,10 @@ foreach entry $regfile_pins {
 
   # A tap one net higher can land the edge far ahead of the target: bank 4's read clock
   # came 43 ps early, beyond the port registers' 42.65 ps limit at SS. Delay buffers beside
-  # the file bring it back to within the tolerance.
+  # the file bring a read clock back to within the tolerance.
   set delays 0
-  while {[clock_pin_arrival $pin slow $clock] < [dict get $regfile_target $pin_name] - $clock_delay_tolerance \
-    && $delays < 20} {
+  while {$pin_name in $regfile_aligned_pins && $delays < 20 \
+    && [clock_pin_arrival $pin slow $clock] < [dict get $regfile_target $pin_name] - $clock_delay_tolerance} {
     insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list [get_pins $name/A]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${name}_delay -net_name ${name}_delay_net

@@ -119,6 +119,12 @@ set regfile_clock_buffer BUFx4_ASAP7_75t_L
 set regfile_tap_buffer BUFx12_ASAP7_75t_L
 set regfile_clock_advance {rclk 0.0 wclk 30.0}
 
+# The read clocks are brought to their target from both sides. The write
+# clocks may come earlier, which the completions' hold at the write pins
+# takes: aligned to the target as well, they added about 1,600 hold buffers
+# on the completions.
+set regfile_aligned_pins {rclk}
+
 # In shift test_clk enters the core, fabric and reference roots, whose
 # trees differ by several hundred ps. Delay buffers on the test legs bring
 # the three trees' registers to one edge within the tolerance, at the slow
