@@ -42,10 +42,12 @@ set_output_delay {*}[at_mean_arrival clk_fabric] -min -90 [get_ports {rdreq_vali
 # Hold margins at sign-off
 # The flow's repair holds 8 ps of hold in hand, but flat timing left the
 # completions into the register files at -0.5 ps in shift, and the MAC
-# launches txN_ready on its forwarded clock, which lands up to 12 ps
-# before the partition's frame registers once routed (up to 30 ps
-# allowed). Both have setup to spare, so the flow holds the completions
-# 8 ps further and txN_ready 15 ps. Held 25 ps, txN_ready's setup came
-# to 5 ps at SS; held 40 ps, it missed.
-set_input_delay {*}[at_mean_arrival clk_core] -min -15 [get_ports {tx*_ready}]
+# launches txN_ready on its forwarded clock, which lands up to 10 ps
+# before the partition's frame registers at FF once routed (up to 30 ps
+# allowed). Both have setup to spare, so the flow holds them further: the
+# completions 8 ps, txN_ready 5 ps. txN_ready's window is narrow, since a
+# forwarded clock that lands late (22 ps at SS on port 3) costs its setup
+# as much: held 15 ps further, it left 9.6 ps of flat setup at SS, which
+# that late clock took; held 40 ps, it missed.
+set_input_delay {*}[at_mean_arrival clk_core] -min -5 [get_ports {tx*_ready}]
 set_input_delay {*}[at_mean_arrival clk_fabric] -min -8 [get_ports {cpl_valid cpl_tag[*] cpl_data[*] cpl_poison}]
