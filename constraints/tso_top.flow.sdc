@@ -31,13 +31,14 @@ set_false_path -from [get_ports scan_en] -to [get_pins u_port*/scan_en]
 # corners, the outputs' shift hold met by 50 ps at FF and the completions'
 # missed by 29 ps; their setup into the register files has no room for
 # padding. So the fabric tree comes closer to the core's, and the flow holds
-# the host outputs 90 ps past the edge in the functional mode, which pads
+# the host outputs 115 ps past the edge in the functional mode, which pads
 # them for shift; their setup budget (500 and 450 ps of the fabric clock's
 # 1,000) has room for it. Flat timing takes the partitions' registers into
 # the mean arrival too, which comes later there: at 50 ps these outputs met
 # shift hold by 50 ps at FF with the partitions' timing views and missed it
-# by 34 ps flat.
-set_output_delay {*}[at_mean_arrival clk_fabric] -min -90 [get_ports {rdreq_valid rdreq_data[*] desc_ready rpt_valid rpt_data[*]}]
+# by 34 ps flat. Once the repair stopped padding ends that met its margin,
+# 90 ps left them 14 ps short in flat timing at FF, so they are held 115.
+set_output_delay {*}[at_mean_arrival clk_fabric] -min -115 [get_ports {rdreq_valid rdreq_data[*] desc_ready rpt_valid rpt_data[*]}]
 
 # Hold margins at sign-off
 # The flow's repair holds 8 ps of hold in hand, but flat timing left the

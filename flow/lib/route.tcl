@@ -23,9 +23,16 @@ proc route_global {} {
   return [expr {[file exists $congestion] ? [drc_count $congestion] : 0}]
 }
 
-# Timing repair inside an incremental global route
+# Timing repair inside an incremental global route. Repair leaves the nets of inputs held
+# constant by case analysis alone, but sign-off holds them to the slew limit in both modes,
+# so they are repaired once more with the case analysis lifted.
 proc repair_on_routes {} {
   repair_design
+  if {[llength $::flow_constant_inputs]} {
+    unset_case_analysis [get_ports $::flow_constant_inputs]
+    repair_design
+    set_case_analysis 0 [get_ports $::flow_constant_inputs]
+  }
   repair_timing -setup -setup_margin $::setup_margin
   repair_hold $::hold_margin
   buffer_bare_ports

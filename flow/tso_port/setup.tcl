@@ -50,6 +50,10 @@ set scan_first_stages {*.stage1*}
 # Inputs that the flow leaves free of case analysis
 set flow_free_inputs {scan_en}
 
+# Inputs that the functional constraints hold at 0 and whose nets the routing stages
+# repair all the same (see flow/lib/route.tcl): none here.
+set flow_constant_inputs {}
+
 # Placement
 set place_density 0.60
 

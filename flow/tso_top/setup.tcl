@@ -49,6 +49,12 @@ for {set bit 0} {$bit < 20} {incr bit} {
   lappend flow_free_inputs scan_in\[$bit\]
 }
 
+# Inputs that the functional constraints hold at 0 and whose nets the
+# routing stages repair all the same. Without it, once the repair no longer
+# buffered every net near its limit, an inverter of test_mode drove 140 um
+# to three clock gates' SE pins at 520 ps of slew at SS (limit 320).
+set flow_constant_inputs {test_mode test_clk}
+
 # Outputs that no stage check may count as unconstrained: the forwarded
 # clocks, whose generated clocks stand on the ports themselves.
 set unchecked_outputs {mac*_clk}
