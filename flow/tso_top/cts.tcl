@@ -380,6 +380,9 @@ proc leaf_nets {root} {
 set regfile_target [dict create \
   rclk [expr {[register_mean clk_core] - [dict get $regfile_clock_advance rclk]}] \
   wclk [expr {[register_mean clk_fabric] - [dict get $regfile_clock_advance wclk]}]]
+set regfile_fast_target [dict create \
+  rclk [expr {[register_mean clk_core fast] - [dict get $regfile_clock_advance rclk]}] \
+  wclk [expr {[register_mean clk_fabric fast] - [dict get $regfile_clock_advance wclk]}]]
 set regfile_count 0
 foreach entry $regfile_pins {
   lassign $entry iterm root
@@ -428,10 +431,14 @@ foreach entry $regfile_pins {
 
   # A tap one net higher can land the edge far ahead of the target: bank 4's read clock
   # came 43 ps early, beyond the port registers' 42.65 ps limit at SS. Delay buffers beside
-  # the file bring a read clock back to within the tolerance.
+  # the file bring a read clock back to within the tolerance at both corners, and may leave
+  # it up to twice the tolerance late at SS: bank 7's, tapped at the root, came within 8 ps
+  # at SS but 45 ps early at FF, since its wire scales less than the registers' buffers.
   set delays 0
   while {$pin_name in $regfile_aligned_pins && $delays < 20 \
-    && [clock_pin_arrival $pin slow $clock] < [dict get $regfile_target $pin_name] - $clock_delay_tolerance} {
+    && [clock_pin_arrival $pin slow $clock] < [dict get $regfile_target $pin_name] + 2 * $clock_delay_tolerance \
+    && ([clock_pin_arrival $pin slow $clock] < [dict get $regfile_target $pin_name] - $clock_delay_tolerance \
+      || [clock_pin_arrival $pin fast $clock] < [dict get $regfile_fast_target $pin_name] - $clock_delay_tolerance)} {
     insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list [get_pins $name/A]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name ${name}_delay -net_name ${name}_delay_net
@@ -439,9 +446,11 @@ foreach entry $regfile_pins {
     incr delays
   }
   incr regfile_count
-  puts [format "%s/%s from %s and %d delay buffers at %.1f ps, the registers at %.1f" [[$iterm getInst] getName] \
-    $pin_name [[[$tap findITerm A] getNet] getName] $delays [clock_pin_arrival $pin slow $clock] \
-    [expr {[dict get $regfile_target $pin_name] + [dict get $regfile_clock_advance $pin_name]}]]
+  puts [format "%s/%s from %s and %d delay buffers at %.1f ps (FF %.1f), the registers at %.1f (FF %.1f)" \
+    [[$iterm getInst] getName] $pin_name [[[$tap findITerm A] getNet] getName] $delays \
+    [clock_pin_arrival $pin slow $clock] [clock_pin_arrival $pin fast $clock] \
+    [expr {[dict get $regfile_target $pin_name] + [dict get $regfile_clock_advance $pin_name]}] \
+    [expr {[dict get $regfile_fast_target $pin_name] + [dict get $regfile_clock_advance $pin_name]}]]
 }
 connect_supplies
 estimate_parasitics -placement
