@@ -1003,6 +1003,17 @@ def case_reset_core():
         case.resetup()
     steady_traffic(case)
     case.quiet()
+
+    # After a last reset, the first frame on every port has an IPv4 header that ends in its last header
+    # word, so the last template word read adds to the IP checksum just before the sum is finished.
+    case.reset(CORE)
+    cleared(case, 1)
+    case.resetup()
+    for port in range(ref.PORTS):
+        case.queue(port, 12, Geometry(udp=True))
+    for port in range(ref.PORTS):
+        case.send(port, 12, 1448, 600)
+    case.quiet()
     return case
 
 
