@@ -909,11 +909,11 @@ figure that sets its budget, that of commit b04533b.
 
 The frame output's two-word buffer (see `Frame output`_) has since taken
 ``tx_ready`` off the word registers. In the partition's synthesized netlist
-it reached 158 flops before that change and reaches six after it (one
-synthesis run on each side of the change), so its budget can move back
-toward the derived 390 ps. The figure in the table below is the one that
-the last layout closed with, and the next budget will be set from the
-partition's layout.
+it reached 158 flops before that change and reaches six after it (runs
+``tso_port-frame-output-1`` and ``-2`` in the run record "Frame output
+buffer"), so its budget can move back toward the derived 390 ps. The
+figure in the table below is the one that the last layout closed with, and
+the next budget will be set from the partition's layout.
 
 .. list-table::
    :header-rows: 1

@@ -17,3 +17,5 @@ tso_top-q14,0798c06,tso_top,slack,15.9,0,5.3,0,,,slack only passes; flat timing 
 tso_top-second-pass-7,0455060,tso_top,signoff,15.9,0,5.3,0,0,7187.5,SIGNOFF PASS; port_clocks failed on the register files' read clocks (46.6/53.4 ps) and CI's placed utilization on the partition (52.40%)
 tso_port-second-pass-3,b04533b,tso_port,signoff,11.2,0,8.0,0,0,5553.9,SIGNOFF PASS on the final outline (10% growth): 52.70% placed and 54.32% routed
 tso_top-second-pass-8,b04533b,tso_top,signoff,18.4,0,12.7,0,0,7341.3,SIGNOFF PASS (figures recorded); flat timing passes; port_clocks fails on mac1_clk against tx1_ready hold (-13.8 ps)
+tso_port-frame-output-1,d28565a,tso_port,synth,,,,,,,before the two-word frame output buffer: tx_ready reaches 158 registers; 8182 registers and 25933 cells
+tso_port-frame-output-2,c3a8a12,tso_port,synth,,,,,,,two-word frame output buffer: tx_ready reaches 6 registers; 8184 registers and 25919 cells
