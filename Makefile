@@ -585,7 +585,9 @@ check-flat-timing-bad:
 	  $(TIMING_CASES)/expected_missing.txt,$(CHECKS_DIR)/flat_timing/unrouted.rpt)
 	@echo "flat_timing refused the PLL hold fault and the short budget, and a top without parasitics"
 
-# All checks, each level on its own, and their twins, each to the end with one line of result
+# All checks, each level on its own, and their twins, each to the end with one line of result.
+# The lines also go to $(CHECKS_DIR)/summary.txt, which is removed first and written only once
+# every check has run, so that it never speaks for an earlier or unfinished run.
 CHECK_RUNS := check-scan-shift-port check-scan-shift-top check-four-state-port check-four-state-top check-slvt-port \
   check-slvt-top check-floorplan-top check-ir-split check-port-clocks check-flat-timing
 CHECK_TWINS := $(addsuffix -bad,check-scan-shift check-four-state check-slvt check-floorplan-top check-ir-split \
@@ -593,13 +595,16 @@ CHECK_TWINS := $(addsuffix -bad,check-scan-shift check-four-state check-slvt che
 .PHONY: checks
 checks:
 	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/summary.txt $(CHECKS_DIR)/summary.txt.new
 	@passed=0; failed=0; \
 	for target in $(CHECK_RUNS) $(CHECK_TWINS); do \
 	  if $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/$$target.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "pass $$target"; \
+	    passed=$$((passed + 1)); echo "pass $$target" | tee -a $(CHECKS_DIR)/summary.txt.new; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$target: $$(grep -hE '^FAIL|missing|missed|Error' $(CHECKS_DIR)/$$target.log | head -1)"; \
+	    failed=$$((failed + 1)); echo "FAIL $$target: $$(grep -hE '^FAIL|missing|missed|Error' $(CHECKS_DIR)/$$target.log | head -1)" \
+	      | tee -a $(CHECKS_DIR)/summary.txt.new; \
 	  fi; \
 	done; \
-	echo "checks: $$passed passed, $$failed failed"; \
+	echo "checks: $$passed passed, $$failed failed" | tee -a $(CHECKS_DIR)/summary.txt.new; \
+	mv $(CHECKS_DIR)/summary.txt.new $(CHECKS_DIR)/summary.txt; \
 	test $$failed -eq 0
