@@ -608,3 +608,26 @@ checks:
 	echo "checks: $$passed passed, $$failed failed" | tee -a $(CHECKS_DIR)/summary.txt.new; \
 	mv $(CHECKS_DIR)/summary.txt.new $(CHECKS_DIR)/summary.txt; \
 	test $$failed -eq 0
+
+# Report excerpts
+# Short excerpts of a run's sign-off and check reports, one text file per topic in
+# EXCERPTS_DIR, for the run records. Nothing is written unless every file and section that
+# the topics need reads in full.
+EXCERPTS_DIR ?= runs/release
+EXCERPTS = $(PYTHON) scripts/report_excerpts.py --partition $(PORT) --top $(CHECK_TOP) --blocks $(CHECK_BLOCKS)
+EXCERPT_CASES := tests/cases/excerpts_bad
+
+.PHONY: excerpts excerpts-bad
+excerpts:
+	$(EXCERPTS) --build $(BUILD) --out $(EXCERPTS_DIR)
+
+# The base case must be written. A top report without its slack check and the summary of an
+# unfinished make checks must each stop the excerpts, with nothing written.
+excerpts-bad:
+	@rm -rf $(CHECKS_DIR)/excerpts_bad && mkdir -p $(CHECKS_DIR)/excerpts_bad
+	$(EXCERPTS) --build $(EXCERPT_CASES)/base --out $(CHECKS_DIR)/excerpts_bad/base --topics timing verdicts \
+	  > $(CHECKS_DIR)/excerpts_bad/base.log 2>&1 || { cat $(CHECKS_DIR)/excerpts_bad/base.log; exit 1; }
+	$(call expect_failure,$(EXCERPTS) --build $(EXCERPT_CASES)/bad --out $(CHECKS_DIR)/excerpts_bad/bad \
+	  --topics timing verdicts,$(CHECKS_DIR)/excerpts_bad/bad.log,$(EXCERPT_CASES)/expected.txt)
+	@test ! -e $(CHECKS_DIR)/excerpts_bad/bad || { echo "report_excerpts wrote into $(CHECKS_DIR)/excerpts_bad/bad"; exit 1; }
+	@echo "report_excerpts wrote the base case and refused the missing slack check and the unfinished summary"
