@@ -40,7 +40,9 @@ input is never a pass.
      - no negative slack, in both modes at SS and FF
 
 ``make checks`` runs every check and every ``-bad`` twin to the end and prints
-one line for each with a closing count. Each ``-bad`` twin runs its check on
+one line for each with a closing count. The same lines go to
+``summary.txt`` in the checks folder once the last check has ended, and
+``make excerpts`` reads them from there. Each ``-bad`` twin runs its check on
 small faulty inputs in ``tests/cases/CHECK_bad/`` and passes only when the
 check fails with the expected lines. The scan shift and four-state checks run
 in the simulator through ``SIM_RUN``, and the two timing checks are Tcl

@@ -92,6 +92,14 @@ Other targets: `make place-port`, `make signoff-port`, `make place-top`,
 of the reorder buffer, outside CI). `build/` holds every result and may be a
 link to a cache folder.
 
+`make excerpts`, run after `make checks`, writes short excerpts of the run's
+reports into `runs/release/` (or `EXCERPTS_DIR`), one text file per topic:
+sign-off timing, port budgets and forwarded clocks, the PLL control window,
+flat timing, IR drop, and the verdicts of sign-off and of the project's
+checks. Each file names the build files it was cut from. When a file or
+section is missing or a line does not read, nothing is written;
+`make excerpts-bad` shows this on a small case.
+
 `make handoff`, run after `make signoff`, writes what chip integration takes
 of each level into `build/handoff/tso_port/` and `build/handoff/tso_top/`,
 all from the final routed databases: the merged GDS, the LEF abstract (the
