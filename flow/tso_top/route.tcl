@@ -40,35 +40,6 @@ if {$step eq "global"} {
       $index $delays $arrival $target]
   }
 
-  # Register files' read clocks on the routes
-  # The tree step aligns them on placement estimates, which priced bank 7's read clock,
-  # tapped at the root, 50 ps late at FF; routed, it came 45 ps early at FF, beyond the port
-  # registers' 42.65 ps limit. On the global routes each read clock that stands more than
-  # the tolerance ahead of the core registers' mean at either corner gets delay buffers
-  # beside its file, until it would come later than the mean by more than the tolerance at SS.
-  set core_mean [dict create slow [register_mean clk_core slow] fast [register_mean clk_core fast]]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-    set pin [get_pins "[$inst getName]/rclk"]
-    set driver [[[$inst findITerm rclk] getNet] getFirstOutput]
-    set delays 0
-    while {$delays < 10} {
-      set early_slow [expr {[dict get $core_mean slow] - [clock_pin_arrival $pin slow clk_core]}]
-      set early_fast [expr {[dict get $core_mean fast] - [clock_pin_arrival $pin fast clk_core]}]
-      if {($early_slow <= $clock_delay_tolerance && $early_fast <= $clock_delay_tolerance)
-        || $early_slow < -$clock_delay_tolerance} break
-      set location [[$driver getInst] getLocation]
-      insert_buffer -buffer_cell $clock_delay_buffer \
-        -load_pins [list [get_pins "[[$driver getInst] getName]/A"]] \
-        -location [lmap value $location { ord::dbu_to_microns $value }] \
-        -buffer_name regfile_route_delay -net_name regfile_route_delay_net
-      estimate_parasitics -global_routing
-      incr delays
-    }
-    puts [format "%s/rclk on the routes: %d delay buffers, %.1f ps ahead of the registers at SS and %.1f at FF" \
-      [$inst getName] $delays $early_slow $early_fast]
-  }
-
   repair_on_routes
   global_route -end_incremental
   check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
