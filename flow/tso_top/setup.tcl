@@ -121,9 +121,12 @@ set mac_branch_buffer BUFx8_ASAP7_75t_L
 # comes no later than this ahead of its registers' mean arrival: for the
 # write clock, most of the files' 50 ps hold time. With 50 ps the
 # completions' setup to the write pins missed by 7 ps at the slow corner.
+# The read clocks aim 15 ps after the mean: aimed at the mean on placement
+# estimates, the routed read clocks came up to 30 ps early at SS and 45 ps
+# at FF, 16 ps on average (third pass, eighth layout).
 set regfile_clock_buffer BUFx4_ASAP7_75t_L
 set regfile_tap_buffer BUFx12_ASAP7_75t_L
-set regfile_clock_advance {rclk 0.0 wclk 30.0}
+set regfile_clock_advance {rclk -15.0 wclk 30.0}
 
 # The read clocks are brought to their target from both sides. The write
 # clocks may come earlier, which the completions' hold at the write pins
