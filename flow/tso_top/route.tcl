@@ -26,7 +26,7 @@ if {$step eq "global"} {
     set delays 0
     while {$delays < 40} {
       set target [expr {[clock_pin_arrival [get_pins u_port$index/clk] slow clk_core] + $partition_clock_latency \
-        - $forwarded_clock_route_drift}]
+        - [lindex $forwarded_clock_route_drift $index]}]
       set arrival [port_arrival mac${index}_clk]
       if {$target - $arrival <= $clock_delay_tolerance} break
       set location [[[ord::get_db_block] findInst mac${index}_branch0] getLocation]

@@ -112,8 +112,10 @@ if {$partition_clock_latency eq "" && $flow_stage ni {1_synth 2_1_floorplan 2_2_
 set clock_delay_tolerance 8.0
 # The forwarded clocks come this much later on the detailed routes than on the
 # global ones (9 to 29 ps measured, 13 on average), so the global-route step
-# aims that much early.
-set forwarded_clock_route_drift 13.0
+# aims that much early, port by port. Port 3's, the longest branch, landed 21
+# to 23 ps after its frame registers at SS on four layouts of the third pass,
+# where the others landed within 10 ps, so it aims 30 ps early.
+set forwarded_clock_route_drift {13.0 13.0 13.0 30.0}
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set mac_branch_buffer BUFx8_ASAP7_75t_L
 
