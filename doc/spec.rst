@@ -902,18 +902,21 @@ The partition therefore takes ``tx_ready`` at the larger input delay in the
 table below. That shortens its paths from ``tx_ready`` to the port registers,
 and the top's repair puts the delay cells for hold on ``txN_ready``, as the
 plan foresaw. The steps to that figure are in the run record Second pass: top
-timing closure, flat timing and forwarded clocks. Its minimum delay stays 0.
-
-The table gives the functional mode. The ``tx_ready`` row holds the one
-figure that sets its budget, that of commit b04533b.
+timing closure, flat timing and forwarded clocks.
 
 The frame output's two-word buffer (see `Frame output`_) has since taken
-``tx_ready`` off the word registers. In the partition's synthesized netlist
-it reached 158 flops before that change and reaches six after it (runs
-``tso_port-frame-output-1`` and ``-2`` in the run record "Frame output
-buffer"), so its budget can move back toward the derived 390 ps. The
-figure in the table below is the one that the last layout closed with, and
-the next budget will be set from the partition's layout.
+``tx_ready`` off the word registers. It now reaches six flops a few gates
+from the pin, and the top must land it between their hold and their setup.
+At 390 ps synthesis let the longest of those paths grow to 410 ps at SS
+while the shortest stayed at one gate, so the partition's view asked 112 ps
+of hold at FF and the top met neither setup nor hold. The partition
+therefore keeps 565 ps, which holds its paths short, and takes ``tx_ready``
+with a minimum delay of -10 ps, so that it pads its own shortest paths a
+little. The top's flow holds ``txN_ready`` a further 5 ps for the forwarded
+clock, which can land late as well as early. The steps are in the run record
+Third pass: hold repair volume, the frame ports' ready window and margins.
+
+The table gives the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -942,8 +945,8 @@ the next budget will be set from the partition's layout.
      - in
      - ``txN_ready`` (340 ps outside the die) through the port buffer and
        the hold delay cells
-     - 565 (commit b04533b)
-     - 0
+     - 565
+     - -10
      - the rest of 823
    * - ``tx_valid``, ``tx_data``, ``tx_bytes``, ``tx_start``, ``tx_end``,
        ``tx_error``

@@ -4,6 +4,7 @@
 # writes the names of the buffers that first appear there to CENSUS_WORK/STAGE.names,
 # and the run on the last stage also writes CENSUS_REPORT. Hold buffers are classed by the
 # pins that their chain ends on; the others by the name that their step gave them.
+# Inverters that a step inserted count as buffers.
 
 set stages $::env(CENSUS_STAGES)
 set stage $::env(CENSUS_STAGE)
@@ -15,7 +16,13 @@ proc is_buffer {inst} {
     return 0
   }
   set name [$master getName]
-  return [expr {[string match BUF* $name] || [string match HB* $name]}]
+  if {[string match BUF* $name] || [string match HB* $name]} {
+    return 1
+  }
+  # Inverters that a step put in, in pairs or at a net's far end, count with the buffers;
+  # synthesis names its own with a leading underscore or the module path.
+  set inst_name [$inst getName]
+  return [expr {[string match INV* $name] && ![string match _* $inst_name] && ![string match u_* $inst_name]}]
 }
 
 # Kind of buffer, from the name that the step gave it
