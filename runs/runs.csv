@@ -11,11 +11,18 @@ tso_top-first-pass-5,03c8e96+,tso_top,signoff,22.3,0,-58.9,0,0,6980.3,SIGNOFF OP
 tso_port-second-pass-1,0bc3465+,tso_port,signoff,,,,0,0,5679.9,SIGNOFF FAIL on record alone: the outline grew for 54% at the end (tx_ready at 540 ps)
 tso_port-second-pass-2,c3600c2,tso_port,signoff,19.2,0,6.9,0,0,5582,SIGNOFF PASS with --record: tx_ready at 565 ps; utilization 54.06% routed
 tso_top-q6,0bc3465+,tso_top,slack,7.0,,-23.8,0,,,slack only: root mux leaves removed; txN_ready hold -23.8 ps FF; host outputs shift hold -43 ps FF
-tso_top-q10,2d5d74b,tso_top,slack,12.5,0,6.7,0,,,slack only passes; flat timing: txN_ready setup -14.9 ps SS, shift hold -33.7 ps FF; forwarded clocks 95-114 ps early
+tso_top-q10,2d5d74b,tso_top,slack,12.5,0,6.7,0,,,"slack only passes; flat timing: txN_ready setup -14.9 ps SS, shift hold -33.7 ps FF; forwarded clocks 95-114 ps early"
 tso_top-q12,0798c06-,tso_top,slack,13.6,0,1.2,0,,,slack only passes; flat shift hold -5.4 ps FF; forwarded clocks within 21 ps
-tso_top-q14,0798c06,tso_top,slack,15.9,0,5.3,0,,,slack only passes; flat timing passes (func +12.3/+4.9 ps, shift hold +7.0 ps)
+tso_top-q14,0798c06,tso_top,slack,15.9,0,5.3,0,,,"slack only passes; flat timing passes (func +12.3/+4.9 ps, shift hold +7.0 ps)"
 tso_top-second-pass-7,0455060,tso_top,signoff,15.9,0,5.3,0,0,7187.5,SIGNOFF PASS; port_clocks failed on the register files' read clocks (46.6/53.4 ps) and CI's placed utilization on the partition (52.40%)
 tso_port-second-pass-3,b04533b,tso_port,signoff,11.2,0,8.0,0,0,5553.9,SIGNOFF PASS on the final outline (10% growth): 52.70% placed and 54.32% routed
 tso_top-second-pass-8,b04533b,tso_top,signoff,18.4,0,12.7,0,0,7341.3,SIGNOFF PASS (figures recorded); flat timing passes; port_clocks fails on mac1_clk against tx1_ready hold (-13.8 ps)
 tso_port-frame-output-1,d28565a,tso_port,synth,,,,,,,before the two-word frame output buffer: tx_ready reaches 158 registers; 8182 registers and 25933 cells
 tso_port-frame-output-2,c3a8a12,tso_port,synth,,,,,,,two-word frame output buffer: tx_ready reaches 6 registers; 8184 registers and 25919 cells
+tso_top-third-t1,0bf4e8e,tso_top,slack,17.9,0,-2.6,0,,,"hold repair only at ends under the margin: 36,789 cells (61,558 before); shift hold on scan_in[16] -2.6 ps FF"
+tso_port-third-t1,0bf4e8e,tso_port,slack,13.6,0,2.1,0,,,"31,569 cells (33,487 before); seven scan hops under 5 ps hold at FF"
+tso_port-third-t2,-,tso_port,slack,35.5,0,8.9,0,,,"two-word frame output; tx_ready 390/0 ps; hold margin 10 ps: 32,121 cells"
+tso_top-third-t2,-,tso_top,flow,-13.1,,-60.3,0,,,"crosstalk cures off: 34,855 cells; txN_ready window shut (view asks 112 ps hold at FF)"
+tso_top-third-t5,bc7a2b5,tso_top,slack,16.4,0,7.1,0,,,slack passes; slew 520 ps on a test_mode net; mac3_clk 22.4 ps late at SS; flat shift hold -14.3 ps
+tso_top-third-t8,8888dc6,tso_top,slack,13.1,0,7.1,0,,,"full run (slack, electrical and the rest pass); flat timing passes (+10.4/+8.3/+8.2 ps); port_clocks fails at FF on bank 7 rclk (45.4 ps early)"
+tso_top-third-t12,939a225,tso_top,slack,25.3,0,7.7,0,,,"port_clocks passes at SS and FF; flat timing passes (+16.2/+8.3/+8.3 ps); 33,367 cells"
