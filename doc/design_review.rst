@@ -4,10 +4,11 @@ Yttrialite-TSO design review
 Before design work the plan was read against the requirements by reviewers
 who had no part in it. They worked concrete cases through it and recomputed
 its budgets, and reported only faults they could show with a failing case. A
-second review, of the plan together with the interface, found the last five
-rows. Every row gives the failing case, its severity, the fix now in the
-specification or the reason for none, and the bench run or check that covers
-it. Bench runs are named by their ``+test=`` argument.
+second review, of the plan together with the interface, found the five rows
+from mac-clock to mid-frame-reset. The last four rows are cases found on the
+routed layouts after the second pass of closure. Every row gives the
+failing case, its severity, the fix now in the specification or the reason
+for none, and the bench run or check that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +137,7 @@ it. Bench runs are named by their ``+test=`` argument.
        registers near the mean, and ``txN_ready`` hold gets delay cells.
      - sign-off timing (port budgets, clocks) at both levels, flat timing
        of all four partitions
-     - partition passes its sign-off timing; top and flat timing open
+     - passes at both levels and in flat timing (release 1.0)
    * - credit-pool-short
      - By the plan's own pipeline table the credit loop was 9 cycles against
        8 words, which gave 4,902 cycles for the 64 KB send.
@@ -151,7 +152,7 @@ it. Bench runs are named by their ``+test=`` argument.
      - No VDD strap crosses the PLL outline. Only VDDA and VSS do.
      - keep-out check, seen to fail once on a layout with a strap over the
        PLL
-     - the check refuses its bad input; on the routed top, see the run records
+     - passes on the routed top (release 1.0); the check refuses its bad input
    * - partition-halos
      - Six 84 um RAMs as three back-to-back pairs with the 64x256 fit
        190 x 140 um only with channels and halos of about 7 um. The stock
@@ -170,7 +171,8 @@ it. Bench runs are named by their ``+test=`` argument.
        ``macN_clk`` matches.
      - MAC clock check (arrival of ``macN_clk`` against that mean at both
        corners), flat timing
-     - the check refuses its bad input; on the routed top, see the run records
+     - passes at SS and FF on the routed top (release 1.0); the check refuses its
+       bad input
    * - late-fabric-close
      - The core reset reached the fabric halves after the core halves.
        ``desc_ready`` stayed 1 for 2 to 3 fabric edges, and a cleared core
@@ -217,3 +219,46 @@ it. Bench runs are named by their ``+test=`` argument.
        the MAC model checking ``macN_rst_n`` and an edge-aligned fall of
        ``txN_valid``
      - passes (bench at fccf739)
+   * - hold-repair-volume
+     - The top routed with 61,558 cells on 21,965 synthesized, about 28,750
+       of them hold buffers, most of them on scan hops that met hold by 10
+       to 30 ps before any repair.
+     - medium
+     - The layout tool's hold repair pads only the ends under its margin,
+       and its crosstalk cures, which no limit asks for, are off. The top's
+       routed cells fell to about 33,500.
+     - ``make census`` on each layout; the sign-off command's timing and
+       electrical checks
+     - routed cells 1.51 times synthesized at the top and 1.27 in the partition,
+       above the 1.25 aimed at; both sign-offs pass (release 1.0)
+   * - ready-window
+     - ``tx_ready`` fanned out to 153 registers, so the top could not pad
+       ``txN_ready`` for hold. The MAC's hold on ``tx1_ready`` missed by
+       13.8 ps once ``mac1_clk`` came 15.6 ps early at FF.
+     - high
+     - The frame output holds two words and ``tx_ready`` reaches six flops.
+       The partition keeps a 565 ps budget with a -10 ps minimum, and the
+       top holds ``txN_ready`` 5 ps past the mean, so that a forwarded clock
+       landing early or late leaves the MAC both setup and hold.
+     - ``port_clocks`` at SS and FF, flat timing, ``+test=backpressure``
+     - passes (release 1.0: offsets -9.8 to +5.2 ps, MAC slacks 11.0 ps and more)
+   * - rebuild-margins
+     - A rebuild moved the top's thin margins by several ps (forwarded clocks
+       drift 9 to 29 ps from global to detailed routes), so a release run
+       could fail where the records passed.
+     - medium
+     - Hold margins of 10 ps in the partition and 8 ps at the top in the
+       flow, the read clocks and forwarded clocks aligned on the global
+       routes at both corners, and the margins stated in the README.
+     - the release run from a clean checkout (``make signoff``)
+     - passes (release 1.0: hold +9.2 and +7.7 ps, setup +11.3 and +25.3 ps, flat
+       +8.3 and +16.2 ps)
+   * - figures-from-another-outline
+     - The partition's recorded sign-off figures came from a run on an
+       earlier outline (c3600c2), while the README cited the final run.
+     - low
+     - Every figure in the README and ``runs/signoff.csv`` comes from the
+       release run, with its commit.
+     - the sign-off command's record check on the release run
+     - passes (``runs/signoff.csv`` written by the release run; the partition's
+       ``--release`` run compared it)
