@@ -24,53 +24,93 @@ limitations and hand-off views for the chip).
 The runs are recorded in `runs/` (`runs/runs.csv` and one record per run
 that decided something).
 
-## Status
+## Release 1.0
 
-RTL freeze is declared at commit 4214896: the RTL of both levels has not
-changed since, and a later RTL change needs a reason from a report, a review
-or a failing test.
+Release 1.0 is the design as commit e2e91bd builds it. `make signoff` ran on
+it from a fresh clone and an empty build folder with 4 threads, in 161
+minutes (`runs/release-1.0.rst`): both levels were rebuilt from synthesis to
+GDS, the sign-off command judged each of them, and the project's own checks
+ran on the same layouts. Both levels give SIGNOFF PASS, all 17 project
+checks pass, and `signoff/pending` is empty. The partition also passes
+`signoff run --release`; the top's `--release` run did not finish before
+this landing. The figures below and in `runs/signoff.csv` come from that
+run. `make handoff` then wrote the views that chip integration takes, and
+`doc/integration.rst` is written for the chip team (outline and pins,
+clocks, resets, test, power, the partition's placement rules, the hand-off
+views and the known limitations).
 
-Both levels are routed, merged to GDS and judged by full runs of the
-sign-off command in both modes, on the layouts that commit b04533b builds.
-The partition `tso_port` passes every check (SIGNOFF PASS; the figures in
-`runs/signoff.csv` are those of its run on the previous outline, c3600c2,
-which the final run's record check found within their bounds). The top
-`tso_top` passes every check too (SIGNOFF PASS, figures recorded in
-`runs/signoff.csv`).
+What this release closed:
 
-The closure of both levels after their first pass is recorded in
-`runs/closure-second-pass.rst`, the first passes in
-`runs/tso_port-first-pass.rst` and `runs/tso_top-first-pass.rst`. Of the
-project's own checks (`make checks`, `doc/signoff.rst`) all pass on the final
-layouts but `port_clocks`: `mac1_clk` comes 15.6 ps before port 1's frame
-registers at FF, inside its 30 ps, but that leaves the MAC's hold on
-`tx1_ready` 13.8 ps short. That row stands in `signoff/pending`. The margins
-are thin: top hold at FF is +1.8 ps in flat timing and +12.7 ps with the
-partition's timing views.
+- Hold repair at its cause. The layout tool's hold repair padded every end
+  that met its margin narrowly, and its crosstalk cures buffered every net
+  into or over a hardened block; both are off (`tools/pnr_hooks.tcl`). The
+  top routes with 33,367 cells in place of 61,558. `make census` counts the
+  buffers by class and by the stage that placed them
+  (`runs/release/census_*.rpt`, `runs/closure-third-pass.rst`).
+- The frame ports' ready window. The frame output holds two words, so
+  `tx_ready` reaches six flops; the register files' read clocks and the
+  forwarded clocks are aligned at SS and FF. `port_clocks` passes at both
+  corners: the forwarded clocks land -9.8 to +5.2 ps from the frame
+  registers, and the MAC keeps at least 11.0 ps of setup and 19.0 ps of hold.
+- Margins that survive a rebuild (below), and figures from one run.
 
-Targets against measured figures, on the layouts of commit b04533b: sign-off
-figures from the full runs of each level recorded in
-`runs/closure-second-pass.rst`, the others from `make checks` on the same
-layouts.
+What is open or was not done:
+
+- Routed cells are 1.51 times the synthesized ones at the top and 1.27 in
+  the partition, above the 1.25 aimed at. At the top about 5,200 buffers and
+  inverters are setup rebuffering of the L's long nets (3,600 of them at
+  global placement), 1,340 are port buffers and 1,240 pad the port paths for
+  hold (the completions into the register files' 50 ps hold, the host
+  outputs held for shift); the partition's 2,750 scan-hop hold buffers come
+  from its 10 ps hold margin. The placed total is 164,531 cells against the
+  specification's estimate of 108,000 (125,637 at synthesis).
+- The top's `signoff run --release` was started beside its own run and had
+  not finished when the session had to land.
+- Crosstalk is neither analysed nor cured (the sign-off command has no such
+  check, and the tool's cures are off).
+- VDDA reads 0.0004%: its bumps sit on the PLL's own M9 pins, so the solver
+  sees no wire; about 2 mV along the pins is an estimate.
+- The segment rate at MSS 64 is one segment per 42.2 core cycles a port
+  (bench run `small_mss_rate`), against the one-word-a-cycle goal of large
+  sends. `BAD_QUEUE` cannot be reached with 64 queues.
+
+RTL freeze now stands at commit 2657ac8, the two-word frame output, whose
+reason is the port clocks report of the second pass. The RTL of both levels
+has not changed since.
+
+## Targets
+
+Figures from the release run of commit e2e91bd: sign-off figures from the
+sign-off command at each level, the others from `make checks` on the same
+layouts (`runs/release/` holds excerpts of their reports).
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV | 853 ps | partition +11.2 ps; top +18.4 ps |
-| hold at SS, TT and FF | 0 ps | partition +8.0 ps (FF); top +12.7 ps (FF, func), +16.1 ps (FF, shift) |
-| flat timing across both levels, both modes, SS and FF | 0 ps | func setup +10.7 ps (SS), hold +1.8 ps (FF); shift hold +7.8 ps (FF) |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV | 853 ps | partition +11.3 ps; top +25.3 ps |
+| hold at SS, TT and FF | 0 ps | partition +9.2 ps; top +7.7 ps (FF, func and shift) |
+| flat timing across both levels, both modes, SS and FF | 0 ps | func setup +16.2 ps (SS), hold +8.3 ps (FF); shift hold +8.3 ps (FF) |
 | 64 KB send at MSS 1,448 from first completion | 4,500 cycles | 4,381 cycles (bench workload run) |
-| partition cells, first synthesis | about 23,000 | 25,926 (33,487 routed) |
-| top cells, first synthesis | about 16,000 | 21,965 (61,558 routed, 39,600 of them buffers) |
-| SLVT share | 28% of cells | partition 4.8%; top 7.1% |
-| partition utilization | 54% | 52.70% placed, 54.32% routed |
-| channels between partitions | 12 um | 10.4 um |
-| static IR drop, VDD and VSS | 0.5% partition + 2.0% top | partition 0.27%; top 1.45% VDD, 1.75% VSS (sums 1.72% and 1.98%); VDDA 0.0004% (bumps on the PLL's own pins) |
+| partition cells | about 23,000 | 25,912 at synthesis, 32,791 routed |
+| top cells | about 16,000 | 22,052 at synthesis, 33,367 routed |
+| whole block, placed | about 108,000 | 164,531 (125,637 at synthesis) |
+| SLVT share | 28% of cells | partition 2.9%; top 7.7% |
+| partition outline and utilization | 30,600 um2; 54% | 30,308 um2; 54.22% routed |
+| top bounding box | 344,000 um2 | 340,939 um2 |
+| static IR drop, VDD and VSS | 0.5% partition + 2.0% top | partition 0.34%, 0.31%; top 1.45%, 1.75% (sums 1.79% and 2.07%); VDDA 0.0004% (bumps on the PLL's own pins) |
 | PLL keep-out: no cell within 10 um, no signal wire over it | 0 | passes on the routed top |
-| clock-pin slew at TT | 60 ps | partition 30.0 ps; top 36.0 ps |
-| port registers around the mean arrival | 5% or 30 ps | partition 11.7 ps; top, flat, 30.2 ps (SS) |
-| `macN_clk` against the frame registers | 30 ps | 1.2 to 19.3 ps; the MAC's `tx1_ready` hold 13.8 ps short (open) |
-| bench coverage (lines and branches) | 90% | partition 99.8% and 99.3%; top 99.7% and 99.2% |
-| mutants caught | 85% all, 70% control | partition 30 of 30 and 19 of 20; top 26 of 30 and 19 of 20 |
+| clock-pin slew at TT | 60 ps | partition 29.9 ps; top 38.6 ps |
+| port registers around the mean arrival | 5% or 30 ps | partition 6.9 ps; top, flat, 30.1 ps (SS), limit 42.65 ps |
+| `macN_clk` against the frame registers | 30 ps | -9.8 to +5.2 ps; MAC setup 11.0 ps, hold 19.0 ps at least |
+| bench coverage (lines and branches) | 90% | partition 99.79% and 99.35%; top 99.72% and 99.22% |
+| mutants caught | 85% all, 70% control | partition 29 of 30 and 19 of 20; top 26 of 30 and 19 of 20 |
+
+Margins in that run: hold is at least 7.7 ps in each level's sign-off and
+8.3 ps in flat timing, and setup at least 11.3 ps and 16.2 ps, in both
+modes. The flow keeps 10 ps of hold in the partition and 8 ps at the top
+for that, and holds `txN_ready` 5 ps past the mean for the forwarded clocks.
+
+The passes before this one are recorded in `runs/tso_port-first-pass.rst`,
+`runs/tso_top-first-pass.rst` and `runs/closure-second-pass.rst`.
 
 ## Building and testing
 
@@ -91,6 +131,9 @@ Other targets: `make place-port`, `make signoff-port`, `make place-top`,
 `make route-top`, `make signoff-top`, and `make model` (the protocol models
 of the reorder buffer, outside CI). `build/` holds every result and may be a
 link to a cache folder.
+
+`make census` counts each level's buffers by kind, by the class of the
+loads of hold chains and by the stage that placed them.
 
 `make excerpts`, run after `make checks`, writes short excerpts of the run's
 reports into `runs/release/` (or `EXCERPTS_DIR`), one text file per topic:
