@@ -256,7 +256,8 @@ the partitions' SRAMs are timed flat with the 5% derate of other cells.
 State
 -----
 
-On the layouts that commit b04533b builds (``make checks``):
+On the layouts that commit e2e91bd builds, in the release run (``make checks``
+inside ``make signoff``, run record Release 1.0):
 
 .. list-table::
    :header-rows: 1
@@ -265,27 +266,27 @@ On the layouts that commit b04533b builds (``make checks``):
      - partition
      - top
    * - scan shift
-     - pass, 4 chains of 2,045 flops, inputs toggled
+     - pass, 4 chains of 2,045 or 2,046 flops, inputs toggled
      - pass, 20 chains (4 of the top's, 1,830 or 1,831 flops), inputs toggled
    * - four-state
      - pass
      - pass
    * - SLVT share
-     - pass, 4.8%
-     - pass, 7.1%
+     - pass, 2.9%
+     - pass, 7.7%
    * - floorplan
-     - pass, 52.70% placed (CI), 54.32% in the final DEF
+     - pass, 54.22% in the final DEF
      - pass: channels 10.4 um, keep-out clear
    * - IR split
-     - pass, 0.27% VDD, 0.23% VSS
-     - pass, 1.45% VDD and 1.75% VSS, sums 1.72% and 1.98%; VDDA 0.0004%
+     - pass, 0.34% VDD, 0.31% VSS
+     - pass, 1.45% VDD and 1.75% VSS, sums 1.79% and 2.07%; VDDA 0.0004%
    * - port clocks
      - not judged alone
-     - fail: ``mac1_clk`` 15.6 ps early at FF leaves the MAC's ``tx1_ready`` hold
-       13.8 ps short; port registers within 30.2 ps of the mean, the forwarded
-       clocks within 19.3 ps
+     - pass at SS and FF: port registers within 30.1 ps of the mean, the
+       forwarded clocks -9.8 to +5.2 ps from the frame registers, the MAC's
+       slacks 11.0 ps and more
    * - flat timing
      - not judged alone
-     - pass: func setup +10.7 ps (SS), hold +1.8 ps (FF); shift hold +7.8 ps (FF)
+     - pass: func setup +16.2 ps (SS), hold +8.3 ps (FF); shift hold +8.3 ps (FF)
 
 Every ``-bad`` twin fails its check as expected.
