@@ -16,16 +16,21 @@ and test the block. What the ports carry is specified in Yttrialite-TSO
 interface, and the reasons for the numbers below are in Yttrialite-TSO
 specification.
 
-Unless a figure names another run, it comes from the layouts that commit
-b04533b builds. Sign-off figures are from the top's full run
+The design and its flow have changed since the layouts of commit b04533b,
+in the ways that these notes describe: the partition's frame output, the
+window in which ``txN_ready`` is taken, the forwarded clocks, the register
+files' read clocks and the hold repair. The run record Third pass: hold
+repair volume, the frame ports' ready window and margins gives the steps. A
+figure marked (b04533b) was measured on those earlier layouts and not yet on
+the current ones. Its sign-off figures are from the top's full run
 tso_top-second-pass-8 (run 8 in the run record Second pass: top timing
 closure, flat timing and forwarded clocks) and the partition's full run
-tso_port-second-pass-3 on the same commit. The project's own checks are from
-``make checks`` on the same layouts, as Yttrialite-TSO sign-off checks,
-section State, lists them. A figure marked (estimate) rests on the typical-only
-models of the SRAMs and register files, on the partition's timing views
-rather than its netlist, or on powers assigned to macros rather than
-measured.
+tso_port-second-pass-3, and its project checks from ``make checks`` on the
+same layouts, as Yttrialite-TSO sign-off checks, section State, lists them.
+A figure from the third pass names its layout there (t1 to t12). A figure
+marked (estimate) rests on the typical-only models of the SRAMs and register
+files, on the partition's timing views rather than its netlist, or on powers
+assigned to macros rather than measured.
 
 Outline
 -------
@@ -38,7 +43,8 @@ abstract. The width is four partitions with channels of at least 10 um and a
 10 um strip at each end, and the height is twice the bottom arm (8 um frame
 strip, partition and 40 um band), each rounded up to 2.16 um. The first cut in
 Yttrialite-TSO specification, section Floorplan, sized it from a 190 x 140 um
-partition. The built outline, from the reports of run 8, is as follows.
+partition. The built outline, from the reports of run 8 (b04533b), is as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -80,15 +86,16 @@ partition. The built outline, from the reports of run 8, is as follows.
      - 68.824, 397.336
      - 65 x 65
 
-The L itself covers 255,704 um\ :sup:`2`. The nine register files stand in
-two rows just west of the notch's vertical edge, from 2 um above its lower
-edge, with the completion pins beside them.
+The L itself covers 255,704 um\ :sup:`2` (b04533b). The nine register files
+stand in two rows just west of the notch's vertical edge, from 2 um above its
+lower edge, with the completion pins beside them.
 
 The top routes signals on M1 to M7, and M8 and M9 carry its power grid over
 the whole L, partitions included. The chip has no routing layer over the
-block. The top's LEF view gives the L as its outline with the notch as an
-obstruction (see `Hand-off views`_), and the chip's floorplan must let the
-PCIe controller overlap the bounding box there.
+block. The top's LEF view has the bounding box as its size and blocks every
+layer over the L's two rectangles alone, so the notch stays free (see
+`Hand-off views`_). The chip's floorplan must let the PCIe controller
+overlap the bounding box there.
 
 Pins
 ----
@@ -204,8 +211,8 @@ Clocks and modes).
 The PLL multiplies ``ref_clk`` by 15 / 2 with the reset value of ``PLL_CFG``.
 Timing is closed at 853 ps alone, so other divider values are for test only.
 Its control pins (``enable``, ``fb_div``, ``ref_div``) need 150 ps of setup
-and 100 ps of hold to the reference, and flat timing on b04533b meets that
-window on every pin in both modes. After a reset or a settings load the PLL
+and 100 ps of hold to the reference, and flat timing meets that window on
+every pin in both modes (b04533b). After a reset or a settings load the PLL
 relocks within 32 reference cycles.
 
 The frame ports are timed to the core clock, and each MAC receives that clock
@@ -213,12 +220,27 @@ on ``macN_clk`` beside its frame pins. The top's constraints count ``txN_*``
 from the mean arrival of ``clk_core`` at the registers, and the tree brings
 the edge at ``macN_clk`` to the mean arrival at port N's frame registers. A
 MAC that samples ``txN_*`` and drives ``txN_ready`` on ``macN_clk`` then sees
-the 340 ps budget. The project's port clock check holds each ``macN_clk`` to
-30 ps of those registers and takes the offset off the frame ports' slack. On
-b04533b the forwarded clocks lie 1.2 to 19.3 ps from their registers, and
-``mac1_clk`` comes 15.6 ps early at FF, which leaves the MAC's hold on
-``tx1_ready`` 13.8 ps short (see `Known limitations`_). In shift each
+the 340 ps budget. The forwarded clocks reach their pins later on the
+detailed routes than the global routes predict, so at the global route the
+flow aims each one early by that drift. The drift is taken as 13 ps for
+ports 0 to 2 and 30 ps for port 3, whose branch is the longest and which
+came 21 to 23 ps late at SS while it aimed 13 ps early. In shift each
 ``macN_clk`` carries the test clock.
+
+The project's port clock check holds each ``macN_clk`` to 30 ps of its frame
+registers and takes the offset off the frame ports' slack. An early clock
+costs the outputs' setup and ``txN_ready``'s hold, and a late one the
+outputs' hold and ``txN_ready``'s setup. What is left is the MAC's margin on
+top of the 340 ps budget, and it must not be negative. On layout t12 of the
+third pass the check passes at SS and FF, with the forwarded clocks 9.8 ps
+early to 5.2 ps late and at least 11.0 ps left on every frame port.
+
+Inside the block the tree gives the register files' clock pins targets of
+their own. A write clock comes at least 30 ps ahead of the mean arrival at
+its clock's registers, which covers most of the files' 50 ps hold on the
+completions. A read clock aims 15 ps after the core registers' mean, since
+read clocks aimed at the mean came up to 45 ps early once routed. Neither
+reaches a pin of the block.
 
 Port budgets
 ------------
@@ -276,13 +298,30 @@ constraints hold ``test_mode``, ``scan_en``, ``test_clk`` and ``scan_in`` at
 The constraints take each port delay with the sign-off command's SDC
 procedure ``at_mean_arrival``. After the clock tree it gives the delay
 against the register nearest the clock's mean arrival, as a reference pin. A
-timer at the chip needs that procedure or the same reference.
+timer at the chip needs that procedure or the same reference. The hand-off
+also gives each mode's constraints as the timer writes them out at each
+corner, with that register's clock pin named (see `Hand-off views`_).
 
 The partition's own budgets, and how the top holds them in all four placed
 contexts, are derived in Yttrialite-TSO specification, section Partition port
-budgets. Flat timing on b04533b found every group of partition pins positive
-in all four contexts, in both modes at SS and FF. The least slack through
-them was 1.8 ps of hold at FF, on ``tx_ready`` of ``u_port1``.
+budgets. The partition's frame output holds two words, so ``tx_ready``
+reaches only six flops a few gates from the pin (the read pointer,
+``tx_valid``, the full flag and the send-end count) and none of the word
+registers (Yttrialite-TSO specification, section Frame output). The top must
+land ``tx_ready`` between the hold and the setup of those flops. The
+partition takes it at 565 ps maximum and -10 ps minimum, which keeps its
+paths short and pads the shortest of them a little. The top's layout flow
+holds ``txN_ready`` 5 ps past the mean arrival, beyond the 0 that sign-off
+asks, so that a forwarded clock that lands a few ps early still leaves the
+MAC its hold. It holds no more, because a forwarded clock that lands late
+takes as much from the setup of ``txN_ready``. Held 15 ps, the paths kept
+9.6 ps of flat setup at SS, and a late ``mac3_clk`` took it (layout t5 of
+the third pass). The MAC's own budget at the die pins is unchanged.
+
+Flat timing found every group of partition pins positive in all four
+contexts, in both modes at SS and FF. The least slack through them was
+1.8 ps of hold at FF, on ``tx_ready`` of ``u_port1`` (b04533b, with the
+frame output's earlier one-word buffer).
 
 Resets
 ------
@@ -334,7 +373,7 @@ Test
 Scan has 20 chains, shifted at 100 MHz from ``test_clk``. The scan flops of
 ASAP7 have only an inverted output, so a chain's polarity follows from the
 number of flops on it and any inverters that repair added. The lengths and
-polarities below are those of the scan shift check on b04533b.
+polarities below are those of the scan shift check (b04533b).
 
 .. list-table::
    :header-rows: 1
@@ -437,9 +476,9 @@ VDD and VSS are fed at bump sites modelled as block pins on M9, each 16 um
 long on a strap of its net. They stand on every fifth M9 strap of the net and
 40 um apart along it, VDD from y = 20 um and VSS from y = 40 um, so each
 rail's bumps lie on a grid of about 50 x 40 um and the two grids are 20 um
-apart along the straps. Run 8 counted 123 VDD and 108 VSS pin shapes. The
-package must bring its bumps down on these sites, since the IR figures below
-are fed there.
+apart along the straps. Run 8 counted 123 VDD and 108 VSS pin shapes
+(b04533b). The package must bring its bumps down on these sites, since the IR
+figures below are fed there.
 
 The drops of the two levels add, because a cell in a partition sees the
 top's drop at the partition's M6 pins plus its own. Yttrialite-TSO
@@ -447,7 +486,8 @@ specification, section Power, splits the 2.5% limit into 0.5% inside the
 partition and 2.0% at the top, and holds VDDA to 2.0%. The figures are static
 drops on the workload's power at TT. They are estimates, because each SRAM,
 register file and the PLL count a power assigned to them (3 mW for a
-256x128, 1.5 mW for any other SRAM or register file, 4 mW for the PLL).
+256x128, 1.5 mW for any other SRAM or register file, 4 mW for the PLL). The
+drops below are those of run 8 and tso_port-second-pass-3 (b04533b).
 
 .. list-table::
    :header-rows: 1
@@ -484,15 +524,15 @@ y = 356.836 to 372.836 um. Between them, an M9 VSS strap runs down the middle
 of the PLL's VSS pin, which spans x = 33.324 to 39.324 um, straight through
 the keep-out, and carries VSS bumps beside the VDDA bumps.
 
-The VDDA figure of run 8 (0.0004%) does not measure the wire from the bumps
-to the PLL. The bump sites sit on the PLL's own M9 pins, so the solver lands
-the PLL's 4 mW on a node that the bumps feed directly and sees no wire in
-between. The current still crosses about 11 um of the 6 um M9 pins, from a
-bump to the middle of each half of its pin, about 0.4 ohm for the two pins
-together, or about 2 mV (0.3%) at 5.7 mA. That figure is an estimate, made
-by hand in the run record tso_top first pass to GDS, section Power grid, and
-no run has measured it. It lies well inside the 2.0% (14 mV) that VDDA may
-drop at the top.
+The VDDA figure of run 8 (0.0004%, b04533b) does not measure the wire from
+the bumps to the PLL. The bump sites sit on the PLL's own M9 pins, so the
+solver lands the PLL's 4 mW on a node that the bumps feed directly and sees
+no wire in between. The current still crosses about 11 um of the 6 um M9
+pins, from a bump to the middle of each half of its pin, about 0.4 ohm for
+the two pins together, or about 2 mV (0.3%) at 5.7 mA. That figure is an
+estimate, made by hand in the run record tso_top first pass to GDS, section
+Power grid, and no run has measured it. It lies well inside the 2.0% (14 mV)
+that VDDA may drop at the top.
 
 Partition placement
 -------------------
@@ -533,12 +573,12 @@ holds the routed top to them.
 
 The partition routes on M1 to M6. Its pins are on M5, all on the top edge but
 ``tx_*``, which are on the bottom edge, with ``clk`` at the middle of the top
-edge. Its supply pins are its M6 straps, 28 shapes each of VDD and VSS, which
-the top's M7 straps cross and join. The top's tree reaches each partition's
-``clk`` early by the partition's own insertion delay, read from the
-partition's clock report (248 ps at SS on b04533b) plus about 10 ps for the
-pin's slew, so that the band's registers and the partition's registers are
-clocked together.
+edge. Its supply pins are its M6 straps, 28 shapes each of VDD and VSS
+(b04533b), which the top's M7 straps cross and join. The top's tree reaches
+each partition's ``clk`` early by the partition's own insertion delay, read
+from the partition's clock report (248 ps at SS, b04533b) plus about 10 ps
+for the pin's slew, so that the band's registers and the partition's
+registers are clocked together.
 
 The top reads these views of the partition:
 
@@ -569,18 +609,15 @@ run and its figures.
 ``errors`` run probes queues from 32 up and reports no ``BAD_QUEUE`` up to
 queue 63 (the ``errors`` run in the bench of run 8).
 
-The MAC of port 1 is 13.8 ps short of hold on ``tx1_ready`` at FF, once the
-15.6 ps by which ``mac1_clk`` leads port 1's frame registers is taken off the
-1.8 ps of flat hold slack. The port clock check fails on it, and the item
-stands open in the sign-off configuration's pending list. Until it is closed,
-that MAC's output must hold ``tx1_ready`` at least 13.8 ps past the edge of
-``mac1_clk`` at FF. A try that held ``txN_ready`` 20 ps longer in the flow
-moved the miss to ports 0 and 1 and was taken back.
-
-The hold margins are thin, with 1.8 ps in flat timing and 12.7 ps in the
-top's sign-off with the partitions' views (estimate), both at FF on
-``txN_ready``. The top's worst setup at SS, 18.4 ps, is a completion into a
-register file (estimate).
+The hold margins are thin by design. The layout flow repairs hold to a
+margin of 10 ps in the partition and 8 ps at the top, and pads only the ends
+that miss it. Ends that meet the margin by a few ps keep that slack and no
+more, so the chip should expect no more hold in hand at the block's ports
+than the figures here. On layout t12 of the third pass flat timing left
+8.3 ps of hold in both modes and 16.2 ps of functional setup, and the top's
+sign-off with the partitions' views 7.7 ps of hold and 25.3 ps of setup
+(estimate). The top routed with 33,367 cells there, against 61,558 on
+b04533b, where the repair also padded ends that met the margin.
 
 The host latency that the block covers depends on how many ports are busy.
 A 64 KB send alone on its port meets its cycle target at up to 300 ns, and
@@ -604,9 +641,9 @@ Not checked
 * The GDS holds no layout for the SRAMs, the register files or the PLL.
   They stay as empty cells named after their macros, for the chip to fill.
 * DRC ran the kit's deck in the sign-off command on a sample of windows
-  (688 of 3,440 at the top in run 8, 68 of 336 in tso_port-second-pass-3),
-  and 781,065 markers of 16 rules that stock blocks also break were not
-  judged at the top.
+  (688 of 3,440 at the top in run 8, 68 of 336 in tso_port-second-pass-3,
+  b04533b), and 781,065 markers of 16 rules that stock blocks also break were
+  not judged at the top (b04533b).
 * LVS traced the metal and vias to the cells' pins and extracted no device,
   since the kit has no LVS deck. At the top the partition is traced to its
   pins only.
@@ -616,7 +653,12 @@ Not checked
   pins with no package.
 * One set of RC rules serves the slow and the fast corner, so there is one
   extraction.
-* Crosstalk was not analysed.
+* Crosstalk was neither analysed nor cured. Sign-off analyses no noise, and
+  the layout tool's crosstalk cures are turned off at both levels. They
+  buffered every net into or over a hardened block for sharper edges, about
+  3,700 buffers at the top's global route (b04533b), for a limit that
+  nothing here sets. The top's nets over and beside the partitions are the
+  ones to look at in the chip's noise analysis.
 * Flat timing runs at SS and FF only. The four-state check of the outputs
   after reset runs on the RTL only.
 * Equivalence of the netlists with the RTL was proved with ``scan_en`` and
@@ -629,75 +671,112 @@ Not checked
 Hand-off views
 --------------
 
-``make handoff`` collects the views of each level into
-``build/handoff/<level>/``, one folder for ``tso_top`` and one for
-``tso_port``, from the layouts that the same checkout builds.
+``make handoff``, run after ``make signoff`` in the same checkout, writes the
+views of each level into ``build/handoff/tso_top/`` and
+``build/handoff/tso_port/``, all from the level's final routed database. In
+the names below LEVEL is ``tso_top`` or ``tso_port``, CORNER is ``ss``,
+``tt`` or ``ff``, and MODE is ``func`` or ``shift``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``tso_top``
-     - ``tso_port``
-   * - GDS
-     - the merged GDS, the partition's GDS included
-     - the merged GDS
-   * - LEF
-     - the L as outline, with the notch as an obstruction
-     - the abstract, with its pins and blockages
-   * - Liberty
-     - SS, TT and FF
-     - SS, TT and FF
-   * - netlist
-     - with and without the physical cells (taps, fill and decaps)
-     - with and without the physical cells
-   * - SPEF
-     - one for each extraction corner
-     - one for each extraction corner
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
-   * - PLL views
-     - ``core_pll`` LEF and Liberty at SS, TT and FF, as the project wrote
-       them
-     -
-   * - manifest
-     - each file's size and checksum
-     - each file's size and checksum
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the merged GDS. The top's holds the partition's GDS, and the SRAMs,
+       register files and PLL stay empty cells named after their macros
+   * - ``LEVEL.lef``
+     - the abstract, with the pins and every layer that the level uses
+       blocked. The top's has the bounding box as its size and blocks the
+       L's two rectangles alone, which leaves the notch free
+   * - ``LEVEL_CORNER.lib``
+     - the timing view at SS, TT and FF, functional mode
+   * - ``LEVEL.v``
+     - the netlist without taps, fill and decaps, the one that sign-off read
+   * - ``LEVEL.phys.v``
+     - the netlist with every cell, supplies connected
+   * - ``LEVEL.spef``
+     - the final extraction, for all three corners
+   * - ``LEVEL.MODE.sdc``
+     - the sign-off constraints of each mode as committed
+   * - ``LEVEL_CORNER.MODE.sdc``
+     - the same constraints as the timer writes them out at each corner
+   * - ``core_pll.lef``, ``core_pll_CORNER.lib``
+     - with the top only, the PLL's views as the project wrote them
+   * - ``liberty_check.rpt``
+     - the timing views against the level's own sign-off (see
+       `Liberty against sign-off`_)
+   * - ``MANIFEST.txt``
+     - every file's size and SHA-256
 
 Each Liberty view is written in a session of its own with one corner loaded,
-from the mode's constraints without the ``set_driving_cell`` lines. With
+from the functional constraints without the ``set_driving_cell`` lines. With
 several corners loaded every view would get the slow corner's clock to
 output, and a driving cell on the clock port would be counted into every arc.
-The kit gives one set of RC rules today, so each level has one SPEF. The SDC
-files are the sign-off constraints of each mode, not the layout flow's
-additions, and they need the procedure named under `Port budgets`_.
+The top's view times only the ports of the fabric and reference clocks,
+because the core clock starts inside the block at the PLL. The frame ports
+and the forwarded clocks have no arcs in it, and the chip times them against
+``macN_clk`` with the budgets under `Port budgets`_.
+
+Each level has one SPEF, because the kit's extraction rules hold one corner,
+and sign-off uses that extraction at SS, TT and FF alike. ``make handoff``
+stops where the rules hold more than one corner, since each would then need
+an extraction of its own.
+
+The committed SDC files are the sign-off constraints of each mode, not the
+layout flow's additions, and they need the procedure named under
+`Port budgets`_. The written ones name the reference register's clock pin
+instead, so they read without it, but each holds for its own corner's
+parasitics alone. Both keep the mode's case analysis. The manifest lists
+every file of the folder, and the hand-off fails where the folder holds a
+file that it did not make.
 
 Liberty against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-To be filled from the views of the hand-off. For each corner, the table will
-give the worst setup and hold slack of each port group of the partition
-(band inputs, band outputs, ``tx_ready``, ``tx_*`` outputs) as the top's
-sign-off times it through the partition's Liberty view, beside the same
-figure from the partition's own sign-off on its extracted layout and, at SS
-and FF, from flat timing. The difference shows how far the views can be
-trusted at the chip.
+``scripts/liberty_check.py`` sets each level's timing views beside the same
+level's own sign-off timing on the extracted layout, corner by corner, and
+checks first that sign-off read the layout whose views it compares. For the
+worst port of each interface it gives the setup and hold arcs of the inputs,
+the clock-to-output arcs of the outputs, and one input path that sign-off
+reported in full. Sign-off's value is implied by its slack with the port
+delays, uncertainty and reference arrival of its constraints, or read from
+the reported path. A slack-based value includes the delay of the driving
+cell that sign-off puts on each input, the clock included. The views are
+read at sign-off's slews and load, and their clock-to-output arcs with the
+level's cell derate, as a timer at the chip reads them. The difference shows
+how far the views can be trusted at the chip.
+
+``make handoff`` is newer than the layouts of b04533b, so no comparison of
+those layouts is given.
+
+Report excerpts
+---------------
+
+``make excerpts``, run after ``make signoff``, cuts short excerpts from both
+levels' sign-off reports and from the project's checks, one text file per
+topic, and writes them into ``runs/release/`` (or ``EXCERPTS_DIR``). Each
+file names the build files that it was cut from. Where a file or a section
+is missing or a line does not read, nothing is written. The excerpts of a
+release run are committed under ``runs/release/``.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - port group
-     - check
-     - Liberty view (ps)
-     - partition sign-off (ps)
-     - flat timing (ps)
-     - difference (ps)
-   * -
-     -
-     -
-     -
-     -
-     -
-     -
+   * - file
+     - contents
+   * - ``timing.txt``
+     - each level's worst setup and hold slack in both modes at SS, TT and
+       FF, with the worst paths
+   * - ``port_budgets.txt``
+     - flat slack through the partition pins of each placed copy, the port
+       registers' clock arrivals and the forwarded clocks with what they
+       leave the MAC
+   * - ``pll_window.txt``
+     - flat slack of the PLL's control pins against the reference
+   * - ``flat_timing.txt``
+     - flat WNS and TNS in both modes at SS and FF
+   * - ``ir.txt``
+     - the IR split between the levels and each level's own drops
+   * - ``verdicts.txt``
+     - each level's sign-off verdict and checks, and the project checks
