@@ -16,18 +16,12 @@ and test the block. What the ports carry is specified in Yttrialite-TSO
 interface, and the reasons for the numbers below are in Yttrialite-TSO
 specification.
 
-The design and its flow have changed since the layouts of commit b04533b,
-in the ways that these notes describe: the partition's frame output, the
-window in which ``txN_ready`` is taken, the forwarded clocks, the register
-files' read clocks and the hold repair. The run record Third pass: hold
-repair volume, the frame ports' ready window and margins gives the steps. A
-figure marked (b04533b) was measured on those earlier layouts and not yet on
-the current ones. Its sign-off figures are from the top's full run
-tso_top-second-pass-8 (run 8 in the run record Second pass: top timing
-closure, flat timing and forwarded clocks) and the partition's full run
-tso_port-second-pass-3, and its project checks from ``make checks`` on the
-same layouts, as Yttrialite-TSO sign-off checks, section State, lists them.
-A figure from the third pass names its layout there (t1 to t12). A figure
+Unless a figure names another run, it comes from release run 1.0. That run
+built commit e2e91bd from a clean checkout with ``make signoff``, which runs
+the sign-off command on both levels and then the project's checks, and then
+ran ``make handoff``, ``make census`` and ``make excerpts`` on the same
+build. The run record Release 1.0 gives the run. Figures from the layouts of
+the closure passes before it name their run record and layout. A figure
 marked (estimate) rests on the typical-only models of the SRAMs and register
 files, on the partition's timing views rather than its netlist, or on powers
 assigned to macros rather than measured.
@@ -43,8 +37,8 @@ abstract. The width is four partitions with channels of at least 10 um and a
 10 um strip at each end, and the height is twice the bottom arm (8 um frame
 strip, partition and 40 um band), each rounded up to 2.16 um. The first cut in
 Yttrialite-TSO specification, section Floorplan, sized it from a 190 x 140 um
-partition. The built outline, from the reports of run 8 (b04533b), is as
-follows.
+partition. The built outline, from the sign-off report and the final DEF of
+the top, is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -86,9 +80,9 @@ follows.
      - 68.824, 397.336
      - 65 x 65
 
-The L itself covers 255,704 um\ :sup:`2` (b04533b). The nine register files
-stand in two rows just west of the notch's vertical edge, from 2 um above its
-lower edge, with the completion pins beside them.
+The L itself covers 255,704 um\ :sup:`2`. The nine register files stand in
+two rows just west of the notch's vertical edge, from 2 um above its lower
+edge, with the completion pins beside them.
 
 The top routes signals on M1 to M7, and M8 and M9 carry its power grid over
 the whole L, partitions included. The chip has no routing layer over the
@@ -211,8 +205,9 @@ Clocks and modes).
 The PLL multiplies ``ref_clk`` by 15 / 2 with the reset value of ``PLL_CFG``.
 Timing is closed at 853 ps alone, so other divider values are for test only.
 Its control pins (``enable``, ``fb_div``, ``ref_div``) need 150 ps of setup
-and 100 ps of hold to the reference, and flat timing meets that window on
-every pin in both modes (b04533b). After a reset or a settings load the PLL
+and 100 ps of hold to the reference. Flat timing meets that window on every
+pin in both modes, with at least 5,713 ps of setup at SS and 31.5 ps of hold
+at FF (on ``fb_div[0]``) beyond it. After a reset or a settings load the PLL
 relocks within 32 reference cycles.
 
 The frame ports are timed to the core clock, and each MAC receives that clock
@@ -223,24 +218,62 @@ MAC that samples ``txN_*`` and drives ``txN_ready`` on ``macN_clk`` then sees
 the 340 ps budget. The forwarded clocks reach their pins later on the
 detailed routes than the global routes predict, so at the global route the
 flow aims each one early by that drift. The drift is taken as 13 ps for
-ports 0 to 2 and 30 ps for port 3, whose branch is the longest and which
-came 21 to 23 ps late at SS while it aimed 13 ps early. In shift each
-``macN_clk`` carries the test clock.
+ports 0 to 2 and 30 ps for port 3, whose branch is the longest. Aimed 13 ps
+early, port 3's clock came 21 to 23 ps late at SS on four layouts in the run
+record Third pass: hold repair volume, the frame ports' ready window and
+margins. In shift each ``macN_clk`` carries the test clock.
 
 The project's port clock check holds each ``macN_clk`` to 30 ps of its frame
 registers and takes the offset off the frame ports' slack. An early clock
 costs the outputs' setup and ``txN_ready``'s hold, and a late one the
 outputs' hold and ``txN_ready``'s setup. What is left is the MAC's margin on
-top of the 340 ps budget, and it must not be negative. On layout t12 of the
-third pass the check passes at SS and FF, with the forwarded clocks 9.8 ps
-early to 5.2 ps late and at least 11.0 ps left on every frame port.
+top of the 340 ps budget, and it must not be negative. The check passes at
+SS and FF. The offsets and the least margins left are as follows (a negative
+offset is an early clock).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - offset, SS and FF (ps)
+     - ``txN_ready`` setup, SS (ps)
+     - ``txN_ready`` hold, FF (ps)
+     - outputs' setup, SS (ps)
+     - outputs' hold, FF (ps)
+   * - ``mac0_clk``
+     - -3.90, -5.96
+     - 32.00
+     - 22.68
+     - 102.58
+     - 61.78
+   * - ``mac1_clk``
+     - -1.24, -6.63
+     - 48.40
+     - 22.21
+     - 87.41
+     - 51.55
+   * - ``mac2_clk``
+     - -9.82, -9.23
+     - 65.12
+     - 18.99
+     - 112.78
+     - 38.48
+   * - ``mac3_clk``
+     - +5.22, -6.60
+     - 10.97
+     - 22.71
+     - 97.67
+     - 47.96
+
+The least margin is 10.97 ps of setup on ``tx3_ready`` at SS, where
+``mac3_clk`` comes 5.22 ps late.
 
 Inside the block the tree gives the register files' clock pins targets of
 their own. A write clock comes at least 30 ps ahead of the mean arrival at
 its clock's registers, which covers most of the files' 50 ps hold on the
 completions. A read clock aims 15 ps after the core registers' mean, since
-read clocks aimed at the mean came up to 45 ps early once routed. Neither
-reaches a pin of the block.
+read clocks aimed at the mean came up to 45 ps early once routed (layout t8
+in the same run record). Neither reaches a pin of the block.
 
 Port budgets
 ------------
@@ -315,13 +348,14 @@ holds ``txN_ready`` 5 ps past the mean arrival, beyond the 0 that sign-off
 asks, so that a forwarded clock that lands a few ps early still leaves the
 MAC its hold. It holds no more, because a forwarded clock that lands late
 takes as much from the setup of ``txN_ready``. Held 15 ps, the paths kept
-9.6 ps of flat setup at SS, and a late ``mac3_clk`` took it (layout t5 of
-the third pass). The MAC's own budget at the die pins is unchanged.
+9.6 ps of flat setup at SS, and a late ``mac3_clk`` took it (layout t5 in
+the run record Third pass: hold repair volume, the frame ports' ready window
+and margins). The MAC's own budget at the die pins is unchanged.
 
 Flat timing found every group of partition pins positive in all four
-contexts, in both modes at SS and FF. The least slack through them was
-1.8 ps of hold at FF, on ``tx_ready`` of ``u_port1`` (b04533b, with the
-frame output's earlier one-word buffer).
+contexts, in both modes at SS and FF. The least slack through them is on
+``tx_ready``, 16.18 ps of setup at SS in ``u_port3`` and 28.22 ps of hold at
+FF in ``u_port2``.
 
 Resets
 ------
@@ -373,7 +407,7 @@ Test
 Scan has 20 chains, shifted at 100 MHz from ``test_clk``. The scan flops of
 ASAP7 have only an inverted output, so a chain's polarity follows from the
 number of flops on it and any inverters that repair added. The lengths and
-polarities below are those of the scan shift check (b04533b).
+polarities below are those of the scan shift check.
 
 .. list-table::
    :header-rows: 1
@@ -382,8 +416,12 @@ polarities below are those of the scan shift check (b04533b).
      - owner
      - flops
      - polarity
-   * - ``scan_in[4N+3:4N]`` to ``scan_out[4N+3:4N]``
-     - ``u_portN``, four chains
+   * - ``scan_in[4N+3]``, ``scan_in[4N+1]`` to the same ``scan_out`` bits
+     - ``u_portN``, two chains
+     - 2,046 each
+     - true
+   * - ``scan_in[4N+2]``, ``scan_in[4N]`` to the same ``scan_out`` bits
+     - ``u_portN``, two chains
      - 2,045 each
      - inverted
    * - ``scan_in[19]`` to ``scan_out[19]``
@@ -476,9 +514,9 @@ VDD and VSS are fed at bump sites modelled as block pins on M9, each 16 um
 long on a strap of its net. They stand on every fifth M9 strap of the net and
 40 um apart along it, VDD from y = 20 um and VSS from y = 40 um, so each
 rail's bumps lie on a grid of about 50 x 40 um and the two grids are 20 um
-apart along the straps. Run 8 counted 123 VDD and 108 VSS pin shapes
-(b04533b). The package must bring its bumps down on these sites, since the IR
-figures below are fed there.
+apart along the straps. Sign-off counted 123 VDD and 108 VSS pin shapes. The
+package must bring its bumps down on these sites, since the IR figures below
+are fed there.
 
 The drops of the two levels add, because a cell in a partition sees the
 top's drop at the partition's M6 pins plus its own. Yttrialite-TSO
@@ -486,8 +524,7 @@ specification, section Power, splits the 2.5% limit into 0.5% inside the
 partition and 2.0% at the top, and holds VDDA to 2.0%. The figures are static
 drops on the workload's power at TT. They are estimates, because each SRAM,
 register file and the PLL count a power assigned to them (3 mW for a
-256x128, 1.5 mW for any other SRAM or register file, 4 mW for the PLL). The
-drops below are those of run 8 and tso_port-second-pass-3 (b04533b).
+256x128, 1.5 mW for any other SRAM or register file, 4 mW for the PLL).
 
 .. list-table::
    :header-rows: 1
@@ -497,13 +534,13 @@ drops below are those of run 8 and tso_port-second-pass-3 (b04533b).
      - top (limit 2.0%)
      - sum (limit 2.5%)
    * - VDD
-     - 0.271%
-     - 1.447%
-     - 1.719%
+     - 0.343%
+     - 1.450%
+     - 1.792%
    * - VSS
-     - 0.234%
-     - 1.750%
-     - 1.984%
+     - 0.313%
+     - 1.755%
+     - 2.067%
    * - VDDA
      -
      - 0.0004%
@@ -524,15 +561,15 @@ y = 356.836 to 372.836 um. Between them, an M9 VSS strap runs down the middle
 of the PLL's VSS pin, which spans x = 33.324 to 39.324 um, straight through
 the keep-out, and carries VSS bumps beside the VDDA bumps.
 
-The VDDA figure of run 8 (0.0004%, b04533b) does not measure the wire from
-the bumps to the PLL. The bump sites sit on the PLL's own M9 pins, so the
-solver lands the PLL's 4 mW on a node that the bumps feed directly and sees
-no wire in between. The current still crosses about 11 um of the 6 um M9
-pins, from a bump to the middle of each half of its pin, about 0.4 ohm for
-the two pins together, or about 2 mV (0.3%) at 5.7 mA. That figure is an
-estimate, made by hand in the run record tso_top first pass to GDS, section
-Power grid, and no run has measured it. It lies well inside the 2.0% (14 mV)
-that VDDA may drop at the top.
+The VDDA figure (0.0004%) does not measure the wire from the bumps to the PLL.
+The bump sites sit on the PLL's own M9 pins, so the solver lands the PLL's
+4 mW on a node that the bumps feed directly and sees no wire in between. The
+current still crosses about 11 um of the 6 um M9 pins, from a bump to the
+middle of each half of its pin, about 0.4 ohm for the two pins together, or
+about 2 mV (0.3%) at 5.7 mA. That figure is an estimate, made by hand in the
+run record tso_top first pass to GDS, section Power grid, and no run has
+measured it. It lies well inside the 2.0% (14 mV) that VDDA may drop at the
+top.
 
 Partition placement
 -------------------
@@ -546,7 +583,7 @@ holds the routed top to them.
 
    * - rule
      - value
-     - on b04533b
+     - built
    * - instances
      - four of ``tso_port``, identical, from one set of views
      - four
@@ -563,7 +600,7 @@ holds the routed top to them.
      - x = 8.64 + 210.816N, y = 8.064
    * - utilization
      - 54% +- 1.5 points, counted as cells, taps and macros over the core
-     - 54.32% routed
+     - 54.22% routed
    * - routing over it
      - M7 alone for the top's signals, M7 to M9 for power
      -
@@ -573,12 +610,12 @@ holds the routed top to them.
 
 The partition routes on M1 to M6. Its pins are on M5, all on the top edge but
 ``tx_*``, which are on the bottom edge, with ``clk`` at the middle of the top
-edge. Its supply pins are its M6 straps, 28 shapes each of VDD and VSS
-(b04533b), which the top's M7 straps cross and join. The top's tree reaches
-each partition's ``clk`` early by the partition's own insertion delay, read
-from the partition's clock report (248 ps at SS, b04533b) plus about 10 ps
-for the pin's slew, so that the band's registers and the partition's
-registers are clocked together.
+edge. Its supply pins are its M6 straps, 28 shapes each of VDD and VSS,
+which the top's M7 straps cross and join. The top's tree reaches each
+partition's ``clk`` early by the partition's own insertion delay, read from
+the partition's clock report (270.6 ps at SS) plus about 10 ps for the pin's
+slew, so that the band's registers and the partition's registers are clocked
+together.
 
 The top reads these views of the partition:
 
@@ -602,29 +639,49 @@ takes at that frame size. Only MSS 64 was measured, with aligned payloads,
 the 54-byte IPv4 and TCP header, the host at 300 ns and ``tx_ready`` always
 high. Other sizes, offsets and host latencies are not measured.
 Yttrialite-TSO specification, section Segment rate at a small MSS, gives the
-run and its figures.
+run and its figures. The same run in the bench of release run 1.0, on the
+two-word frame output, gives the same figure (42.23 cycles a segment).
 
 ``BAD_QUEUE`` cannot be reached. The queue field of a packet has 6 bits and
 ``NUM_QUEUES`` is 64, so every queue number is in range. The bench's
 ``errors`` run probes queues from 32 up and reports no ``BAD_QUEUE`` up to
-queue 63 (the ``errors`` run in the bench of run 8).
+queue 63.
 
 The hold margins are thin by design. The layout flow repairs hold to a
 margin of 10 ps in the partition and 8 ps at the top, and pads only the ends
 that miss it. Ends that meet the margin by a few ps keep that slack and no
 more, so the chip should expect no more hold in hand at the block's ports
-than the figures here. On layout t12 of the third pass flat timing left
-8.3 ps of hold in both modes and 16.2 ps of functional setup, and the top's
-sign-off with the partitions' views 7.7 ps of hold and 25.3 ps of setup
-(estimate). The top routed with 33,367 cells there, against 61,558 on
-b04533b, where the repair also padded ends that met the margin.
+than the figures here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing
+     - setup, SS (ps)
+     - hold, FF (ps)
+   * - partition sign-off
+     - 11.3, ``tx_ready`` to the read pointer
+     - 9.2, a scan hop
+   * - top sign-off, partitions as timing views
+     - 25.3, ``tx3_ready`` into ``u_port3`` (estimate)
+     - 7.7, a scan hop in the request FIFO
+   * - flat timing, both levels
+     - 16.2, ``tx3_ready`` into ``u_port3``
+     - 8.3, in both modes
+
+The partition routed with 32,791 cells, of them 3,840 hold buffers, and the
+top with 33,367 cells, of them 3,375 hold buffers (the buffer census). With
+the repair that also padded ends meeting the margin, the top had routed with
+61,558 cells and 28,755 hold buffers (run 8 in the run record Second pass:
+top timing closure, flat timing and forwarded clocks, counted in the run
+record Third pass, section Buffer census).
 
 The host latency that the block covers depends on how many ports are busy.
 A 64 KB send alone on its port meets its cycle target at up to 300 ns, and
-the bench measured 4,381 cycles against 4,500 (workload run, runs 8 and
-tso_port-second-pass-3). With four ports busy, the 128 tags carry all four at
-the MAC rate only while a tag lives up to about 164 ns, and at 300 ns the
-block carries about half of that, as Yttrialite-TSO specification, section
+the bench measured 4,381 cycles against 4,500 (workload run, at both
+levels). With four ports busy, the 128 tags carry all four at the MAC rate
+only while a tag lives up to about 164 ns, and at 300 ns the block carries
+about half of that, as Yttrialite-TSO specification, section
 Tags and host latency, derives.
 
 ``txN_error`` is always 0, since a poisoned segment is dropped before its
@@ -641,9 +698,9 @@ Not checked
 * The GDS holds no layout for the SRAMs, the register files or the PLL.
   They stay as empty cells named after their macros, for the chip to fill.
 * DRC ran the kit's deck in the sign-off command on a sample of windows
-  (688 of 3,440 at the top in run 8, 68 of 336 in tso_port-second-pass-3,
-  b04533b), and 781,065 markers of 16 rules that stock blocks also break were
-  not judged at the top (b04533b).
+  (688 of 3,440 at the top, 68 of 336 in the partition). Markers of rules
+  that stock blocks also break were not judged, 770,208 of 16 rules at the
+  top and 35,884 of 12 rules in the partition.
 * LVS traced the metal and vias to the cells' pins and extracted no device,
   since the kit has no LVS deck. At the top the partition is traced to its
   pins only.
@@ -655,14 +712,17 @@ Not checked
   extraction.
 * Crosstalk was neither analysed nor cured. Sign-off analyses no noise, and
   the layout tool's crosstalk cures are turned off at both levels. They
-  buffered every net into or over a hardened block for sharper edges, about
-  3,700 buffers at the top's global route (b04533b), for a limit that
-  nothing here sets. The top's nets over and beside the partitions are the
-  ones to look at in the chip's noise analysis.
+  buffered every net into or over a hardened block for sharper edges, 3,727
+  buffers at the top's global route in run 8, for a limit that nothing here
+  sets. The top's nets over and beside the partitions are the ones to look
+  at in the chip's noise analysis.
 * Flat timing runs at SS and FF only. The four-state check of the outputs
   after reset runs on the RTL only.
 * Equivalence of the netlists with the RTL was proved with ``scan_en`` and
-  ``test_mode`` at 0, and the scan outputs were left out.
+  ``test_mode`` at 0, and the scan outputs were left out. In the partition's
+  comparison with the RTL the next states of 130 of 8,154 registers (bits of
+  ``u_hdr.ip_length`` and others) were not proved. They rest on 64 random
+  runs of 20,000 cycles, which found no difference.
 * The sign-off crossings check is structural. Gray coding and the stability
   of data across crossings are left to the bench, and crossings inside the
   register files are not seen.
@@ -747,8 +807,186 @@ read at sign-off's slews and load, and their clock-to-output arcs with the
 level's cell derate, as a timer at the chip reads them. The difference shows
 how far the views can be trusted at the chip.
 
-``make handoff`` is newer than the layouts of b04533b, so no comparison of
-those layouts is given.
+The tables give the differences (view less sign-off) of release run 1.0's
+hand-off, in ps, by arc and corner. Where the worst port of an interface
+changes between corners, the row names its group. For setup, hold, late
+output and reported path arcs a negative difference means the view is
+optimistic, and for early outputs it means the view is pessimistic. Rows
+marked (estimate) end on a register file, whose model is typical-only. The
+full values, slews and loads stand in ``liberty_check.rpt`` of each level's
+hand-off folder.
+
+.. list-table:: ``tso_port``
+   :header-rows: 1
+
+   * - port
+     - arc
+     - SS
+     - TT
+     - FF
+   * - ``tx_ready``
+     - reported path to the read pointer
+     - -1.5
+     - -0.6
+     - -0.7
+   * - ``tx_ready``
+     - setup
+     - +1.2
+     - +1.7
+     - +1.3
+   * - ``tx_ready``
+     - hold
+     - -2.4
+     - -1.8
+     - -3.4
+   * - ``desc_valid``
+     - setup
+     - +22.7
+     - +5.5
+     - +2.7
+   * - ``desc_data[47]``
+     - hold
+     - -5.9
+     - -4.1
+     - -2.9
+   * - ``lane_*``
+     - setup
+     - +5.2
+     - +4.0
+     - +3.3
+   * - ``lane_data[71]``
+     - hold
+     - -4.6
+     - -3.9
+     - -3.3
+   * - ``rpt_ready``
+     - setup
+     - +8.5
+     - +8.5
+     - +6.2
+   * - ``tx_data``
+     - late output
+     - -13.4
+     - -9.5
+     - -7.4
+   * - ``tx_data``
+     - early output
+     - -8.9
+     - -7.0
+     - -5.7
+   * - ``rpt_data``
+     - late output
+     - -6.4
+     - -4.8
+     - -3.9
+   * - ``rpt_data``
+     - early output
+     - -5.4
+     - -4.0
+     - -2.8
+   * - ``rdreq_valid``
+     - late output
+     - -4.1
+     - -3.2
+     - -2.8
+   * - ``rdreq_data``
+     - early output
+     - -4.3
+     - -3.3
+     - -2.9
+   * - ``lane_credit``
+     - late output
+     - -6.9
+     - -5.4
+     - -4.7
+
+.. list-table:: ``tso_top``
+   :header-rows: 1
+
+   * - port
+     - arc
+     - SS
+     - TT
+     - FF
+   * - ``cpl_valid``
+     - reported path to a register file's write clock (estimate)
+     - +2.3
+     - +1.4
+     - +1.2
+   * - ``cpl_valid``
+     - setup (estimate)
+     - +2.1
+     - +1.9
+     - +1.6
+   * - ``cpl_*``
+     - hold (estimate)
+     - -5.5
+     - -1.2
+     - -4.1
+   * - ``desc_valid``
+     - setup
+     - +8.6
+     - +7.2
+     - +6.2
+   * - ``desc_data[127]``
+     - hold
+     - -4.8
+     - -4.2
+     - -3.8
+   * - ``rpt_ready``
+     - setup
+     - +3.5
+     - +2.3
+     - +2.2
+   * - ``rdreq_data[11]``
+     - late output
+     - -6.1
+     - -5.4
+     - -4.8
+   * - ``rdreq_*``
+     - early output
+     - -4.7
+     - -0.7
+     - -13.4
+   * - ``rpt_data``
+     - late output
+     - -5.5
+     - -7.1
+     - -6.5
+   * - ``rpt_data``
+     - early output
+     - -57.5
+     - -44.8
+     - -3.8
+   * - ``desc_ready``
+     - late output
+     - -1.1
+     - -4.3
+     - -4.2
+
+Sign-off's values include the delay of the driving cell that sign-off puts
+on each input, the clock included, and that delay grows with the port's
+load. The views are written without those cells, and a timer at the chip
+adds its own clock network in their place. At SS the driving cell on the
+clock port takes 9.6 ps in the partition (``clk``) and 9.4 ps at the top
+(``fabric_clk``), which accounts for most of the late outputs' negative
+differences. An input's slack-based value follows the worst path that
+sign-off lists for some endpoint, so the port's own worst path may be
+hidden.
+
+The largest optimistic differences are 13.4 ps on the partition's
+``tx_data`` late outputs at SS, of which the clock's driving cell is about
+9.6 ps, and the hold arcs of the band and completion inputs, up to 5.9 ps
+in the partition and 5.5 ps at the top (estimate). Two rows stand out, both
+on the pessimistic side, and were not traced further: the partition's
+``desc_valid`` setup at SS (+22.7 ps, into a clock gate's enable) and the
+top's ``rpt_data[33]`` early output at SS and TT (-57.5 and -44.8 ps, where
+the other early outputs lie within 13.4 ps).
+
+The partition's view has no arcs on ``test_mode`` and ``tx_error``, which
+are constant. The top's view has none on the frame ports, the forwarded
+clocks and the MAC resets, the scan and test ports, and ``rdreq_data[95:73]``,
+which are reserved and tied to 0 (625 pins in all).
 
 Report excerpts
 ---------------
@@ -757,8 +995,9 @@ Report excerpts
 levels' sign-off reports and from the project's checks, one text file per
 topic, and writes them into ``runs/release/`` (or ``EXCERPTS_DIR``). Each
 file names the build files that it was cut from. Where a file or a section
-is missing or a line does not read, nothing is written. The excerpts of a
-release run are committed under ``runs/release/``.
+is missing or a line does not read, nothing is written. The excerpts of
+release run 1.0 are committed under ``runs/release/``, and the timing, flat
+timing, port clock, PLL and IR figures of these notes are taken from them.
 
 .. list-table::
    :header-rows: 1
