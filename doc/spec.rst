@@ -1020,9 +1020,9 @@ view would otherwise count the driver of the clock port into every arc. The
 
 The top's functional constraints give ``txN_ready`` 340 ps and a minimum of
 0 against the mean arrival of ``clk_core``. The layout flow reads a few lines
-more than sign-off, among them a minimum input delay of -8 ps on
-``txN_ready``, so that repair holds those paths 8 ps beyond what sign-off
-asks. Flat timing then shows whether the budgets hold in all four contexts.
+more than sign-off, among them a minimum input delay of -5 ps on
+``txN_ready``, so that repair holds those paths 5 ps beyond what sign-off
+asks for a forwarded clock that lands early. Flat timing then shows whether the budgets hold in all four contexts.
 It reports the worst setup and hold slack through each partition's input and
 output pins, in both modes at SS and FF.
 
