@@ -15,7 +15,8 @@ command ran with ``--record``, and its figures are the rows of ``runs/signoff.cs
 final DEFs are byte for byte those of the third pass's last layout (t12 in the run record
 Third pass), built earlier in another folder. The pending list was then emptied (commit
 9d19b03, no design file changed), and ``signoff run --release`` judged the same build folder
-at each level.
+at each level, from a clone of that commit; the top's, which ended last, read
+``runs/signoff.csv`` as the release run had written it.
 
 Durations
 ---------
@@ -70,8 +71,8 @@ Verdicts
    * - ``tso_port``, ``signoff run --release``
      - SIGNOFF PASS (28 checks passed, the record among them)
    * - ``tso_top``, ``signoff run --release``
-     - not finished: started at 06:40 beside the top's own run, it had judged all but the
-       DRC windows when the session had to land
+     - SIGNOFF PASS (29 checks passed, the record among them, against the figures that
+       the top's own run had written; 98 minutes, from 06:40 to 08:18)
 
 The lock check had nothing to compare in the clone, which holds no copy of the locked
 limits beside it; the limits that the configurations include are the locked ones, and CI
@@ -140,8 +141,6 @@ in ``runs/release/handoff_manifest_tso_port.txt`` and
 Not run
 -------
 
-- The top's ``signoff run --release`` did not finish (above). Its checks up to the DRC
-  windows passed; the release bars of the top are therefore not shown.
 - ``make ci`` ran on a clean clone of e2e91bd and passed in 17.7 minutes; CI's own run
   on the landing is separate.
 - The pictures ``runs/tso_port.png`` and ``runs/tso_top.png`` were drawn by

@@ -27,4 +27,4 @@ tso_top-third-t5,bc7a2b5,tso_top,slack,16.4,0,7.1,0,,,slack passes; slew 520 ps 
 tso_top-third-t8,8888dc6,tso_top,slack,13.1,0,7.1,0,,,"full run (slack, electrical and the rest pass); flat timing passes (+10.4/+8.3/+8.2 ps); port_clocks fails at FF on bank 7 rclk (45.4 ps early)"
 tso_top-third-t12,939a225,tso_top,slack,25.3,0,7.7,0,,,"port_clocks passes at SS and FF; flat timing passes (+16.2/+8.3/+8.3 ps); 33,367 cells"
 tso_port-release-1.0,e2e91bd,tso_port,signoff,11.3,0,9.2,0,0,5524.7,"SIGNOFF PASS (recorded); signoff run --release passes; 32,791 cells"
-tso_top-release-1.0,e2e91bd,tso_top,signoff,25.3,0,7.7,0,0,5094.9,"SIGNOFF PASS (recorded); make checks 17 of 17; 33,367 cells; the --release run did not finish"
+tso_top-release-1.0,e2e91bd,tso_top,signoff,25.3,0,7.7,0,0,5094.9,"SIGNOFF PASS (recorded); make checks 17 of 17; signoff run --release passes; 33,367 cells"

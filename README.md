@@ -31,9 +31,9 @@ it from a fresh clone and an empty build folder with 4 threads, in 161
 minutes (`runs/release-1.0.rst`): both levels were rebuilt from synthesis to
 GDS, the sign-off command judged each of them, and the project's own checks
 ran on the same layouts. Both levels give SIGNOFF PASS, all 17 project
-checks pass, and `signoff/pending` is empty. The partition also passes
-`signoff run --release`; the top's `--release` run did not finish before
-this landing. The figures below and in `runs/signoff.csv` come from that
+checks pass, and `signoff/pending` is empty. `signoff run --release` then
+passes at both levels on the same build, its record checks comparing
+`runs/signoff.csv` as that run wrote it. The figures below and in `runs/signoff.csv` come from that
 run. `make handoff` then wrote the views that chip integration takes, and
 `doc/integration.rst` is written for the chip team (outline and pins,
 clocks, resets, test, power, the partition's placement rules, the hand-off
@@ -64,8 +64,6 @@ What is open or was not done:
   outputs held for shift); the partition's 2,750 scan-hop hold buffers come
   from its 10 ps hold margin. The placed total is 164,531 cells against the
   specification's estimate of 108,000 (125,637 at synthesis).
-- The top's `signoff run --release` was started beside its own run and had
-  not finished when the session had to land.
 - Crosstalk is neither analysed nor cured (the sign-off command has no such
   check, and the tool's cures are off).
 - VDDA reads 0.0004%: its bumps sit on the PLL's own M9 pins, so the solver
