@@ -20,7 +20,9 @@ Unless a figure names another run, it comes from release run 1.0. That run
 built commit e2e91bd from a clean checkout with ``make signoff``, which runs
 the sign-off command on both levels and then the project's checks, and then
 ran ``make handoff``, ``make census`` and ``make excerpts`` on the same
-build. The run record Release 1.0 gives the run. Figures from the layouts of
+build. Both levels give SIGNOFF PASS there, and again under the sign-off
+command's release bars (``signoff run --release``) on the same build. The run
+record Release 1.0 gives the run. Figures from the layouts of
 the closure passes before it name their run record and layout. A figure
 marked (estimate) rests on the typical-only models of the SRAMs and register
 files, on the partition's timing views rather than its netlist, or on powers
