@@ -31,3 +31,7 @@ SIM_RUN = tools/sim.sh
 # Equivalence
 # tools/equiv.sh FOLDER TOP NETLIST: the reference, the job and the proof, in the real folder.
 EQUIV_RUN = tools/equiv.sh
+
+# ECO: registers whose next state differs between two syntheses
+# tools/eco_compare.sh FOLDER OLD NEW CHANGED: the paired comparison, in the real folder.
+ECO_COMPARE_RUN = tools/eco_compare.sh
