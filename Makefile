@@ -291,6 +291,7 @@ picture-port: runs/$(PORT).png
 ci-port: $(PORT_DIR)/3_1_global.odb $(PORT_DIR)/reports/floorplan_check.rpt check-floorplan-bad check-stage-bad \
   $(PORT_DIR)/eq/report.json
 include flow/tso_top/rules.mk
+include flow/tso_top/eco.mk
 include flow/handoff.mk
 
 # Function checks of the sign-off command on the top: the bench runs, coverage and mutants
@@ -301,11 +302,12 @@ ci-function:
 # Everything CI runs at each landing
 ci: ci-function ci-port early-port early-top
 
-# Both levels from a clean checkout to GDS, the sign-off command on each, then the project's checks
+# Both levels from a clean checkout to GDS, the frozen top's ECO, the sign-off command on the
+# partition and on the top that ships, then the project's checks
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-port
-	$(MAKE) signoff-top
+	$(MAKE) signoff-eco
 	$(MAKE) checks
 
 # Buffers of each level by kind, by the class of their loads and by the stage that placed
@@ -340,7 +342,9 @@ model:
 CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_TOP := tso_top
-CHECK_TOP_DIR ?= $(BUILD)/$(CHECK_TOP)
+# The top that ships is ECO 1's, built from the frozen top's routed database.
+CHECK_TOP_DIR ?= $(ECO_DIR)
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/$(CHECK_TOP)-$(ECO)
 CHECK_PORT_NETLIST ?= $(PORT_DIR)/6_final.v
 CHECK_PORT_DEF ?= $(PORT_DIR)/6_final.def
 CHECK_PORT_SPEF ?= $(PORT_DIR)/6_final.spef
@@ -409,9 +413,9 @@ check-scan-shift-bad:
 # The harnesses in tests/four_state/ reset the RTL as the interface's Resets section gives it
 # and then check every control output for x and z at each 100 ps.
 CHECK_PORT_RTL := $(PORT_RTL) $(wildcard tb/models/*.sv)
-CHECK_TOP_RTL := rtl/common/tso_pkg.sv rtl/port/tso_port_pkg.sv \
+CHECK_TOP_RTL := $(addprefix $(ECO_SRC)/,rtl/common/tso_pkg.sv rtl/port/tso_port_pkg.sv \
   $(filter-out %/tso_pkg.sv,$(wildcard rtl/common/*.sv)) $(filter-out %/tso_port_pkg.sv,$(wildcard rtl/port/*.sv)) \
-  $(wildcard rtl/top/tso_*.sv) $(wildcard tb/models/*.sv)
+  $(wildcard rtl/top/tso_*.sv)) $(wildcard tb/models/*.sv)
 CHECK_BAD_PORT := tests/cases/four_state_bad/tso_port.sv
 
 FOUR_STATE_PORT ?= $(PORT)
@@ -442,7 +446,7 @@ check-four-state-bad:
 	  CHECK_PORT_RTL='$(CHECK_BAD_PORT) $(wildcard tb/models/*.sv)',$(CHECKS_DIR)/four_state/bad_port.out,\
 	  tests/cases/four_state_bad/expected_port.txt)
 	$(call expect_failure,$(MAKE) --no-print-directory check-four-state-top FOUR_STATE_TOP=bad_top \
-	  CHECK_TOP_RTL='$(subst rtl/port/tso_port.sv,$(CHECK_BAD_PORT),$(CHECK_TOP_RTL))',$(CHECKS_DIR)/four_state/bad_top.out,\
+	  CHECK_TOP_RTL='$(subst $(ECO_SRC)/rtl/port/tso_port.sv,$(CHECK_BAD_PORT),$(CHECK_TOP_RTL))',$(CHECKS_DIR)/four_state/bad_top.out,\
 	  tests/cases/four_state_bad/expected_top.txt)
 	@echo "four_state refused a partition with an unreset frame valid, alone and in the top"
 
@@ -495,6 +499,26 @@ check-floorplan-top-bad:
 	done
 	@echo "floorplan_top passed the base case and refused each planted fault"
 
+# Frozen release
+# The partition's and the frozen top's synthesized and routed netlists, DEFs and SPEF files,
+# rebuilt here, must be byte for byte those of the release 1.0 run whose sums
+# runs/release-1.0.sha256 holds.
+FROZEN_SUMS := runs/release-1.0.sha256
+
+.PHONY: check-frozen-rebuild check-frozen-rebuild-bad
+check-frozen-rebuild:
+	@mkdir -p $(CHECKS_DIR)/frozen
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/$(FROZEN_SUMS) | tee $(CURDIR)/$(CHECKS_DIR)/frozen/report.rpt
+
+# A list with one sum changed must fail, naming the file.
+check-frozen-rebuild-bad:
+	@mkdir -p $(CHECKS_DIR)/frozen
+	sed '1s/^./x/' $(FROZEN_SUMS) > $(CHECKS_DIR)/frozen/bad.sha256
+	@echo "$$(sed -n '1s/^[^ ]*  //p' $(FROZEN_SUMS)): FAILED" > $(CHECKS_DIR)/frozen/expected.txt
+	$(call expect_failure,$(MAKE) --no-print-directory check-frozen-rebuild FROZEN_SUMS=$(CHECKS_DIR)/frozen/bad.sha256 \
+	  CHECKS_DIR=$(CHECKS_DIR)/frozen/bad,$(CHECKS_DIR)/frozen/bad.out,$(CHECKS_DIR)/frozen/expected.txt)
+	@echo "the frozen rebuild check refused a changed sum as expected"
+
 # IR drop between the levels, from sign-off's report of each
 IR_CASES := tests/cases/ir_split_bad
 
@@ -502,7 +526,7 @@ IR_CASES := tests/cases/ir_split_bad
 check-ir-split:
 	@mkdir -p $(CHECKS_DIR)/ir_split
 	$(PYTHON) scripts/ir_split.py --partition $(BUILD)/signoff/$(PORT)/report.json \
-	  --top $(BUILD)/signoff/$(CHECK_TOP)/report.json | tee $(CHECKS_DIR)/ir_split/report.rpt
+	  --top $(CHECK_TOP_SIGNOFF)/report.json | tee $(CHECKS_DIR)/ir_split/report.rpt
 
 check-ir-split-bad:
 	@mkdir -p $(CHECKS_DIR)/ir_split
@@ -588,10 +612,10 @@ check-flat-timing-bad:
 # All checks, each level on its own, and their twins, each to the end with one line of result.
 # The lines also go to $(CHECKS_DIR)/summary.txt, which is removed first and written only once
 # every check has run, so that it never speaks for an earlier or unfinished run.
-CHECK_RUNS := check-scan-shift-port check-scan-shift-top check-four-state-port check-four-state-top check-slvt-port \
-  check-slvt-top check-floorplan-top check-ir-split check-port-clocks check-flat-timing
-CHECK_TWINS := $(addsuffix -bad,check-scan-shift check-four-state check-slvt check-floorplan-top check-ir-split \
-  check-port-clocks check-flat-timing)
+CHECK_RUNS := check-frozen-rebuild check-scan-shift-port check-scan-shift-top check-four-state-port check-four-state-top \
+  check-slvt-port check-slvt-top check-floorplan-top check-ir-split check-port-clocks check-flat-timing
+CHECK_TWINS := $(addsuffix -bad,check-frozen-rebuild check-scan-shift check-four-state check-slvt check-floorplan-top \
+  check-ir-split check-port-clocks check-flat-timing)
 .PHONY: checks
 checks:
 	@mkdir -p $(CHECKS_DIR)

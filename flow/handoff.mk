@@ -17,7 +17,8 @@ handoff_copy = @mkdir -p $(@D) && cp $< $@ && echo "handoff: $@"
 # (LEVEL_CORNER.MODE.sdc), which need no helper of the sign-off installation.
 comma := ,
 handoff_modes = $(shell $(PYTHON) -c 'import sys, tomllib; \
-  print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' \
+  load = lambda path: (lambda data: data if "mode" in data else load(data["include"]))(tomllib.load(open(path, "rb"))); \
+  print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) for mode in load(sys.argv[1])["mode"]))' \
   signoff/$(1).toml)
 handoff_mode_files = $(foreach mode,$(1),$(subst $(comma), ,$(lastword $(subst =, ,$(mode)))))
 handoff_mode_sdc = $(subst $(comma), ,$(patsubst $(2)=%,%,$(filter $(2)=%,$(1))))

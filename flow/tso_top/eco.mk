@@ -1,0 +1,118 @@
+# tso_top ECO 1: a PLL_CFG write of the running dividers is ignored
+#
+# The frozen top (release 1.0) stays as rtl/ and the stages above build it. The change is a
+# set of patches under eco/, applied to a copy of the sources in $(ECO_DIR)/src, and a layout
+# script that edits the frozen top's routed database. Its results sit in $(ECO_DIR).
+
+ECO := eco1
+ECO_DIR := $(BUILD)/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests designs
+ECO_DESIGN := $(ECO_DIR)/$(TOP).json
+ECO_START := $(TOP_DIR)/6_final
+
+# Patched sources
+# The copy is made anew whenever a patch or a copied file changes. Its design file names the
+# copied RTL and bench from the project's root, as sign-off reads it.
+$(ECO_DIR)/stamps/source: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort) scripts/eco_design.py,)
+
+$(ECO_DESIGN): $(ECO_DIR)/stamps/source
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py --design $(ECO_SRC)/designs/$(TOP).json --root $(ECO_SRC) --out $@
+
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+# 1 Synthesis of the patched RTL, with the frozen top's script and settings
+$(ECO_DIR)/stamps/synth: FORCE | $(ECO_DESIGN) $(PORT_DIR)/$(PORT)_ss.lib $(PORT_DIR)/$(PORT).lef
+	$(call stamp,$@,$(ECO_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(PORT_DIR)/$(PORT)_ss.lib views/core_pll_ss.lib,\
+	  $(TOP_SLOW_LIBS) $(KIT_DONT_USE) $(TOP_CLOCK_GATES) $(THREADS))
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/stamps/synth
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	rm -rf $(ECO_DIR)/1_synth.stages
+	SYNTH_TOP=$(TOP) SYNTH_FILES='$(ECO_RTL)' SYNTH_INCLUDE=$(ECO_SRC)/$(TOP_INCLUDE) \
+	SYNTH_LIBS='$(TOP_SLOW_LIBS)' SYNTH_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(TOP_MACRO_LEFS)' \
+	SYNTH_DONT_USE='$(KIT_DONT_USE)' SYNTH_CLOCK_GATE_CELLS='$(TOP_CLOCK_GATES)' \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_OUT=$@ SYNTH_STAGES=$(ECO_DIR)/1_synth.stages SYNTH_REPORTS=$(ECO_DIR)/reports \
+	  $(SYNTH_RUN) > $(ECO_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/1_synth.log; exit 1; }
+
+# 2 Changed registers, proved by pairing the two syntheses register by register, and the
+# cones to copy into the routed top
+ECO_CHANGED := $(ECO_DIR)/changed.txt
+ECO_CONES := $(ECO_DIR)/cones.tcl
+
+$(ECO_DIR)/stamps/compare: FORCE | $(ECO_DIR)/1_synth.v $(TOP_DIR)/1_synth.v
+	$(call stamp,$@,$(TOP_DIR)/1_synth.v $(ECO_DIR)/1_synth.v tools/eco_compare.sh,$(TOP_SLOW_LIBS) $(THREADS))
+
+$(ECO_CHANGED): $(ECO_DIR)/stamps/compare
+	EQUIV_TOP=$(TOP) EQUIV_LIBS='$(TOP_SLOW_LIBS)' EQUIV_CLOCKS='fabric_clk ref_clk test_clk' \
+	  $(ECO_COMPARE_RUN) $(ECO_DIR)/compare $(TOP_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $@ > $(ECO_DIR)/logs/compare.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/compare.log; exit 1; }
+
+$(ECO_DIR)/stamps/cones: FORCE | $(ECO_CHANGED) $(TOP_DIR)/6_final.odb
+	$(call stamp,$@,$(TOP_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_CHANGED) $(TOP_DIR)/6_final.v scripts/eco_cones.py,$(TOP_SLOW_LIBS))
+
+$(ECO_CONES): $(ECO_DIR)/stamps/cones
+	$(PYTHON) scripts/eco_cones.py --old $(TOP_DIR)/1_synth.v --new $(ECO_DIR)/1_synth.v \
+	  --routed $(TOP_DIR)/6_final.v --changed $(ECO_CHANGED) --libs $(TOP_SLOW_LIBS) \
+	  --macros fakeregfile_128x64 core_pll $(PORT) --prefix $(ECO) --tcl $@ --report $(ECO_DIR)/reports/cones.rpt \
+	  > $(ECO_DIR)/logs/cones.log 2>&1 || { tail -20 $(ECO_DIR)/logs/cones.log; exit 1; }
+
+.PHONY: eco-source eco-synth eco-cones
+eco-source: $(ECO_DESIGN)
+eco-synth: $(ECO_DIR)/1_synth.v
+eco-cones: $(ECO_CONES)
+
+# $(call eco_pnr,STAGE,VARIABLES) runs one step of the ECO's layout script, logging into $(ECO_DIR)/logs.
+define eco_pnr
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	FLOW_BLOCK=$(TOP) FLOW_RESULTS=$(ECO_DIR) FLOW_SDC='$(TOP_FLOW_SDC)' FLOW_STAGE=$(1) $(TOP_KIT) ECO_NAME=$(ECO) $(2) \
+	  $(PNR_RUN) flow/$(TOP)/eco.tcl > $(ECO_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/$(1).log; exit 1; }
+endef
+ECO_LAYOUT_SCRIPTS = $(TOP_LAYOUT_SCRIPTS) $(FLOW_ROUTE_LIB) flow/$(TOP)/eco.tcl $(PNR_HOOKS)
+
+# 3 Edit: the new cells and nets go in, the dead gates go, the new cells are placed with every
+# other cell held, and the touched nets are routed again
+$(ECO_DIR)/stamps/edit: FORCE | $(ECO_CONES) $(TOP_DIR)/6_final.odb
+	$(call stamp,$@,$(ECO_START).odb $(ECO_START).spef $(ECO_CONES) $(TOP_FLOW_SDC) $(ECO_LAYOUT_SCRIPTS),$(TOP_CORNER_SETTINGS))
+
+$(ECO_DIR)/5_1_edit.odb: $(ECO_DIR)/stamps/edit
+	$(call eco_pnr,5_1_edit,FLOW_STEP=edit ECO_START=$(ECO_START) ECO_CONES=$(ECO_CONES))
+
+# 4 Repair of setup, hold and limits on extracted wires, at the flow's margins
+$(ECO_DIR)/stamps/repair: FORCE | $(ECO_DIR)/5_1_edit.odb
+	$(call stamp,$@,$(ECO_DIR)/5_1_edit.odb $(ECO_DIR)/5_1_edit.spef $(TOP_FLOW_SDC) $(ECO_LAYOUT_SCRIPTS),$(TOP_CORNER_SETTINGS))
+
+$(ECO_DIR)/5_2_repair.odb: $(ECO_DIR)/stamps/repair
+	$(call eco_pnr,5_2_repair,FLOW_STEP=repair ECO_FROM=$(ECO_DIR)/5_1_edit)
+
+# 5 Fill, the router's checks and extraction
+$(ECO_DIR)/stamps/final: FORCE | $(ECO_DIR)/5_2_repair.odb
+	$(call stamp,$@,$(ECO_DIR)/5_2_repair.odb $(ECO_DIR)/5_2_repair.spef $(TOP_FLOW_SDC) $(ECO_LAYOUT_SCRIPTS),$(TOP_CORNER_SETTINGS))
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/final
+	$(call eco_pnr,6_final,FLOW_STEP=final ECO_FROM=$(ECO_DIR)/5_2_repair)
+
+# 6 GDS, as the frozen top's
+$(ECO_DIR)/stamps/gds: FORCE | $(ECO_DIR)/6_final.odb
+	$(call stamp,$@,$(ECO_DIR)/6_final.def $(PORT_DIR)/$(PORT).gds $(GDS_SCRIPT) $(KIT_LAYERS) $(KIT_CELL_GDS),$(TOP_GDS_LEFS))
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/stamps/gds | $(PORT_DIR)/$(PORT).gds
+	$(PYTHON_KLAYOUT) $(GDS_SCRIPT) --def $(ECO_DIR)/6_final.def --layers $(KIT_LAYERS) \
+	  --lef $(TOP_GDS_LEFS) --gds $(KIT_CELL_GDS) $(PORT_DIR)/$(PORT).gds \
+	  --allow-empty 'fakeram.*|fakeregfile.*|core_pll' --out $@ > $(ECO_DIR)/logs/6_final_gds.log 2>&1 \
+	  || { cat $(ECO_DIR)/logs/6_final_gds.log; exit 1; }
+
+.PHONY: eco-edit eco-route eco-gds
+eco-edit: $(ECO_DIR)/5_1_edit.odb
+eco-route: $(ECO_DIR)/6_final.odb
+eco-gds: $(ECO_DIR)/6_final.gds
