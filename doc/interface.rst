@@ -232,10 +232,78 @@ Register write (type 4): bits ``[115:108]`` give the register address and
      - 15, 2
 
 The PLL runs at ``156.25 MHz * feedback / reference``. The reset value gives
-1.171875 GHz. Any write to ``PLL_CFG`` is a PLL settings load, which resets
-the core (see `Resets`_) and relocks the PLL with the new dividers. Values
-other than the reset value are for test only, since timing is closed at
-853 ps alone.
+1.171875 GHz. Values other than the reset value are for test only, since
+timing is closed at 853 ps alone. Both dividers must be nonzero. With a zero
+divider (feedback 0 or reference 0) the PLL never locks, the core stays in
+reset and ``desc_ready`` stays 0. The block then recovers only through
+``fabric_rst_n``, which sets ``PLL_CFG`` back to 15, 2, followed by
+``ref_rst_n``, which makes the PLL fetch it.
+
+The PLL runs with the dividers that it fetched from ``PLL_CFG`` at its last
+start. Every write to ``PLL_CFG`` writes the register, and its bits
+``[11:0]`` are compared with those dividers.
+
+* A write that differs from the dividers is a PLL settings load. It resets
+  the core (see `Resets`_) and relocks the PLL with the new dividers, as
+  every ``PLL_CFG`` write did in release 1.0. A ``RESET`` report follows,
+  and the host writes each queue's setup and template again (host rule 2).
+* A write equal to the dividers loads nothing. There is no core reset and
+  no report, ``desc_ready`` does not fall for it, and sends on every port
+  go on.
+
+A register write never waits on a port FIFO. It waits only behind an
+earlier beat that does, which the host sees as ``desc_ready`` at 0. A
+``PLL_CFG`` write taken at fabric edge A with nothing ahead of it is decided
+at A+1. A loading write then closes the fabric side. Beats taken at A+1 and
+A+2 are lost, as in release 1.0, and ``desc_ready`` is 0 after A+2 until the
+``RESET`` report has been taken.
+
+The host tells the two outcomes apart by ``desc_ready``. After a
+``PLL_CFG`` write it offers no beat at the next two fabric edges at which
+``desc_ready`` is 1. If ``desc_ready`` is 0 after the second of them, the
+write loads and a ``RESET`` report follows. If it is 1, the write was
+ignored. These two edges are A+1 and A+2, unless the write waits behind a
+beat for a full port FIFO, which shows as ``desc_ready`` at 0 at A+1.
+
+There are no register reads. The PLL's frequency can be seen as the period
+of ``macN_clk``, which is 6.4 ns x reference / feedback. What each reset does
+to the register and to the dividers is given in `Resets`_. In the table
+below D is the dividers that the PLL runs with, X and Y are other values,
+and T is a test value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome at the ports
+   * - D, written while sends run on all four ports
+     - Ignored. No report, ``desc_ready`` does not fall for the write, and
+       every send completes.
+   * - X
+     - Loads. One ``RESET`` report, and the PLL runs X.
+   * - X, then X again at A+1 or A+2
+     - The first loads and the second is lost. One ``RESET`` report, and
+       the PLL runs X.
+   * - X, then X again after the ``RESET`` report
+     - The first loads and the second is ignored.
+   * - X at A, then Y at A+1
+     - X loads and Y is lost. The PLL runs X.
+   * - D at A, then Y at A+1
+     - D is ignored, and Y is decided at A+2 and loads.
+   * - ``fabric_rst_n`` alone while the PLL runs T, then 15, 2
+     - The reset sets the register to 15, 2 and leaves the PLL at T. The
+       write differs from T, so it loads and the PLL runs 15, 2.
+   * - ``fabric_rst_n`` alone while the PLL runs T, then T
+     - Ignored. The register holds T again, so a later ``ref_rst_n`` keeps
+       the PLL at T.
+   * - ``fabric_rst_n`` alone while the PLL runs T, then ``ref_rst_n`` with
+       no write between
+     - The PLL fetches 15, 2 and runs it.
+   * - ``ref_rst_n`` alone, then D
+     - The reset makes the PLL fetch the register, which holds D. The write
+       is ignored.
+   * - power-up, then 15, 2
+     - Ignored, since the PLL already runs 15, 2.
 
 Host rules
 ----------
@@ -448,7 +516,7 @@ Resets
 All reset inputs are active low and asynchronous. The core logic is reset
 by one core reset, which has these causes: ``core_rst_n`` low,
 ``fabric_rst_n`` low, ``ref_rst_n`` low, PLL lock low, and a PLL settings
-load.
+load (a ``PLL_CFG`` write that differs from the dividers the PLL runs with).
 
 .. list-table::
    :header-rows: 1
@@ -464,8 +532,11 @@ load.
 
 A core reset runs as follows.
 
-1. The cause is seen in the fabric domain within 5 fabric cycles (20 for
-   ``ref_rst_n``). At the next fabric edge ``desc_ready``, ``rdreq_valid``
+1. The cause is registered in the fabric domain at the first fabric edge
+   after a reset input falls (``ref_rst_n`` as the others) and at most
+   three edges after lock falls. A settings load is decided at the edge
+   after its write is taken (A+1 in `Packets on desc_data`_). At the next
+   fabric edge ``desc_ready``, ``rdreq_valid``
    and ``rpt_valid`` fall, even in the middle of an offered transfer, and
    the fabric halves of every crossing FIFO stop, with their pointers
    held. With ``fabric_rst_n`` this happens at once. A cause that arises
@@ -491,6 +562,37 @@ the PLL controller, whose outputs change only at ``ref_clk`` edges. The PLL
 relocks, taking up to 32 reference cycles. Loss of lock stops the core
 clock at once and starts a core reset. ``fabric_rst_n`` also clears the
 fabric logic and the outstanding count, since the host is reset with it.
+
+``PLL_CFG`` is a fabric register, and the dividers that the PLL runs with
+are held in the reference domain. Each reset acts on them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ``PLL_CFG``
+     - dividers the PLL runs with
+   * - ``fabric_rst_n`` alone
+     - 15, 2
+     - unchanged
+   * - ``ref_rst_n``
+     - unchanged
+     - fetched from ``PLL_CFG``, then the PLL relocks
+   * - ``core_rst_n``
+     - unchanged
+     - unchanged
+   * - loss of lock
+     - unchanged
+     - unchanged, and the PLL relocks with them
+   * - power-up, all three resets asserted
+     - 15, 2
+     - 15, 2
+
+All three resets must be asserted together at power-up. A fabric reset alone
+can leave ``PLL_CFG`` different from the dividers, and a later ``ref_rst_n``
+would then move the PLL to the register's value. A driver therefore writes
+``PLL_CFG`` after every fabric reset, with the dividers it wants the PLL to
+run with. That write loads only where the PLL runs with other dividers.
 
 Resets of the partition
 -----------------------

@@ -130,9 +130,10 @@ it gates, so the core does not run on a clock that is out of lock. In shift
      - PLL bypassed, clock gates open through their test enable, all
        resets held inactive
 
-The three functional clocks are mutually asynchronous. Each crossing sits
-behind one of the common synchronizer or FIFO wrappers and is one of the
-kinds below.
+The three functional clocks are mutually asynchronous. Every crossing is one
+of the kinds below. Each sits behind one of the common synchronizer or FIFO
+wrappers, except the dividers that ``u_cfg`` compares with a ``PLL_CFG`` write
+(see `Lock and PLL control`_).
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +165,11 @@ kinds below.
    * - PLL settings to ``u_pllctl``
      - fabric, reference
      - request and acknowledge handshake
+     - 1,000 ps
+   * - dividers into the ``PLL_CFG`` compare in ``u_cfg``
+     - reference, fabric
+     - quasi-static data without a synchronizer, read only while the
+       fabric side is open
      - 1,000 ps
    * - reset causes and lock
      - asynchronous, fabric
@@ -229,8 +235,9 @@ Top
      - job
    * - ``u_cfg``
      - fabric
-     - splits the input stream by packet type, writes the top register and
-       steers each other packet, beats in order, to its port's FIFO
+     - splits the input stream by packet type, writes the top register,
+       decides whether a ``PLL_CFG`` write loads, and steers each other
+       packet, beats in order, to its port's FIFO
    * - ``u_desc_fifo[0:3]``
      - fabric to core
      - one FIFO of 128-bit packets per port, so a stalled port holds only
@@ -498,10 +505,11 @@ Core reset sequence
 One controller in ``u_clkrst``, clocked by the fabric clock, owns the core
 reset. Its causes are ``core_rst_n``, ``fabric_rst_n``, ``ref_rst_n``, lock
 low, a PLL settings load, and a PLL restart that ``u_pllctl`` has not yet
-acknowledged. A settings load is a register write decoded by ``u_cfg``, so it
-starts in the fabric domain. The reset inputs enter through reset
-synchronizers on the fabric clock and are registered once, and lock and the
-acknowledgement through two-flop synchronizers. A cause is therefore seen
+acknowledged. A settings load is a ``PLL_CFG`` write that ``u_cfg`` finds
+different from the dividers, so it starts in the fabric domain. The reset
+inputs enter through reset synchronizers on the fabric clock and are
+registered once, and lock and the acknowledgement through two-flop
+synchronizers. A cause is therefore seen
 first in the fabric domain, and the fabric halves of the crossings close
 before the core halves are cleared. The fabric halves are cleared only once
 the core has been seen in reset. A fabric half cleared while its core half
@@ -616,6 +624,25 @@ gate at once and starts a core reset through the lock synchronizer. With the
 core clock stopped, the core control registers are cleared by the
 asynchronous assertion alone.
 
+The dividers are registers of ``u_pllctl`` on ``ref_clk``. They take no
+fabric reset and change only while ``u_pllctl`` is held, when they return to
+15, 2, and at the end of a fetch. Every ``PLL_CFG`` write sets the fabric
+register, and ``u_cfg`` raises ``pll_load`` only when the written bits
+``[11:0]`` differ from ``{reference_divider, feedback_divider}``. The compare
+is made against the dividers rather than the register, because a fabric reset
+alone sets the register to 15, 2 and leaves the PLL as it was, and a write of
+15, 2 must then still load. An ignored write still sets the register, since
+the next ``ref_rst_n`` fetches it.
+
+The dividers reach the compare without a synchronizer. ``u_cfg`` takes a beat
+only while the fabric side is open, and the fabric side opens only after the
+fetch, the enable and lock, so the dividers stand still whenever they are
+read, except in the first case under `Known limitations`_. The path is
+bounded at 1,000 ps by the reference-to-fabric maximum delay. Release 1.1
+adds the compare as an ECO on the routed top of release 1.0. The RTL change
+is a patch applied to a copy of the sources, and an ECO script places and
+routes the changed logic in 1.0's routed database.
+
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
@@ -648,6 +675,23 @@ clears. A longer input only lengthens the reset.
      - 51.2 ns
 
 Each minimum leaves at least half again the time needed.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Three hazards of release 1.0 remain open, and release 1.1 does not change
+them.
+
+* A fabric reset at its minimum length right after a loading write clears
+  the controller's restart bookkeeping, so the core can leave reset while
+  ``u_pllctl`` is still turning the PLL off, and a second core reset and
+  ``RESET`` report follow the relock.
+* A fabric reset during the settings fetch lets the handshake's answer side
+  capture the register again while ``u_pllctl`` samples it, so the PLL can
+  start with a mix of old and reset divider bits.
+* A zero divider never locks, so the core stays in reset with
+  ``desc_ready`` at 0 until ``fabric_rst_n`` and then ``ref_rst_n`` bring
+  the PLL back to 15, 2.
 
 Floorplan
 ---------
