@@ -116,3 +116,14 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/stamps/gds | $(PORT_DIR)/$(PORT).gds
 eco-edit: $(ECO_DIR)/5_1_edit.odb
 eco-route: $(ECO_DIR)/6_final.odb
 eco-gds: $(ECO_DIR)/6_final.gds
+
+# Sign-off of the ECO's top, in full, on the partition's views and GDS. Its reports go to
+# $(BUILD)/signoff/$(TOP)-$(ECO).
+.PHONY: signoff-eco
+signoff-eco: $(ECO_DIR)/6_final.gds $(ECO_DESIGN) $(PORT_VIEWS) $(PORT_DIR)/$(PORT).gds
+	signoff run signoff/$(TOP)-$(ECO).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_DIR)/logs/signoff.log
+
+# The ECO's bench runs on the patched RTL, for CI
+.PHONY: ci-eco-function
+ci-eco-function: $(ECO_DESIGN)
+	signoff run signoff/$(TOP)-$(ECO).toml -D build=$(BUILD) --only design,bench -j 4 --out $(BUILD)/signoff/ci-eco-function
