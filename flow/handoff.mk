@@ -4,6 +4,10 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_PORT := $(HANDOFF_DIR)/$(PORT)
 HANDOFF_TOP := $(HANDOFF_DIR)/$(TOP)
+# The top that ships is ECO 1's: its views come from the ECO's final database, and its
+# sign-off reports from the ECO's configuration.
+HANDOFF_TOP_DIR := $(ECO_DIR)
+HANDOFF_TOP_RUN := $(TOP)-$(ECO)
 # Sign-off reports of the same layouts, from make signoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_CORNERS := ss tt ff
@@ -52,8 +56,8 @@ endef
 define handoff_netlists
 	@mkdir -p $(2)
 	$(call $(3),flow/handoff.tcl,handoff_netlists,HANDOFF_DIR=$(2) HANDOFF_VIEW=netlists)
-	@cmp -s $(2)/$(notdir $(1)).v $(1)/6_final.v \
-	  || { echo "$(2)/$(notdir $(1)).v differs from $(1)/6_final.v"; exit 1; }
+	@cmp -s $(2)/$(notdir $(2)).v $(1)/6_final.v \
+	  || { echo "$(2)/$(notdir $(2)).v differs from $(1)/6_final.v"; exit 1; }
 endef
 
 # Views against sign-off
@@ -70,9 +74,9 @@ handoff_views = $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib)
 handoff_signoff_files = $(HANDOFF_SIGNOFF)/$(1)/report.json $(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),\
   $(addprefix $(HANDOFF_SIGNOFF)/$(1)/timing/func/$(corner)/,sta.tsv setup.rpt hold.rpt))
 
-# $(call handoff_liberty_check,LEVEL,DIR,HANDOFF,ARCS)
+# $(call handoff_liberty_check,LEVEL,DIR,HANDOFF,ARCS[,RUN]): RUN names the sign-off run, by default the level
 define handoff_liberty_check
-	$(PYTHON) scripts/liberty_check.py --level $(1) --layout $(2)/6_final.def --signoff $(HANDOFF_SIGNOFF)/$(1) \
+	$(PYTHON) scripts/liberty_check.py --level $(1) --layout $(2)/6_final.def --signoff $(HANDOFF_SIGNOFF)/$(or $(5),$(1)) \
 	  --liberty $(join $(addsuffix =,$(HANDOFF_CORNERS)),$(call handoff_views,$(3),$(1))) --arc $(4) \
 	  --typical-only $(HANDOFF_TYPICAL_ONLY) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
@@ -143,17 +147,17 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,$(TOP).gds $(TOP).lef \
   $(notdir $(HANDOFF_TOP_SDC)) $(call handoff_written_sdc,$(TOP),$(HANDOFF_TOP_MODES)) $(notdir $(HANDOFF_PLL_VIEWS)) \
   liberty_check.rpt)
 
-$(HANDOFF_TOP)/$(TOP).gds: $(TOP_DIR)/6_final.gds
+$(HANDOFF_TOP)/$(TOP).gds: $(HANDOFF_TOP_DIR)/6_final.gds
 	$(handoff_copy)
 
-$(HANDOFF_TOP)/$(TOP).lef: $(TOP_DIR)/$(TOP).lef
+$(HANDOFF_TOP)/$(TOP).lef: $(HANDOFF_TOP_DIR)/$(TOP).lef
 	$(handoff_copy)
 
-$(HANDOFF_TOP)/$(TOP)_%.lib: $(TOP_DIR)/$(TOP)_%.lib
+$(HANDOFF_TOP)/$(TOP)_%.lib: $(HANDOFF_TOP_DIR)/$(TOP)_%.lib
 	$(handoff_copy)
 
-$(HANDOFF_TOP)/$(TOP).spef: $(TOP_DIR)/6_final.odb $(KIT_RC_RULES)
-	$(call handoff_spef,$(TOP_DIR)/6_final.spef)
+$(HANDOFF_TOP)/$(TOP).spef: $(HANDOFF_TOP_DIR)/6_final.odb $(KIT_RC_RULES)
+	$(call handoff_spef,$(HANDOFF_TOP_DIR)/6_final.spef)
 
 $(addprefix $(HANDOFF_TOP)/,$(notdir $(HANDOFF_TOP_SDC))): $(HANDOFF_TOP)/%: constraints/%
 	$(handoff_copy)
@@ -161,25 +165,25 @@ $(addprefix $(HANDOFF_TOP)/,$(notdir $(HANDOFF_TOP_SDC))): $(HANDOFF_TOP)/%: con
 $(addprefix $(HANDOFF_TOP)/,$(notdir $(HANDOFF_PLL_VIEWS))): $(HANDOFF_TOP)/%: views/%
 	$(handoff_copy)
 
-$(TOP_DIR)/stamps/handoff_sdc: FORCE | $(TOP_DIR)/6_final.odb
-	$(call stamp,$@,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(HANDOFF_TOP_SDC) $(TOP_LAYOUT_SCRIPTS) flow/handoff.tcl,\
+$(HANDOFF_TOP_DIR)/stamps/handoff_sdc: FORCE | $(HANDOFF_TOP_DIR)/6_final.odb
+	$(call stamp,$@,$(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP_DIR)/6_final.spef $(HANDOFF_TOP_SDC) $(TOP_LAYOUT_SCRIPTS) flow/handoff.tcl,\
 	  $(TOP_CORNER_SETTINGS))
 
-$(HANDOFF_TOP)/$(TOP)_%.sdc: $(TOP_DIR)/stamps/handoff_sdc
-	$(call handoff_sdc,$(HANDOFF_TOP_MODES),$(HANDOFF_TOP),top_pnr)
+$(HANDOFF_TOP)/$(TOP)_%.sdc: $(HANDOFF_TOP_DIR)/stamps/handoff_sdc
+	$(call handoff_sdc,$(HANDOFF_TOP_MODES),$(HANDOFF_TOP),eco_pnr)
 
-$(TOP_DIR)/stamps/handoff_netlists: FORCE | $(TOP_DIR)/6_final.odb
-	$(call stamp,$@,$(TOP_DIR)/6_final.odb $(FLOW_LIB) $(TOP_SETUP) $(TOP_MACRO_LEFS) flow/handoff.tcl,$(PNR_SETTINGS))
+$(HANDOFF_TOP_DIR)/stamps/handoff_netlists: FORCE | $(HANDOFF_TOP_DIR)/6_final.odb
+	$(call stamp,$@,$(HANDOFF_TOP_DIR)/6_final.odb $(FLOW_LIB) $(TOP_SETUP) $(TOP_MACRO_LEFS) flow/handoff.tcl,$(PNR_SETTINGS))
 
-$(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP).phys.v &: $(TOP_DIR)/stamps/handoff_netlists
-	$(call handoff_netlists,$(TOP_DIR),$(HANDOFF_TOP),top_pnr)
+$(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP).phys.v &: $(HANDOFF_TOP_DIR)/stamps/handoff_netlists
+	$(call handoff_netlists,$(HANDOFF_TOP_DIR),$(HANDOFF_TOP),eco_pnr)
 
-$(TOP_DIR)/stamps/handoff_liberty_check: FORCE | $(TOP_DIR)/6_final.odb $(call handoff_views,$(HANDOFF_TOP),$(TOP))
-	$(call stamp,$@,scripts/liberty_check.py $(TOP_DIR)/6_final.def $(call handoff_views,$(HANDOFF_TOP),$(TOP)) \
-	  $(call handoff_signoff_files,$(TOP)),$(HANDOFF_TOP_ARCS) $(subst ',,$(HANDOFF_TYPICAL_ONLY)))
+$(HANDOFF_TOP_DIR)/stamps/handoff_liberty_check: FORCE | $(HANDOFF_TOP_DIR)/6_final.odb $(call handoff_views,$(HANDOFF_TOP),$(TOP))
+	$(call stamp,$@,scripts/liberty_check.py $(HANDOFF_TOP_DIR)/6_final.def $(call handoff_views,$(HANDOFF_TOP),$(TOP)) \
+	  $(call handoff_signoff_files,$(HANDOFF_TOP_RUN)),$(HANDOFF_TOP_ARCS) $(subst ',,$(HANDOFF_TYPICAL_ONLY)))
 
-$(HANDOFF_TOP)/liberty_check.rpt: $(TOP_DIR)/stamps/handoff_liberty_check
-	$(call handoff_liberty_check,$(TOP),$(TOP_DIR),$(HANDOFF_TOP),$(HANDOFF_TOP_ARCS))
+$(HANDOFF_TOP)/liberty_check.rpt: $(HANDOFF_TOP_DIR)/stamps/handoff_liberty_check
+	$(call handoff_liberty_check,$(TOP),$(HANDOFF_TOP_DIR),$(HANDOFF_TOP),$(HANDOFF_TOP_ARCS),$(HANDOFF_TOP_RUN))
 
 $(HANDOFF_TOP)/MANIFEST.txt: $(HANDOFF_TOP_FILES)
 	@test -n "$(HANDOFF_TOP_MODES)" || { echo "signoff/$(TOP).toml gives no modes"; exit 1; }

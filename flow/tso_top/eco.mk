@@ -71,12 +71,13 @@ eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_DIR)/1_synth.v
 eco-cones: $(ECO_CONES)
 
-# $(call eco_pnr,STAGE,VARIABLES) runs one step of the ECO's layout script, logging into $(ECO_DIR)/logs.
+# $(call eco_pnr,SCRIPT,STAGE,VARIABLES) runs one layout script on the ECO's results, logging into
+# $(ECO_DIR)/logs.
 define eco_pnr
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	FLOW_BLOCK=$(TOP) FLOW_RESULTS=$(ECO_DIR) FLOW_SDC='$(TOP_FLOW_SDC)' FLOW_STAGE=$(1) $(TOP_KIT) ECO_NAME=$(ECO) $(2) \
-	  $(PNR_RUN) flow/$(TOP)/eco.tcl > $(ECO_DIR)/logs/$(1).log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/$(1).log; exit 1; }
+	FLOW_BLOCK=$(TOP) FLOW_RESULTS=$(ECO_DIR) FLOW_SDC='$(TOP_FLOW_SDC)' FLOW_STAGE=$(2) $(TOP_KIT) ECO_NAME=$(ECO) $(3) \
+	  $(PNR_RUN) $(1) > $(ECO_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/$(2).log; exit 1; }
 endef
 ECO_LAYOUT_SCRIPTS = $(TOP_LAYOUT_SCRIPTS) $(FLOW_ROUTE_LIB) flow/$(TOP)/eco.tcl $(PNR_HOOKS)
 
@@ -86,21 +87,21 @@ $(ECO_DIR)/stamps/edit: FORCE | $(ECO_CONES) $(TOP_DIR)/6_final.odb
 	$(call stamp,$@,$(ECO_START).odb $(ECO_START).spef $(ECO_CONES) $(TOP_FLOW_SDC) $(ECO_LAYOUT_SCRIPTS),$(TOP_CORNER_SETTINGS))
 
 $(ECO_DIR)/5_1_edit.odb: $(ECO_DIR)/stamps/edit
-	$(call eco_pnr,5_1_edit,FLOW_STEP=edit ECO_START=$(ECO_START) ECO_CONES=$(ECO_CONES))
+	$(call eco_pnr,flow/$(TOP)/eco.tcl,5_1_edit,FLOW_STEP=edit ECO_START=$(ECO_START) ECO_CONES=$(ECO_CONES))
 
 # 4 Repair of setup, hold and limits on extracted wires, at the flow's margins
 $(ECO_DIR)/stamps/repair: FORCE | $(ECO_DIR)/5_1_edit.odb
 	$(call stamp,$@,$(ECO_DIR)/5_1_edit.odb $(ECO_DIR)/5_1_edit.spef $(TOP_FLOW_SDC) $(ECO_LAYOUT_SCRIPTS),$(TOP_CORNER_SETTINGS))
 
 $(ECO_DIR)/5_2_repair.odb: $(ECO_DIR)/stamps/repair
-	$(call eco_pnr,5_2_repair,FLOW_STEP=repair ECO_FROM=$(ECO_DIR)/5_1_edit)
+	$(call eco_pnr,flow/$(TOP)/eco.tcl,5_2_repair,FLOW_STEP=repair ECO_FROM=$(ECO_DIR)/5_1_edit)
 
 # 5 Fill, the router's checks and extraction
 $(ECO_DIR)/stamps/final: FORCE | $(ECO_DIR)/5_2_repair.odb
 	$(call stamp,$@,$(ECO_DIR)/5_2_repair.odb $(ECO_DIR)/5_2_repair.spef $(TOP_FLOW_SDC) $(ECO_LAYOUT_SCRIPTS),$(TOP_CORNER_SETTINGS))
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/final
-	$(call eco_pnr,6_final,FLOW_STEP=final ECO_FROM=$(ECO_DIR)/5_2_repair)
+	$(call eco_pnr,flow/$(TOP)/eco.tcl,6_final,FLOW_STEP=final ECO_FROM=$(ECO_DIR)/5_2_repair)
 
 # 6 GDS, as the frozen top's
 $(ECO_DIR)/stamps/gds: FORCE | $(ECO_DIR)/6_final.odb
@@ -112,10 +113,23 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/stamps/gds | $(PORT_DIR)/$(PORT).gds
 	  --allow-empty 'fakeram.*|fakeregfile.*|core_pll' --out $@ > $(ECO_DIR)/logs/6_final_gds.log 2>&1 \
 	  || { cat $(ECO_DIR)/logs/6_final_gds.log; exit 1; }
 
-.PHONY: eco-edit eco-route eco-gds
+# Hand-off views of the ECO's top, as the frozen top's
+ECO_VIEWS := $(ECO_DIR)/$(TOP).lef $(foreach corner,ss tt ff,$(ECO_DIR)/$(TOP)_$(corner).lib)
+
+$(ECO_DIR)/stamps/views: FORCE | $(ECO_DIR)/6_final.odb
+	$(call stamp,$@,$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(TOP_SDC) $(TOP_LAYOUT_SCRIPTS) flow/$(TOP)/abstract.tcl,$(TOP_CORNER_SETTINGS))
+
+$(ECO_DIR)/$(TOP).lef: $(ECO_DIR)/stamps/views
+	$(call eco_pnr,flow/$(TOP)/abstract.tcl,views_lef,FLOW_VIEW=lef)
+
+$(ECO_DIR)/$(TOP)_%.lib: $(ECO_DIR)/stamps/views
+	$(call eco_pnr,flow/$(TOP)/abstract.tcl,views_$*,FLOW_VIEW=$* FLOW_SDC=$(TOP_SDC))
+
+.PHONY: eco-edit eco-route eco-gds eco-views
 eco-edit: $(ECO_DIR)/5_1_edit.odb
 eco-route: $(ECO_DIR)/6_final.odb
 eco-gds: $(ECO_DIR)/6_final.gds
+eco-views: $(ECO_VIEWS)
 
 # Sign-off of the ECO's top, in full, on the partition's views and GDS. Its reports go to
 # $(BUILD)/signoff/$(TOP)-$(ECO).
