@@ -141,3 +141,18 @@ signoff-eco: $(ECO_DIR)/6_final.gds $(ECO_DESIGN) $(PORT_VIEWS) $(PORT_DIR)/$(PO
 .PHONY: ci-eco-function
 ci-eco-function: $(ECO_DESIGN)
 	signoff run signoff/$(TOP)-$(ECO).toml -D build=$(BUILD) --only design,bench -j 4 --out $(BUILD)/signoff/ci-eco-function
+
+# Picture of the area that the ECO touched: the new cells (red) between the PLL control's
+# dividers and the configuration decode's pll_load register (blue)
+ECO_PICTURE_AREA := 320 160 540 245
+
+$(ECO_DIR)/stamps/picture: FORCE | $(ECO_DIR)/6_final.odb
+	$(call stamp,$@,$(ECO_DIR)/6_final.def scripts/eco_picture.py,$(TOP_GDS_LEFS) $(ECO_PICTURE_AREA))
+
+runs/$(TOP)-$(ECO).png: $(ECO_DIR)/stamps/picture
+	$(PYTHON_KLAYOUT) scripts/eco_picture.py --def $(ECO_DIR)/6_final.def --lef $(KIT_CELL_LEFS) $(TOP_MACRO_LEFS) \
+	  --area $(ECO_PICTURE_AREA) --lit $(ECO)_ --marked u_cfg.pll_load u_pllctl.feedback_divider u_pllctl.reference_divider \
+	  --out $@
+
+.PHONY: picture-eco
+picture-eco: runs/$(TOP)-$(ECO).png
