@@ -513,7 +513,8 @@ check-frozen-rebuild:
 # A list with one sum changed must fail, naming the file.
 check-frozen-rebuild-bad:
 	@mkdir -p $(CHECKS_DIR)/frozen
-	sed '1s/^./x/' $(FROZEN_SUMS) > $(CHECKS_DIR)/frozen/bad.sha256
+	awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(FROZEN_SUMS) \
+	  > $(CHECKS_DIR)/frozen/bad.sha256
 	@echo "$$(sed -n '1s/^[^ ]*  //p' $(FROZEN_SUMS)): FAILED" > $(CHECKS_DIR)/frozen/expected.txt
 	$(call expect_failure,$(MAKE) --no-print-directory check-frozen-rebuild FROZEN_SUMS=$(CHECKS_DIR)/frozen/bad.sha256 \
 	  CHECKS_DIR=$(CHECKS_DIR)/frozen/bad,$(CHECKS_DIR)/frozen/bad.out,$(CHECKS_DIR)/frozen/expected.txt)
@@ -643,7 +644,7 @@ EXCERPT_CASES := tests/cases/excerpts_bad
 
 .PHONY: excerpts excerpts-bad
 excerpts:
-	$(EXCERPTS) --build $(BUILD) --out $(EXCERPTS_DIR)
+	$(EXCERPTS) --top $(notdir $(CHECK_TOP_SIGNOFF)) --build $(BUILD) --out $(EXCERPTS_DIR)
 
 # The base case must be written. A top report without its slack check and the summary of an
 # unfinished make checks must each stop the excerpts, with nothing written.

@@ -551,6 +551,33 @@ register file and the PLL count a power assigned to them (3 mW for a
 The worst drop of both nets at the top lies at the partitions. The sums are
 the project's IR split check, which adds the two levels' sign-off reports.
 
+The top's sign-off power, 282.6 mW at TT on the bench's workload run, is the
+whole block. It adds three parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+     - source
+   * - four partitions
+     - 199.9 mW
+     - each copy at the 49.98 mW of the partition's own sign-off run
+   * - register files and PLL
+     - 70.8 mW (estimate)
+     - their Liberty views and the powers assigned above
+   * - the top's own cells
+     - 11.9 mW
+     - clock tree 4.1 mW, registers 5.5 mW, logic 2.3 mW
+
+The sign-off command counts a partition at its own run's power only where it
+finds that run's report in the build. Without it, each copy counts what its
+timing view states, which is nothing, and the top reads 82.7 mW. That is the
+figure that a rehearsal of the top on layout t8 of the third closure pass
+gave: that rehearsal ran where the partition's report was out of reach. A run
+of the top's power check alone on the release 1.0 build, with the partition's
+report left out, gave 82.71 mW again (run record ECO 1, section Power).
+
 VDDA
 ~~~~
 
