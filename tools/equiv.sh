@@ -72,6 +72,11 @@ fi
   echo "coarse_cells: true"
   echo "clock: [$(printf "'%s', " $EQUIV_CLOCKS | sed 's/, $//')]"
   echo "constants: {$(printf '%s, ' $EQUIV_CONSTANTS | sed 's/=/: /g; s/, $//')}"
+  # With several clocks the checker cannot judge pulses across them: glitches and
+  # crossings are left to sign-off's crossing check and the bench.
+  if [ "$(echo $EQUIV_CLOCKS | wc -w)" -gt 1 ]; then
+    echo "control_rule: off"
+  fi
   echo "hints: ['in/stages']"
   echo "threads: $THREADS"
   echo "budget_wall_s: 1800"
