@@ -2,7 +2,10 @@ Yttrialite-TSO sign-off checks
 ==============================
 
 Each level, the partition ``tso_port`` and the top ``tso_top``, is signed off
-by the installed sign-off command with its configuration in ``signoff/``. That
+by the installed sign-off command with its configuration in ``signoff/``. From
+release 1.1 the top that ships is ECO 1's, made from release 1.0's routed top
+(``signoff/tso_top-eco1.toml``, with the same limits, a frozen table and its
+own targets), and the checks below read it. That
 command judges one level at a time and takes the partition at the top as a
 black box with its timing view. What it does not measure, across the levels or
 outside its own checks, is covered by the project's checks below. Each is a
@@ -17,6 +20,10 @@ input is never a pass.
    * - target
      - checks
      - limit
+   * - ``check-frozen-rebuild``
+     - the partition's and the frozen top's synthesized and final netlists, DEFs and SPEF
+       files, as rebuilt, against the release 1.0 run's sums in ``runs/release-1.0.sha256``
+     - byte for byte
    * - ``check-scan-shift``
      - a pattern through every scan chain of each level's final netlist
      - exact length and polarity of each chain
@@ -47,6 +54,16 @@ small faulty inputs in ``tests/cases/CHECK_bad/`` and passes only when the
 check fails with the expected lines. The scan shift and four-state checks run
 in the simulator through ``SIM_RUN``, and the two timing checks are Tcl
 scripts for the router, run through ``PNR_RUN`` (see ``tools/``).
+
+Frozen rebuild
+--------------
+
+An ECO starts from the frozen release's routed database, so that database must
+be the one that was released. ``make`` rebuilds it from the unchanged RTL and
+scripts, and ``sha256sum --strict -c`` holds eight files to the sums that the
+release 1.0 run wrote: each level's ``1_synth.v`` and its final ``.def``,
+``.v`` and ``.spef``. The ``-bad`` twin changes one sum and must fail, naming
+``tso_port/1_synth.v``.
 
 Scan shift
 ----------
