@@ -28,6 +28,10 @@ def main():
     bench['files'] = [moved(path) for path in bench['files']]
     bench['inc'] = [moved(path) for path in bench['inc']]
     bench['data'] = [moved(path) for path in bench['data']]
+
+    # The bench runs from the project root, so it is sent to the copy's cases.
+    cases = moved('tests/cases')
+    bench['plusargs'] = [f'{args} +cases={cases}' for args in bench['plusargs']]
     with open(args.out, 'w') as out:
         json.dump(design, out, indent=2)
         out.write('\n')
