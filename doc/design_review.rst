@@ -262,3 +262,134 @@ for none, and the bench run or check that covers it. Bench runs are named by the
      - the sign-off command's record check on the release run
      - passes (``runs/signoff.csv`` written by the release run; the partition's
        ``--release`` run compared it)
+
+Review of ECO 1
+---------------
+
+Release 1.1 changes the top by an ECO: a PLL_CFG write whose dividers equal
+those that the PLL runs with is taken and loads nothing. Before the RTL patch
+was written, the change was read against the requirements, the
+specification and the interface by a reviewer who had no part in it, on the
+plan to compare the written bits with the PLL control's own divider
+registers and to write the PLL_CFG register on every write. The rows below
+are what it found, with the bench runs of the patched bench (ECO 1's
+configuration) that cover them. ``reset_ref_pll`` and ``reset_min_length``
+carry the new cases, since a bench takes at most twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 7 30 16 5
+
+   * - name
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - running-value
+     - The running value written in mid-traffic on all four ports must load
+       nothing. A compare against the fabric's PLL_CFG register would also
+       pass here, so this case alone does not tell the two apart.
+     - none
+     - The write is taken, no ``RESET`` follows and every send completes.
+       The interface states that a register write never waits on a port
+       FIFO.
+     - ``+test=reset_ref_pll`` (once and three times in a row)
+     - passes
+   * - reset-value-after-fabric-reset
+     - The PLL runs 12/2 and a fabric reset alone returns PLL_CFG to 15/2.
+       A compare against the register would then ignore a write of 15/2,
+       and the PLL would go on at 12/2.
+     - high
+     - The write is compared with the dividers that drive the PLL, which no
+       fabric reset touches, so 15/2 loads. A write of 12/2 after the fabric
+       reset is ignored but still written, so a later reference reset
+       fetches 12/2.
+     - ``+test=reset_ref_pll``
+     - passes
+   * - write-during-reload
+     - A second write of the new value while the first still loads. The
+       reviewer expected a second load.
+     - none
+     - A write taken in the two cycles after a loading write is lost with
+       the descriptor buffer, as in release 1.0, and ``desc_ready`` stays
+       0 until the ``RESET`` report is taken, by which time the PLL runs the
+       new value. The same value written then is ignored.
+     - ``+test=reset_ref_pll`` (the two cycles after a load, the first
+       cycle after it and mid-traffic)
+     - passes
+   * - host-cannot-tell
+     - After a PLL_CFG write a driver cannot tell from any report whether
+       it loaded, and a beat that it offers in the next two cycles is lost
+       if it did. Start-up and reload write PLL_CFG every time.
+     - medium
+     - The interface gives the host rule: offer no beat at the two edges
+       after the write at which ``desc_ready`` is 1, then read
+       ``desc_ready`` (0 for a load, 1 for an ignored write). A loading
+       write keeps release 1.0's behaviour, as the change asks.
+     - ``+test=reset_ref_pll`` and ``+test=reset_min_length``, whose bench
+       judges each write by ``desc_ready`` as the rule gives
+     - passes
+   * - first-cycle-after-reset
+     - A write of the running value, and one of another value, in the first
+       fabric cycle after each reset ends.
+     - none
+     - As the rule gives: after a reference reset the PLL runs the value it
+       fetched, so that value is ignored.
+     - ``+test=reset_ref_pll``, ``+test=reset_min_length``
+     - passes
+   * - minimum-length-resets
+     - Resets at their minimum length just after an ignored write and inside
+       a load.
+     - none
+     - No change to the reset sequence.
+     - ``+test=reset_min_length``
+     - passes
+   * - divider-crossing
+     - The dividers, registers on the reference clock, enter the fabric's
+       compare without a synchroniser.
+     - medium
+     - The compare is read only while the fabric side is open, which the
+       core reset sequence allows only after the PLL has fetched its
+       settings, been enabled and locked, and the dividers change only while
+       the PLL is held. The crossing is listed as qualified data in ECO 1's
+       sign-off configuration, with the reference-to-fabric paths timed at
+       1,000 ps as before, and in the specification's crossing table.
+     - sign-off's crossing check on ECO 1's top
+     - passes
+   * - restart-lost-in-fabric-reset
+     - A fabric reset of minimum length just after a loading write clears
+       the restart bookkeeping, so the core may leave reset while the PLL
+       control is still switching the PLL off, and a second ``RESET``
+       follows after relock.
+     - medium
+     - None in ECO 1. The hazard is in release 1.0 and this change does not
+       touch it. It is listed in the specification's known limitations.
+     - not covered: the bench's generator refuses a fabric reset inside a
+       load
+     - open
+   * - fabric-reset-during-fetch
+     - A fabric reset while the PLL control fetches its settings can change
+       the held word as the reference side samples it, so the PLL may take
+       a mix of old and reset bits.
+     - high
+     - None in ECO 1, for the same reason. Listed in the specification's
+       known limitations.
+     - not covered
+     - open
+   * - divider-of-zero
+     - A divider of 0 never locks, so ``desc_ready`` stays 0 and only a
+       fabric reset followed by a reference reset recovers.
+     - low
+     - The interface states that both dividers must be nonzero and gives
+       the recovery. No change to the RTL.
+     - not covered
+     - open
+   * - documents-disagree
+     - The interface gave a reference reset "within 20 fabric cycles" to
+       close the fabric side, the specification one edge.
+     - low
+     - The RTL registers every reset cause at the next fabric edge. The
+       interface now gives the specification's figure.
+     - not covered by a run of its own
+     - documents fixed
