@@ -23,7 +23,7 @@ for port in $EQUIV_REMOVED_PORTS; do
 done
 lib_flags=()
 for lib in $EQUIV_LIBS; do
-  lib_flags+=(--lib "$lib")
+  lib_flags+=(--lib "$(realpath "$lib")")
 done
 rtl=()
 for file in $EQUIV_RTL; do
@@ -66,7 +66,7 @@ fi
   echo "  - ['in/net.v', 'in/ref.v.boxes']"
   echo "verilog_design1_top: '$EQUIV_TOP'"
   echo "verilog_design2_top: '$EQUIV_TOP'"
-  echo "liberty_files: [$(printf "'%s', " $EQUIV_LIBS | sed 's/, $//')]"
+  echo "liberty_files: [$(for lib in $EQUIV_LIBS; do printf "'%s', " "$(realpath "$lib")"; done | sed 's/, $//')]"
   echo "mode: replace"
   echo "golden_x: $golden_x"
   echo "coarse_cells: true"
