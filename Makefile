@@ -303,11 +303,13 @@ ci-function:
 ci: ci-function ci-eco-function ci-port early-port early-top
 
 # Both levels from a clean checkout to GDS, the frozen top's ECO, the sign-off command on the
-# partition and on the top that ships, then the project's checks
+# partition and on the top that ships, the ECO's equivalence with the patched RTL, then the
+# project's checks
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-port
 	$(MAKE) signoff-eco
+	$(MAKE) eco-equiv
 	$(MAKE) checks
 
 # Buffers of each level by kind, by the class of their loads and by the stage that placed
