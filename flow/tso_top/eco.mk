@@ -173,3 +173,16 @@ $(ECO_DIR)/eq/report.json: $(ECO_DIR)/stamps/equiv
 
 .PHONY: eco-equiv
 eco-equiv: $(ECO_DIR)/eq/report.json
+
+# What the ECO moved in the top's timing views: each table of the ECO's views against the
+# frozen top's, at SS, TT and FF
+ECO_LIBERTY_COMPARE := $(ECO_DIR)/reports/liberty_compare.rpt
+
+$(ECO_LIBERTY_COMPARE): $(TOP_VIEWS) $(ECO_VIEWS) scripts/liberty_compare.py
+	$(PYTHON) scripts/liberty_compare.py --before $(foreach corner,ss tt ff,$(corner)=$(TOP_DIR)/$(TOP)_$(corner).lib) \
+	  --after $(foreach corner,ss tt ff,$(corner)=$(ECO_DIR)/$(TOP)_$(corner).lib) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@grep -E '^(ss|tt|ff):' $@
+
+.PHONY: eco-liberty-compare
+eco-liberty-compare: $(ECO_LIBERTY_COMPARE)
