@@ -28,6 +28,49 @@ marked (estimate) rests on the typical-only models of the SRAMs and register
 files, on the partition's timing views rather than its netlist, or on powers
 assigned to macros rather than measured.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule at the host interface and nothing that the
+chip places or connects. A PLL_CFG write whose dividers equal those that
+the PLL runs with is now taken and ignored, with no core reset and no
+``RESET`` reports, so a driver's start-up and reload writes no longer cut
+every send in progress. Yttrialite-TSO interface, section Register write,
+gives the rule, how the host tells a load from an ignored write, and what
+each reset does to PLL_CFG and to the PLL. A driver writes PLL_CFG after
+every fabric reset, since that reset returns the register to 15/2 while the
+PLL keeps its dividers.
+
+The top was changed by an ECO on release 1.0's routed database (run record
+ECO 1): 53 cells of new logic and 14 hold buffers were added, 5 cells were
+resized, and no cell of release 1.0 moved or went. The partition is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.1 against 1.0
+   * - outline, pins, LEF abstract
+     - unchanged (the LEF is the same file but for its generator line)
+   * - constraints
+     - unchanged
+   * - GDS, netlists, SPEF
+     - changed by the ECO's cells and 164 rerouted nets
+   * - timing views
+     - the median table moved by 0.2 ps at SS and 0.1 ps at FF. 25 host
+       outputs (``rpt_data`` and ``rdreq_data`` bits) leave up to 49 ps
+       later at the smallest load (156 ps at the largest, SS), because the
+       ECO's repair padded their paths for hold at FF. The view's minimum
+       period of ``ref_clk`` rose from 687 to 809 ps at SS, against its
+       6.4 ns period; its cause was not traced
+   * - PLL views, partition views
+     - unchanged
+
+Unless a figure names another run, the figures below are those of release
+1.0, which stand for 1.1 where the ECO did not move them: the power, IR
+drop, clock, port and test figures of 1.1 are in the run record Release 1.1.
+
 Outline
 -------
 
@@ -715,6 +758,15 @@ Tags and host latency, derives.
 
 ``txN_error`` is always 0, since a poisoned segment is dropped before its
 first word.
+
+Three cases of the PLL control, found by the review of ECO 1 and present
+since release 1.0, are not handled (Yttrialite-TSO specification, section
+Known limitations). A fabric reset of minimum length just after a loading
+PLL_CFG write can let the core leave reset while the PLL is being switched
+off, so a second ``RESET`` follows. A fabric reset during the PLL's settings
+fetch can give the PLL a mix of the old and the reset dividers. A divider of
+0 never locks, and only a fabric reset followed by a reference reset
+recovers. The driver should avoid all three.
 
 Not checked
 -----------
