@@ -214,6 +214,52 @@ register that the new netlist lacks ("nobody/D: changed point not in the new
 netlist"). The frozen-rebuild check's twin changes one sum and fails as
 expected.
 
+Mutants
+-------
+
+The mutants check of ECO 1's top catches 26 of 30 mutants and 19 of 20 of
+the control ones, the same survivors as release 1.0's. Each survivor was
+applied by hand to a copy of the patched RTL and run through the whole bench
+(``--only design,bench``, every run passes on each), and its outputs were
+logged at every edge and compared with the unchanged design's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - mutation
+     - why no check at the ports fails
+   * - 10
+     - the status arbiter's round-robin pointer keeps its value through
+       reset
+     - equivalent under the interface's host rule 3: the first request
+       after a core reset is always alone (tags are allocated one a cycle
+       and a completion follows its request), so the reset value is never
+       used; outputs identical in all 12 runs
+   * - 13
+     - a partition's intake marks a template done on the wrong beats
+     - equivalent: ``template_valid`` is read only by the send check, and no
+       send is checked while a template's beats pass; outputs identical
+   * - 21
+     - ``u_cfg.template_left[3]`` stuck at 0 in the decrement
+     - equivalent: the count steps 8, 15, 6 and so on instead of 8, 7, 6,
+       and only "count is not 0" is read; outputs identical
+   * - 28
+     - the reference clock root inverted
+     - the same as the unchanged design with ``ref_clk`` started half a
+       period later, which the interface allows, since the reference clock
+       is asynchronous to the others; outputs identical to that run in all
+       12 runs
+   * - 101 (control)
+     - ``outstanding_zero`` reset to 0
+     - the core leaves reset one fabric cycle later, the same as the
+       unchanged design with ``fabric_rst_n`` held 1 ns longer; the
+       interface gives a minimum reset length and no bound on the release,
+       so no check can fail it without a new rule in the specification
+
+No proof was run for any of them, and shift mode was not simulated for
+survivor 28.
+
 What failed or went unchecked
 -----------------------------
 
