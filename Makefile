@@ -67,10 +67,10 @@ PORT_SETUP := flow/$(PORT)/setup.tcl
 
 # Stamps
 # $(call stamp,FILE,INPUTS,SETTINGS) writes the inputs' sums and the settings to FILE and
-# touches it only when these differ from what it holds.
+# touches it only when these differ from what it holds. An input that is missing stops it.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); printf '%s\n' '$(3)' '$(TOOL_VERSIONS)'; } > $(1).new || { rm -f $(1).new; exit 1; }
+	@{ sha256sum $(2) && printf '%s\n' '$(3)' '$(TOOL_VERSIONS)'; } > $(1).new || { rm -f $(1).new; exit 1; }
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 

@@ -104,7 +104,7 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/final
 	$(call eco_pnr,flow/$(TOP)/eco.tcl,6_final,FLOW_STEP=final ECO_FROM=$(ECO_DIR)/5_2_repair)
 
 # 6 GDS, as the frozen top's
-$(ECO_DIR)/stamps/gds: FORCE | $(ECO_DIR)/6_final.odb
+$(ECO_DIR)/stamps/gds: FORCE | $(ECO_DIR)/6_final.odb $(PORT_DIR)/$(PORT).gds
 	$(call stamp,$@,$(ECO_DIR)/6_final.def $(PORT_DIR)/$(PORT).gds $(GDS_SCRIPT) $(KIT_LAYERS) $(KIT_CELL_GDS),$(TOP_GDS_LEFS))
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/stamps/gds | $(PORT_DIR)/$(PORT).gds

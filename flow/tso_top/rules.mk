@@ -125,7 +125,7 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/final
 # files and the PLL have no layout here and stay empty, as black boxes.
 TOP_GDS_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(TOP_MACRO_LEFS)
 
-$(TOP_DIR)/stamps/gds: FORCE | $(TOP_DIR)/6_final.odb
+$(TOP_DIR)/stamps/gds: FORCE | $(TOP_DIR)/6_final.odb $(PORT_DIR)/$(PORT).gds
 	$(call stamp,$@,$(TOP_DIR)/6_final.def $(PORT_DIR)/$(PORT).gds $(GDS_SCRIPT) $(KIT_LAYERS) $(KIT_CELL_GDS),$(TOP_GDS_LEFS))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/gds | $(PORT_DIR)/$(PORT).gds
