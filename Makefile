@@ -640,7 +640,7 @@ checks:
 # Short excerpts of a run's sign-off and check reports, one text file per topic in
 # EXCERPTS_DIR, for the run records. Nothing is written unless every file and section that
 # the topics need reads in full.
-EXCERPTS_DIR ?= runs/release
+EXCERPTS_DIR ?= runs/release-1.1
 EXCERPTS = $(PYTHON) scripts/report_excerpts.py --partition $(PORT) --top $(CHECK_TOP) --blocks $(CHECK_BLOCKS)
 EXCERPT_CASES := tests/cases/excerpts_bad
 

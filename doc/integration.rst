@@ -52,7 +52,7 @@ unchanged.
    * - view
      - release 1.1 against 1.0
    * - outline, pins, LEF abstract
-     - unchanged (the LEF is the same file but for its generator line)
+     - unchanged (the LEF is the same file, byte for byte)
    * - constraints
      - unchanged
    * - GDS, netlists, SPEF

@@ -273,8 +273,9 @@ the partitions' SRAMs are timed flat with the 5% derate of other cells.
 State
 -----
 
-On the layouts that commit e2e91bd builds, in the release run (``make checks``
-inside ``make signoff``, run record Release 1.0):
+On the layouts that commit 416c1a0 builds, in the release 1.1 run (``make
+checks`` inside ``make signoff``, run record Release 1.1), the top being ECO
+1's:
 
 .. list-table::
    :header-rows: 1
@@ -282,12 +283,15 @@ inside ``make signoff``, run record Release 1.0):
    * - check
      - partition
      - top
+   * - frozen rebuild
+     - pass, the four files equal release 1.0's
+     - pass, the four files of release 1.0's top equal release 1.0's
    * - scan shift
      - pass, 4 chains of 2,045 or 2,046 flops, inputs toggled
      - pass, 20 chains (4 of the top's, 1,830 or 1,831 flops), inputs toggled
    * - four-state
      - pass
-     - pass
+     - pass, on the patched RTL
    * - SLVT share
      - pass, 2.9%
      - pass, 7.7%
@@ -306,4 +310,5 @@ inside ``make signoff``, run record Release 1.0):
      - not judged alone
      - pass: func setup +16.2 ps (SS), hold +8.3 ps (FF); shift hold +8.3 ps (FF)
 
-Every ``-bad`` twin fails its check as expected.
+Every ``-bad`` twin fails its check as expected. The release 1.0 run gave
+the same figures on release 1.0's top (run record Release 1.0).

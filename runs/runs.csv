@@ -28,3 +28,6 @@ tso_top-third-t8,8888dc6,tso_top,slack,13.1,0,7.1,0,,,"full run (slack, electric
 tso_top-third-t12,939a225,tso_top,slack,25.3,0,7.7,0,,,"port_clocks passes at SS and FF; flat timing passes (+16.2/+8.3/+8.3 ps); 33,367 cells"
 tso_port-release-1.0,e2e91bd,tso_port,signoff,11.3,0,9.2,0,0,5524.7,"SIGNOFF PASS (recorded); signoff run --release passes; 32,791 cells"
 tso_top-release-1.0,e2e91bd,tso_top,signoff,25.3,0,7.7,0,0,5094.9,"SIGNOFF PASS (recorded); make checks 17 of 17; signoff run --release passes; 33,367 cells"
+tso_top-eco1-dev,416c1a0,tso_top-eco1,slack,25.0,0,7.7,0,0,5102.7,"development build: ECO 1 edit 30 s, repair 1 min (14 hold buffers), final 2 min; frozen, equiv, crossings, slack, electrical and the rest of the logic and timing groups pass; the same DEF, netlist and SPEF as the release run"
+tso_port-release-1.1,416c1a0,tso_port,signoff,11.3,0,9.2,0,0,5524.7,"SIGNOFF PASS (recorded); signoff run --release passes; the same layout as release 1.0"
+tso_top-eco1-release-1.1,416c1a0,tso_top-eco1,signoff,25.0,0,7.7,0,0,5102.7,"SIGNOFF PASS (recorded); make checks 19 of 19; ECO 1: 67 cells added, 0 removed, 5 resized, 0 moved, 164 nets rerouted; 33,434 cells"

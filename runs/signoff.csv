@@ -29,3 +29,18 @@ tso_top,setup_slack_ns,0.025309
 tso_top,synth_cells,22052
 tso_top,timed_endpoints,26576
 tso_top,wire_length_um,629249
+tso_top-eco1,bench_send64k_cycles,4381
+tso_top-eco1,bench_send64k_idle_cycles,100
+tso_top-eco1,cell_area_um2,5102.72
+tso_top-eco1,core_area_um2,335545
+tso_top-eco1,die_area_um2,340939
+tso_top-eco1,excepted_endpoints,1470
+tso_top-eco1,exceptions,30
+tso_top-eco1,hold_slack_ns,0.007698
+tso_top-eco1,max_delays_ns,11.853
+tso_top-eco1,period_ns,1
+tso_top-eco1,power_mw,282.617
+tso_top-eco1,setup_slack_ns,0.025038
+tso_top-eco1,synth_cells,21852
+tso_top-eco1,timed_endpoints,26576
+tso_top-eco1,wire_length_um,632933

@@ -24,6 +24,67 @@ limitations and hand-off views for the chip).
 The runs are recorded in `runs/` (`runs/runs.csv` and one record per run
 that decided something).
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with one change made as an ECO on its routed top:
+a PLL_CFG write whose dividers equal those that the PLL runs with is taken
+and ignored, with no core reset, so a driver's start-up and reload writes no
+longer end every send in progress (`doc/interface.rst`, Register write). The
+write is compared with the PLL control's own divider registers, which no
+fabric reset touches. The frozen RTL and scripts are unchanged and `make`
+still rebuilds release 1.0's databases byte for byte; the RTL and bench
+changes are patches in `eco/`, and the ECO is a script on 1.0's routed top
+(`flow/tso_top/eco.mk`, `flow/tso_top/eco.tcl`) with its own sign-off
+configuration, `signoff/tso_top-eco1.toml`. The partition does not change.
+The run record is `runs/eco-1.rst`; the release run is recorded in
+`runs/release-1.1.rst`.
+
+![ECO 1's cells (red) between the dividers and pll_load (blue)](runs/tso_top-eco1.png)
+
+`make signoff` ran on commit 416c1a0 from a fresh clone and an empty build
+folder with 4 threads, in 151 minutes (`runs/release-1.1.rst`). It rebuilt
+the partition and release 1.0's top, whose netlists, DEFs and SPEF files are
+byte for byte those of the release 1.0 run (the frozen-rebuild check), ran
+the ECO, and signed off the partition and the ECO's top: both give SIGNOFF
+PASS, all 19 project checks pass on the ECO's top, and `signoff/pending` is
+empty. The ECO's final netlist is proved equal to the patched RTL by the
+synthesis tool's reference and the equivalence checker as well as by
+sign-off's own equivalence and RTL checks. `signoff run --release` passes on
+the partition (28 checks); RELEASE_TOP_README. Figures of release 1.1 below
+come from that run (`runs/signoff.csv`, excerpts in `runs/release-1.1/`).
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| top setup at SS, hold at FF | +25.3 ps, +7.7 ps | +25.0 ps, +7.7 ps |
+| flat timing: func setup (SS), hold (FF); shift hold (FF) | +16.2, +8.3; +8.3 ps | +16.2, +8.3; +8.3 ps |
+| forwarded clocks against the frame registers | -9.8 to +5.2 ps | -9.8 to +5.2 ps |
+| top cells, routed | 33,367 | 33,434 (67 added, 0 removed, 5 resized, 0 moved, 164 nets rerouted) |
+| top IR drop VDD, VSS | 1.45%, 1.75% | 1.45%, 1.75% |
+| top mutants, coverage | 26/30, 19/20; 99.72%, 99.22% | 26/30, 19/20; 99.72%, 99.22% |
+| top power at TT (estimate) | 282.6 mW | 282.6 mW |
+
+What changed for the chip: pins, outline, LEF and constraints are unchanged;
+the GDS, netlists and SPEF carry the ECO's cells; in the timing views 25 host
+outputs (`rpt_data`, `rdreq_data`) leave up to 49 ps later at the smallest
+load, because the ECO's routed repair padded them for hold
+(`doc/integration.rst`, Release 1.1).
+
+What is open or was not done in 1.1:
+
+- Three hazards of the PLL control that release 1.0 already had stay open:
+  a fabric reset just after a loading PLL_CFG write, a fabric reset during
+  the PLL's settings fetch, and a divider of 0 (`doc/design_review.rst`,
+  Review of ECO 1). A driver can tell a load from an ignored write only by
+  the host rule in `doc/interface.rst`, since an ignored write gives no
+  report.
+- The GDS that `make handoff` carries was streamed a second time from the
+  same DEF by a stamp fault, so it is not the file that the sign-off run
+  judged; `signoff run --only drc,lvs` judged it on the same build
+  (RESTREAM_README). The fault is mended in commit 185a272, after the run.
+- The top's five mutant survivors are those of release 1.0; each was run by
+  hand and none can fail a check at the ports (`runs/eco-1.rst`, Mutants).
+- Everything left open in release 1.0 (below) stands.
+
 ## Release 1.0
 
 Release 1.0 is the design as commit e2e91bd builds it. `make signoff` ran on
