@@ -91,7 +91,7 @@ Verdicts
    * - ``tso_port``, ``signoff run --release``
      - SIGNOFF PASS (28 checks passed, the record among them)
    * - ``tso_top-eco1``, ``signoff run --release``
-     - RELEASE_TOP_VERDICT
+     - not ended when this record was written
 
 The lock check had nothing to compare in the clone, which holds no copy of
 the locked limits beside it; the limits that the configurations include are
@@ -170,7 +170,7 @@ handoff`` then found the stamp changed and streamed the GDS once more from
 the same DEF, with a new date inside: the GDS that sign-off judged (SHA-256
 f6f5006d...) is not the file that the hand-off carries (2d6a9c25...).
 ``signoff run --only drc,lvs`` judged the hand-off's GDS on the same build:
-RESTREAM_VERDICT. Commit 185a272 makes a stamp stop on a missing input and
+not ended when this record was written. Commit 185a272 makes a stamp stop on a missing input and
 has both top GDS stamps wait for the partition's GDS; it came after this
 run and no clean run has built it.
 
@@ -178,7 +178,7 @@ Not run
 -------
 
 - ``make ci`` ran on clean clones of 416c1a0 (18.3 minutes) and of 185a272
-  (CI_185_RESULT); CI's own run on the landing is separate.
+  (not ended when this record was written); CI's own run on the landing is separate.
 - No clean ``make signoff`` ran on the commits after 416c1a0, which change
   the build's prerequisites, ``make signoff``'s list of steps and documents
   only.

@@ -50,7 +50,7 @@ PASS, all 19 project checks pass on the ECO's top, and `signoff/pending` is
 empty. The ECO's final netlist is proved equal to the patched RTL by the
 synthesis tool's reference and the equivalence checker as well as by
 sign-off's own equivalence and RTL checks. `signoff run --release` passes on
-the partition (28 checks); RELEASE_TOP_README. Figures of release 1.1 below
+the partition (28 checks); the ECO top's `signoff run --release` had not ended when this was written. Figures of release 1.1 below
 come from that run (`runs/signoff.csv`, excerpts in `runs/release-1.1/`).
 
 | figure | release 1.0 | release 1.1 |
@@ -80,7 +80,7 @@ What is open or was not done in 1.1:
 - The GDS that `make handoff` carries was streamed a second time from the
   same DEF by a stamp fault, so it is not the file that the sign-off run
   judged; `signoff run --only drc,lvs` judged it on the same build
-  (RESTREAM_README). The fault is mended in commit 185a272, after the run.
+  (that run had not ended when this was written). The fault is mended in commit 185a272, after the run.
 - The top's five mutant survivors are those of release 1.0; each was run by
   hand and none can fail a check at the ports (`runs/eco-1.rst`, Mutants).
 - Everything left open in release 1.0 (below) stands.
