@@ -29,7 +29,7 @@ that decided something).
 Release 1.1 is release 1.0 with one change made as an ECO on its routed top:
 a PLL_CFG write whose dividers equal those that the PLL runs with is taken
 and ignored, with no core reset, so a driver's start-up and reload writes no
-longer end every send in progress (`doc/interface.rst`, Register write). The
+longer end every send in progress (Yttrialite-TSO interface, section Register write). The
 write is compared with the PLL control's own divider registers, which no
 fabric reset touches. The frozen RTL and scripts are unchanged and `make`
 still rebuilds release 1.0's databases byte for byte; the RTL and bench
@@ -67,22 +67,22 @@ What changed for the chip: pins, outline, LEF and constraints are unchanged;
 the GDS, netlists and SPEF carry the ECO's cells; in the timing views 25 host
 outputs (`rpt_data`, `rdreq_data`) leave up to 49 ps later at the smallest
 load, because the ECO's routed repair padded them for hold
-(`doc/integration.rst`, Release 1.1).
+(integration notes, section Release 1.1).
 
 What is open or was not done in 1.1:
 
 - Three hazards of the PLL control that release 1.0 already had stay open:
   a fabric reset just after a loading PLL_CFG write, a fabric reset during
-  the PLL's settings fetch, and a divider of 0 (`doc/design_review.rst`,
-  Review of ECO 1). A driver can tell a load from an ignored write only by
-  the host rule in `doc/interface.rst`, since an ignored write gives no
+  the PLL's settings fetch, and a divider of 0 (Yttrialite-TSO design review,
+  section Review of ECO 1). A driver can tell a load from an ignored write only by
+  the host rule of Yttrialite-TSO interface, since an ignored write gives no
   report.
 - The GDS that `make handoff` carries was streamed a second time from the
   same DEF by a stamp fault, so it is not the file that the sign-off run
   judged; `signoff run --only drc,lvs` judged it on the same build
   (that run had not ended when this was written). The fault is mended in commit 185a272, after the run.
 - The top's five mutant survivors are those of release 1.0; each was run by
-  hand and none can fail a check at the ports (`runs/eco-1.rst`, Mutants).
+  hand and none can fail a check at the ports (run record ECO 1, section Mutants).
 - Everything left open in release 1.0 (below) stands.
 
 ## Release 1.0
