@@ -178,7 +178,7 @@ Not run
 -------
 
 - ``make ci`` ran on clean clones of 416c1a0 (18.3 minutes) and of 185a272
-  (not ended when this record was written); CI's own run on the landing is separate.
+  (17.3 minutes, with 4 threads) and passed; CI's own run on the landing is separate.
 - No clean ``make signoff`` ran on the commits after 416c1a0, which change
   the build's prerequisites, ``make signoff``'s list of steps and documents
   only.
