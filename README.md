@@ -178,15 +178,22 @@ The test command, run by CI:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on `tso_top`, the partition's flow through global placement (failing
+checks on release 1.0's `tso_top`, the design and bench checks on ECO 1's
+patched copy (`signoff/tso_top-eco1.toml`), the partition's flow through global placement (failing
 on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply) with its floorplan and scan checks,
 equivalence of that placed netlist with the RTL, and `signoff run --early`
 on both levels. It takes about 20 minutes on 15 cores.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-sign-off command on each, then the project's own checks (`make checks`).
-Other targets: `make place-port`, `make signoff-port`, `make place-top`,
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs ECO 1
+on release 1.0's routed top, runs the sign-off command on the partition and
+on the ECO's top, proves the ECO's netlist equal to the patched RTL
+(`make eco-equiv`), then the project's own checks (`make checks`), which read
+the ECO's top. The ECO's steps are also targets: `make eco-source` (the
+patched copy in `build/eco1/src`), `make eco-synth`, `make eco-cones`,
+`make eco-route`, `make eco-gds`, `make signoff-eco`, `make eco-views`,
+`make eco-liberty-compare` (its timing views against release 1.0's) and
+`make picture-eco`. Other targets: `make place-port`, `make signoff-port`, `make place-top`,
 `make route-top`, `make signoff-top`, and `make model` (the protocol models
 of the reorder buffer, outside CI). `build/` holds every result and may be a
 link to a cache folder.
@@ -195,7 +202,7 @@ link to a cache folder.
 loads of hold chains and by the stage that placed them.
 
 `make excerpts`, run after `make checks`, writes short excerpts of the run's
-reports into `runs/release/` (or `EXCERPTS_DIR`), one text file per topic:
+reports into `runs/release-1.1/` (or `EXCERPTS_DIR`), one text file per topic:
 sign-off timing, port budgets and forwarded clocks, the PLL control window,
 flat timing, IR drop, and the verdicts of sign-off and of the project's
 checks. Each file names the build files it was cut from. When a file or
@@ -204,7 +211,7 @@ section is missing or a line does not read, nothing is written;
 
 `make handoff`, run after `make signoff`, writes what chip integration takes
 of each level into `build/handoff/tso_port/` and `build/handoff/tso_top/`,
-all from the final routed databases: the merged GDS, the LEF abstract (the
+all from the final routed databases (the top's from ECO 1's): the merged GDS, the LEF abstract (the
 top's covers the L and leaves the PCIe notch free), Liberty at SS, TT and FF,
 the netlist without and with physical cells, the SPEF (the kit's extraction
 rules have one corner, which serves all three), each sign-off mode's SDC as
