@@ -67,6 +67,13 @@ unchanged.
    * - PLL views, partition views
      - unchanged
 
+Against the ECO top's own sign-off, the views read as release 1.0's did
+(``liberty_check.rpt`` of the release 1.1 hand-off): the early clock to
+output sits up to 57.7 ps below sign-off (``rpt_valid`` at SS, where release
+1.0 had ``rpt_data[33]`` at 57.5 ps) and up to 32.0 ps at TT
+(``rpt_data[47]``), on the safe side as before, and the setup of
+``desc_valid`` 9.6 ps above at SS. The other rows agree within 7.2 ps.
+
 Unless a figure names another run, the figures below are those of release
 1.0, which stand for 1.1 where the ECO did not move them: the power, IR
 drop, clock, port and test figures of 1.1 are in the run record Release 1.1.
