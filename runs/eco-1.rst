@@ -20,8 +20,8 @@ off with the top's limits, a frozen table and targets of its own. The
 partition does not change.
 
 Unless a figure names another run, it comes from the development build of
-commit 416c1a0, whose ECO databases the release run rebuilt (run record
-Release 1.1).
+commit 416c1a0, whose ECO databases the release run rebuilt byte for byte
+(run record Release 1.1). The times are the release run's.
 
 Steps
 -----
@@ -34,31 +34,31 @@ Steps
      - time
    * - synthesis
      - the patched RTL with the frozen top's synthesis script and settings
-     - 2 min
+     - 3 s
    * - comparison
      - the frozen top's synthesis against the patched one, registers paired
        by name: one point differs, ``u_cfg.pll_load``'s data input, and the
        other 18,317 are proved equal
-     - 2 s
+     - 6 s
    * - cones
      - ``pll_load``'s fan-in cone in the new synthesis, copied down to
        register outputs and to nets that the old synthesis computes the
        same way and the routed database still drives
-     - 20 s
+     - 13 s
    * - edit (``5_1_edit``)
      - the cone's cells and nets go into 1.0's routed database, ``pll_load``
        takes its new data net, dead gates are swept, the new cells are placed
        at the centre of their neighbours and made legal with every other cell
        locked, and the touched nets lose their wires and are routed again by
        an incremental global route and the detailed router
-     - 30 s
+     - 26 s
    * - repair (``5_2_repair``)
      - setup, hold and limits on extracted wires at the flow's margins (setup
-       0, hold 8 ps), as the frozen top's last routing stage
-     - 1 min
+       10 ps, hold 8 ps), as the frozen top's last routing stage
+     - 35 s
    * - final (``6_final``)
      - fill, the router's checks, extraction, GDS
-     - 2 min
+     - 28 s and the GDS
 
 The first cut of the comparison hashed each register's fan-in structure in
 both syntheses. Synthesis of the patched RTL rebuilt much unrelated logic
