@@ -91,7 +91,9 @@ Verdicts
    * - ``tso_port``, ``signoff run --release``
      - SIGNOFF PASS (28 checks passed, the record among them)
    * - ``tso_top-eco1``, ``signoff run --release``
-     - not ended when this record was written
+     - SIGNOFF PASS (30 checks passed, the record among them, against the
+       figures that the ECO top's own run had written; 91 minutes, from 13:44
+       to 15:15)
 
 The lock check had nothing to compare in the clone, which holds no copy of
 the locked limits beside it; the limits that the configurations include are
@@ -169,8 +171,11 @@ the stamp's command group, so the stamp went without the file. ``make
 handoff`` then found the stamp changed and streamed the GDS once more from
 the same DEF, with a new date inside: the GDS that sign-off judged (SHA-256
 f6f5006d...) is not the file that the hand-off carries (2d6a9c25...).
-``signoff run --only drc,lvs`` judged the hand-off's GDS on the same build:
-not ended when this record was written. Commit 185a272 makes a stamp stop on a missing input and
+The top's ``signoff run --release`` cut the GDS into its DRC windows at
+13:51, before the second stream at 14:11, and its report gives the later
+file's sum, so it does not settle which file its DRC judged. ``signoff run
+--only drc,lvs``, started at 14:14 on the same build, judged the hand-off's
+GDS: LVS passes (7 of 7), and its DRC had not ended when this record was written. Commit 185a272 makes a stamp stop on a missing input and
 has both top GDS stamps wait for the partition's GDS; it came after this
 run and no clean run has built it.
 

@@ -50,7 +50,7 @@ PASS, all 19 project checks pass on the ECO's top, and `signoff/pending` is
 empty. The ECO's final netlist is proved equal to the patched RTL by the
 synthesis tool's reference and the equivalence checker as well as by
 sign-off's own equivalence and RTL checks. `signoff run --release` passes on
-the partition (28 checks); the ECO top's `signoff run --release` had not ended when this was written. Figures of release 1.1 below
+the partition (28 checks) and on the ECO's top (30 checks, its record among them). Figures of release 1.1 below
 come from that run (`runs/signoff.csv`, excerpts in `runs/release-1.1/`).
 
 | figure | release 1.0 | release 1.1 |
