@@ -175,7 +175,8 @@ The top's ``signoff run --release`` cut the GDS into its DRC windows at
 13:51, before the second stream at 14:11, and its report gives the later
 file's sum, so it does not settle which file its DRC judged. ``signoff run
 --only drc,lvs``, started at 14:14 on the same build, judged the hand-off's
-GDS: LVS passes (7 of 7), and its DRC had not ended when this record was written. Commit 185a272 makes a stamp stop on a missing input and
+GDS (SHA-256 2d6a9c25..., its DRC windows cut at 14:20): LVS passes (7 of 7)
+and DRC passes (3 of 3, 83 minutes). Commit 185a272 makes a stamp stop on a missing input and
 has both top GDS stamps wait for the partition's GDS; it came after this
 run and no clean run has built it.
 

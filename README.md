@@ -80,7 +80,7 @@ What is open or was not done in 1.1:
 - The GDS that `make handoff` carries was streamed a second time from the
   same DEF by a stamp fault, so it is not the file that the sign-off run
   judged; `signoff run --only drc,lvs` judged it on the same build
-  (that run had not ended when this was written). The fault is mended in commit 185a272, after the run.
+  (DRC and LVS pass on it). The fault is mended in commit 185a272, after the run.
 - The top's five mutant survivors are those of release 1.0; each was run by
   hand and none can fail a check at the ports (run record ECO 1, section Mutants).
 - Everything left open in release 1.0 (below) stands.
