@@ -137,6 +137,7 @@ class Case:
         self.generation = 0
         self.next_address = 0x0000_0010_0000_0000 + (seed << 28)
         self.queues = {}
+        self.loading = False
 
     def region(self, length, aligned=False, rng=None):
         """A fresh host address range that shares no block with any other send."""
@@ -163,11 +164,11 @@ class Case:
                 return cookie
 
     def packet(self, beats, gap=0, flags=0):
+        assert beats[0] >> 124 != ref.REGISTER or (beats[0] >> 108) & 0xFF != ref.PLL_CFG, "use pll_write"
         for index, beat in enumerate(beats):
             self.op(OP_BEAT, gap if index == 0 else 0, beat)
-        result = self.model.packet(beats, self.poison)
-        assert result is not None, "use pll_write for PLL_CFG"
-        reports, frames, descriptor = result
+        self.loading = False
+        reports, frames, descriptor = self.model.packet(beats, self.poison)
         for report in reports:
             self.reports.append((self.epoch, 0, report))
         for frame in frames:
@@ -216,6 +217,7 @@ class Case:
 
     def quiet(self):
         self.op(OP_QUIET)
+        self.loading = False
         for descriptor in self.active.values():
             self.model.finish(descriptor.port, descriptor.queue)
         self.active.clear()
@@ -249,12 +251,17 @@ class Case:
         self.active.clear()
 
     def reset(self, inputs, phase_ps=0, lengths=None, outstanding=0, mid_frame_port=None, random_phase=False,
-              again=None, completions=False):
+              again=None, completions=False, joins=False):
         """A reset of the given inputs; the next beat is offered in the first cycle after it ends.
 
         again: core_rst_n once more for its minimum length, that many fabric edges after macN_rst_n rises.
         completions: a completion must arrive in every fabric cycle of core_rst_n low.
+        joins: the reset comes inside the core reset of the PLL load just written, and ends with it.
         """
+        assert joins == self.loading, "a reset right after a load must join it"
+
+        # What a fabric reset inside a load does depends on when it comes, which the model cannot follow.
+        assert not (joins and inputs & FABRIC), "no fabric reset inside a load"
         lengths = lengths or {}
         fabric = lengths.get(FABRIC, MIN_FABRIC_PS) if inputs & FABRIC else 0
         core = lengths.get(CORE, MIN_CORE_PS) if inputs & CORE else 0
@@ -267,14 +274,38 @@ class Case:
         if again is not None:
             assert 0 <= again < 7
             data |= (again + 1) << 125
-        self.op(OP_RESET, int(random_phase), data)
-        self.new_epoch()
+        if inputs & FABRIC:
+            self.model.fabric_reset()
+        arg = int(random_phase) | (int(joins) << 1)
+        if inputs & REF:
+            self.model.reference_reset()
+            arg |= 4 | (self.model.pll_running << 12)
+        self.op(OP_RESET, arg, data)
+        if not joins:
+            self.new_epoch()
 
-    def pll_write(self, value, cookie=0):
-        beat = ref.register_write(ref.PLL_CFG, value, cookie)[0]
-        self.op(OP_PLL_WRITE, 0, beat)
-        self.model.packet([beat])
-        self.new_epoch()
+    def pll_write(self, *values):
+        """PLL_CFG written with each value in turn, in consecutive fabric cycles; returns True when one of
+        them loads, False when the PLL runs each and ignores it.
+
+        The two beats taken after a loading write are lost when the fabric side closes, so neither the
+        model nor the register sees them."""
+        self.loading = False
+        loaded_at = None
+        for index, value in enumerate(values):
+            beat = ref.register_write(ref.PLL_CFG, value)[0]
+            follows = 2 if index < len(values) - 1 else 0
+            if loaded_at is None:
+                load = self.model.packet([beat]) is None
+                loaded_at = index if load else None
+                self.op(OP_PLL_WRITE, int(load) | follows, beat)
+            else:
+                assert index - loaded_at <= 2, "desc_ready falls in the third cycle after a load"
+                self.op(OP_PLL_WRITE, follows, beat)
+        if loaded_at is not None:
+            self.new_epoch()
+            self.loading = True
+        return loaded_at is not None
 
     def shares(self, port, turns):
         data = 0
@@ -1017,9 +1048,170 @@ def case_reset_core():
     return case
 
 
+PLL_CFG_SLOW = (2 << 8) | 12
+
+
+def other_dividers(case):
+    """Dividers that load: the slower test clock while the PLL runs the reset value, else the reset value."""
+    return PLL_CFG_SLOW if case.model.pll_running == ref.PLL_CFG_RESET else ref.PLL_CFG_RESET
+
+
+def after_reset(case, others=3):
+    cleared(case, others)
+    case.resetup()
+
+
+def long_traffic(case):
+    """Two sends on every port that keep it busy for some 2,000 fabric cycles."""
+    for port in range(ref.PORTS):
+        for queue in range(2):
+            case.send(port, queue, case.rng.choice([536, 1448]), case.rng.randrange(16000, 20000))
+
+
+def running_write(case, times=1):
+    """PLL_CFG written with the dividers that the PLL runs while every port sends: each port must go on
+    sending frames."""
+    assert not case.pll_write(*[case.model.pll_running] * times)
+    case.progress(range(ref.PORTS), 500, 2)
+
+
+def pll_running_writes(case):
+    """The running dividers written in mid-traffic, once and then in three cycles in a row."""
+    long_traffic(case)
+    case.wait_cycles(500)
+    running_write(case)
+    running_write(case, times=3)
+    case.quiet()
+
+
+def pll_new_value(case):
+    """A new value loads in mid-traffic. The same value in the next two cycles is lost behind it, and is
+    ignored in the first cycle after the RESET report and in mid-traffic. Another value in the cycle after
+    a load is lost, which a reference reset shows, and a load in the cycle after an ignored write is
+    taken."""
+    value = other_dividers(case)
+    steady_traffic(case, 12000)
+    case.wait_cycles(1000)
+    assert case.pll_write(value, value, value)
+    assert not case.pll_write(value)
+    after_reset(case)
+    long_traffic(case)
+    case.wait_cycles(500)
+    running_write(case)
+    case.quiet()
+
+    value = other_dividers(case)
+    steady_traffic(case, 12000)
+    case.wait_cycles(800)
+    assert case.pll_write(value, (3 << 8) | 15)
+    after_reset(case)
+    steady_traffic(case, 12000)
+    case.reset(REF, outstanding=20)
+    assert case.model.pll_running == value
+    assert not case.pll_write(value)
+    after_reset(case)
+
+    steady_traffic(case, 12000)
+    case.wait_cycles(800)
+    assert case.pll_write(value, other_dividers(case))
+    after_reset(case)
+    steady_traffic(case)
+    case.quiet()
+
+
+def pll_one_field(case):
+    """Dividers that differ from the running ones in one field alone load, and so do dividers that give the
+    same core clock (4 and 30 for 2 and 15). Each is then ignored in mid-traffic."""
+    assert case.model.pll_running == ref.PLL_CFG_RESET
+    for value in [(3 << 8) | 15, (3 << 8) | 12, (4 << 8) | 30, ref.PLL_CFG_RESET]:
+        steady_traffic(case, 8000)
+        case.wait_cycles(600)
+        assert case.pll_write(value)
+        after_reset(case, 1)
+        steady_traffic(case, 8000)
+        case.wait_cycles(400)
+        assert not case.pll_write(value)
+        case.quiet()
+
+
+def pll_fabric_reset(case):
+    """A fabric reset alone returns PLL_CFG to its reset value while the PLL keeps the test value, so the
+    reset value loads in the first cycle after it. After another, the test value is ignored but written,
+    and a reference reset alone then fetches it."""
+    if case.model.pll_running == ref.PLL_CFG_RESET:
+        steady_traffic(case, 12000)
+        case.wait_cycles(800)
+        assert case.pll_write(PLL_CFG_SLOW)
+        after_reset(case)
+    value = case.model.pll_running
+    steady_traffic(case, 12000)
+    case.reset(FABRIC, outstanding=20)
+    assert case.pll_write(ref.PLL_CFG_RESET)
+    after_reset(case)
+
+    steady_traffic(case, 12000)
+    case.wait_cycles(800)
+    assert case.pll_write(value)
+    after_reset(case)
+    steady_traffic(case, 12000)
+    case.reset(FABRIC, outstanding=20)
+    assert not case.pll_write(value)
+    after_reset(case)
+    steady_traffic(case, 12000)
+    case.reset(REF, outstanding=20)
+    assert case.model.pll_running == value
+    assert not case.pll_write(value)
+    after_reset(case)
+
+
+def pll_after_resets(case):
+    """A write in the first cycle after each reset alone: the running value is ignored, another loads.
+    A fabric reset and then a reference reset, each alone, make the PLL fetch the reset value."""
+    for inputs in [CORE, REF, FABRIC]:
+        for load in [False, True]:
+            steady_traffic(case, 12000)
+            case.reset(inputs, outstanding=20)
+            value = other_dividers(case) if load else case.model.pll_running
+            assert case.pll_write(value) == load
+            after_reset(case)
+
+    if case.model.pll_running == ref.PLL_CFG_RESET:
+        assert case.pll_write(PLL_CFG_SLOW)
+        after_reset(case)
+    steady_traffic(case, 12000)
+    case.reset(FABRIC, outstanding=20)
+    after_reset(case)
+    steady_traffic(case, 12000)
+    case.reset(REF, outstanding=20)
+    assert case.model.pll_running == ref.PLL_CFG_RESET
+    assert not case.pll_write(ref.PLL_CFG_RESET)
+    after_reset(case)
+
+
+def pll_min_resets(case):
+    """Each reset at its minimum length as soon as a write of the running dividers is seen to be ignored,
+    and a write in the first cycle after it, of the running dividers or of others in turn. Then core_rst_n
+    and ref_rst_n at their minimum lengths inside the core reset of a load."""
+    for index, inputs in enumerate([FABRIC, CORE, REF, FABRIC | CORE | REF, FABRIC, REF, CORE]):
+        steady_traffic(case, 8000)
+        case.wait_cycles(case.rng.randrange(300, 1000))
+        assert not case.pll_write(case.model.pll_running)
+        case.reset(inputs, random_phase=True)
+        value = case.model.pll_running if index % 2 == 0 else other_dividers(case)
+        case.pll_write(value)
+        after_reset(case, 1)
+
+    for inputs in [CORE, REF, CORE | REF]:
+        steady_traffic(case, 8000)
+        case.wait_cycles(case.rng.randrange(300, 1000))
+        assert case.pll_write(other_dividers(case))
+        case.reset(inputs, random_phase=True, joins=True)
+        after_reset(case, 1)
+
+
 def case_reset_pll():
     case = Case("reset_ref_pll", 10)
-    case.watchdog(60)
+    case.watchdog(70)
     case.host(300, 50, ORDER_RANDOM)
     setup_two_per_port(case)
     steady_traffic(case, 16000)
@@ -1027,25 +1219,13 @@ def case_reset_pll():
     case.send(2, 0, 1448, 2000)
     cleared(case)
     case.resetup()
-    steady_traffic(case, 12000)
-    case.wait_cycles(1500)
-    case.pll_write(ref.PLL_CFG_RESET)
-    cleared(case)
-    case.resetup()
-    steady_traffic(case)
-    case.quiet()
-
-    # a slower core clock for test, loaded in mid-traffic, then back
-    steady_traffic(case, 12000)
-    case.wait_cycles(1000)
-    case.pll_write((2 << 8) | 12)
-    cleared(case)
-    case.resetup()
-    steady_traffic(case)
-    case.quiet()
-    case.pll_write(ref.PLL_CFG_RESET)
-    cleared(case)
-    case.resetup()
+    pll_running_writes(case)
+    pll_new_value(case)
+    assert case.pll_write(ref.PLL_CFG_RESET)
+    after_reset(case)
+    pll_one_field(case)
+    pll_fabric_reset(case)
+    pll_after_resets(case)
     steady_traffic(case)
     case.quiet()
     return case
@@ -1063,6 +1243,10 @@ def case_reset_min():
         case.reset(inputs, random_phase=True, outstanding=40 if inputs == CORE else 0)
         cleared(case, 1)
         case.resetup()
+    steady_traffic(case)
+    case.quiet()
+
+    pll_min_resets(case)
     steady_traffic(case)
     case.quiet()
     return case

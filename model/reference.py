@@ -326,11 +326,16 @@ class Partition:
 
 
 class Subsystem:
-    """Four partitions behind the top's packet steering and its one register."""
+    """Four partitions behind the top's packet steering and its one register.
+
+    pll_cfg is the register as the fabric holds it. pll_running is what the PLL runs, or will run once a
+    load under way completes: a load or a reference reset sets it, a fabric reset leaves it alone.
+    """
 
     def __init__(self, num_queues=64):
         self.ports = [Partition(port, num_queues) for port in range(PORTS)]
         self.pll_cfg = PLL_CFG_RESET
+        self.pll_running = PLL_CFG_RESET
 
     def core_reset(self):
         """Clears every queue and returns the report that the top offers when the reset ends."""
@@ -338,12 +343,28 @@ class Subsystem:
             partition.reset()
         return Report(RESET, 0, 0, 0)
 
+    def fabric_reset(self):
+        self.pll_cfg = PLL_CFG_RESET
+        return self.core_reset()
+
+    def reference_reset(self):
+        """The PLL fetches PLL_CFG again, so a fabric reset that comes with this one is applied first."""
+        self.pll_running = self.pll_cfg
+        return self.core_reset()
+
     def packet(self, beats, poisoned=(), memory=host_byte):
-        """Returns (reports, frames, descriptor); a PLL_CFG write returns None and needs a core reset."""
+        """Returns (reports, frames, descriptor).
+
+        A PLL_CFG write always sets the register. It returns None, a load that needs a core reset, unless
+        its dividers are those that the PLL runs, which ignores it.
+        """
         beat = beats[0]
         if beat >> 124 == REGISTER:
             if (beat >> 108) & 0xFF == PLL_CFG:
                 self.pll_cfg = beat & 0xFFF
+                if self.pll_cfg == self.pll_running:
+                    return [], [], None
+                self.pll_running = self.pll_cfg
                 return None
             return [], [], None
         return self.ports[(beat >> 122) & 3].packet(beats, poisoned, memory)

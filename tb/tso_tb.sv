@@ -324,7 +324,7 @@ module tso_tb;
     end
   end
 
-  // core clock against the PLL setting
+  // core clock against the dividers that the PLL runs
   int feedback_divider = 15;
   int reference_divider = 2;
 
@@ -332,9 +332,17 @@ module tso_tb;
     realtime start;
     realtime period;
     realtime expected;
+    logic [7:0] measured_epoch;
+    measured_epoch = epoch;
     @(posedge mac_clk[0]);
     start = $realtime;
     repeat (64) @(posedge mac_clk[0]);
+
+    // A reset that begins inside the window may stop the clock, so the window is dropped.
+    if (epoch != measured_epoch) begin
+      $display("NOTE %t core clock not measured: a reset began inside the window", $time);
+      return;
+    end
     period = ($realtime - start) / 64.0;
     expected = 6.4 * reference_divider / feedback_divider;
     if (period < 0.99 * expected || period > 1.01 * expected) begin
@@ -369,6 +377,13 @@ module tso_tb;
     int phase;
     int again;
     longint limit;
+
+    // With arg[1] the reset falls inside the core reset of a load and ends with it. With arg[2] the PLL
+    // fetches the dividers in arg[23:12].
+    if (arg[2]) begin
+      feedback_divider = int'(arg[19:12]);
+      reference_divider = int'(arg[23:20]);
+    end
     fabric_ps = int'(data[31:0]);
     core_ps = int'(data[63:32]);
     reference_ps = int'(data[95:64]);
@@ -387,7 +402,7 @@ module tso_tb;
     #(real'(phase) / 1000.0);
     $display("NOTE %0t reset: fabric %0d ps, core %0d ps, ref %0d ps, %0d ps after a fabric edge, %0d outstanding",
              $time, fabric_ps, core_ps, reference_ps, phase, u_host.outstanding_count);
-    begin_reset(fabric_ps > 0 ? 1 : (reference_ps > 0 ? 20 : 5));
+    if (!arg[1]) begin_reset(fabric_ps > 0 ? 1 : (reference_ps > 0 ? 20 : 5));
     core_low_edges = 0;
     core_low_completions = 0;
     fork
@@ -482,18 +497,68 @@ module tso_tb;
     end
   endtask
 
-  task automatic pll_write(input logic [127:0] beat);
+  // A PLL_CFG write loads (arg[0]) or is ignored, as the model decided. With arg[1] the next write follows
+  // in the next cycle, so the core reset of a load is awaited after the last one.
+  bit load_pending = 1'b0;
+  logic [11:0] load_value;
+
+  task automatic pll_write(input logic [23:0] arg, input logic [127:0] beat);
     longint limit;
     offer(0, beat);
+    if (arg[0]) begin
+      feedback_divider = int'(beat[7:0]);
+      reference_divider = int'(beat[11:8]);
+      begin_reset(1000000);
+      load_pending = 1'b1;
+      load_value = beat[11:0];
+    end
+    if (arg[1]) return;
     idle_desc();
-    feedback_divider = int'(beat[7:0]);
-    reference_divider = int'(beat[11:8]);
-    begin_reset(1000000);
-    limit = fabric_cycles + 4000;
-    while (mac_rst_n == 4'hF && fabric_cycles < limit) @(posedge fabric_clk);
-    if (mac_rst_n == 4'hF) fail("PLL_CFG write did not reset the core");
-    $display("NOTE %0t PLL_CFG %h written, core reset seen", $time, beat[11:0]);
-    quiet_from = fabric_cycles;
+    if (arg[0] || !load_pending) pll_outcome(arg[0], beat[11:0]);
+    if (load_pending) begin
+      load_pending = 1'b0;
+      limit = fabric_cycles + 4000;
+      while (mac_rst_n == 4'hF && fabric_cycles < limit) @(posedge fabric_clk);
+      if (mac_rst_n == 4'hF) fail($sformatf("PLL_CFG %h did not reset the core", load_value));
+      $display("NOTE %0t PLL_CFG %h written, core reset seen", $time, load_value);
+      quiet_from = fabric_cycles;
+    end else begin
+      $display("NOTE %0t PLL_CFG %h written, which the PLL runs: no load expected", $time, beat[11:0]);
+      fork
+        ignored_write(beat[11:0]);
+      join_none
+    end
+  endtask
+
+  // The host reads the outcome from desc_ready. It offers nothing at the next two edges with desc_ready at
+  // 1, and desc_ready after the second of them is 0 for a load and 1 for an ignored write.
+  task automatic pll_outcome(input bit load, input logic [11:0] value);
+    int open_edges;
+    longint limit;
+    open_edges = 0;
+    limit = fabric_cycles + 1000;
+    while (open_edges < 2 && fabric_cycles < limit) begin
+      @(posedge fabric_clk);
+      if (desc_ready) open_edges++;
+    end
+    @(posedge fabric_clk);
+    if (load && desc_ready !== 1'b0) begin
+      fail($sformatf("desc_ready %b two open edges after PLL_CFG %h, which loads", desc_ready, value));
+    end
+    if (!load && desc_ready !== 1'b1) begin
+      fail($sformatf("desc_ready %b two open edges after PLL_CFG %h, which the PLL runs", desc_ready, value));
+    end
+  endtask
+
+  // An ignored write must leave the core running until the stream's next reset begins.
+  task automatic ignored_write(input logic [11:0] value);
+    for (int cycle = 0; cycle < 2000 && !closing; cycle++) begin
+      @(posedge fabric_clk);
+      if (mac_rst_n != 4'hF && !closing) begin
+        fail($sformatf("PLL_CFG %h, the running dividers, reset the core", value));
+        return;
+      end
+    end
   endtask
 
   // checks made by the stream
@@ -699,6 +764,7 @@ module tso_tb;
   string test_name;
   real fabric_period;
   string folder;
+  string cases;
   int seed;
 
   task automatic run_stream();
@@ -709,7 +775,7 @@ module tso_tb;
       current_operation = stream[program_counter];
       {operation, argument, data} = stream[program_counter];
       program_counter++;
-      if (operation != OP_BEAT) idle_desc();
+      if (operation != OP_BEAT && operation != OP_PLL_WRITE) idle_desc();
       case (operation)
         OP_END: return;
         OP_BEAT: offer(int'(argument), data);
@@ -746,7 +812,7 @@ module tso_tb;
           endcase
         end
         OP_RESET: apply_reset(argument, data);
-        OP_PLL_WRITE: pll_write(data);
+        OP_PLL_WRITE: pll_write(argument, data);
         OP_SHARES: check_shares(argument, data);
         OP_PROGRESS: check_progress(argument, data);
         OP_NOT_YET: begin
@@ -771,7 +837,8 @@ module tso_tb;
     $timeformat(-9, 3, " ns", 0);
     trace = $test$plusargs("trace");
     random_seed(seed);
-    folder = {"tests/cases/", test_name};
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+    folder = {cases, "/", test_name};
     begin
       int handle;
       handle = $fopen({folder, "/stream.hex"}, "r");

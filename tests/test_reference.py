@@ -186,6 +186,54 @@ class Intake(unittest.TestCase):
         self.assertEqual(word, 0x0FF02D002001BEEF)
 
 
+class PllConfig(unittest.TestCase):
+    SLOW = (2 << 8) | 12
+
+    def write(self, model, value):
+        """True when the write loads."""
+        return model.packet(ref.register_write(ref.PLL_CFG, value)) is None
+
+    def test_running_value_is_ignored(self):
+        model = ref.Subsystem()
+        self.assertFalse(self.write(model, ref.PLL_CFG_RESET))
+        self.assertTrue(self.write(model, self.SLOW))
+        self.assertFalse(self.write(model, self.SLOW))
+        self.assertTrue(self.write(model, (3 << 8) | 12))
+        self.assertTrue(self.write(model, (3 << 8) | 15))
+
+    def test_fabric_reset_keeps_the_pll(self):
+        model = ref.Subsystem()
+        self.write(model, self.SLOW)
+        model.fabric_reset()
+        self.assertEqual((model.pll_cfg, model.pll_running), (ref.PLL_CFG_RESET, self.SLOW))
+        self.assertFalse(self.write(model, self.SLOW))
+        model.fabric_reset()
+        self.assertTrue(self.write(model, ref.PLL_CFG_RESET))
+
+    def test_reference_reset_fetches_the_register(self):
+        model = ref.Subsystem()
+        self.write(model, self.SLOW)
+        model.reference_reset()
+        self.assertEqual(model.pll_running, self.SLOW)
+        model.fabric_reset()
+        self.write(model, self.SLOW)
+        model.reference_reset()
+        self.assertEqual(model.pll_running, self.SLOW)
+        model.fabric_reset()
+        model.reference_reset()
+        self.assertEqual(model.pll_running, ref.PLL_CFG_RESET)
+        self.assertFalse(self.write(model, ref.PLL_CFG_RESET))
+
+    def test_ignored_write_keeps_the_queues(self):
+        model = ref.Subsystem()
+        model.packet(ref.queue_setup(1, 2, ref.Setup(0, 54, 14, 34), 1))
+        model.packet(ref.template_write(1, 2, ipv4_tcp_template(0x18), 2))
+        self.write(model, ref.PLL_CFG_RESET)
+        reports, frames, _ = model.packet(ref.send_descriptor(1, 2, 1448, 100, 0x4000, 3))
+        self.assertEqual([report.code for report in reports], [ref.DONE])
+        self.assertEqual(len(frames), 1)
+
+
 class Cookies(unittest.TestCase):
     def test_every_bit_varies_on_every_port(self):
         # The generator spreads packets over the ports in turn; each port's cookies must still vary in

@@ -225,6 +225,7 @@ module tso_top (
     .port_data      (fifo_data),
     .port_full      (fifo_full),
     .pll_config     (pll_config),
+    .pll_running    ({pll_reference_divider, pll_feedback_divider}),
     .pll_load       (pll_load)
   );
 
