@@ -164,3 +164,157 @@ proc scan_remove_unloaded {inst} {
     }
   }
 }
+
+# Chains in leaf order
+# The chains are stitched by place before the clock tree exists, so most hops join flops on
+# different leaves, whose clock paths part high in the tree: the derates on the parted
+# branches cost those hops about 14 ps of hold against hops within one leaf. Once the tree
+# is built, each run of flops between two fixed chain elements (the input buffer, a lockup
+# latch, the output cell) is walked again leaf by leaf. Every chain keeps its flops, its
+# length and its fixed elements.
+proc scan_reorder_by_leaf {first_stages} {
+  set block [ord::get_db_block]
+  set exits {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match scan_chain*_out $name]} {
+      lappend exits [$inst findITerm A]
+    } elseif {[string match scan_chain*_lockup* $name]} {
+      lappend exits [$inst findITerm D]
+    }
+  }
+  set stale {}
+  set hops 0
+  set leaf_changes 0
+  foreach exit $exits {
+    lassign [scan_segment $exit] entry flops stale_nets
+    lappend stale {*}$stale_nets
+    if {![llength $flops]} continue
+    set order [scan_leaf_order $entry $flops $first_stages]
+
+    set previous $entry
+    set previous_leaf ""
+    foreach flop $order {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [scan_pin_net $flop QN]
+      set leaf [[$flop findITerm CLK] getNet]
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+        incr leaf_changes
+      }
+      set previous_leaf $leaf
+      incr hops
+    }
+    $exit disconnect
+    $exit connect $previous
+  }
+  # Buffers that served only the old hops
+  foreach name [lsort -unique [lmap net $stale { $net getName }]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      scan_remove_unloaded [$driver getInst]
+    }
+  }
+  puts "scan chains in leaf order: $hops flops, $leaf_changes hops between leaves"
+  return $leaf_changes
+}
+
+# Walks a chain back from an exit pin to the element before its run of flops: returns the
+# net that this element drives, the flops in chain order and the nets left behind. Placement
+# repair may have put buffers or inverters of a flop's other loads on a hop: the new hops
+# start at the flop's own pin and leave them to those loads.
+proc scan_segment {exit} {
+  set flops {}
+  set stale {}
+  set pin $exit
+  while 1 {
+    set net [$pin getNet]
+    lappend stale $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan chain broken at [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set flops [linsert $flops 0 $inst]
+      set pin [$inst findITerm SI]
+    } elseif {[scan_is_fixed $inst]} {
+      return [list $net $flops $stale]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set pin [$inst findITerm A]
+    } else {
+      error "scan chain passes [$inst getName] ($master) before [[$pin getInst] getName]"
+    }
+  }
+}
+
+# A chain's own input cell or lockup latch, or the buffer of a scan input port
+proc scan_is_fixed {inst} {
+  if {[string match scan_chain* [$inst getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Flops of one run in leaf order: from the run's entry, the nearest leaf next, and within
+# a leaf the nearest flop next. A synchronizer's first stage never ends the run.
+proc scan_leaf_order {entry flops first_stages} {
+  set leaves {}
+  foreach flop $flops {
+    dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+  }
+  set driver [[$entry getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set order {}
+  while {[dict size $leaves]} {
+    set best ""
+    set best_distance 0
+    dict for {leaf members} $leaves {
+      foreach flop $members {
+        lassign [$flop getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    set members [dict get $leaves $best]
+    dict unset leaves $best
+    while {[llength $members]} {
+      set next 0
+      set next_distance -1
+      set index 0
+      foreach flop $members {
+        lassign [$flop getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$next_distance < 0 || $distance < $next_distance} {
+          set next $index
+          set next_distance $distance
+        }
+        incr index
+      }
+      set flop [lindex $members $next]
+      set members [lreplace $members $next $next]
+      lappend order $flop
+      lassign [$flop getLocation] x y
+    }
+  }
+  set keep [expr {[llength $order] - 1}]
+  while {$keep >= 0 && [scan_is_first_stage [lindex $order $keep] $first_stages]} {
+    incr keep -1
+  }
+  if {$keep < 0} {
+    error "a scan run holds only synchronizer first stages"
+  }
+  return [linsert [lreplace $order $keep $keep] end [lindex $order $keep]]
+}

@@ -20,6 +20,7 @@ estimate_parasitics -placement
 # costs the fewest buffers (see the clock report).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[flow_hook clock_tree_options]
 connect_supplies
+scan_reorder_by_leaf $scan_first_stages
 
 # Port budgets on the built tree
 estimate_parasitics -placement
