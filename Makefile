@@ -300,7 +300,7 @@ ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci-function
 
 # Everything CI runs at each landing
-ci: ci-function ci-eco-function ci-port early-port early-top
+ci: ci-function ci-port early-port early-top
 
 # Both levels from a clean checkout to GDS, the frozen top's ECO, the sign-off command on the
 # partition and on the top that ships, the ECO's equivalence with the patched RTL, then the

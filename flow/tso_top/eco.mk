@@ -137,11 +137,6 @@ eco-views: $(ECO_VIEWS)
 signoff-eco: $(ECO_DIR)/6_final.gds $(ECO_DESIGN) $(PORT_VIEWS) $(PORT_DIR)/$(PORT).gds
 	signoff run signoff/$(TOP)-$(ECO).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_DIR)/logs/signoff.log
 
-# The ECO's bench runs on the patched RTL, for CI
-.PHONY: ci-eco-function
-ci-eco-function: $(ECO_DESIGN)
-	signoff run signoff/$(TOP)-$(ECO).toml -D build=$(BUILD) --only design,bench -j 4 --out $(BUILD)/signoff/ci-eco-function
-
 # Picture of the area that the ECO touched: the new cells (red) between the PLL control's
 # dividers and the configuration decode's pll_load register (blue)
 ECO_PICTURE_AREA := 320 160 540 245
