@@ -3,8 +3,9 @@
 #
 # Usage: tools/eco_compare.sh FOLDER OLD_NETLIST NEW_NETLIST CHANGED
 # The rule exports EQUIV_TOP, EQUIV_LIBS, EQUIV_CLOCKS and THREADS. CHANGED gets one line
-# "INSTANCE D" for each register whose data input differs. Every other point must be proved
-# equal: an undecided point, a cut-short list or a point of another kind stops the step.
+# "INSTANCE D" for each register whose data input differs, and is empty where eqcheck proves the
+# two equal. Every other point must be proved equal: an undecided point, a cut-short list or a
+# point of another kind stops the step.
 set -euo pipefail
 
 folder=$1
@@ -34,12 +35,22 @@ cp "$new" "$work/in/new.v"
   echo "log_file: 'eqcheck.log'"
 } > "$work/job.yaml"
 
+# Exit 0 proves every register equal, 1 lists the differences, and 2 is no answer.
 status=0
 (cd "$work" && eqcheck --config job.yaml) || status=$?
-if [ "$status" -ne 1 ]; then
-  echo "eqcheck ended with exit $status: the syntheses must differ in some register, with no point left open"
-  exit 1
-fi
+case $status in
+  0)
+    : > "$changed"
+    echo "changed: none, eqcheck proves the two syntheses equal register by register"
+    exit 0
+    ;;
+  1)
+    ;;
+  *)
+    echo "eqcheck ended with exit $status, with some point left open"
+    exit 1
+    ;;
+esac
 
 python3 - "$work/report.json" "$changed" <<'EOF'
 import json
