@@ -1,16 +1,19 @@
-# tso_top ECO 1: a PLL_CFG write of the running dividers is ignored
+# tso_top ECO on release 1.2's routed top
 #
-# The frozen top (release 1.0) stays as rtl/ and the stages above build it. The change is a
-# set of patches under eco/, applied to a copy of the sources in $(ECO_DIR)/src, and a layout
-# script that edits the frozen top's routed database. Its results sit in $(ECO_DIR).
+# The frozen top (release 1.2) stays as rtl/ and the stages above build it. A change made as
+# an ECO is a set of patches under eco/, applied to a copy of the sources in $(ECO_DIR)/src,
+# and a layout script that edits the frozen top's routed database. Its results sit in
+# $(ECO_DIR), and its sign-off configuration is $(ECO_SIGNOFF). eco/ holds no patch now, so
+# the steps up to the comparison run on an unchanged copy and the cones step stops.
 
-ECO := eco1
+ECO := eco2
 ECO_DIR := $(BUILD)/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model tests designs
 ECO_DESIGN := $(ECO_DIR)/$(TOP).json
 ECO_START := $(TOP_DIR)/6_final
+ECO_SIGNOFF := signoff/$(TOP)-$(ECO).toml
 
 # Patched sources
 # The copy is made anew whenever a patch or a copied file changes. Its design file names the
@@ -24,6 +27,7 @@ $(ECO_DESIGN): $(ECO_DIR)/stamps/source
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	@echo "$(words $(ECO_PATCHES)) patches from eco/ applied to $(ECO_SRC)"
 	$(PYTHON) scripts/eco_design.py --design $(ECO_SRC)/designs/$(TOP).json --root $(ECO_SRC) --out $@
 
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
@@ -56,8 +60,16 @@ $(ECO_CHANGED): $(ECO_DIR)/stamps/compare
 	EQUIV_TOP=$(TOP) EQUIV_LIBS='$(TOP_SLOW_LIBS)' EQUIV_CLOCKS='fabric_clk ref_clk test_clk' \
 	  $(ECO_COMPARE_RUN) $(ECO_DIR)/compare $(TOP_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $@ > $(ECO_DIR)/logs/compare.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/compare.log; exit 1; }
+	@grep '^changed:' $(ECO_DIR)/logs/compare.log
 
-$(ECO_DIR)/stamps/cones: FORCE | $(ECO_CHANGED) $(TOP_DIR)/6_final.odb
+# With no changed register there is no cone to copy: the ECO stops here, before it waits for
+# the frozen top's routed database.
+.PHONY: eco-changed-registers
+eco-changed-registers: $(ECO_CHANGED)
+	@test -s $< || { echo "no register changed between $(TOP_DIR)/1_synth.v and $(ECO_DIR)/1_synth.v:" \
+	  "there is no cone to copy, so the ECO stops before its layout steps"; exit 1; }
+
+$(ECO_DIR)/stamps/cones: FORCE | eco-changed-registers $(TOP_DIR)/6_final.odb
 	$(call stamp,$@,$(TOP_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_CHANGED) $(TOP_DIR)/6_final.v scripts/eco_cones.py,$(TOP_SLOW_LIBS))
 
 $(ECO_CONES): $(ECO_DIR)/stamps/cones
@@ -66,9 +78,10 @@ $(ECO_CONES): $(ECO_DIR)/stamps/cones
 	  --macros fakeregfile_128x64 core_pll $(PORT) --prefix $(ECO) --tcl $@ --report $(ECO_DIR)/reports/cones.rpt \
 	  > $(ECO_DIR)/logs/cones.log 2>&1 || { tail -20 $(ECO_DIR)/logs/cones.log; exit 1; }
 
-.PHONY: eco-source eco-synth eco-cones
+.PHONY: eco-source eco-synth eco-compare eco-cones
 eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_DIR)/1_synth.v
+eco-compare: $(ECO_CHANGED)
 eco-cones: $(ECO_CONES)
 
 # $(call eco_pnr,SCRIPT,STAGE,VARIABLES) runs one layout script on the ECO's results, logging into
@@ -132,21 +145,29 @@ eco-gds: $(ECO_DIR)/6_final.gds
 eco-views: $(ECO_VIEWS)
 
 # Sign-off of the ECO's top, in full, on the partition's views and GDS. Its reports go to
-# $(BUILD)/signoff/$(TOP)-$(ECO).
-.PHONY: signoff-eco
-signoff-eco: $(ECO_DIR)/6_final.gds $(ECO_DESIGN) $(PORT_VIEWS) $(PORT_DIR)/$(PORT).gds
-	signoff run signoff/$(TOP)-$(ECO).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_DIR)/logs/signoff.log
+# $(BUILD)/signoff/$(TOP)-$(ECO). The configuration is looked for first, so that a missing one
+# stops the run before any layout step.
+.PHONY: eco-signoff-config signoff-eco
+eco-signoff-config:
+	@test -f $(ECO_SIGNOFF) || { echo "$(ECO_SIGNOFF) is missing: each ECO is signed off on a configuration" \
+	  "of its own, with the top's limits, a [frozen] table and its targets (eco/README.rst)"; exit 1; }
 
-# Picture of the area that the ECO touched: the new cells (red) between the PLL control's
-# dividers and the configuration decode's pll_load register (blue)
-ECO_PICTURE_AREA := 320 160 540 245
+signoff-eco: eco-signoff-config $(ECO_DIR)/6_final.gds $(ECO_DESIGN) $(PORT_VIEWS) $(PORT_DIR)/$(PORT).gds
+	signoff run $(ECO_SIGNOFF) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_DIR)/logs/signoff.log
+
+# Picture of the area that the ECO touched: the new cells (red) and the cells that
+# ECO_PICTURE_MARKED names by prefix, such as the changed registers (blue). Both settings
+# belong to one ECO, so they have no default.
+ECO_PICTURE_AREA :=
+ECO_PICTURE_MARKED :=
 
 $(ECO_DIR)/stamps/picture: FORCE | $(ECO_DIR)/6_final.odb
-	$(call stamp,$@,$(ECO_DIR)/6_final.def scripts/eco_picture.py,$(TOP_GDS_LEFS) $(ECO_PICTURE_AREA))
+	$(call stamp,$@,$(ECO_DIR)/6_final.def scripts/eco_picture.py,$(TOP_GDS_LEFS) $(ECO_PICTURE_AREA) $(ECO_PICTURE_MARKED))
 
 runs/$(TOP)-$(ECO).png: $(ECO_DIR)/stamps/picture
+	@test -n "$(ECO_PICTURE_AREA)" || { echo "ECO_PICTURE_AREA (x1 y1 x2 y2 in um) is not set for $(ECO)"; exit 1; }
 	$(PYTHON_KLAYOUT) scripts/eco_picture.py --def $(ECO_DIR)/6_final.def --lef $(KIT_CELL_LEFS) $(TOP_MACRO_LEFS) \
-	  --area $(ECO_PICTURE_AREA) --lit $(ECO)_ --marked u_cfg.pll_load u_pllctl.feedback_divider u_pllctl.reference_divider \
+	  --area $(ECO_PICTURE_AREA) --lit $(ECO)_ --marked $(ECO_PICTURE_MARKED) \
 	  --out $@
 
 .PHONY: picture-eco
