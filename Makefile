@@ -302,15 +302,32 @@ ci-function:
 # Everything CI runs at each landing
 ci: ci-function ci-port early-port early-top
 
-# Both levels from a clean checkout to GDS, the frozen top's ECO, the sign-off command on the
-# partition and on the top that ships, the ECO's equivalence with the patched RTL, then the
-# project's checks
+# Both levels from a clean checkout to GDS, the sign-off command on each, the top's final
+# netlist proved equal to the RTL, then the project's checks
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-port
-	$(MAKE) signoff-eco
-	$(MAKE) eco-equiv
+	$(MAKE) signoff-top
+	$(MAKE) top-equiv
 	$(MAKE) checks
+
+# Equivalence of the top's final netlist with the RTL, by the synthesis tool's reference and
+# the equivalence checker, in functional mode as the partition's. The partition is compared at
+# its pins, as a macro with its timing view.
+TOP_EQUIV_SETTINGS = EQUIV_CLOCKS='fabric_clk ref_clk test_clk' EQUIV_CONSTANTS='scan_en=0 test_mode=0' \
+  EQUIV_REMOVED_PORTS=scan_out
+
+$(TOP_DIR)/stamps/equiv: FORCE | $(TOP_DIR)/6_final.odb
+	$(call stamp,$@,$(TOP_DIR)/6_final.v $(TOP_RTL) tools/equiv.sh,$(TOP_SLOW_LIBS) $(subst ',,$(TOP_EQUIV_SETTINGS)) $(THREADS))
+
+$(TOP_DIR)/eq/report.json: $(TOP_DIR)/stamps/equiv
+	EQUIV_TOP=$(TOP) EQUIV_RTL='$(TOP_RTL)' EQUIV_INCLUDE=$(TOP_INCLUDE) \
+	EQUIV_LIBS='$(TOP_SLOW_LIBS)' EQUIV_STAGES=$(TOP_DIR)/1_synth.stages $(TOP_EQUIV_SETTINGS) \
+	  $(EQUIV_RUN) $(TOP_DIR)/eq $(TOP_DIR)/6_final.v > $(TOP_DIR)/logs/equiv.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/equiv.log; exit 1; }
+
+.PHONY: top-equiv
+top-equiv: $(TOP_DIR)/eq/report.json
 
 # Buffers of each level by kind, by the class of their loads and by the stage that placed
 # them, from the stage databases of the latest layout
@@ -344,16 +361,20 @@ model:
 CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_TOP := tso_top
-# The top that ships is ECO 1's, built from the frozen top's routed database.
-CHECK_TOP_DIR ?= $(ECO_DIR)
-CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/$(CHECK_TOP)-$(ECO)
+# The top's layout, its sign-off reports and the root of its RTL. An ECO's top would be
+# $(ECO_DIR), $(BUILD)/signoff/$(TOP)-$(ECO) and $(ECO_SRC)/.
+CHECK_TOP_DIR ?= $(TOP_DIR)
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/$(CHECK_TOP)
+CHECK_TOP_SOURCES ?=
 CHECK_PORT_NETLIST ?= $(PORT_DIR)/6_final.v
 CHECK_PORT_DEF ?= $(PORT_DIR)/6_final.def
 CHECK_PORT_SPEF ?= $(PORT_DIR)/6_final.spef
 CHECK_PORT_LEF ?= $(PORT_DIR)/$(PORT).lef
-CHECK_TOP_NETLIST ?= $(CHECK_TOP_DIR)/6_final.v
-CHECK_TOP_DEF ?= $(CHECK_TOP_DIR)/6_final.def
-CHECK_TOP_SPEF ?= $(CHECK_TOP_DIR)/6_final.spef
+# flow/tso_top/rules.mk sets these three to build/tso_top's files with ':=', which a '?=' here
+# would leave in force: they are set again so that CHECK_TOP_DIR moves them.
+CHECK_TOP_NETLIST := $(CHECK_TOP_DIR)/6_final.v
+CHECK_TOP_DEF := $(CHECK_TOP_DIR)/6_final.def
+CHECK_TOP_SPEF := $(CHECK_TOP_DIR)/6_final.spef
 CHECK_BLOCKS := u_port0 u_port1 u_port2 u_port3
 
 CHECK_SLOW_LIBS := $(KIT_SLOW_LIBS) $(KIT_LIB_DIR)/fakeregfile_128x64.lib views/core_pll_ss.lib
@@ -415,7 +436,7 @@ check-scan-shift-bad:
 # The harnesses in tests/four_state/ reset the RTL as the interface's Resets section gives it
 # and then check every control output for x and z at each 100 ps.
 CHECK_PORT_RTL := $(PORT_RTL) $(wildcard tb/models/*.sv)
-CHECK_TOP_RTL := $(addprefix $(ECO_SRC)/,rtl/common/tso_pkg.sv rtl/port/tso_port_pkg.sv \
+CHECK_TOP_RTL := $(addprefix $(CHECK_TOP_SOURCES),rtl/common/tso_pkg.sv rtl/port/tso_port_pkg.sv \
   $(filter-out %/tso_pkg.sv,$(wildcard rtl/common/*.sv)) $(filter-out %/tso_port_pkg.sv,$(wildcard rtl/port/*.sv)) \
   $(wildcard rtl/top/tso_*.sv)) $(wildcard tb/models/*.sv)
 CHECK_BAD_PORT := tests/cases/four_state_bad/tso_port.sv
@@ -448,7 +469,7 @@ check-four-state-bad:
 	  CHECK_PORT_RTL='$(CHECK_BAD_PORT) $(wildcard tb/models/*.sv)',$(CHECKS_DIR)/four_state/bad_port.out,\
 	  tests/cases/four_state_bad/expected_port.txt)
 	$(call expect_failure,$(MAKE) --no-print-directory check-four-state-top FOUR_STATE_TOP=bad_top \
-	  CHECK_TOP_RTL='$(subst $(ECO_SRC)/rtl/port/tso_port.sv,$(CHECK_BAD_PORT),$(CHECK_TOP_RTL))',$(CHECKS_DIR)/four_state/bad_top.out,\
+	  CHECK_TOP_RTL='$(patsubst $(CHECK_TOP_SOURCES)rtl/port/tso_port.sv,$(CHECK_BAD_PORT),$(CHECK_TOP_RTL))',$(CHECKS_DIR)/four_state/bad_top.out,\
 	  tests/cases/four_state_bad/expected_top.txt)
 	@echo "four_state refused a partition with an unreset frame valid, alone and in the top"
 
@@ -502,25 +523,40 @@ check-floorplan-top-bad:
 	@echo "floorplan_top passed the base case and refused each planted fault"
 
 # Frozen release
-# The partition's and the frozen top's synthesized and routed netlists, DEFs and SPEF files,
-# rebuilt here, must be byte for byte those of the release 1.0 run whose sums
-# runs/release-1.0.sha256 holds.
-FROZEN_SUMS := runs/release-1.0.sha256
+# An ECO starts from the released top's routed database, so make must rebuild it byte for
+# byte from the unchanged sources: each level's synthesized and routed netlists, DEF and SPEF
+# file against the sums that make release-sums wrote in the release run. The GDS is left out,
+# since the stream writes its date into it, and the DEF that it is streamed from is in.
+FROZEN_RELEASE := 1.2
+FROZEN_SUMS := runs/release-$(FROZEN_RELEASE).sha256
+FROZEN_FILES := $(foreach level,$(PORT) $(TOP),$(addprefix $(level)/,1_synth.v 6_final.def 6_final.v 6_final.spef))
 
-.PHONY: check-frozen-rebuild check-frozen-rebuild-bad
+# $(call frozen_sums,FILE) writes the sums of the built files into FILE.
+frozen_sums = cd $(BUILD) && sha256sum $(FROZEN_FILES) > $(CURDIR)/$(1).new && mv $(CURDIR)/$(1).new $(CURDIR)/$(1)
+
+.PHONY: release-sums check-frozen-rebuild check-frozen-rebuild-bad
+release-sums:
+	$(call frozen_sums,$(FROZEN_SUMS))
+	@cat $(FROZEN_SUMS)
+
 check-frozen-rebuild:
 	@mkdir -p $(CHECKS_DIR)/frozen
+	@test -f $(FROZEN_SUMS) || { echo "FAIL frozen: $(FROZEN_SUMS) is missing"; exit 1; }
 	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/$(FROZEN_SUMS) | tee $(CURDIR)/$(CHECKS_DIR)/frozen/report.rpt
 
-# A list with one sum changed must fail, naming the file.
+# The sums of this build must pass, and the same list with one sum changed must fail,
+# naming the file.
 check-frozen-rebuild-bad:
 	@mkdir -p $(CHECKS_DIR)/frozen
-	awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(FROZEN_SUMS) \
+	$(call frozen_sums,$(CHECKS_DIR)/frozen/built.sha256)
+	$(MAKE) --no-print-directory check-frozen-rebuild FROZEN_SUMS=$(CHECKS_DIR)/frozen/built.sha256 \
+	  CHECKS_DIR=$(CHECKS_DIR)/frozen/built > $(CHECKS_DIR)/frozen/built.out 2>&1 || { cat $(CHECKS_DIR)/frozen/built.out; exit 1; }
+	awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(CHECKS_DIR)/frozen/built.sha256 \
 	  > $(CHECKS_DIR)/frozen/bad.sha256
-	@echo "$$(sed -n '1s/^[^ ]*  //p' $(FROZEN_SUMS)): FAILED" > $(CHECKS_DIR)/frozen/expected.txt
+	@echo "$(firstword $(FROZEN_FILES)): FAILED" > $(CHECKS_DIR)/frozen/expected.txt
 	$(call expect_failure,$(MAKE) --no-print-directory check-frozen-rebuild FROZEN_SUMS=$(CHECKS_DIR)/frozen/bad.sha256 \
 	  CHECKS_DIR=$(CHECKS_DIR)/frozen/bad,$(CHECKS_DIR)/frozen/bad.out,$(CHECKS_DIR)/frozen/expected.txt)
-	@echo "the frozen rebuild check refused a changed sum as expected"
+	@echo "the frozen rebuild check passed this build's sums and refused a changed one as expected"
 
 # IR drop between the levels, from sign-off's report of each
 IR_CASES := tests/cases/ir_split_bad
@@ -615,7 +651,9 @@ check-flat-timing-bad:
 # All checks, each level on its own, and their twins, each to the end with one line of result.
 # The lines also go to $(CHECKS_DIR)/summary.txt, which is removed first and written only once
 # every check has run, so that it never speaks for an earlier or unfinished run.
-CHECK_RUNS := check-frozen-rebuild check-scan-shift-port check-scan-shift-top check-four-state-port check-four-state-top \
+# The frozen-rebuild check has no frozen start to judge in release 1.2: it joins CHECK_RUNS
+# with the next ECO, and its twin runs on this build's own sums.
+CHECK_RUNS := check-scan-shift-port check-scan-shift-top check-four-state-port check-four-state-top \
   check-slvt-port check-slvt-top check-floorplan-top check-ir-split check-port-clocks check-flat-timing
 CHECK_TWINS := $(addsuffix -bad,check-frozen-rebuild check-scan-shift check-four-state check-slvt check-floorplan-top \
   check-ir-split check-port-clocks check-flat-timing)
@@ -640,7 +678,7 @@ checks:
 # Short excerpts of a run's sign-off and check reports, one text file per topic in
 # EXCERPTS_DIR, for the run records. Nothing is written unless every file and section that
 # the topics need reads in full.
-EXCERPTS_DIR ?= runs/release-1.1
+EXCERPTS_DIR ?= runs/release-1.2
 EXCERPTS = $(PYTHON) scripts/report_excerpts.py --partition $(PORT) --top $(CHECK_TOP) --blocks $(CHECK_BLOCKS)
 EXCERPT_CASES := tests/cases/excerpts_bad
 

@@ -173,17 +173,15 @@ runs/$(TOP)-$(ECO).png: $(ECO_DIR)/stamps/picture
 .PHONY: picture-eco
 picture-eco: runs/$(TOP)-$(ECO).png
 
-# Equivalence of the ECO's final netlist with the patched RTL, by the synthesis tool's
-# reference and the equivalence checker, in functional mode as the partition's
-ECO_EQUIV_SETTINGS = EQUIV_CLOCKS='fabric_clk ref_clk test_clk' EQUIV_CONSTANTS='scan_en=0 test_mode=0' \
-  EQUIV_REMOVED_PORTS=scan_out
+# Equivalence of the ECO's final netlist with the patched RTL, with the settings of the top's
+# own (TOP_EQUIV_SETTINGS in the Makefile)
 
 $(ECO_DIR)/stamps/equiv: FORCE | $(ECO_DIR)/6_final.odb
-	$(call stamp,$@,$(ECO_DIR)/6_final.v $(ECO_RTL) tools/equiv.sh,$(TOP_SLOW_LIBS) $(subst ',,$(ECO_EQUIV_SETTINGS)) $(THREADS))
+	$(call stamp,$@,$(ECO_DIR)/6_final.v $(ECO_RTL) tools/equiv.sh,$(TOP_SLOW_LIBS) $(subst ',,$(TOP_EQUIV_SETTINGS)) $(THREADS))
 
 $(ECO_DIR)/eq/report.json: $(ECO_DIR)/stamps/equiv
 	EQUIV_TOP=$(TOP) EQUIV_RTL='$(ECO_RTL)' EQUIV_INCLUDE=$(ECO_SRC)/$(TOP_INCLUDE) \
-	EQUIV_LIBS='$(TOP_SLOW_LIBS)' EQUIV_STAGES=$(ECO_DIR)/1_synth.stages $(ECO_EQUIV_SETTINGS) \
+	EQUIV_LIBS='$(TOP_SLOW_LIBS)' EQUIV_STAGES=$(ECO_DIR)/1_synth.stages $(TOP_EQUIV_SETTINGS) \
 	  $(EQUIV_RUN) $(ECO_DIR)/eq $(ECO_DIR)/6_final.v > $(ECO_DIR)/logs/equiv.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/equiv.log; exit 1; }
 
