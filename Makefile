@@ -656,7 +656,7 @@ check-flat-timing-bad:
 CHECK_RUNS := check-scan-shift-port check-scan-shift-top check-four-state-port check-four-state-top \
   check-slvt-port check-slvt-top check-floorplan-top check-ir-split check-port-clocks check-flat-timing
 CHECK_TWINS := $(addsuffix -bad,check-frozen-rebuild check-scan-shift check-four-state check-slvt check-floorplan-top \
-  check-ir-split check-port-clocks check-flat-timing)
+  check-ir-split check-port-clocks check-flat-timing check-handoff-sums)
 .PHONY: checks
 checks:
 	@mkdir -p $(CHECKS_DIR)

@@ -1,19 +1,28 @@
-# Hand-off to chip integration: each level's views in $(BUILD)/handoff/LEVEL/, all from its
-# final routed database, and MANIFEST.txt with every file's size and sum
+# Hand-off to chip integration: each level's views in $(BUILD)/handoff/LEVEL/, and
+# MANIFEST.txt with every file's size and sum. The GDS and DEF are the files that the level's
+# sign-off judged, and the other views are written from the same final routed database.
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_PORT := $(HANDOFF_DIR)/$(PORT)
 HANDOFF_TOP := $(HANDOFF_DIR)/$(TOP)
-# The top that ships is ECO 1's: its views come from the ECO's final database, and its
-# sign-off reports from the ECO's configuration.
-HANDOFF_TOP_DIR := $(ECO_DIR)
-HANDOFF_TOP_RUN := $(TOP)-$(ECO)
+# The top that ships, and the name of its sign-off run
+HANDOFF_TOP_DIR := $(TOP_DIR)
+HANDOFF_TOP_RUN := $(TOP)
 # Sign-off reports of the same layouts, from make signoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_SIGNOFF_CORNERS := SS TT FF
 
 handoff_copy = @mkdir -p $(@D) && cp $< $@ && echo "handoff: $@"
+
+# Judged files
+# $(call handoff_judged,FILE) copies FILE, as the sign-off report (the first prerequisite)
+# records it, only while its sum is still the recorded one. The build's GDS and DEF are never
+# prerequisites here, so that no stamp can stream the GDS again between sign-off and hand-off.
+handoff_judged = $(PYTHON) scripts/handoff_sums.py copy --report $< --recorded $(1) --out $@
+
+$(HANDOFF_SIGNOFF)/%/report.json:
+	@echo "$@ is missing: the hand-off takes the files that make signoff judged, so make signoff runs first"; exit 1
 
 # Constraints
 # Each mode of the level's sign-off configuration, as MODE=FILE,FILE. The hand-off takes
@@ -97,12 +106,15 @@ define handoff_manifest
 endef
 
 # Partition
-HANDOFF_PORT_FILES := $(addprefix $(HANDOFF_PORT)/,$(PORT).gds $(PORT).lef \
+HANDOFF_PORT_FILES := $(addprefix $(HANDOFF_PORT)/,$(PORT).gds $(PORT).def $(PORT).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(PORT)_$(corner).lib) $(PORT).v $(PORT).phys.v $(PORT).spef \
   $(notdir $(HANDOFF_PORT_SDC)) $(call handoff_written_sdc,$(PORT),$(HANDOFF_PORT_MODES)) liberty_check.rpt)
 
-$(HANDOFF_PORT)/$(PORT).gds: $(PORT_DIR)/$(PORT).gds
-	$(handoff_copy)
+$(HANDOFF_PORT)/$(PORT).gds: $(HANDOFF_SIGNOFF)/$(PORT)/report.json
+	$(call handoff_judged,$(PORT_DIR)/6_final.gds)
+
+$(HANDOFF_PORT)/$(PORT).def: $(HANDOFF_SIGNOFF)/$(PORT)/report.json
+	$(call handoff_judged,$(PORT_DIR)/6_final.def)
 
 $(HANDOFF_PORT)/$(PORT).lef: $(PORT_DIR)/$(PORT).lef
 	$(handoff_copy)
@@ -142,13 +154,16 @@ $(HANDOFF_PORT)/MANIFEST.txt: $(HANDOFF_PORT_FILES)
 
 # Top, with the PLL's views as written
 HANDOFF_PLL_VIEWS := views/core_pll.lef $(foreach corner,$(HANDOFF_CORNERS),views/core_pll_$(corner).lib)
-HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,$(TOP).gds $(TOP).lef \
+HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,$(TOP).gds $(TOP).def $(TOP).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) $(TOP).v $(TOP).phys.v $(TOP).spef \
   $(notdir $(HANDOFF_TOP_SDC)) $(call handoff_written_sdc,$(TOP),$(HANDOFF_TOP_MODES)) $(notdir $(HANDOFF_PLL_VIEWS)) \
   liberty_check.rpt)
 
-$(HANDOFF_TOP)/$(TOP).gds: $(HANDOFF_TOP_DIR)/6_final.gds
-	$(handoff_copy)
+$(HANDOFF_TOP)/$(TOP).gds: $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/report.json
+	$(call handoff_judged,$(HANDOFF_TOP_DIR)/6_final.gds)
+
+$(HANDOFF_TOP)/$(TOP).def: $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/report.json
+	$(call handoff_judged,$(HANDOFF_TOP_DIR)/6_final.def)
 
 $(HANDOFF_TOP)/$(TOP).lef: $(HANDOFF_TOP_DIR)/$(TOP).lef
 	$(handoff_copy)
@@ -170,13 +185,13 @@ $(HANDOFF_TOP_DIR)/stamps/handoff_sdc: FORCE | $(HANDOFF_TOP_DIR)/6_final.odb
 	  $(TOP_CORNER_SETTINGS))
 
 $(HANDOFF_TOP)/$(TOP)_%.sdc: $(HANDOFF_TOP_DIR)/stamps/handoff_sdc
-	$(call handoff_sdc,$(HANDOFF_TOP_MODES),$(HANDOFF_TOP),eco_pnr)
+	$(call handoff_sdc,$(HANDOFF_TOP_MODES),$(HANDOFF_TOP),top_pnr)
 
 $(HANDOFF_TOP_DIR)/stamps/handoff_netlists: FORCE | $(HANDOFF_TOP_DIR)/6_final.odb
 	$(call stamp,$@,$(HANDOFF_TOP_DIR)/6_final.odb $(FLOW_LIB) $(TOP_SETUP) $(TOP_MACRO_LEFS) flow/handoff.tcl,$(PNR_SETTINGS))
 
 $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP).phys.v &: $(HANDOFF_TOP_DIR)/stamps/handoff_netlists
-	$(call handoff_netlists,$(HANDOFF_TOP_DIR),$(HANDOFF_TOP),eco_pnr)
+	$(call handoff_netlists,$(HANDOFF_TOP_DIR),$(HANDOFF_TOP),top_pnr)
 
 $(HANDOFF_TOP_DIR)/stamps/handoff_liberty_check: FORCE | $(HANDOFF_TOP_DIR)/6_final.odb $(call handoff_views,$(HANDOFF_TOP),$(TOP))
 	$(call stamp,$@,scripts/liberty_check.py $(HANDOFF_TOP_DIR)/6_final.def $(call handoff_views,$(HANDOFF_TOP),$(TOP)) \
@@ -189,7 +204,37 @@ $(HANDOFF_TOP)/MANIFEST.txt: $(HANDOFF_TOP_FILES)
 	@test -n "$(HANDOFF_TOP_MODES)" || { echo "signoff/$(TOP).toml gives no modes"; exit 1; }
 	$(handoff_manifest)
 
+# Sums against sign-off
+# Each level's GDS and DEF must be the files that its own sign-off judged, and the partition's
+# GDS, LEF and Liberty those that the top's sign-off took. Sign-off writes its own netlist
+# from the judged DEF and extracts its own parasitics, so it records no sum of the netlists
+# or the SPEF. The check needs the hand-off, so make handoff runs it and make checks does not.
+HANDOFF_SUMS = $(PYTHON) scripts/handoff_sums.py check
+HANDOFF_SUMS_CASES := tests/cases/handoff_sums_bad
+
+.PHONY: check-handoff-sums check-handoff-sums-bad
+check-handoff-sums: $(HANDOFF_PORT)/MANIFEST.txt $(HANDOFF_TOP)/MANIFEST.txt
+	$(HANDOFF_SUMS) --manifest $(HANDOFF_PORT)/MANIFEST.txt \
+	  --judged $(HANDOFF_SIGNOFF)/$(PORT)/report.json $(PORT).gds=$(PORT_DIR)/6_final.gds $(PORT).def=$(PORT_DIR)/6_final.def \
+	  --judged $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/report.json $(PORT).gds=$(PORT_DIR)/$(PORT).gds \
+	  $(foreach view,$(PORT).lef $(foreach corner,$(HANDOFF_CORNERS),$(PORT)_$(corner).lib),$(view)=$(PORT_DIR)/$(view)) \
+	  | tee $(HANDOFF_DIR)/sums_$(PORT).rpt
+	$(HANDOFF_SUMS) --manifest $(HANDOFF_TOP)/MANIFEST.txt --judged $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/report.json \
+	  $(TOP).gds=$(HANDOFF_TOP_DIR)/6_final.gds $(TOP).def=$(HANDOFF_TOP_DIR)/6_final.def | tee $(HANDOFF_DIR)/sums_$(TOP).rpt
+
+# The judged case must pass, and the one whose GDS was streamed again after sign-off must
+# fail on it.
+check-handoff-sums-bad:
+	@mkdir -p $(CHECKS_DIR)/handoff_sums
+	$(HANDOFF_SUMS) --manifest $(HANDOFF_SUMS_CASES)/judged/MANIFEST.txt --judged $(HANDOFF_SUMS_CASES)/report.json \
+	  tso_top.gds=build/tso_top/6_final.gds tso_top.def=build/tso_top/6_final.def > $(CHECKS_DIR)/handoff_sums/judged.rpt \
+	  || { cat $(CHECKS_DIR)/handoff_sums/judged.rpt; exit 1; }
+	$(call expect_failure,$(HANDOFF_SUMS) --manifest $(HANDOFF_SUMS_CASES)/restreamed/MANIFEST.txt \
+	  --judged $(HANDOFF_SUMS_CASES)/report.json tso_top.gds=build/tso_top/6_final.gds tso_top.def=build/tso_top/6_final.def,\
+	  $(CHECKS_DIR)/handoff_sums/restreamed.rpt,$(HANDOFF_SUMS_CASES)/expected.txt)
+	@echo "handoff_sums passed the judged files and refused the GDS streamed again"
+
 .PHONY: handoff handoff-port handoff-top
-handoff: handoff-port handoff-top
+handoff: check-handoff-sums
 handoff-port: $(HANDOFF_PORT)/MANIFEST.txt
 handoff-top: $(HANDOFF_TOP)/MANIFEST.txt

@@ -1,0 +1,1 @@
+tso_top DEF stand-in, the final routed database
