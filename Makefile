@@ -265,14 +265,18 @@ check-route-bad: $(PORT_DIR)/6_final.odb
 # scan outputs, which the RTL ties low, are left out on both sides.
 EQUIV_SETTINGS = EQUIV_CLOCKS=clk EQUIV_CONSTANTS='scan_en=0 test_mode=0' EQUIV_REMOVED_PORTS=scan_out
 
+# $(call equiv_proof,TOP,DIR,NETLIST,RTL,INCLUDE,LIBS,SETTINGS) proves NETLIST equal to the RTL
+# with the hints of DIR's synthesis, in DIR/eq, logging into DIR/logs/equiv.log.
+define equiv_proof
+	EQUIV_TOP=$(1) EQUIV_RTL='$(4)' EQUIV_INCLUDE=$(5) EQUIV_LIBS='$(6)' EQUIV_STAGES=$(2)/1_synth.stages $(7) \
+	  $(EQUIV_RUN) $(2)/eq $(3) > $(2)/logs/equiv.log 2>&1 || { tail -20 $(2)/logs/equiv.log; exit 1; }
+endef
+
 $(PORT_DIR)/stamps/equiv: FORCE | $(PORT_DIR)/3_1_global.odb
 	$(call stamp,$@,$(PORT_DIR)/3_1_global.v $(PORT_RTL) tools/equiv.sh,$(KIT_SLOW_LIBS) $(subst ',,$(EQUIV_SETTINGS)) $(THREADS))
 
 $(PORT_DIR)/eq/report.json: $(PORT_DIR)/stamps/equiv
-	EQUIV_TOP=$(PORT) EQUIV_RTL='$(PORT_RTL)' EQUIV_INCLUDE=$(PORT_INCLUDE) \
-	EQUIV_LIBS='$(KIT_SLOW_LIBS)' EQUIV_STAGES=$(PORT_DIR)/1_synth.stages $(EQUIV_SETTINGS) \
-	  $(EQUIV_RUN) $(PORT_DIR)/eq $(PORT_DIR)/3_1_global.v > $(PORT_DIR)/logs/equiv.log 2>&1 \
-	  || { tail -20 $(PORT_DIR)/logs/equiv.log; exit 1; }
+	$(call equiv_proof,$(PORT),$(PORT_DIR),$(PORT_DIR)/3_1_global.v,$(PORT_RTL),$(PORT_INCLUDE),$(KIT_SLOW_LIBS),$(EQUIV_SETTINGS))
 
 # Sign-off's early checks of the constraints and taps on the placed partition
 .PHONY: early-port
@@ -321,10 +325,7 @@ $(TOP_DIR)/stamps/equiv: FORCE | $(TOP_DIR)/6_final.odb
 	$(call stamp,$@,$(TOP_DIR)/6_final.v $(TOP_RTL) tools/equiv.sh,$(TOP_SLOW_LIBS) $(subst ',,$(TOP_EQUIV_SETTINGS)) $(THREADS))
 
 $(TOP_DIR)/eq/report.json: $(TOP_DIR)/stamps/equiv
-	EQUIV_TOP=$(TOP) EQUIV_RTL='$(TOP_RTL)' EQUIV_INCLUDE=$(TOP_INCLUDE) \
-	EQUIV_LIBS='$(TOP_SLOW_LIBS)' EQUIV_STAGES=$(TOP_DIR)/1_synth.stages $(TOP_EQUIV_SETTINGS) \
-	  $(EQUIV_RUN) $(TOP_DIR)/eq $(TOP_DIR)/6_final.v > $(TOP_DIR)/logs/equiv.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/logs/equiv.log; exit 1; }
+	$(call equiv_proof,$(TOP),$(TOP_DIR),$(TOP_DIR)/6_final.v,$(TOP_RTL),$(TOP_INCLUDE),$(TOP_SLOW_LIBS),$(TOP_EQUIV_SETTINGS))
 
 .PHONY: top-equiv
 top-equiv: $(TOP_DIR)/eq/report.json

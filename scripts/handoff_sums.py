@@ -10,11 +10,8 @@ import sys
 
 
 def file_sum(path):
-    digest = hashlib.sha256()
     with open(path, 'rb') as data:
-        for block in iter(lambda: data.read(1 << 20), b''):
-            digest.update(block)
-    return digest.hexdigest()
+        return hashlib.file_digest(data, 'sha256').hexdigest()
 
 
 def recorded_inputs(report):

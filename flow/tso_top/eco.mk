@@ -180,10 +180,7 @@ $(ECO_DIR)/stamps/equiv: FORCE | $(ECO_DIR)/6_final.odb
 	$(call stamp,$@,$(ECO_DIR)/6_final.v $(ECO_RTL) tools/equiv.sh,$(TOP_SLOW_LIBS) $(subst ',,$(TOP_EQUIV_SETTINGS)) $(THREADS))
 
 $(ECO_DIR)/eq/report.json: $(ECO_DIR)/stamps/equiv
-	EQUIV_TOP=$(TOP) EQUIV_RTL='$(ECO_RTL)' EQUIV_INCLUDE=$(ECO_SRC)/$(TOP_INCLUDE) \
-	EQUIV_LIBS='$(TOP_SLOW_LIBS)' EQUIV_STAGES=$(ECO_DIR)/1_synth.stages $(TOP_EQUIV_SETTINGS) \
-	  $(EQUIV_RUN) $(ECO_DIR)/eq $(ECO_DIR)/6_final.v > $(ECO_DIR)/logs/equiv.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/equiv.log; exit 1; }
+	$(call equiv_proof,$(TOP),$(ECO_DIR),$(ECO_DIR)/6_final.v,$(ECO_RTL),$(ECO_SRC)/$(TOP_INCLUDE),$(TOP_SLOW_LIBS),$(TOP_EQUIV_SETTINGS))
 
 .PHONY: eco-equiv
 eco-equiv: $(ECO_DIR)/eq/report.json
