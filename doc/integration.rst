@@ -78,6 +78,11 @@ Unless a figure names another run, the figures below are those of release
 1.0, which stand for 1.1 where the ECO did not move them: the power, IR
 drop, clock, port and test figures of 1.1 are in the run record Release 1.1.
 
+After release 1.1, ECO 1 was folded into the sources (Yttrialite-TSO README,
+section Fold of ECO 1). The top is then laid out anew from them, with no ECO,
+so a later release's GDS, netlists, SPEF and timing views are those of its
+own run and not ECO 1's edit of release 1.0.
+
 Outline
 -------
 
@@ -821,7 +826,9 @@ Hand-off views
 
 ``make handoff``, run after ``make signoff`` in the same checkout, writes the
 views of each level into ``build/handoff/tso_top/`` and
-``build/handoff/tso_port/``, all from the level's final routed database. In
+``build/handoff/tso_port/``. The GDS and DEF are the files that the level's
+sign-off judged, and the other views are written from the same final routed
+database. In
 the names below LEVEL is ``tso_top`` or ``tso_port``, CORNER is ``ss``,
 ``tt`` or ``ff``, and MODE is ``func`` or ``shift``.
 
@@ -831,8 +838,11 @@ the names below LEVEL is ``tso_top`` or ``tso_port``, CORNER is ``ss``,
    * - file
      - contents
    * - ``LEVEL.gds``
-     - the merged GDS. The top's holds the partition's GDS, and the SRAMs,
-       register files and PLL stay empty cells named after their macros
+     - the merged GDS that sign-off judged. The top's holds the partition's
+       GDS, and the SRAMs, register files and PLL stay empty cells named
+       after their macros
+   * - ``LEVEL.def``
+     - the final routed DEF that sign-off judged
    * - ``LEVEL.lef``
      - the abstract, with the pins and every layer that the level uses
        blocked. The top's has the bounding box as its size and blocks the
@@ -840,7 +850,9 @@ the names below LEVEL is ``tso_top`` or ``tso_port``, CORNER is ``ss``,
    * - ``LEVEL_CORNER.lib``
      - the timing view at SS, TT and FF, functional mode
    * - ``LEVEL.v``
-     - the netlist without taps, fill and decaps, the one that sign-off read
+     - the netlist without taps, fill and decaps, byte for byte the flow's
+       final netlist (at the top, the one that ``make top-equiv`` proves
+       equal to the RTL)
    * - ``LEVEL.phys.v``
      - the netlist with every cell, supplies connected
    * - ``LEVEL.spef``
@@ -878,6 +890,12 @@ instead, so they read without it, but each holds for its own corner's
 parasitics alone. Both keep the mode's case analysis. The manifest lists
 every file of the folder, and the hand-off fails where the folder holds a
 file that it did not make.
+
+The hand-off fails too where a manifest's GDS or DEF is not the file whose
+SHA-256 the level's sign-off report records, or the partition's GDS, LEF or
+Liberty not those that the top's sign-off took. Sign-off writes its own
+netlist from the DEF and extracts its own parasitics, so the netlists and
+the SPEF have no recorded sum to be held to.
 
 Liberty against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,12 +2,14 @@ Yttrialite-TSO sign-off checks
 ==============================
 
 Each level, the partition ``tso_port`` and the top ``tso_top``, is signed off
-by the installed sign-off command with its configuration in ``signoff/``. From
-release 1.1 the top that ships is ECO 1's, made from release 1.0's routed top
-(``signoff/tso_top-eco1.toml``, with the same limits, a frozen table and its
-own targets), and the checks below read it. That
-command judges one level at a time and takes the partition at the top as a
-black box with its timing view. What it does not measure, across the levels or
+by the installed sign-off command with its configuration in ``signoff/``
+(``signoff/tso_port.toml`` and ``signoff/tso_top.toml``). The top that ships
+is the one that the flow builds from the sources in ``build/tso_top``, and
+the checks below read it. Release 1.1 shipped ECO 1's top, made from release
+1.0's routed top and signed off on a configuration of its own. ECO 1 has
+since been folded into the sources (Yttrialite-TSO README, section Fold of
+ECO 1). The sign-off command judges one level at a time and takes the
+partition at the top as a black box with its timing view. What it does not measure, across the levels or
 outside its own checks, is covered by the project's checks below. Each is a
 make target that reads the latest layout of each level, writes its report
 under ``build/checks/``, and fails where a file it needs is missing, a line of
@@ -22,7 +24,8 @@ input is never a pass.
      - limit
    * - ``check-frozen-rebuild``
      - the partition's and the frozen top's synthesized and final netlists, DEFs and SPEF
-       files, as rebuilt, against the release 1.0 run's sums in ``runs/release-1.0.sha256``
+       files, as rebuilt, against the release run's sums in ``runs/release-1.2.sha256``.
+       Not applicable in release 1.2, which has no frozen start: only its twin runs
      - byte for byte
    * - ``check-scan-shift``
      - a pattern through every scan chain of each level's final netlist
@@ -61,8 +64,20 @@ Frozen rebuild
 An ECO starts from the frozen release's routed database, so that database must
 be the one that was released. ``make`` rebuilds it from the unchanged RTL and
 scripts, and ``sha256sum --strict -c`` holds eight files to the sums that the
-release 1.0 run wrote: each level's ``1_synth.v`` and its final ``.def``,
-``.v`` and ``.spef``. The ``-bad`` twin changes one sum and must fail, naming
+release run wrote with ``make release-sums``: each level's ``1_synth.v`` and
+its final ``.def``, ``.v`` and ``.spef``. The GDS is not among them, because
+the stream writes its date into it, but the DEF that it is streamed from is.
+
+Release 1.2 is the first release built from the folded sources, so no ECO
+starts from it yet and the check is not applicable in its ``make signoff``:
+it is left out of ``make checks``. Its sums, ``runs/release-1.2.sha256``, are
+written in the release run after ``make signoff``, and the check joins
+``make checks`` with the next ECO (ECO patches, section Adding a patch).
+Release 1.0's sums, ``runs/release-1.0.sha256``, stay as a record and no
+check reads them.
+
+The ``-bad`` twin still runs. It writes the sums of the current build, which
+the check must pass, and changes one of them, on which it must fail, naming
 ``tso_port/1_synth.v``.
 
 Scan shift
@@ -270,12 +285,37 @@ top's parasitics missing fails with
 Note that the top's constraints derate the register files alone at 10%, so
 the partitions' SRAMs are timed flat with the 5% derate of other cells.
 
+Hand-off sums
+-------------
+
+The hand-off must carry the layout that sign-off judged. Each sign-off report
+records the SHA-256 of every file that the run read, among them the level's
+final DEF and GDS and, at the top, the partition's GDS, LEF and Liberty.
+``make handoff`` copies each level's GDS and DEF only while its sum still
+equals the record, and ends with ``check-handoff-sums``
+(``scripts/handoff_sums.py``), which holds every such file of the two
+manifests, and the file itself, to the recorded sum. Sign-off writes its own
+netlist from the DEF and extracts its own parasitics, so it records no sum
+of the netlists or the SPEF, and these are not compared. The check needs the
+hand-off, so it is not part of ``make checks``, but its twin is.
+
+The bad input is a hand-off folder whose GDS stand-in was streamed again
+after sign-off, as the top's was in the release 1.1 run, beside a judged
+folder that passes::
+
+   tso_top.gds              a681b415e031b74b 7e759055c45515da build/tso_top/6_final.gds  FAIL, differs from the judged file
+   FAIL handoff_sums: 1 of 2 files are not those that sign-off judged
+
 State
 -----
 
 On the layouts that commit 416c1a0 builds, in the release 1.1 run (``make
-checks`` inside ``make signoff``, run record Release 1.1), the top being ECO
-1's:
+checks`` inside ``make signoff``, run record Release 1.1). The four-state
+check read ECO 1's patched RTL and the IR split its sign-off report, but the
+scan shift, SLVT, floorplan, port clock and flat timing checks read release
+1.0's routed top: ``flow/tso_top/rules.mk`` set their netlist, DEF and SPEF
+paths in a way that the Makefile's choice of the ECO's top did not override.
+The Makefile now sets them after it.
 
 .. list-table::
    :header-rows: 1

@@ -13,8 +13,8 @@ sign-off. The layout side is ``flow/tso_top/eco.mk`` and
 ``build/tso_top``.
 
 The folder holds no patch now. ECO 1's two patches were folded into the
-sources for release 1.2 (README, section Fold of ECO 1), and the next ECO
-is ECO 2 (``ECO`` in ``flow/tso_top/eco.mk``).
+sources for release 1.2 (Yttrialite-TSO README, section Fold of ECO 1), and
+the next ECO is ECO 2 (``ECO`` in ``flow/tso_top/eco.mk``).
 
 Adding a patch
 --------------

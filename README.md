@@ -24,6 +24,45 @@ limitations and hand-off views for the chip).
 The runs are recorded in `runs/` (`runs/runs.csv` and one record per run
 that decided something).
 
+## Fold of ECO 1
+
+Release 1.1 shipped a top made by an ECO on release 1.0's routed database
+(below). For release 1.2 the ECO's RTL, bench, reference model and cases
+are folded into `rtl/`, `tb/`, `model/` and `tests/` (commit dc50798), so
+the top is laid out from the sources by its own stages, as the partition
+is, and no ECO is applied. Its layout is therefore not ECO 1's, and its
+figures will come from its own run.
+
+| release 1.1 | from the fold on |
+|---|---|
+| `eco/10-pll-cfg-rtl.patch` and `eco/20-pll-cfg-bench.patch`, applied to a copy in `build/eco1/src` | in the sources; `eco/` holds no patch |
+| `signoff/tso_top-eco1.toml` and `signoff/tso_top.common.toml` | `signoff/tso_top.toml`, which now also holds ECO 1's crossing from the PLL dividers to `u_cfg.pll_load` |
+| the shipped top in `build/eco1`, signed off as `tso_top-eco1` | `build/tso_top`, signed off as `tso_top` (`make signoff-top`) |
+| `make eco-equiv`: the ECO's final netlist against the patched RTL | `make top-equiv`: `build/tso_top/6_final.v` against `rtl/` |
+| `make ci-eco-function`: the patched bench | the main bench, in `make ci-function` |
+| the project's checks on the ECO's top and the patched copy | on `build/tso_top` and `rtl/` |
+| the frozen-rebuild check against `runs/release-1.0.sha256` | against `runs/release-1.2.sha256`, which `make release-sums` writes in the release run; not applicable to release 1.2 itself |
+| the hand-off of the ECO's top | the hand-off of `build/tso_top`, whose GDS and DEF are the files that sign-off judged |
+
+The ECO stage (`flow/tso_top/eco.mk`, `flow/tso_top/eco.tcl`) stays for the
+next ECO, which starts from release 1.2's routed top in `build/tso_top` and
+works in `build/eco2`. `eco/README.rst` says how to add a patch and what the
+stage does with none. `runs/release-1.0.sha256` stays as the record of
+release 1.0, and no check reads it.
+
+## Rebuilding releases 1.0 and 1.1
+
+Each release is rebuilt from a fresh clone of its commit with an empty build
+folder and 4 threads, as its release run was:
+
+| release | commit | command | layout alone |
+|---|---|---|---|
+| 1.0 | e2e91bd | `make signoff THREADS=4` | `make THREADS=4 gds-top` |
+| 1.1 | 8f725f2 | `make signoff THREADS=4` (release 1.0's databases, then ECO 1) | `make THREADS=4 build/eco1/6_final.gds` |
+
+At 8f725f2, `make THREADS=4 check-frozen-rebuild` holds the rebuilt release
+1.0 files to `runs/release-1.0.sha256`.
+
 ## Release 1.1
 
 Release 1.1 is release 1.0 with one change made as an ECO on its routed top:
@@ -36,6 +75,8 @@ still rebuilds release 1.0's databases byte for byte; the RTL and bench
 changes are patches in `eco/`, and the ECO is a script on 1.0's routed top
 (`flow/tso_top/eco.mk`, `flow/tso_top/eco.tcl`) with its own sign-off
 configuration, `signoff/tso_top-eco1.toml`. The partition does not change.
+This paragraph describes commit 8f725f2; the fold (above) has since moved
+ECO 1 into the sources.
 The run record is `runs/eco-1.rst`; the release run is recorded in
 `runs/release-1.1.rst`.
 
@@ -46,8 +87,8 @@ folder with 4 threads, in 151 minutes (`runs/release-1.1.rst`). It rebuilt
 the partition and release 1.0's top, whose netlists, DEFs and SPEF files are
 byte for byte those of the release 1.0 run (the frozen-rebuild check), ran
 the ECO, and signed off the partition and the ECO's top: both give SIGNOFF
-PASS, all 19 project checks pass on the ECO's top, and `signoff/pending` is
-empty. The ECO's final netlist is proved equal to the patched RTL by the
+PASS, all 19 project checks pass (see below for which top they read), and
+`signoff/pending` is empty. The ECO's final netlist is proved equal to the patched RTL by the
 synthesis tool's reference and the equivalence checker as well as by
 sign-off's own equivalence and RTL checks. `signoff run --release` passes on
 the partition (28 checks) and on the ECO's top (30 checks, its record among them). Figures of release 1.1 below
@@ -81,6 +122,18 @@ What is open or was not done in 1.1:
   same DEF by a stamp fault, so it is not the file that the sign-off run
   judged; `signoff run --only drc,lvs` judged it on the same build
   (DRC and LVS pass on it). The fault is mended in commit 185a272, after the run.
+  `scripts/handoff_sums.py` (the check that `make handoff` now ends with),
+  run on that build folder, fails on exactly this file (2d6a9c25... in the
+  hand-off against the f6f5006d... that sign-off recorded) and passes the
+  partition's GDS, LEF and Liberty.
+- Five of the project's checks read release 1.0's routed top in that run,
+  not the ECO's: scan shift, the SLVT share, the top floorplan, port clocks
+  and flat timing. `flow/tso_top/rules.mk` sets the top's netlist, DEF and
+  SPEF for the checks with `:=`, which the Makefile's `?=` for the ECO's top
+  left in force. The four-state check read the patched RTL and the IR split
+  the ECO's sign-off report, and the ECO's own sign-off judged its whole
+  layout. The checks' 1.1 figures are therefore release 1.0's. The Makefile
+  now sets those paths after `rules.mk`.
 - The top's five mutant survivors are those of release 1.0; each was run by
   hand and none can fail a check at the ports (run record ECO 1, section Mutants).
 - Everything left open in release 1.0 (below) stands.
@@ -178,31 +231,40 @@ The test command, run by CI:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on release 1.0's `tso_top`, the design and bench checks on ECO 1's
-patched copy (`signoff/tso_top-eco1.toml`), the partition's flow through global placement (failing
+checks on `tso_top`, the partition's flow through global placement (failing
 on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply) with its floorplan and scan checks,
 equivalence of that placed netlist with the RTL, and `signoff run --early`
 on both levels. It takes about 20 minutes on 15 cores.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs ECO 1
-on release 1.0's routed top, runs the sign-off command on the partition and
-on the ECO's top, proves the ECO's netlist equal to the patched RTL
-(`make eco-equiv`), then the project's own checks (`make checks`), which read
-the ECO's top. The ECO's steps are also targets: `make eco-source` (the
-patched copy in `build/eco1/src`), `make eco-synth`, `make eco-cones`,
-`make eco-route`, `make eco-gds`, `make signoff-eco`, `make eco-views`,
-`make eco-liberty-compare` (its timing views against release 1.0's) and
-`make picture-eco`. Other targets: `make place-port`, `make signoff-port`, `make place-top`,
-`make route-top`, `make signoff-top`, and `make model` (the protocol models
-of the reorder buffer, outside CI). `build/` holds every result and may be a
-link to a cache folder.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on the partition and on the top (`make signoff-port`,
+`make signoff-top`), proves the top's final netlist equal to the RTL
+(`make top-equiv`), then the project's own checks (`make checks`), which
+read `build/tso_top` and `rtl/`. The frozen-rebuild check is not applicable
+in release 1.2 and is not among them: it holds a rebuild to the sums of a
+frozen release, and release 1.2 is not frozen yet. `make release-sums`,
+run in the release run after `make signoff`, writes
+`runs/release-1.2.sha256` for the next ECO's frozen start, and the check's
+twin runs on the build's own sums meanwhile.
+
+The ECO's steps stay as targets for the next ECO: `make eco-source` (the
+patched copy in `build/eco2/src`), `make eco-synth`, `make eco-compare` (the
+changed registers), `make eco-cones`, `make eco-route`, `make eco-gds`,
+`make signoff-eco`, `make eco-equiv`, `make eco-views`,
+`make eco-liberty-compare` (its timing views against the frozen top's) and
+`make picture-eco`. With no patch in `eco/` the comparison ends with
+`changed: none` and the steps after it stop with their reason
+(`eco/README.rst`). Other targets: `make place-port`, `make place-top`,
+`make route-top`, and `make model` (the protocol models of the reorder
+buffer, outside CI). `build/` holds every result and may be a link to a
+cache folder.
 
 `make census` counts each level's buffers by kind, by the class of the
 loads of hold chains and by the stage that placed them.
 
 `make excerpts`, run after `make checks`, writes short excerpts of the run's
-reports into `runs/release-1.1/` (or `EXCERPTS_DIR`), one text file per topic:
+reports into `runs/release-1.2/` (or `EXCERPTS_DIR`), one text file per topic:
 sign-off timing, port budgets and forwarded clocks, the PLL control window,
 flat timing, IR drop, and the verdicts of sign-off and of the project's
 checks. Each file names the build files it was cut from. When a file or
@@ -210,13 +272,22 @@ section is missing or a line does not read, nothing is written;
 `make excerpts-bad` shows this on a small case.
 
 `make handoff`, run after `make signoff`, writes what chip integration takes
-of each level into `build/handoff/tso_port/` and `build/handoff/tso_top/`,
-all from the final routed databases (the top's from ECO 1's): the merged GDS, the LEF abstract (the
+of each level into `build/handoff/tso_port/` and `build/handoff/tso_top/`.
+The merged GDS and the DEF are the files that the level's sign-off judged,
+copied only while their sums equal those of the sign-off report, and
+nothing is streamed again. The other views come from the same final routed
+databases: the LEF abstract (the
 top's covers the L and leaves the PCIe notch free), Liberty at SS, TT and FF,
 the netlist without and with physical cells, the SPEF (the kit's extraction
 rules have one corner, which serves all three), each sign-off mode's SDC as
 committed and as the timer writes it out at each corner, the PLL's views with
-the top, and `MANIFEST.txt` with every file's size and SHA-256.
+the top, and `MANIFEST.txt` with every file's size and SHA-256. It ends with
+`make check-handoff-sums`, which fails where a manifest's GDS or DEF differs
+from what the level's sign-off report records, or the partition's GDS, LEF
+or Liberty from what the top's sign-off took. Sign-off records no sum of the
+netlists or the SPEF, since it writes its own netlist from the DEF and
+extracts its own parasitics. The check's twin, in `make checks`, refuses a
+small case whose GDS was streamed again after sign-off.
 `liberty_check.rpt` sets each level's Liberty beside its own sign-off timing.
 The top's Liberty times only the fabric and reference ports, because the core
 clock starts inside it at the PLL.
