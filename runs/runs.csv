@@ -31,3 +31,4 @@ tso_top-release-1.0,e2e91bd,tso_top,signoff,25.3,0,7.7,0,0,5094.9,"SIGNOFF PASS 
 tso_top-eco1-dev,416c1a0,tso_top-eco1,slack,25.0,0,7.7,0,0,5102.7,"development build: ECO 1 edit 30 s, repair 1 min (14 hold buffers), final 2 min; frozen, equiv, crossings, slack, electrical and the rest of the logic and timing groups pass; the same DEF, netlist and SPEF as the release run"
 tso_port-release-1.1,416c1a0,tso_port,signoff,11.3,0,9.2,0,0,5524.7,"SIGNOFF PASS (recorded); signoff run --release passes; the same layout as release 1.0"
 tso_top-eco1-release-1.1,416c1a0,tso_top-eco1,signoff,25.0,0,7.7,0,0,5102.7,"SIGNOFF PASS (recorded); make checks 19 of 19; ECO 1: 67 cells added, 0 removed, 5 resized, 0 moved, 164 nets rerouted; 33,434 cells"
+rebuild-release-1.1,8f725f2,tso_top-eco1,gds,,,,,,,"layout rebuild only, from a fresh clone: release 1.0 files 8 of 8 as runs/release-1.0.sha256; ECO 1 netlist and SPEF as the 1.1 hand-off; GDS equal but for their dates; no sign-off"

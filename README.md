@@ -63,6 +63,14 @@ folder and 4 threads, as its release run was:
 At 8f725f2, `make THREADS=4 check-frozen-rebuild` holds the rebuilt release
 1.0 files to `runs/release-1.0.sha256`.
 
+The layout of release 1.1 was rebuilt so from a fresh clone of 8f725f2
+(`make THREADS=4 build/eco1/6_final.gds`, about 9 minutes; sign-off was not
+run). Release 1.0's eight files pass the frozen-rebuild check, ECO 1's final
+netlist and SPEF and the partition's LEF and Liberty equal those of release
+1.1's hand-off manifests, and the GDS files differ only in the dates that
+they hold (`runs/rebuild-release-1.1.rst`). Commit e2e91bd was not built
+again: release 1.0's databases are those that this rebuild checked.
+
 ## Release 1.1
 
 Release 1.1 is release 1.0 with one change made as an ECO on its routed top:
