@@ -1099,7 +1099,8 @@ Report excerpts
 
 ``make excerpts``, run after ``make signoff``, cuts short excerpts from both
 levels' sign-off reports and from the project's checks, one text file per
-topic, and writes them into ``runs/release/`` (or ``EXCERPTS_DIR``). Each
+topic, and writes them into the folder that ``EXCERPTS_DIR`` names
+(``runs/release-1.2/`` unless it is set). Each
 file names the build files that it was cut from. Where a file or a section
 is missing or a line does not read, nothing is written. The excerpts of
 release run 1.0 are committed under ``runs/release/``, and the timing, flat

@@ -40,7 +40,7 @@ figures will come from its own run.
 | the shipped top in `build/eco1`, signed off as `tso_top-eco1` | `build/tso_top`, signed off as `tso_top` (`make signoff-top`) |
 | `make eco-equiv`: the ECO's final netlist against the patched RTL | `make top-equiv`: `build/tso_top/6_final.v` against `rtl/` |
 | `make ci-eco-function`: the patched bench | the main bench, in `make ci-function` |
-| the project's checks on the ECO's top and the patched copy | on `build/tso_top` and `rtl/` |
+| the project's checks, aimed at the ECO's top and the patched copy | on `build/tso_top` and `rtl/` |
 | the frozen-rebuild check against `runs/release-1.0.sha256` | against `runs/release-1.2.sha256`, which `make release-sums` writes in the release run; not applicable to release 1.2 itself |
 | the hand-off of the ECO's top | the hand-off of `build/tso_top`, whose GDS and DEF are the files that sign-off judged |
 
