@@ -641,7 +641,9 @@ read, except in the first case under `Known limitations`_. The path is
 bounded at 1,000 ps by the reference-to-fabric maximum delay. Release 1.1
 adds the compare as an ECO on the routed top of release 1.0. The RTL change
 is a patch applied to a copy of the sources, and an ECO script places and
-routes the changed logic in 1.0's routed database.
+routes the changed logic in 1.0's routed database. From release 1.2 the
+compare is part of the sources, and the top is laid out with it from
+synthesis on.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
