@@ -173,9 +173,8 @@ runs/$(TOP)-$(ECO).png: $(ECO_DIR)/stamps/picture
 .PHONY: picture-eco
 picture-eco: runs/$(TOP)-$(ECO).png
 
-# Equivalence of the ECO's final netlist with the patched RTL, with the settings of the top's
-# own (TOP_EQUIV_SETTINGS in the Makefile)
-
+# Equivalence of the ECO's final netlist with the patched RTL, with the top's settings
+# (TOP_EQUIV_SETTINGS in the Makefile)
 $(ECO_DIR)/stamps/equiv: FORCE | $(ECO_DIR)/6_final.odb
 	$(call stamp,$@,$(ECO_DIR)/6_final.v $(ECO_RTL) tools/equiv.sh,$(TOP_SLOW_LIBS) $(subst ',,$(TOP_EQUIV_SETTINGS)) $(THREADS))
 
