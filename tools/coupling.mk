@@ -1,0 +1,66 @@
+# Crosstalk estimate of laypnr (set_signoff_aim -coupling 2), included by the Makefile
+#
+# It reads the final routed databases of a build folder, which may be another release's:
+#   make coupling-estimate THREADS=4 COUPLING_DIR=/path/to/build
+# The partition is taken from COUPLING_DIR/tso_port and the top that ships from
+# COUPLING_TOP_DIR. The folder is only read. The table goes to COUPLING_OUT/coupling.rpt.
+
+COUPLING_DIR ?= $(BUILD)
+COUPLING_PORT_DIR ?= $(COUPLING_DIR)/$(PORT)
+COUPLING_TOP_DIR ?= $(COUPLING_DIR)/$(ECO)
+COUPLING_OUT ?= $(BUILD)/coupling/$(notdir $(abspath $(COUPLING_DIR)))
+COUPLING_MODES := func shift
+COUPLING_SCRIPT := tools/coupling_estimate.tcl
+
+# The top times its partitions by the partition's own timing views from the same folder,
+# as black boxes.
+COUPLING_TOP_KIT = KIT_SLOW_LIBS='$(filter-out $(PORT_DIR)/%,$(TOP_SLOW_LIBS)) $(COUPLING_PORT_DIR)/$(PORT)_ss.lib' \
+  KIT_FAST_LIBS='$(filter-out $(PORT_DIR)/%,$(TOP_FAST_LIBS)) $(COUPLING_PORT_DIR)/$(PORT)_ff.lib' \
+  FLOW_PARTITION_CLOCKS=$(COUPLING_PORT_DIR)/reports/6_final.clock.rpt
+
+# $(call coupling_run,LEVEL,MODE,FOLDER,OUT,VARIABLES): one session on FOLDER/6_final.odb and its
+# SPEF, at both corners, with the rows in OUT/LEVEL_MODE.rows
+coupling_run = FLOW_BLOCK=$(1) FLOW_RESULTS=$(4) FLOW_STAGE=coupling_$(1)_$(2) FLOW_SDC=constraints/$(1).$(2).sdc \
+  COUPLING_MODE=$(2) COUPLING_ODB=$(3)/6_final.odb COUPLING_SPEF=$(3)/6_final.spef \
+  COUPLING_ROWS=$(4)/$(1)_$(2).rows COUPLING_REPORT=$(4)/$(1)_$(2).rpt $(5) \
+  $(PNR_RUN) $(COUPLING_SCRIPT) > $(4)/$(1)_$(2).log 2>&1
+
+# Log lines of a failed session
+coupling_failure = { grep -h '^FAIL' $(COUPLING_OUT)/$(1).log || tail -20 $(COUPLING_OUT)/$(1).log; exit 1; }
+
+.PHONY: coupling-estimate coupling-estimate-bad
+coupling-estimate:
+	@rm -rf $(COUPLING_OUT) && mkdir -p $(COUPLING_OUT)
+	@for mode in $(COUPLING_MODES); do \
+	  $(call coupling_run,$(PORT),$$mode,$(COUPLING_PORT_DIR),$(COUPLING_OUT),) \
+	    || $(call coupling_failure,$(PORT)_$$mode); \
+	  $(call coupling_run,$(TOP),$$mode,$(COUPLING_TOP_DIR),$(COUPLING_OUT),$(COUPLING_TOP_KIT)) \
+	    || $(call coupling_failure,$(TOP)_$$mode); \
+	done
+	@{ echo "Worst slack (ps) by laypnr on the final routed databases of $(COUPLING_PORT_DIR) and $(COUPLING_TOP_DIR)."; \
+	  echo "plain: the flow's timing. aim1: set_signoff_aim -coupling 1 at the share of aim2."; \
+	  echo "aim2: set_signoff_aim -coupling 2, the layout tool's crosstalk estimate. None is a sign-off figure."; \
+	  echo; \
+	  printf '%-9s %-6s %-6s %11s %11s %11s %11s %11s %11s\n' level mode corner \
+	    setup_plain setup_aim1 setup_aim2 hold_plain hold_aim1 hold_aim2; \
+	  for level in $(PORT) $(TOP); do for mode in $(COUPLING_MODES); do cat $(COUPLING_OUT)/$${level}_$$mode.rows; done; done; \
+	} > $(COUPLING_OUT)/coupling.rpt.new
+	@mv $(COUPLING_OUT)/coupling.rpt.new $(COUPLING_OUT)/coupling.rpt
+	@cat $(COUPLING_OUT)/coupling.rpt
+
+# A missing database, and a SPEF that does not fit the database, must each stop the
+# session with its reason and leave no rows.
+coupling-estimate-bad:
+	@rm -rf $(COUPLING_OUT)/bad && mkdir -p $(COUPLING_OUT)/bad/missing $(COUPLING_OUT)/bad/misfit
+	@if $(call coupling_run,$(PORT),func,$(COUPLING_OUT)/bad/missing,$(COUPLING_OUT)/bad/missing,\
+	    COUPLING_SPEF=$(COUPLING_PORT_DIR)/6_final.spef); then \
+	  echo "the estimate ran without a database"; exit 1; fi
+	@grep -q "^FAIL coupling_estimate $(PORT) func: missing $(COUPLING_OUT)/bad/missing/6_final.odb" \
+	  $(COUPLING_OUT)/bad/missing/$(PORT)_func.log || { tail -5 $(COUPLING_OUT)/bad/missing/$(PORT)_func.log; exit 1; }
+	@if $(call coupling_run,$(PORT),func,$(COUPLING_PORT_DIR),$(COUPLING_OUT)/bad/misfit,\
+	    COUPLING_SPEF=$(COUPLING_TOP_DIR)/6_final.spef); then \
+	  echo "the estimate ran on another level's SPEF"; exit 1; fi
+	@grep -q "^FAIL coupling_estimate $(PORT) func: .*the SPEF does not fit the database" \
+	  $(COUPLING_OUT)/bad/misfit/$(PORT)_func.log || { tail -5 $(COUPLING_OUT)/bad/misfit/$(PORT)_func.log; exit 1; }
+	@test -z "$$(find $(COUPLING_OUT)/bad -name '*.rows')" || { echo "rows were written for a bad input"; exit 1; }
+	@echo "the estimate refused the missing database and the other level's SPEF"
