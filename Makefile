@@ -293,6 +293,7 @@ ci-port: $(PORT_DIR)/3_1_global.odb $(PORT_DIR)/reports/floorplan_check.rpt chec
 include flow/tso_top/rules.mk
 include flow/tso_top/eco.mk
 include flow/handoff.mk
+include tools/coupling.mk
 
 # Function checks of the sign-off command on the top: the bench runs, coverage and mutants
 .PHONY: ci-function

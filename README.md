@@ -201,6 +201,12 @@ link to a cache folder.
 `make census` counts each level's buffers by kind, by the class of the
 loads of hold chains and by the stage that placed them.
 
+`make coupling-estimate THREADS=4 COUPLING_DIR=FOLDER` reads the final routed
+databases of a build folder, this one by default, and tables the worst setup
+and hold slack of each level, mode and corner without and with the layout
+tool's crosstalk estimate (`tools/README.rst`). The estimate is no sign-off
+figure. `runs/coupling-estimate.rst` holds release 1.1's figures.
+
 `make excerpts`, run after `make checks`, writes short excerpts of the run's
 reports into `runs/release-1.1/` (or `EXCERPTS_DIR`), one text file per topic:
 sign-off timing, port budgets and forwarded clocks, the PLL control window,
