@@ -225,7 +225,7 @@ proc scan_reorder_by_leaf {first_stages} {
 # Walks a chain back from an exit pin to the element before its run of flops: returns the
 # net that this element drives, the flops in chain order and the nets left behind. Placement
 # repair may have put buffers or inverters of a flop's other loads on a hop: the new hops
-# start at the flop's own pin and leave them to those loads.
+# start at the flop's own pin and leave those cells to the other loads.
 proc scan_segment {exit} {
   set flops {}
   set stale {}
@@ -244,12 +244,23 @@ proc scan_segment {exit} {
       set pin [$inst findITerm SI]
     } elseif {[scan_is_fixed $inst]} {
       return [list $net $flops $stale]
-    } elseif {[string match BUF* $master] || [string match INV* $master]} {
-      set pin [$inst findITerm A]
+    } elseif {[llength [scan_inputs $inst]] == 1} {
+      set pin [lindex [scan_inputs $inst] 0]
     } else {
       error "scan chain passes [$inst getName] ($master) before [[$pin getInst] getName]"
     }
   }
+}
+
+# Connected signal inputs of a cell
+proc scan_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
 }
 
 # A chain's own input cell or lockup latch, or the buffer of a scan input port
