@@ -139,7 +139,8 @@ proc drc_count {report} {
 
 # Runs the checks named, writes STAGE.checks.rpt and stops the stage on a fault
 # Signal ports that meet logic with no buffer of their own between. A clock's source port
-# is left to the tree builder.
+# is left to the tree builder. A delay cell that hold repair put on an input counts as the
+# port's buffer.
 proc bare_ports {} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -153,7 +154,8 @@ proc bare_ports {} {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} continue
     set cells [lmap iterm [$net getITerms] { $iterm getInst }]
-    if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} continue
+    set master [[[lindex $cells 0] getMaster] getName]
+    if {[llength $cells] == 1 && ([string match BUF* $master] || [string match HB* $master])} continue
     lappend found [$bterm getName]
   }
   return $found

@@ -3,6 +3,7 @@
 set kit_site asap7sc7p5t
 set kit_tap TAPCELL_ASAP7_75t_R
 set kit_buffer BUFx4_ASAP7_75t_R
+set kit_hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 set kit_tracks $::env(KIT_PLATFORM)/openRoad/make_tracks.tcl
 # Each threshold flavour has its own implant, so a gap takes fill of its neighbours' flavour.
 set kit_fill_cells {}

@@ -27,13 +27,36 @@ if {[info exists ::env(PNR_HOOKS)]} {
 }
 
 # Hold repair to the margin. The layout tool's own repair also pads ends that already meet
-# the margin, so where its hook exists it keeps to the ends that miss.
+# the margin, so where its hook exists it keeps to the ends that miss. The kit's delay cells
+# serve this repair alone, where one of them takes the place of two to five buffers. They
+# stay off the nets between an output port and its own buffer, whose edge a timing view
+# carries to the next level. At an input, sign-off takes a delay cell as the port's buffer.
 proc repair_hold {margin} {
+  set delay_cells [get_lib_cells $::kit_hold_cells]
+  unset_dont_use $delay_cells
+  set port_nets [port_buffer_nets]
+  set_dont_touch $port_nets
   if {[info commands ::hook_hold_repair] ne ""} {
     ::hook_hold_repair $margin
   } else {
     repair_timing -hold -hold_margin $margin
   }
+  set_dont_use $delay_cells
+  unset_dont_touch $port_nets
+}
+
+# Nets between an output port and its own buffer
+proc port_buffer_nets {} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} continue
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+      lappend nets [get_nets [$net getName]]
+    }
+  }
+  return $nets
 }
 
 # Constraints
@@ -66,6 +89,13 @@ proc read_constraints {} {
   # paths are timed at the core period; the sign-off's modes hold them by case analysis.
   foreach port $::flow_free_inputs {
     unset_case_analysis [get_ports $port]
+  }
+
+  # Inputs that hold still in every timed mode need only slew and load repair. A loose
+  # bound keeps their loads constrained, which the stage checks ask.
+  foreach port $::flow_static_inputs {
+    set_max_delay $::flow_static_bound -from [get_ports $port]
+    set_false_path -hold -from [get_ports $port]
   }
 }
 
