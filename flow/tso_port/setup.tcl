@@ -50,6 +50,12 @@ set scan_first_stages {*.stage1*}
 # Inputs that the flow leaves free of case analysis
 set flow_free_inputs {scan_en}
 
+# Free inputs that hold still in every timed mode, which the flow bounds loosely: none here.
+# With scan_en bounded so, placement set the registers otherwise, and the clock tree took
+# 107 more buffers and the SRAM inputs 150 more hold cells, for the same scan enable tree.
+set flow_static_inputs {}
+set flow_static_bound 5000.0
+
 # Inputs that the functional constraints hold at 0 and whose nets the routing stages
 # repair all the same (see flow/lib/route.tcl): none here.
 set flow_constant_inputs {}

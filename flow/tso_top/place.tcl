@@ -9,7 +9,10 @@ if {$step eq "global"} {
   open_stage $flow_results/2_2_pdn.odb
   set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
-  global_placement -timing_driven -density $place_density
+  # Placement weights nets by timing but leaves buffering to the repairs behind it. Its own
+  # passes buffered on estimated wires and ideal clocks: 31,245 cells at the tree stage
+  # against 29,583 without them, at the same slack.
+  global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
   set latches [top_scan_stitch $scan_chains $scan_first_port scan_in scan_out $scan_clocks $scan_first_stages \
     $scan_lockup_cell $scan_out_gate]
   puts "lockup latches: $latches"
@@ -19,7 +22,7 @@ if {$step eq "global"} {
   # so every signal port that still meets logic directly gets a buffer of its own.
   buffer_bare_ports
   connect_supplies
-  global_placement -incremental -timing_driven -density $place_density
+  global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
   estimate_parasitics -placement
   save_stage $flow_stage

@@ -49,6 +49,12 @@ for {set bit 0} {$bit < 20} {incr bit} {
   lappend flow_free_inputs scan_in\[$bit\]
 }
 
+# Free inputs that hold still in every timed mode: scan_en changes only while the clocks
+# are stopped, and sign-off holds it by case analysis in both modes. The flow bounds it
+# loosely, so that repair buffers its net for slew and load alone.
+set flow_static_inputs {scan_en}
+set flow_static_bound 5000.0
+
 # Inputs that the functional constraints hold at 0 and whose nets the
 # routing stages repair all the same. Without it, once the repair no longer
 # buffered every net near its limit, an inverter of test_mode drove 140 um
