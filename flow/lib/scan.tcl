@@ -276,31 +276,27 @@ proc scan_is_fixed {inst} {
   return 0
 }
 
-# Flops of one run in leaf order: from the run's entry, the nearest leaf next, and within
-# a leaf the nearest flop next. A synchronizer's first stage never ends the run.
+# Flops of one run in leaf order. The leaves follow the run's old order, each at the mean
+# place of its flops in it, so that the run still starts near its entry and ends near the
+# cell that follows it; within a leaf the nearest flop comes next. A synchronizer's first
+# stage never ends the run.
 proc scan_leaf_order {entry flops first_stages} {
   set leaves {}
+  set index 0
   foreach flop $flops {
-    dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+    set leaf [[$flop findITerm CLK] getNet]
+    dict lappend leaves $leaf $flop
+    dict incr position $leaf $index
+    incr index
   }
+  set ranked [lsort -real -index 1 [lmap leaf [dict keys $leaves] {
+    list $leaf [expr {double([dict get $position $leaf]) / [llength [dict get $leaves $leaf]]}]
+  }]]
   set driver [[$entry getFirstOutput] getInst]
   lassign [$driver getLocation] x y
   set order {}
-  while {[dict size $leaves]} {
-    set best ""
-    set best_distance 0
-    dict for {leaf members} $leaves {
-      foreach flop $members {
-        lassign [$flop getLocation] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
-        }
-      }
-    }
-    set members [dict get $leaves $best]
-    dict unset leaves $best
+  foreach entry_rank $ranked {
+    set members [dict get $leaves [lindex $entry_rank 0]]
     while {[llength $members]} {
       set next 0
       set next_distance -1
