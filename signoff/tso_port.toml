@@ -83,3 +83,23 @@ reason = "the core reset from the top, taken by the partition's reset synchroniz
 what = "constant_output"
 names = ["tx_error"]
 reason = "no frame that this design sends is to be discarded, so tx_error stays 0"
+
+# Release 1.2 targets
+# Area recovery on release 1.1's function: at most 29,800 routed cells (32,791 in 1.1), no
+# more power on the workload at TT than 1.1's 49.98 mW, and the slack that a rebuild needs
+# kept in hand at every corner and in both modes.
+[[goal]]
+figure = "placed_cells"
+max = 29800
+
+[[goal]]
+figure = "power_mw"
+max = 49.98
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

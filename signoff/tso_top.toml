@@ -133,3 +133,29 @@ reason = "PLL dividers, still from the fetch of the PLL settings until the next 
 # power grid lays on the M9 straps and on the PLL's VDDA pins.
 [power]
 mode = "func"
+
+# Release 1.2 targets
+# Area recovery on release 1.1's function: at most 27,500 routed cells (33,434 in 1.1), and
+# no more power on the workload at TT than 1.1's: 282.6 mW in all, at most 11.9 mW of it in
+# the top's own cells (the rest is the partitions' and the macros'). The slack that a
+# rebuild needs stays in hand at every corner and in both modes.
+[[goal]]
+figure = "placed_cells"
+max = 27500
+
+[[goal]]
+figure = "power_mw"
+max = 282.6
+
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.9
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
