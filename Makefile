@@ -648,7 +648,10 @@ check-flat-timing-bad:
 	$(call expect_failure,$(call flat_run,scripts/flat_timing.tcl,func,slow,$(CHECKS_DIR)/flat_timing/unrouted.rpt,\
 	  $(TIMING_CASE_DESIGN) CHECK_TOP_SPEF=$(TIMING_CASES)/unrouted.spef),$(CHECKS_DIR)/flat_timing/unrouted.log,\
 	  $(TIMING_CASES)/expected_missing.txt,$(CHECKS_DIR)/flat_timing/unrouted.rpt)
-	@echo "flat_timing refused the PLL hold fault and the short budget, and a top without parasitics"
+	$(call expect_failure,$(call flat_run,scripts/flat_timing.tcl,func,fast,$(CHECKS_DIR)/flat_timing/floor.rpt,\
+	  $(TIMING_CASE_DESIGN) CHECK_TOP_SPEF=$(TIMING_CASES)/top.spef),$(CHECKS_DIR)/flat_timing/floor.log,\
+	  $(TIMING_CASES)/expected_floor.txt,$(CHECKS_DIR)/flat_timing/floor.rpt)
+	@echo "flat_timing refused the PLL hold fault and the short budget, a top without parasitics, and setup under its floor"
 
 # All checks, each level on its own, and their twins, each to the end with one line of result.
 # The lines also go to $(CHECKS_DIR)/summary.txt, which is removed first and written only once

@@ -16,10 +16,13 @@ proc judge {name value {limit 0.0}} {
 }
 
 # Whole design
+# The worst setup and hold keep the margins that the release targets set for a rebuild.
+set setup_floor 10.0
+set hold_floor 5.0
 note "\nslack (ps)"
-judge "setup WNS" [design_figure {report_worst_slack -max -digits 3} {worst slack max (-?[\d.]+)}]
+judge "setup WNS" [design_figure {report_worst_slack -max -digits 3} {worst slack max (-?[\d.]+)}] $setup_floor
 judge "setup TNS" [design_figure {report_tns -max -digits 3} {tns max (-?[\d.]+)}]
-judge "hold WNS" [design_figure {report_worst_slack -min -digits 3} {worst slack min (-?[\d.]+)}]
+judge "hold WNS" [design_figure {report_worst_slack -min -digits 3} {worst slack min (-?[\d.]+)}] $hold_floor
 judge "hold TNS" [design_figure {report_tns -min -digits 3} {tns min (-?[\d.]+)}]
 
 # The worst endpoints of each side and the worst path in full go to the log, for diagnosis.
@@ -104,7 +107,7 @@ foreach pin [get_pins [check_env CHECK_PLL_PINS]] {
 }
 
 if {$failed} {
-  fail_run "$failed figures below zero or missing"
+  fail_run "$failed figures below their floor or missing"
 }
 note "PASS $check_name $check_label"
 close $report_stream
