@@ -9,16 +9,17 @@
 # are timed to the core clock alone. Sign-off does not read this file: its
 # modes hold these inputs by case analysis, and its shift mode times them
 # to the test clock.
-# The scan inputs are held 20 ps further: sign-off's shift mode takes the
+# The scan inputs are held 35 ps further: sign-off's shift mode takes the
 # first registers on the test clock, whose tree reaches them a few ps
 # after the core clock's mean, and with 0 here three of them missed hold
 # by up to 2.6 ps at FF. Once the chains were walked leaf by leaf, the
-# first register of chain 17 sat on a later leaf and, held 10 ps, missed
-# by 1.1 ps.
+# first register of chain 17 sat on a leaf that the test clock reaches
+# 91 ps after its mean at FF, and held 10 and 20 ps it kept only -1.1 and
+# +1.8 ps of hold there, against the release's +5.
 set flow_scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk_core] -max 0 $flow_scan_inputs
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk_core] -min -20 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk_core] -min -35 [get_ports {scan_in[*]}]
 set_false_path -from $flow_scan_inputs -to [get_clocks {clk_fabric clk_ref}]
 
 # The partitions' scan_en pins are timed in shift alone, against the test
