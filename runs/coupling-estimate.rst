@@ -166,6 +166,86 @@ the flow column.
      - 8.3
      - 8.3
      - -79.4
+   * - 1.2
+     - tso_port
+     - func
+     - SS
+     - 18.6
+     - -24.4
+     - -154.4
+     - 29.3
+     - 29.3
+     - 6.7
+   * - 1.2
+     - tso_port
+     - func
+     - FF
+     - 123.9
+     - 120.1
+     - 106.0
+     - 10.2
+     - 10.2
+     - -43.4
+   * - 1.2
+     - tso_port
+     - shift
+     - SS
+     - 7392.3
+     - 7379.1
+     - 7359.1
+     - 29.3
+     - 29.3
+     - 10.5
+   * - 1.2
+     - tso_port
+     - shift
+     - FF
+     - 7595.6
+     - 7589.1
+     - 7570.8
+     - 10.2
+     - 10.2
+     - -43.4
+   * - 1.2
+     - tso_top
+     - func
+     - SS
+     - 9.7
+     - -12.5
+     - -506.8
+     - 32.8
+     - 32.8
+     - -78.2
+   * - 1.2
+     - tso_top
+     - func
+     - FF
+     - 224.5
+     - 215.9
+     - 125.2
+     - 8.6
+     - 8.6
+     - -96.1
+   * - 1.2
+     - tso_top
+     - shift
+     - SS
+     - 4409.3
+     - 4397.3
+     - 4341.5
+     - 32.8
+     - 32.8
+     - -83.7
+   * - 1.2
+     - tso_top
+     - shift
+     - FF
+     - 4578.6
+     - 4573.2
+     - 4508.6
+     - 8.6
+     - 8.6
+     - -83.6
 
 Endpoints below zero with the estimate (in brackets where the derated reading
 has some too), and the worst of each, from the sessions' reports:
@@ -243,6 +323,19 @@ project has none. It does name the nets to look at first in the chip's noise
 analysis: the lanes across the inner corner, the descriptor, request and
 report FIFOs at the top, the hold into the partition's SRAM address pins and
 the PLL's control pins.
+
+Release 1.2
+-----------
+
+The rows of release 1.2 come from the release run's build folder of commit
+825ef34, read after its layouts were written, with the same command and
+``COUPLING_TOP_DIR`` set to its ``tso_top``. The top is the top laid out from
+the sources (no ECO), with the partition's release 1.2 views. With the
+estimate the partition's setup at SS stays about where it was (-154.4 ps
+against -158.2), its hold at FF loses 53.6 ps, and the top's setup at SS loses
+516.5 ps and its hold at FF 104.7 ps. The area recovery did not make the
+estimate worse at either level; it is still an estimate, and no sign-off
+figure.
 
 Checks of the script
 --------------------

@@ -275,7 +275,7 @@ loads of hold chains and by the stage that placed them.
 databases of a build folder, this one by default, and tables the worst setup
 and hold slack of each level, mode and corner without and with the layout
 tool's crosstalk estimate (`tools/README.rst`). The estimate is no sign-off
-figure. `runs/coupling-estimate.rst` holds release 1.1's figures.
+figure. `runs/coupling-estimate.rst` holds release 1.1's and 1.2's figures.
 
 `make excerpts`, run after `make checks`, writes short excerpts of the run's
 reports into `runs/release-1.2/` (or `EXCERPTS_DIR`), one text file per topic:
