@@ -71,12 +71,15 @@ endef
 
 # Views against sign-off
 # Each level's worst port of each interface, at each corner: the setup and hold arcs of
-# its inputs, the clock to output of its outputs, and one reported input path.
+# its inputs, the clock to output of its outputs, and at the partition one reported input
+# path. The top's sign-off lists its 20 worst setup paths at SS, and in release 1.2 none of
+# them starts at a fabric input (in 1.1 cpl_valid's did), so its completion inputs are
+# compared by their slack alone.
 HANDOFF_TYPICAL_ONLY := 'fakeram*' 'fakeregfile*'
 HANDOFF_PORT_ARCS := path:tx_ready setup:tx_ready hold:tx_ready setup:desc_* hold:desc_* setup:lane_* hold:lane_* \
   setup:rpt_ready late_output:tx_* early_output:tx_* late_output:rpt_* early_output:rpt_* late_output:rdreq_* \
   early_output:rdreq_* late_output:lane_credit
-HANDOFF_TOP_ARCS := path:cpl_* setup:cpl_* hold:cpl_* setup:desc_* hold:desc_* setup:rpt_ready \
+HANDOFF_TOP_ARCS := setup:cpl_* hold:cpl_* setup:desc_* hold:desc_* setup:rpt_ready \
   late_output:rdreq_* early_output:rdreq_* late_output:rpt_* early_output:rpt_* late_output:desc_ready
 
 handoff_views = $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib)
