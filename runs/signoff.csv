@@ -1,34 +1,35 @@
 name,figure,value
 tso_port,bench_send64k_cycles,4381
 tso_port,bench_send64k_idle_cycles,103
-tso_port,cell_area_um2,5524.74
+tso_port,cell_area_um2,5267.52
 tso_port,core_area_um2,28807.3
 tso_port,die_area_um2,30307.7
 tso_port,excepted_endpoints,4
 tso_port,exceptions,6
-tso_port,hold_slack_ns,0.009248
+tso_port,hold_slack_ns,0.009051
 tso_port,max_delays_ns,0.853
 tso_port,period_ns,0.853
-tso_port,power_mw,49.9773
-tso_port,setup_slack_ns,0.011308
+tso_port,power_mw,49.9066
+tso_port,setup_slack_ns,0.020088
 tso_port,synth_cells,25912
 tso_port,timed_endpoints,35537
-tso_port,wire_length_um,292361
+tso_port,wire_length_um,296616
 tso_top,bench_send64k_cycles,4381
 tso_top,bench_send64k_idle_cycles,100
-tso_top,cell_area_um2,5094.89
+tso_top,cell_area_um2,4919.39
 tso_top,core_area_um2,335545
 tso_top,die_area_um2,340939
-tso_top,excepted_endpoints,1468
+tso_top,excepted_endpoints,1470
 tso_top,exceptions,30
-tso_top,hold_slack_ns,0.007698
+tso_top,hold_slack_ns,0.007963
 tso_top,max_delays_ns,11.853
+tso_top,own_power_mw,12.1801
 tso_top,period_ns,1
-tso_top,power_mw,282.615
-tso_top,setup_slack_ns,0.025309
-tso_top,synth_cells,22052
+tso_top,power_mw,282.623
+tso_top,setup_slack_ns,0.031993
+tso_top,synth_cells,21840
 tso_top,timed_endpoints,26576
-tso_top,wire_length_um,629249
+tso_top,wire_length_um,635927
 tso_top-eco1,bench_send64k_cycles,4381
 tso_top-eco1,bench_send64k_idle_cycles,100
 tso_top-eco1,cell_area_um2,5102.72
