@@ -32,3 +32,21 @@ tso_top-eco1-dev,416c1a0,tso_top-eco1,slack,25.0,0,7.7,0,0,5102.7,"development b
 tso_port-release-1.1,416c1a0,tso_port,signoff,11.3,0,9.2,0,0,5524.7,"SIGNOFF PASS (recorded); signoff run --release passes; the same layout as release 1.0"
 tso_top-eco1-release-1.1,416c1a0,tso_top-eco1,signoff,25.0,0,7.7,0,0,5102.7,"SIGNOFF PASS (recorded); make checks 19 of 19; ECO 1: 67 cells added, 0 removed, 5 resized, 0 moved, 164 nets rerouted; 33,434 cells"
 rebuild-release-1.1,8f725f2,tso_top-eco1,gds,,,,,,,"layout rebuild only, from a fresh clone: release 1.0 files 8 of 8 as runs/release-1.0.sha256; ECO 1 netlist and SPEF as the 1.1 hand-off; GDS equal but for their dates; no sign-off"
+area-R1,8d2d949,tso_port,6_final,11.2,0,10.1,,,,"chains walked by leaf after the tree: 30,126 cells, scan-hop hold cells 2,745 -> 181"
+area-R1,8d2d949,tso_top,6_final,16.6,0,8.5,,,,"chains walked by leaf: 33,687 cells, scan-hop hold cells 1,110 -> 141; port-path hold 2,517 (new partition views)"
+area-T1,8d2d949+,tso_top,6_final,6.1,0,7.1,,,,"trial, not kept: top placement without timing, -595 ps after placement, 33,604 cells"
+area-T2,8d2d949+,tso_port,6_final,12.9,0,10.1,,,,"trial: hold repair with the kit's delay cells: 29,570 cells"
+area-T2,8d2d949+,tso_top,6_final,0.6,0,7.7,,,,"trial: delay cells for hold: 31,770 cells, port-path hold 699; rdreq_valid setup 0.6 ps"
+area-T3,8d2d949+,tso_port,6_final,20.3,0,7.9,,,,"trial, not kept: slack given back for area, 30,052 cells (-74)"
+area-T3,8d2d949+,tso_top,4_1_cts,-0.2,0,8.6,,,,"trial, not kept: slack given back for area, 32,844 cells at the tree, no gain; stopped"
+area-T6,8d2d949+,tso_port,6_final,15.9,0,8.0,,,,"trial: scan_en bounded: 29,921 cells; clock tree +107, SRAM hold +150 from the changed placement; sign-off slack,electrical pass (16.0, 8.0)"
+area-T7,8d2d949+,tso_top,6_final,10.3,0,7.6,,,,"trial: top placement without its own buffering: 30,151 cells (29,583 at the tree against 31,245)"
+area-T8,8d2d949+,tso_port,6_final,3.3,0,10.1,,,,"trial, not kept: partition placement without its own buffering: 29,692 cells, setup 3.3 ps"
+area-A,b7cbaa8+,tso_port,6_final,9.8,0,3.7,,,,"trial, not kept: all port nets kept from hold cells: tx_ready hold missed at the tree (-9.5 ps), 30,197 cells"
+area-B,b7cbaa8+,tso_port,6_final,11.5,0,6.8,,,,"trial: only output ports' nets kept from hold cells, scan_en bounded: 30,144 cells"
+area-C,993e6aa,tso_port,signoff,20.1,0,9.1,,,,"slack,electrical,power: pass, 49.907 mW; 29,567 cells (partition's scan_en as in 1.1)"
+area-C,6928121,tso_top,slack,28.0,0,-1.1,,,,"slack,electrical: hold -1.1 ps in shift at FF, scan_in[17] into the first register of chain 17; 31,142 cells"
+area-D,3572c75,tso_top,slack,34.5,0,1.8,,,,"slack,electrical,power: scan inputs held 20 ps, shift hold at FF 1.8 ps; 31,492 cells"
+area-E,825ef34,tso_top,slack,32.0,0,8.0,,,,"slack,electrical: scan inputs held 35 ps; 31,181 cells; the release run's layout byte for byte"
+tso_port-release-1.2,825ef34,tso_port,signoff,20.1,0,9.1,0,0,5267.5,"SIGNOFF PASS (recorded), goals met: 29,567 cells, 49.91 mW; signoff run --release passes (28 checks)"
+tso_top-release-1.2,825ef34,tso_top,signoff,32.0,0,8.0,0,0,4919.4,"SIGNOFF FAIL on goals: 31,181 cells (27,500, pending), 282.62 mW (282.6), own 12.18 mW (11.9); make checks 17 of 19 (port_clocks mac3_clk, flat setup 1.5 ps under its floor); make handoff stopped at the top's Liberty check"

@@ -1,0 +1,150 @@
+Release 1.2 run
+===============
+
+Release 1.2 is the area recovery on release 1.1's function (run record Area
+recovery: release 1.2). The release run built commit 825ef34 from a fresh
+clone with an empty build folder and 4 threads: ``make signoff
+SIGNOFF_ARGS=--record``, then ``make release-sums``, ``make handoff``,
+``make excerpts``, the pictures and ``make census``. ``signoff run
+--release`` ran on each configuration beside it, on the same build folder,
+each with a folder of its own.
+
+The top's sign-off ended in SIGNOFF FAIL on its goals, so ``make signoff``
+stopped before its last two steps. The top's equivalence proof and ``make
+checks`` were then run by hand on the same build, with the same commit's
+files. ``make handoff`` stopped twice at the top's Liberty check (below);
+the second try ran from commit 5d55928, whose only change for the hand-off
+drops the check's reported path from the completion inputs.
+
+Durations
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start (UTC)
+     - minutes
+   * - ``make signoff``: the partition to GDS and its sign-off command
+     - 18:03
+     - 30
+   * - ``make signoff``: the top to GDS and its sign-off command
+     - 18:33
+     - 142
+   * - partition, ``signoff run --release``
+     - 18:36
+     - 28
+   * - top, ``signoff run --release``
+     - 19:05
+     - see Verdicts
+   * - ``make top-equiv`` and ``make checks``, by hand
+     - 20:57
+     - 8
+
+``make signoff`` took 172 minutes (10,295 s) and ended with exit status 2.
+The top's DRC alone took 135 minutes, beside its own ``--release`` run.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level or check
+     - verdict
+   * - ``tso_port``, sign-off command
+     - SIGNOFF PASS (27 checks passed, goals among them; lock, frozen,
+       antenna, rebuilt, levels, faults and record not applicable)
+   * - ``tso_port``, ``signoff run --release``
+     - SIGNOFF PASS (28 checks passed, the record among them)
+   * - ``tso_top``, sign-off command
+     - SIGNOFF FAIL: 27 checks passed, goals failed. ``placed_cells``
+       31,181 (at most 27,500, on the pending list when the run began),
+       ``power_mw`` 282.62 (at most 282.6) and ``own_power_mw`` 12.18 (at
+       most 11.9). Setup and hold goals pass
+   * - ``tso_top``, ``signoff run --release``
+     - TOP_RELEASE
+   * - top's final netlist against ``rtl/`` (``make top-equiv``)
+     - EQUIVALENT, with ``scan_en`` and ``test_mode`` held at 0
+   * - project checks (``make checks``)
+     - 17 of 19 pass. ``check-port-clocks`` fails (``mac3_clk``) and
+       ``check-flat-timing`` fails (flat setup +1.5 ps under its +10 ps
+       floor). The nine bad-input twins fail as they should
+   * - ``make handoff``
+     - stops at the top's Liberty check: ``no reported input path of
+       clk_fabric shows its reference pin's arrival``. The check of the
+       hand-off sums did not run
+   * - ``make excerpts``
+     - written, ``runs/release-1.2/``
+
+The lock check had nothing to compare in the clone, which holds no copy of
+the locked limits beside it. ``make ci`` passed on a clean clone of 825ef34
+in 18.3 minutes (1,099.6 s, 8 threads, beside the release run).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tso_port``
+     - ``tso_top``
+   * - routed cells (goal)
+     - 29,567 (29,800)
+     - 31,181 (27,500), missed
+   * - setup, worst over modes and corners
+     - +20.1 ps
+     - +32.0 ps
+   * - hold, worst over modes and corners
+     - +9.1 ps
+     - +8.0 ps
+   * - power at TT on the workload
+     - 49.91 mW (49.98)
+     - 282.62 mW (282.6), missed; own cells 12.18 mW (11.9), missed
+   * - static IR drop, VDD and VSS
+     - 0.34%, 0.31%
+     - 1.45%, 1.75% (sums 1.79%, 2.07%)
+   * - SLVT share
+     - 3.2%
+     - 8.2%
+   * - flat timing: func setup (SS), hold (FF); shift hold (FF)
+     - \-
+     - +1.5 ps (fails the +10 ps floor), +8.6 ps; +8.6 ps
+   * - forwarded clocks against the frame registers
+     - \-
+     - -18.0 to +2.2 ps at SS, -20.2 to -5.3 ps at FF; MAC port 3 output
+       setup -4.2 ps (SS), input hold -10.1 ps (FF), fails
+   * - scan chains
+     - 4 of 2,046, 2,045, 2,046, 2,045 flops
+     - 4 of 1,831, 1,830, 1,831, 1,830 at the top, 20 in all, 0 of 1,280
+       bits wrong
+   * - mutants, coverage
+     - 29 of 30, 19 of 20; 99.79%, 99.35%
+     - as release 1.1
+   * - bench_send64k
+     - 4,381 cycles
+     - 4,381 cycles
+
+The whole block places 4 x 29,567 + 31,181 = 149,449 cells against 146,700.
+``runs/signoff.csv`` is this run's record. ``runs/release-1.2.sha256`` holds
+the sums of the release build's synthesized netlists, final DEFs, netlists
+and SPEF files of both levels, for the next ECO's frozen start.
+
+The partition's LEF is the same file as release 1.1's. Its Liberty moved:
+the median table by 10.3 ps at SS, 6.9 ps at TT and 4.2 ps at FF, 375 tables
+by more than 20 ps at SS (``scripts/liberty_compare.py`` against release
+1.1's views). The top's views were not written, since ``make handoff``
+stopped first.
+
+Noticed and not traced
+----------------------
+
+- The timing excerpt (``runs/release-1.2/timing.txt``) reads the top's func
+  setup at SS as 55.2 ps, from the worst path it lists, while the top's
+  sign-off figure ``setup_slack_func_SS_ns`` is 32.0 ps. The figures above
+  are the report's.
+- The same build under the same commit gave a top of 31,181 cells, as the
+  development build did byte for byte (its final DEF), while small changes
+  of the flow moved the top by up to 1,300 cells (run record Area recovery:
+  release 1.2, section Trials).
