@@ -393,3 +393,281 @@ carry the new cases, since a bench takes at most twelve runs.
        interface now gives the specification's figure.
      - not covered by a run of its own
      - documents fixed
+
+Review of the area recovery
+---------------------------
+
+Release 1.2 recovers area with no change to the RTL or the floorplan. The
+plan as reviewed walks each scan chain again, leaf by leaf, once the clock
+tree is built. It frees the kit's HB delay cells for hold repair alone, and
+it makes ``scan_en`` a false path in the layout flow's constraints. Placement
+and setup repair give slack back for area, and the port buffers stay. After
+the review, ``scan_en`` became a loose bound at the top alone, slack given
+back for area was tried and not kept, and output ports' nets were kept from
+delay cells (run record Area recovery: release 1.2). The
+targets are 29,800 routed cells in the partition and 27,500 at the top. Power
+at TT must not rise, and sign-off must show at least +10 ps of setup and
++5 ps of hold at both levels, in both modes and in flat timing. Everything
+else holds as in release 1.1.
+
+The plan was read against the requirements, the specification, the
+interface, the integration notes and the sign-off command's checks before
+the release runs. Where a row quotes a figure, it comes from the reports and
+netlists of trial T2 (chains walked by leaf and delay cells freed, both
+levels routed). Some figures come from T2's rerun of the partition with the
+``scan_en`` false path, which stopped at global placement. No check was run
+for the review itself. The last column gives the outcome of the release
+run of commit 825ef34 (run record Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 15 5
+
+   * - name
+     - hazard
+     - severity
+     - where it shows
+     - covered by
+     - status
+   * - scan-enable-unconstrained
+     - With ``set_false_path -from scan_en`` the SE pin of every scan flop
+       has no constraint left. The partition's rerun stopped at global
+       placement on 8,182 unconstrained endpoints, all of them SE pins. CI
+       fails on an unconstrained endpoint, and the top has about 7,300 more.
+       A relaxed ``set_max_delay`` of one test period from ``scan_en``, in
+       the flow's own constraints, would keep the pins constrained without
+       buffering them for timing.
+     - high, seen
+     - the global placement stage checks (``timing setup``) and their
+       ``check_setup`` report, at both levels
+     - CI flow through global placement; stage checks of every later stage
+     - addressed before the release run: the top bounds ``scan_en`` at 5 ns
+       with no hold check, the partition keeps 1.1's constraint; every stage
+       check passed in the release run, and CI passed on 825ef34
+   * - chain-table-stale
+     - ``check-scan-shift`` takes each chain's length and polarity from its
+       own trace. Nothing holds them to the table in Yttrialite-TSO
+       integration notes, section Test. A quick trace of T2's netlists gave
+       the documented lengths (4 x 2,045/2,046 in the partition, 1,830/1,831
+       at the top). The partition's polarities matched, but three or four of
+       the top's four chains had the opposite polarity to the table.
+       Polarity follows the inverters that repair adds, so it changes from
+       build to build.
+     - medium, seen
+     - ``check-scan-shift`` report of each level against the table, and the
+       hand-off that a tester reads
+     - ``check-scan-shift`` with the documented chain count and lengths as
+       expected values, and the table regenerated from the release run
+     - the release run's scan shift check gives the same count, lengths and
+       polarities as the table (integration notes, section Test); the table
+       is not compared by a check
+   * - chains-checked-before-walk
+     - CI's floorplan and scan check reads the placed DEF from global
+       placement, before the walk. Chain count, balance, the rule that no
+       chain ends on a synchronizer's first stage and the buffered scan
+       enable are therefore never checked on the walked chains. The final
+       netlist's scan shift check does not test the synchronizer rule. In
+       T2 no run ended on a first stage.
+     - medium
+     - the scan part of the floorplan check run on the clock tree stage's
+       and the final DEF
+     - CI floorplan and scan check, extended to the final DEF;
+       ``check-scan-shift``
+     - open: CI's check still reads the placement before the walk; the walk
+       refuses a run that would end on a first stage, and the scan shift
+       check passed on the final netlist (20 chains, 0 of 1,280 bits wrong)
+   * - chain-end-far-from-output
+     - The walk goes from leaf to leaf and ignores where the chain's output
+       cell stands. After the walk, ``scan_out[2]`` of T2's partition
+       missed setup by 82.5 ps against its 300 ps band budget. Repair then
+       resized 2,335 cells in its first pass, which gives back some of the
+       recovered area. Ending each run at the leaf nearest the cell that
+       follows it avoids this.
+     - low, seen
+     - first setup repair of the clock tree stage (log), and the buffer
+       census
+     - ``make census``; sign-off ``slack`` (setup, func, SS)
+     - mended before the release run: leaves keep the old order, so runs end
+       near their exit
+   * - lockup-latch-hops
+     - The walk keeps chain 19's two lockup latches where the first stitch
+       placed them, while the run's new first and last flops can lie far
+       from them. The hop from each latch into the fabric and reference
+       trees is timed only in shift, at FF, against the test clock at every
+       root.
+     - low
+     - shift hold at FF of the latch outputs; the latch count on chain 19
+       in the scan trace
+     - sign-off ``slack`` (hold, shift, FF); ``check-flat-timing`` shift at
+       FF; ``check-scan-shift``
+     - sign-off slack at the top passed in shift at FF (+8.0 ps worst); scan
+       shift check passed
+   * - chains-outside-equivalence
+     - The RTL and bench do not change, so coverage and mutants do not move.
+       Equivalence, the RTL comparison and gate simulation hold ``scan_en``
+       and ``test_mode`` at 0 and leave ``scan_out`` out, so a chain that a
+       walk broke or rewired passes all of them. Only the scan shift
+       simulation sees the chains.
+     - note
+     - as stated
+     - sign-off ``coverage``, ``mutants``, ``gatesim``, ``equiv``;
+       ``check-scan-shift``
+     - as stated; scan shift check passed at both levels
+   * - flat-hold-inside-partition
+     - Repair pads only the ends under the 10 ps margin, so with one delay
+       cell per end the fixed ends settle just above it. T2's partition
+       shows its twenty worst hold ends at FF between 8.0 and 10.9 ps.
+       Flat timing can read hold inside a block 4 to 6 ps worse than the
+       block alone, and each of the four copies sees different top wiring
+       and clock arrival. One end of one copy below +5 ps then misses the
+       target.
+     - high
+     - flat hold at FF, both modes, worst internal end of each of
+       ``u_port0`` to ``u_port3``
+     - ``check-flat-timing`` (FF, func and shift)
+     - flat hold +8.6 ps at FF in both modes, through every copy's pins at
+       least +10.1 ps; passes the +5 ps floor
+   * - targets-not-checked
+     - The sign-off ``slack`` check and ``check-flat-timing`` pass at 0 ps,
+       so +10 ps of setup and +5 ps of hold are checked nowhere. Slack
+       given back for area takes ends down to the flow's margin, and
+       sign-off has read up to a few ps from the flow on these layouts. T2's
+       top already ends at 0.6 ps of setup in the flow (``rdreq_valid``).
+     - high
+     - each level's setup and hold figures by mode and corner, and the flat
+       figures
+     - a ``[[goal]]`` on ``setup_slack_ns`` (at least 0.010) and
+       ``hold_slack_ns`` (at least 0.005) at each level, and the same bars
+       in ``check-flat-timing``
+     - mended before the release run: goals on setup and hold at both levels,
+       and floors in ``check-flat-timing``; the flat setup floor failed in
+       the release run (+1.5 ps, reset recovery into ``u_port3``)
+   * - ready-window-delay-cell
+     - The top's hold repair put an HB3 on ``tx3_ready`` that takes 81.9 ps
+       at SS for about 40 ps at FF. T2's top was left with 9.6 ps of setup
+       into ``u_port3``. In release 1.0 the MAC kept 10.97 ps of setup on
+       ``tx3_ready`` with ``mac3_clk`` 5.2 ps late, and the forwarded clocks
+       drift 9 to 29 ps from global to detailed routes. Inside the
+       partition, T2's ``tx_ready`` window is 8.0 ps of hold at FF and
+       12.9 ps of setup at SS, with an HB1 in the path.
+     - high, seen
+     - MAC margins on ``txN_ready`` at SS, flat setup on ``tx3_ready``, the
+       partition's ``tx_ready`` paths
+     - ``check-port-clocks`` (SS and FF); ``check-flat-timing`` (SS);
+       sign-off ``slack`` (setup, func, SS) at both levels
+     - ``check-port-clocks`` failed in the release run: ``mac3_clk`` 18.0 ps
+       early at SS, MAC output setup -4.2 ps, input hold -10.1 ps at FF; open
+   * - host-outputs-on-delay-cells
+     - The flow holds the host outputs 115 ps past the edge for shift hold
+       in flat timing. Delay cells now supply that pad at twice their FF
+       delay at SS, so ``rdreq_valid`` kept 0.6 ps of setup in T2. In T2, 92
+       outputs of the top (``rdreq_data``, ``rpt_data``, ``desc_ready``)
+       are driven straight by HB1 to HB4. An HB4 drives at most 23 fF, and
+       its slew at SS passes 320 ps near 15 fF, so the top's view grows
+       steeply with load at the chip.
+     - high, seen
+     - top setup at SS on the host outputs; the top's view at its largest
+       load; the output cell of each host pin
+     - sign-off ``slack`` and ``electrical`` at the top;
+       ``liberty_check.rpt`` of the top's hand-off
+     - mended before the release run: output ports' nets are kept from hold
+       cells; the top's sign-off slack and electrical checks passed
+   * - delay-cell-as-port-buffer
+     - The plan keeps one buffer per port, yet in T2 the only cell on 81 of
+       the partition's inputs (``desc_data``, ``lane_data``, ``desc_valid``,
+       ``lane_valid``) is a delay cell. Most are hold cells placed ahead of
+       the kept port buffer, and 17 are port buffers resized to HB cells.
+       At the top the port buffer of ``scan_in[0]`` is now an HB1. The
+       flow's own port check now accepts an HB cell. Whether the sign-off
+       command counts a delay cell as the "buffer at each port that
+       switches" is its own decision.
+     - medium, seen
+     - the cell on every port at both levels
+     - sign-off ``electrical`` (ports) at both levels; the flow's port check
+     - sign-off ``electrical`` passed at both levels in the release run with
+       delay cells on inputs
+   * - partition-view-moves-top
+     - The delay cells at the partition's inputs change its timing views.
+       Against the partition built with the walk alone, T2's
+       ``desc_valid`` setup rose 87.6 ps
+       at SS, ``desc_data`` 69.6 ps and ``lane_data`` 66 ps. At FF the hold
+       arcs moved between -16 and +9.2 ps (``lane_data``), with
+       ``lane_last`` at +7.9 ps. The top's hold repair at the partition pins
+       and its 120 ps margin on the band follow these views, while the
+       300 um lanes to ``u_port0`` and ``u_port3`` are timed flat. The top
+       must be rebuilt on the new views.
+     - medium
+     - flat slack through each copy's input pins, setup at SS and hold at
+       FF; the Liberty arcs against the partition's own sign-off
+     - ``check-flat-timing`` (per-instance pin groups); top sign-off
+       ``slack`` and ``levels``; ``liberty_check.rpt``
+     - the top was rebuilt on release 1.2's views in the release run; its
+       slack passed, and ``check-port-clocks`` failed on port 3 (row ready-
+       window-delay-cell)
+   * - delay-cell-slew-and-setup
+     - At SS an HB4 takes 90 ps for 44 ps at FF (2.03 times, against 1.83
+       for ``BUFx2``). Its output slew rises by about 21 ps per fF, against
+       the 320 ps Liberty limit, and it drives at most 23 fF. T2's delay
+       cells drive at most 5 fF of wire, but a later route or an ECO that
+       lengthens their nets takes the slew and the setup at once.
+     - medium
+     - slew and capacitance at SS on delay cell outputs; setup at SS on
+       paths that carry delay cells
+     - sign-off ``electrical`` and ``slack`` at SS, both modes
+     - sign-off ``electrical`` and ``slack`` passed at both levels
+   * - delay-cell-drc
+     - The platform bars every ``*xp*`` cell, so no stock ASAP7 block places
+       HB cells. A rule that their layout breaks after routing would be a
+       class of error beyond a stock block's. The DRC deck samples windows
+       (688 of 3,440 at the top), so it may miss them. The router reported
+       no violation in T2.
+     - medium
+     - DRC markers in windows that hold HB cells; LVS at their pins
+     - sign-off ``drc``, ``lvs`` and ``routing`` at both levels
+     - sign-off ``drc``, ``lvs`` and ``routing`` passed at both levels (DRC
+       samples windows)
+   * - scan-enable-unjudged
+     - Once ``scan_en`` is a false path in the flow, its net to the SE pins
+       gets slew and capacitance repair alone. Sign-off holds it constant in
+       both modes, so neither its arrival nor its slew is judged anywhere.
+       The timing views are written through the flow's constraints, so
+       they would lose ``scan_en``'s arcs. They already time ``scan_en``,
+       which sign-off holds constant. The clock gates' test enables come from
+       ``test_mode`` (53 gates in the partition, 161 at the top), so the
+       false path does not reach them.
+     - low
+     - ``scan_en`` slew and fanout at the final stage; the buffered-enable
+       rule on the final DEF; ``scan_en`` pins of the views
+     - flow limits report of the final stage; CI floorplan and scan check;
+       ``liberty_check.rpt``
+     - as stated; not judged by any check
+   * - record-and-frozen
+     - The recovery moves the main figures beyond the record's 2%. The
+       top's recorded setup slack is 25.3 ps, so anything under 5.3 ps is
+       more than 2% of its 1 ns period away, and T2's flow reads 0.6 ps. By
+       the flow's figures T2's cell area is 4.5% under the record in the
+       partition and 2.9% at the top. ``check-frozen-rebuild`` holds the
+       rebuilt release 1.0 layouts to their sums byte for byte, so any flow
+       change breaks it. ECO 1's configuration starts from a rebuilt top
+       that is no longer release 1.0's. A release run that neither records
+       anew nor retires or re-targets these checks fails.
+     - medium, certain
+     - sign-off ``record`` at both levels; ``check-frozen-rebuild``; ECO 1's
+       ``frozen``
+     - ``signoff run --record`` on the release run, with a run record of the
+       moved figures; ``check-frozen-rebuild``
+     - the release run recorded anew (``--record``); the frozen-rebuild check
+       is not applicable in 1.2 and its twin passed
+   * - power-with-delay-cells
+     - Delay cells toggle with data on ``cpl_data``, ``desc_data`` and
+       ``lane_data`` at full rate, and the walked hops change the wire on
+       functional outputs, since every SI hop hangs on a flop's functional
+       QN net. An HB cell takes about half the energy of a ``BUFx2`` per
+       transition at TT but drives slower edges into its load. Fewer cells
+       should mean less power and static drop, but it has to be measured.
+     - low
+     - power at TT on the workload (partition 49.98 mW, top 282.6 mW, the
+       top's own cells 11.9 mW); static drop
+     - sign-off ``power`` and ``ir``; ``check-ir-split``
+     - partition 49.91 mW (goal met); top 282.62 mW, 12.18 mW own (goals
+       missed by 0.02 and 0.28 mW: the clock tree grew); IR split passed

@@ -28,6 +28,48 @@ marked (estimate) rests on the typical-only models of the SRAMs and register
 files, on the partition's timing views rather than its netlist, or on powers
 assigned to macros rather than measured.
 
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function and pins, laid out anew from the
+sources with fewer repair buffers (run record Area recovery: release 1.2).
+Its release run is commit 825ef34 (run record Release 1.2). The top's
+sign-off did not pass there (its cell and power goals), ``mac3_clk`` misses
+the MAC's margins, and ``make handoff`` stopped before it wrote the top's
+views, so release 1.2 has no complete hand-off yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.2 against 1.1
+   * - outline, pins
+     - unchanged; the partition's LEF is the same file, byte for byte. The
+       top's LEF was not written
+   * - constraints of sign-off and of the chip
+     - unchanged; only the layout flow's own constraints changed
+   * - GDS, netlists, SPEF
+     - new layouts: 29,567 cells a partition (32,791), 31,181 at the top
+       (33,434)
+   * - partition timing views
+     - moved: the median table by 10.3 ps at SS, 6.9 ps at TT and 4.2 ps at
+       FF, 375 tables by more than 20 ps at SS
+   * - top timing views
+     - not written in the release run
+   * - power at TT
+     - partition 49.91 mW (49.98); top 282.62 mW (282.62), 12.18 mW of it in
+       the top's own cells (11.87)
+   * - scan chains
+     - the same count, lengths and polarities (section Test); the order of
+       the flops inside each chain changed
+   * - forwarded clocks
+     - ``mac3_clk`` lands 18.0 ps before port 3's frame registers at SS and
+       20.2 ps at FF, which leaves the MAC -4.2 ps of output setup and
+       -10.1 ps of input hold; the other three within 8.5 ps
+
+Unless a figure names release 1.2, the figures below are those of release
+1.0 or 1.1.
+
 Release 1.1
 -----------
 

@@ -274,13 +274,16 @@ reports:
   ``ref_div``) against the reference, where the path must also show the
   Liberty's 150 ps setup or 100 ps hold.
 
-Every figure must be zero or more, and a pin or instance without a timed path
+The design's worst setup must be +10 ps or more and its worst hold +5 ps or
+more, the margins that the release targets keep for a rebuild. Every other
+figure must be zero or more, and a pin or instance without a timed path
 fails. The bad input is a two-level design in which the PLL's enable register
 drives the PLL straight from the reference clock and ``d1`` carries 800 ps
 outside. It fails on ``u_port1 inputs setup -14.667`` and
 ``u_pll/enable hold -11.919`` while ``u_port0`` passes. A second run with the
 top's parasitics missing fails with
-``missing tests/cases/flat_timing_bad/unrouted.spef``.
+``missing tests/cases/flat_timing_bad/unrouted.spef``. A third run of the same
+design at FF, whose worst setup is +5.5 ps, fails on ``setup WNS 5.521``.
 
 Note that the top's constraints derate the register files alone at 10%, so
 the partitions' SRAMs are timed flat with the 5% derate of other cells.
