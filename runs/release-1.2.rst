@@ -36,7 +36,7 @@ Durations
      - 28
    * - top, ``signoff run --release``
      - 19:05
-     - see Verdicts
+     - 136
    * - ``make top-equiv`` and ``make checks``, by hand
      - 20:57
      - 8
@@ -63,7 +63,8 @@ Verdicts
        ``power_mw`` 282.62 (at most 282.6) and ``own_power_mw`` 12.18 (at
        most 11.9). Setup and hold goals pass
    * - ``tso_top``, ``signoff run --release``
-     - TOP_RELEASE
+     - SIGNOFF FAIL: 28 checks passed, the record among them (18 of 18);
+       goals failed as in the sign-off run. 136 minutes, from 19:05 to 21:21
    * - top's final netlist against ``rtl/`` (``make top-equiv``)
      - EQUIVALENT, with ``scan_en`` and ``test_mode`` held at 0
    * - project checks (``make checks``)

@@ -78,7 +78,8 @@ Open in 1.2:
 - `make handoff` stops at the top's Liberty check, which finds no reported
   fabric input path in sign-off's 20 worst at SS, so no release 1.2 hand-off
   was written and its sum check did not run.
-- `signoff run --release` on the top: see `runs/release-1.2.rst`.
+- `signoff run --release` on the top gives SIGNOFF FAIL on the same goals
+  (28 checks passed, the record among them).
 - Hold at the top's register-file write pins (917 cells) comes from write
   clocks that cannot come ahead of a shallow fabric tree; not mended.
 - Release 1.1's open items stand.
