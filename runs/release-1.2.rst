@@ -80,7 +80,8 @@ Verdicts
 
 The lock check had nothing to compare in the clone, which holds no copy of
 the locked limits beside it. ``make ci`` passed on a clean clone of 825ef34
-in 18.3 minutes (1,099.6 s, 8 threads, beside the release run).
+in 18.3 minutes (1,099.6 s, 8 threads, beside the release run), and on a
+clean clone of d90e383, which holds these records, in 19.1 minutes.
 
 Figures
 -------
