@@ -329,10 +329,17 @@ class Signoff:
     def references_of(self, clock):
         if clock not in self.references:
             raise CheckError(f"{self.folder}: no reference arrival for {clock}")
-        if clock not in self.late_references:
-            raise CheckError(f"{self.folder}: no reported input path of {clock} shows its reference pin's arrival")
-        late = self.late_references[clock]
-        return late, 2 * self.references[clock][1] - late
+        # Sign-off's reference time is the mean of the pin's early and late arrivals, so either
+        # side gives the other: the late one from a setup path, or else the early one from a
+        # hold path.
+        mean = self.references[clock][1]
+        if clock in self.late_references:
+            late = self.late_references[clock]
+            return late, 2 * mean - late
+        if clock in self.early_references:
+            early = self.early_references[clock]
+            return 2 * mean - early, early
+        raise CheckError(f"{self.folder}: no reported input path of {clock} shows its reference pin's arrival")
 
     def typical_only(self, pin, patterns):
         instance = pin.rsplit("/", 1)[0] if "/" in pin else ""
@@ -510,8 +517,11 @@ def compare(view, signoff, kind, pattern, typical_only):
 
 
 def port_slews(signoff, clock, port):
-    """Clock and data slews at the ports, from a reported input path of the clock."""
+    """Clock and data slews at the ports, from a reported input path of the clock: a setup
+    path, or else a hold path of the same corner (the delays' derates leave slews alone)."""
     paths = [path for path in signoff.setup_paths if path["start_clock"] == clock and path["clock_slew"] is not None]
+    if not paths:
+        paths = [path for path in signoff.hold_paths if path["start_clock"] == clock and path["clock_slew"] is not None]
     if not paths:
         raise CheckError(f"{signoff.folder}: no reported input path of {clock} gives the slews at the ports")
     own = [path for path in paths if path["port"] == port]
@@ -573,7 +583,7 @@ def main():
             print()
             print(f"{CORNERS[corner]}: {path}")
             for clock in sorted(signoff.references):
-                if clock in signoff.late_references:
+                if clock in signoff.late_references or clock in signoff.early_references:
                     late, early = signoff.references_of(clock)
                     pin, mean = signoff.references[clock]
                     print(f"  reference of {clock}: {pin}, mean {mean:.1f}, late {late:.1f}, early {early:.1f}")
