@@ -120,12 +120,19 @@ def table(rows, labels=1):
 SLACK_TEXT = rf'(-?\d+(?:\.\d+)?(?:e-?\d+)?) ns \(at least (-?[\d.]+)\), (\S+) to (\S+)'
 
 
+# Each side's worst slack is the worst of its register, port and reset checks, as in the
+# report's figures.
+SLACK_KINDS = {'setup': ('setup', 'input_setup', 'output_setup', 'recovery'),
+               'hold': ('hold', 'input_hold', 'output_hold', 'removal')}
+
+
 def timing(build, args):
     rows = [['level', 'mode', 'corner', 'setup ps', 'hold ps']]
     paths = []
     for level in (args.partition, args.top):
         relative = f'signoff/{level}/report.json'
         items = {item['name']: item for item in build.check(level, 'slack')['items']}
+        figures = build.report(level).get('figures') or {}
         for mode in MODES:
             for corner in SIGNOFF_CORNERS:
                 row = [level, mode, corner]
@@ -133,12 +140,21 @@ def timing(build, args):
                     name = f'{kind}/{mode}/{corner}'
                     if name not in items:
                         raise build.fail(relative, f'no slack item {name}')
-                    match = parse(build, relative, SLACK_TEXT, items[name]['text'])
-                    slack = float(match.group(1)) * 1000.0
-                    status = items[name]['status']
+                    found = []
+                    for other in SLACK_KINDS[kind]:
+                        item = items.get(f'{other}/{mode}/{corner}')
+                        if item is not None:
+                            match = parse(build, relative, SLACK_TEXT, item['text'])
+                            found.append((float(match.group(1)) * 1000.0, other, item, match))
+                    slack, other, item, match = min(found, key=lambda entry: entry[0])
+                    figure = figures.get(f'{kind}_slack_{mode}_{corner}_ns')
+                    if figure is not None and abs(float(figure) * 1000.0 - slack) > 0.1:
+                        raise build.fail(relative, f'figure {kind}_slack_{mode}_{corner}_ns {figure} ns is not '
+                                                   f'the worst of its items ({slack / 1000.0} ns)')
+                    status = item['status']
                     row.append(f'{slack:.1f}' + ('' if status == 'pass' else f' {status.upper()}'))
                     bar = '' if float(match.group(2)) == 0 else f' (at least {float(match.group(2)) * 1000:.1f} ps)'
-                    paths.append(f'{level} {name} {slack:.1f} ps{bar}: {match.group(3)} to {match.group(4)}')
+                    paths.append(f'{level} {other}/{mode}/{corner} {slack:.1f} ps{bar}: {match.group(3)} to {match.group(4)}')
                 rows.append(row)
     return (['Worst setup and hold slack of each level, from the sign-off timing at each mode and corner', '']
             + table(rows, 3) + ['', 'Worst paths'] + paths)
