@@ -40,8 +40,14 @@ set_false_path -from [get_ports scan_en] -to [get_pins u_port*/scan_en]
 # the mean arrival too, which comes later there: at 50 ps these outputs met
 # shift hold by 50 ps at FF with the partitions' timing views and missed it
 # by 34 ps flat. Once the repair stopped padding ends that met its margin,
-# 90 ps left them 14 ps short in flat timing at FF, so they are held 115.
-set_output_delay {*}[at_mean_arrival clk_fabric] -min -115 [get_ports {rdreq_valid rdreq_data[*] desc_ready rpt_valid rpt_data[*]}]
+# 90 ps left them 14 ps short in flat timing at FF, so they were held 115.
+# In release 1.2's first run 115 left them 29.7 ps (rdreq), 35.9 (rpt) and 37.0
+# (desc_ready) of flat shift hold at FF, but only 1.5 ps of flat functional
+# setup at SS on rdreq_data[28] (13.4 on rpt_data[37]), where flat timing
+# takes the reference register's early arrival and sign-off its late one
+# (32.0 ps there). So they are held 100, which gives 15 ps of the flat
+# shift hold at FF back to the setup, whose delay cells are slower at SS.
+set_output_delay {*}[at_mean_arrival clk_fabric] -min -100 [get_ports {rdreq_valid rdreq_data[*] desc_ready rpt_valid rpt_data[*]}]
 
 # Hold margins at sign-off
 # The flow's repair holds 8 ps of hold in hand, but flat timing left the
@@ -55,3 +61,14 @@ set_output_delay {*}[at_mean_arrival clk_fabric] -min -115 [get_ports {rdreq_val
 # that late clock took; held 40 ps, it missed.
 set_input_delay {*}[at_mean_arrival clk_core] -min -5 [get_ports {tx*_ready}]
 set_input_delay {*}[at_mean_arrival clk_fabric] -min -8 [get_ports {cpl_valid cpl_tag[*] cpl_data[*] cpl_poison}]
+
+# Setup margins on the top's output ports
+# Flat timing takes a port's reference register at its early arrival, less
+# the common clock path, where sign-off takes its late arrival: without
+# this setting (run area-F) the frame outputs kept 9.8 ps of setup in the
+# flow, 27.2 ps at sign-off and 5.5 ps flat (tx3_data[116] at SS), the host
+# outputs 11.6 ps flat (rdreq_data[28]); with it (area-H) flat setup is
+# 15.2 ps. The flow repairs them 15 and 10 ps further, so that both
+# readings keep the release's 10 ps.
+set_output_delay {*}[at_mean_arrival clk_core] -max 355 [get_ports {tx*_valid tx*_data[*] tx*_bytes[*] tx*_start tx*_end tx*_error}]
+set_output_delay {*}[at_mean_arrival clk_fabric] -max 510 [get_ports {rdreq_valid rdreq_data[*]}]

@@ -120,8 +120,11 @@ set clock_delay_tolerance 8.0
 # global ones (9 to 29 ps measured, 13 on average), so the global-route step
 # aims that much early, port by port. Port 3's, the longest branch, landed 21
 # to 23 ps after its frame registers at SS on four layouts of the third pass,
-# where the others landed within 10 ps, so it aims 30 ps early.
-set forwarded_clock_route_drift {13.0 13.0 13.0 30.0}
+# where the others landed within 10 ps, so it aimed 30 ps early. In release
+# 1.2's first run that left it 18 ps early at SS (out setup -4.2 ps, in hold
+# -10.1 at FF): its drift there was 19.5 ps (3 to 21 on the others), so it
+# aims 20 ps early.
+set forwarded_clock_route_drift {13.0 13.0 13.0 20.0}
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set mac_branch_buffer BUFx8_ASAP7_75t_L
 
@@ -129,12 +132,16 @@ set mac_branch_buffer BUFx8_ASAP7_75t_L
 # comes no later than this ahead of its registers' mean arrival: for the
 # write clock, most of the files' 50 ps hold time. With 50 ps the
 # completions' setup to the write pins missed by 7 ps at the slow corner.
-# The read clocks aim 15 ps after the mean: aimed at the mean on placement
-# estimates, the routed read clocks came up to 30 ps early at SS and 45 ps
-# at FF, 16 ps on average (third pass, eighth layout).
+# The read clocks aimed 15 ps after the mean, since on the third pass's
+# layouts the routed read clocks came up to 30 ps early at SS. In release
+# 1.2's layouts they come later on the routes than at the tree, by 15 to
+# 27 ps in flat timing at SS, and one aimed 15 ps after the mean landed
+# 56 ps after the core registers' mean (run area-G), beyond the port
+# registers' 42.65 ps; aimed 5 ps after, the latest landed at 42.0 (area-I).
+# So they aim at the mean (area-H: the latest 29.5 ps after it).
 set regfile_clock_buffer BUFx4_ASAP7_75t_L
 set regfile_tap_buffer BUFx12_ASAP7_75t_L
-set regfile_clock_advance {rclk -15.0 wclk 30.0}
+set regfile_clock_advance {rclk 0.0 wclk 30.0}
 
 # The read clocks are brought to their target from both sides. The write
 # clocks may come earlier, which the completions' hold at the write pins
