@@ -52,5 +52,6 @@ tso_port-release-1.2,825ef34,tso_port,signoff,20.1,0,9.1,0,0,5267.5,"SIGNOFF PAS
 tso_top-release-1.2,825ef34,tso_top,signoff,32.0,0,8.0,0,0,4919.4,"SIGNOFF FAIL on goals: 31,181 cells (27,500, pending), 282.62 mW (282.6), own 12.18 mW (11.9); make checks 17 of 19 (port_clocks mac3_clk, flat setup 1.5 ps under its floor); make handoff stopped at the top's Liberty check"
 area-F,39bd95f+,tso_top,slack,27.2,0,7.5,,,4908.2,"slack,electrical,power: host outputs held 100 ps (from 115), port 3's forwarded clock aimed 20 ps early (from 30); 31,151 cells; own power 12.18 mW; port_clocks passes (mac3_clk -0.6 ps SS, -10.4 FF); flat setup 5.5 ps (tx3_data[116], under the floor), rdreq_data[28] 1.5 -> 11.6"
 area-G,39bd95f+,tso_top,slack,29.3,0,8.2,,,4863.7,"slack,electrical,power: as area-F, and the flow repairs the frame outputs 15 ps and the host outputs 10 ps further; 30,588 cells; own power 12.11 mW; flat setup 15.1, hold 8.7 ps; port_clocks fails: u_rob.g_bank[1] read clock 56.3 ps after the core registers' mean at SS (limit 42.65)"
-area-H,39bd95f+,tso_top,slack,28.7,0,9.6,,,,"slack,electrical: as area-G, and the register files' read clocks aimed at the core registers' mean (from 15 ps after); 30,506 cells; flat setup 15.2, hold 9.3 ps; port_clocks passes (latest port register 29.5 ps after the mean, limit 42.65)"
+area-H,39bd95f+,tso_top,slack,28.7,0,9.6,,,,"slack,electrical,power: as area-G, and the register files' read clocks aimed at the core registers' mean (from 15 ps after); 30,506 cells; flat setup 15.2, hold 9.3 ps; port_clocks passes (latest port register 29.5 ps after the mean, limit 42.65); own power 12.08 mW (82.895 without the partitions)"
 area-I,39bd95f+,tso_top,cts,,,,,,,"as area-G with the read clocks aimed 5 ps after the mean: port_clocks passes by 0.7 ps (latest port register 42.0 ps after the mean)"
+area-J,edc7dd3+,tso_top,cts,,,,,,,"as area-H with the tree's leaves driven by BUFx8 (-sink_clustering_buffer): core tree 555 -> 477 buffers, fabric tree 145 -> 184; not kept"
