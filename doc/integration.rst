@@ -949,7 +949,10 @@ worst port of each interface it gives the setup and hold arcs of the inputs,
 the clock-to-output arcs of the outputs, and one input path that sign-off
 reported in full. Sign-off's value is implied by its slack with the port
 delays, uncertainty and reference arrival of its constraints, or read from
-the reported path. A slack-based value includes the delay of the driving
+the reported path. The reference arrival and the port slews come from a
+reported setup path of the clock, or, where sign-off lists none at that
+corner, from a hold path: the reference time is the mean of the pin's early
+and late arrivals, so either side gives the other. A slack-based value includes the delay of the driving
 cell that sign-off puts on each input, the clock included. The views are
 read at sign-off's slews and load, and their clock-to-output arcs with the
 level's cell derate, as a timer at the chip reads them. The difference shows
@@ -1155,7 +1158,8 @@ timing, port clock, PLL and IR figures of these notes are taken from them.
      - contents
    * - ``timing.txt``
      - each level's worst setup and hold slack in both modes at SS, TT and
-       FF, with the worst paths
+       FF, the worst of its register, port and reset checks as the sign-off
+       report's figures give it, with the worst paths and their checks
    * - ``port_budgets.txt``
      - flat slack through the partition pins of each placed copy, the port
        registers' clock arrivals and the forwarded clocks with what they

@@ -112,6 +112,59 @@ cause that needs a change of the tree's build (a delay ahead of the
 registers' subtree, behind the write clocks' taps) is left for a later
 release.
 
+Mended after the first release run
+----------------------------------
+
+The first release run (commit 825ef34) failed two project checks and
+stopped the hand-off. Each was read in its reports and mended on
+development builds of the top (runs area-F to area-J in ``runs/runs.csv``);
+the partition did not change.
+
+- Flat setup at SS was +1.5 ps, on ``rdreq_data[28]``, a host output (the
+  first record of that run named the reset recovery into ``u_port3``, which
+  has 187 ps; the check's report lists the reset group first). The flow
+  holds the host outputs past the edge for shift hold, and that run's
+  padding (115 ps) left 29.7 ps of flat shift hold at FF on them. Flat
+  timing reads an output's reference register at its early arrival, less
+  the common clock path, where sign-off reads its late arrival: 32.0 ps at
+  sign-off against 1.5 ps flat on the same path. Held 100 ps (area-F) the
+  path kept 11.6 ps flat, and the frame outputs of port 3 then came to
+  5.5 ps flat (``tx3_data[116]``, 27.2 ps at sign-off). The flow now
+  repairs the frame outputs 15 ps and the host outputs 10 ps beyond their
+  budgets (``constraints/tso_top.flow.sdc``, which sign-off does not read):
+  area-G kept 15.1 ps flat.
+- ``mac3_clk`` landed 18 ps ahead of port 3's frame registers at SS. The
+  global-route step aims it 30 ps early for a drift to the detailed routes
+  measured on release 1.0's layouts; on that run's layout the drift was
+  19.5 ps (3 to 21 ps on the other ports), so it aims 20 ps early. In
+  area-H port 3 lands 6.7 ps after its frame registers at SS and 5.6 ps
+  before them at FF.
+- With those changes (area-G) one register file's read clock landed 56 ps
+  after the core registers' mean at SS in flat timing, beyond the port
+  registers' 42.65 ps: the read clocks aimed 15 ps after the mean, and on
+  the routes they come 15 to 27 ps later than at the tree. Aimed at the
+  mean (area-H) the latest lands 29.5 ps after it; aimed 5 ps after
+  (area-I), 42.0 ps.
+- The hand-off's Liberty check read the fabric clock's reference arrival
+  and port slews only from a setup path, and sign-off's 20 listed setup
+  paths at SS held no fabric input. The reference time is the mean of the
+  pin's early and late arrivals, so a hold path of the same corner now
+  gives it too; on the first run's build the top's check then compared all
+  its arcs and the partition's report did not change.
+- The timing excerpt read only the register-to-register items, so it gave
+  the top's func setup at SS as 55.2 ps where sign-off's figure is 32.0 ps
+  (the output path above). It now takes the worst of the register, port and
+  reset checks and stops where that differs from the report's figure.
+
+Own power (area-H: 12.08 mW against 11.9) was read as well. The core
+registers' tree behind the core clock gate holds 255 buffers against 147 in
+release 1.1: its leaves drive a median of 15 registers, mostly from BUFx4,
+against 30 from BUFx8, on 13.4 mm of wire against 11.2 mm. Leaves forced to
+BUFx8 (area-J, to the tree stage only) took the core clock's tree from 555
+to 477 buffers at that stage but the fabric tree from 145 to 184, and were
+not kept. Why the tree builder takes
+smaller leaves on this placement was not found.
+
 Trials
 ------
 
