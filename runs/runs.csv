@@ -55,3 +55,4 @@ area-G,39bd95f+,tso_top,slack,29.3,0,8.2,,,4863.7,"slack,electrical,power: as ar
 area-H,39bd95f+,tso_top,slack,28.7,0,9.6,,,,"slack,electrical,power: as area-G, and the register files' read clocks aimed at the core registers' mean (from 15 ps after); 30,506 cells; flat setup 15.2, hold 9.3 ps; port_clocks passes (latest port register 29.5 ps after the mean, limit 42.65); own power 12.08 mW (82.895 without the partitions)"
 area-I,39bd95f+,tso_top,cts,,,,,,,"as area-G with the read clocks aimed 5 ps after the mean: port_clocks passes by 0.7 ps (latest port register 42.0 ps after the mean)"
 area-J,edc7dd3+,tso_top,cts,,,,,,,"as area-H with the tree's leaves driven by BUFx8 (-sink_clustering_buffer): core tree 555 -> 477 buffers, fabric tree 145 -> 184; not kept"
+area-K,bbea70e+,tso_top,slack,25.0,0,8.3,,,,"slack,electrical,power: as area-H with the top's global placement buffering on its own again (keep_resize_below_overflow dropped); 30,490 cells; core tree 430 buffers at the tree stage (555 in area-H), leaves a median of 42 registers; own power 11.89 mW (82.711 without the partitions); flat setup 19.7, hold 8.8 ps; port_clocks passes (latest port register 24.1 ps after the mean)"

@@ -9,10 +9,13 @@ if {$step eq "global"} {
   open_stage $flow_results/2_2_pdn.odb
   set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
-  # Placement weights nets by timing but leaves buffering to the repairs behind it. Its own
-  # passes buffered on estimated wires and ideal clocks: 31,245 cells at the tree stage
-  # against 29,583 without them, at the same slack.
-  global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+  # Timing-driven placement with its own buffering passes. Without them (tried for release
+  # 1.2) the top had 1,600 fewer cells at the tree stage in one layout, but once the output
+  # ports and read clocks were set as they are now the routed top kept 30,506 cells against
+  # 30,490 with them, and the core registers were spread so thinly that the tree's leaves
+  # drove a median of 15 registers against 42, with 555 tree buffers against 430 and 0.19 mW
+  # more of the top's own power (runs area-H and area-K).
+  global_placement -timing_driven -density $place_density
   set latches [top_scan_stitch $scan_chains $scan_first_port scan_in scan_out $scan_clocks $scan_first_stages \
     $scan_lockup_cell $scan_out_gate]
   puts "lockup latches: $latches"
@@ -22,7 +25,7 @@ if {$step eq "global"} {
   # so every signal port that still meets logic directly gets a buffer of its own.
   buffer_bare_ports
   connect_supplies
-  global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density
+  global_placement -incremental -timing_driven -density $place_density
 
   estimate_parasitics -placement
   save_stage $flow_stage
