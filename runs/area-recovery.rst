@@ -85,8 +85,12 @@ and request registers (about 700). Three attempts were made on this class:
 - timing-driven placement without its own buffering
   (``keep_resize_below_overflow 0``), so that the repair after placement
   buffers for slew and length and the repair behind the tree for setup: 1,600
-  fewer cells at the tree stage (29,583 against 31,245) at the same slack. This
-  one is kept.
+  fewer cells at the tree stage (29,583 against 31,245) at the same slack.
+  This one was kept for the first release run, and dropped after it (section
+  Mended after the first release run): once the output ports and read clocks
+  were set as they are now, the routed top had 30,506 cells without the
+  placement's own buffering and 30,490 with it, and without it the clock tree
+  was 125 buffers larger.
 
 What stays is mostly the die's geometry: about 2,100 repeaters for slew and
 length on nets that cross the band between the partitions, the register
@@ -115,9 +119,9 @@ release.
 Mended after the first release run
 ----------------------------------
 
-The first release run (commit 825ef34) failed two project checks and
-stopped the hand-off. Each was read in its reports and mended on
-development builds of the top (runs area-F to area-J in ``runs/runs.csv``);
+The first release run (commit 825ef34) failed two project checks and the
+top's power goals, and stopped the hand-off. Each was read in its reports and mended on
+development builds of the top (runs area-F to area-K in ``runs/runs.csv``);
 the partition did not change.
 
 - Flat setup at SS was +1.5 ps, on ``rdreq_data[28]``, a host output (the
@@ -155,15 +159,18 @@ the partition did not change.
   the top's func setup at SS as 55.2 ps where sign-off's figure is 32.0 ps
   (the output path above). It now takes the worst of the register, port and
   reset checks and stops where that differs from the report's figure.
-
-Own power (area-H: 12.08 mW against 11.9) was read as well. The core
-registers' tree behind the core clock gate holds 255 buffers against 147 in
-release 1.1: its leaves drive a median of 15 registers, mostly from BUFx4,
-against 30 from BUFx8, on 13.4 mm of wire against 11.2 mm. Leaves forced to
-BUFx8 (area-J, to the tree stage only) took the core clock's tree from 555
-to 477 buffers at that stage but the fabric tree from 145 to 184, and were
-not kept. Why the tree builder takes
-smaller leaves on this placement was not found.
+- Own power stayed over its goal (area-H: 12.08 mW against 11.9). The core
+  registers' tree behind the core clock gate held 255 buffers against 147 in
+  release 1.1: its leaves drove a median of 15 registers, mostly from BUFx4,
+  against 30 from BUFx8, on 13.4 mm of wire against 11.2 mm, over leaves of
+  9 um median span against 11 um. Leaves forced to BUFx8 (area-J, to the
+  tree stage only) took the core clock's tree from 555 to 477 buffers at that
+  stage but the fabric tree from 145 to 184, and were not kept. The thin
+  leaves follow the placement: with the placement's own buffering passes
+  back (area-K) the core registers sit closer, the leaves drive a median of
+  42 registers over 17 um, the core clock's tree has 430 buffers at the tree
+  stage, own power is 11.89 mW and the routed top has 30,490 cells (30,506
+  in area-H). That setting went into the second release run.
 
 Trials
 ------
