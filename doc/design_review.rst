@@ -416,8 +416,10 @@ the release runs. Where a row quotes a figure, it comes from the reports and
 netlists of trial T2 (chains walked by leaf and delay cells freed, both
 levels routed). Some figures come from T2's rerun of the partition with the
 ``scan_en`` false path, which stopped at global placement. No check was run
-for the review itself. The last column gives the outcome of the release
-run of commit 825ef34 (run record Release 1.2).
+for the review itself. The last column gives the outcome of the first
+release run, of commit 825ef34, where "the release run" stands alone, and of
+the second, of commit 20603cb, where it is named (run record Release 1.2
+run). The partition is the same layout in both runs.
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +543,11 @@ run of commit 825ef34 (run record Release 1.2).
        in ``check-flat-timing``
      - mended before the release run: goals on setup and hold at both levels,
        and floors in ``check-flat-timing``; the flat setup floor failed in
-       the release run (+1.5 ps, reset recovery into ``u_port3``)
+       the first release run (+1.5 ps on ``rdreq_data[28]``, a host output;
+       that run's record named the reset recovery into ``u_port3`` in
+       error). The second release run (20603cb) holds the host outputs
+       100 ps and repairs the output ports further: flat +19.7 / +8.8 ps,
+       sign-off top +25.0 / +8.3 ps, partition +20.1 / +9.1 ps
    * - ready-window-delay-cell
      - The top's hold repair put an HB3 on ``tx3_ready`` that takes 81.9 ps
        at SS for about 40 ps at FF. T2's top was left with 9.6 ps of setup
@@ -555,8 +561,12 @@ run of commit 825ef34 (run record Release 1.2).
        partition's ``tx_ready`` paths
      - ``check-port-clocks`` (SS and FF); ``check-flat-timing`` (SS);
        sign-off ``slack`` (setup, func, SS) at both levels
-     - ``check-port-clocks`` failed in the release run: ``mac3_clk`` 18.0 ps
-       early at SS, MAC output setup -4.2 ps, input hold -10.1 ps at FF; open
+     - ``check-port-clocks`` failed in the first release run: ``mac3_clk``
+       18.0 ps early at SS, MAC output setup -4.2 ps, input hold -10.1 ps at
+       FF. Port 3 now aims 20 ps early (drift 19.5 ps measured on that
+       layout); in the second release run it lands 7.2 ps late at SS and
+       5.6 ps early at FF, and the MAC keeps 37.5 ps of input setup on port 3
+       at SS and 17.3 ps of input hold at FF; passed
    * - host-outputs-on-delay-cells
      - The flow holds the host outputs 115 ps past the edge for shift hold
        in flat timing. Delay cells now supply that pad at twice their FF
@@ -669,5 +679,8 @@ run of commit 825ef34 (run record Release 1.2).
      - power at TT on the workload (partition 49.98 mW, top 282.6 mW, the
        top's own cells 11.9 mW); static drop
      - sign-off ``power`` and ``ir``; ``check-ir-split``
-     - partition 49.91 mW (goal met); top 282.62 mW, 12.18 mW own (goals
-       missed by 0.02 and 0.28 mW: the clock tree grew); IR split passed
+     - partition 49.91 mW (goal met); first release run: top 282.62 mW,
+       12.18 mW own (goals missed by 0.02 and 0.28 mW: the clock tree grew,
+       from leaves that drove half as many registers); second release run,
+       with the top's placement buffering on its own again: 282.34 mW,
+       11.89 mW own (goals met); IR split passed

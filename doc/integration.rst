@@ -33,10 +33,11 @@ Release 1.2
 
 Release 1.2 has release 1.1's function and pins, laid out anew from the
 sources with fewer repair buffers (run record Area recovery: release 1.2).
-Its release run is commit 825ef34 (run record Release 1.2). The top's
-sign-off did not pass there (its cell and power goals), ``mac3_clk`` misses
-the MAC's margins, and ``make handoff`` stopped before it wrote the top's
-views, so release 1.2 has no complete hand-off yet.
+Its release run is the second release run, of commit 20603cb (run record
+Release 1.2 run): the partition gives SIGNOFF PASS, the top SIGNOFF OPEN on
+its cell goal alone (30,490 routed cells against 27,500, on the pending
+list), every project check passes, and ``make handoff`` wrote both levels'
+hand-off from the files that sign-off judged.
 
 .. list-table::
    :header-rows: 1
@@ -44,28 +45,37 @@ views, so release 1.2 has no complete hand-off yet.
    * - view
      - release 1.2 against 1.1
    * - outline, pins
-     - unchanged; the partition's LEF is the same file, byte for byte. The
-       top's LEF was not written
+     - unchanged; both levels' LEFs are the same files as release 1.1's,
+       byte for byte
    * - constraints of sign-off and of the chip
      - unchanged; only the layout flow's own constraints changed
    * - GDS, netlists, SPEF
-     - new layouts: 29,567 cells a partition (32,791), 31,181 at the top
+     - new layouts: 29,567 cells a partition (32,791), 30,490 at the top
        (33,434)
    * - partition timing views
      - moved: the median table by 10.3 ps at SS, 6.9 ps at TT and 4.2 ps at
        FF, 375 tables by more than 20 ps at SS
    * - top timing views
-     - not written in the release run
+     - moved: the median table by 31.8 ps at SS, 26.6 ps at TT and 22.6 ps
+       at FF, 2,536 tables by more than 10 ps at SS (``scripts/liberty_compare.py``
+       against release 1.1's hand-off); the fabric tree reaches its
+       registers later (mean 410 ps at SS in flat timing). The hold arcs of
+       ``scan_en`` against ``fabric_clk`` and ``ref_clk`` are no longer in
+       the views; why was not traced
    * - power at TT
-     - partition 49.91 mW (49.98); top 282.62 mW (282.62), 12.18 mW of it in
+     - partition 49.91 mW (49.98); top 282.34 mW (282.62), 11.89 mW of it in
        the top's own cells (11.87)
    * - scan chains
      - the same count, lengths and polarities (section Test); the order of
        the flops inside each chain changed
    * - forwarded clocks
-     - ``mac3_clk`` lands 18.0 ps before port 3's frame registers at SS and
-       20.2 ps at FF, which leaves the MAC -4.2 ps of output setup and
-       -10.1 ps of input hold; the other three within 8.5 ps
+     - each ``macN_clk`` lands within 7.2 ps of its partition's frame
+       registers at SS and FF; the MAC keeps at least 27.2 ps at SS and
+       6.2 ps at FF (``runs/release-1.2/port_budgets.txt``)
+
+The first release run, of 825ef34, is not a release: its top missed its
+power goals, ``mac3_clk`` missed the MAC's margins and its hand-off stopped
+before it wrote the top's views.
 
 Unless a figure names release 1.2, the figures below are those of release
 1.0 or 1.1.

@@ -11,8 +11,9 @@ change; the flow's own constraints, scan, repair and placement settings do.
 Each class below was read in its paths before a change was made. Trials ran
 on development builds at 4 threads and were judged at the clock tree stage
 or at the end of routing with ``make census``. The figures of the release
-column come from the release run of commit 825ef34 (run record
-Release 1.2).
+column come from the second release run, of commit 20603cb (run record
+Release 1.2 run); the first release run, of 825ef34, is named where its
+figures are quoted.
 
 Scan hops
 ---------
@@ -285,67 +286,71 @@ the release 1.2 run (``make census``).
      - 412
      - 412
      - 777
-     - 877
+     - 764
    * - hold/memory_inputs
      - 45
      - 78
      - 164
-     - 917
+     - 50
    * - hold/other
      - 212
      - 77
      - 652
-     - 537
+     - 303
    * - hold/partition_pins
      - -
      - -
      - 144
-     - 105
+     - 79
    * - hold/port_paths
      - 390
      - 67
      - 1,241
-     - 251
+     - 231
    * - hold/register_data
      - 448
      - 375
      - 64
-     - 101
+     - 70
    * - hold/scan_hops
      - 2,745
      - 116
      - 1,110
-     - 45
+     - 58
    * - other
      - 47
      - 42
      - 51
-     - 40
+     - 46
    * - port
      - 544
      - 544
      - 1,339
-     - 1,266
+     - 1,334
    * - setup
      - 2,071
      - 2,007
      - 5,211
-     - 2,453
+     - 4,744
    * - slew_and_length
      - 3
      - 3
      - 127
-     - 2,128
+     - 644
    * - routed cells
      - 32,791
      - 29,567
      - 33,434
-     - 31,181
+     - 30,490
 
-By the stage that placed them, release 1.2's top put no buffer at global
-placement (3,592 in 1.1), 2,076 at the detail placement step (slew and
-length) and the rest at the clock tree stage and behind it
-(``runs/release-1.2/census_tso_top.rpt``). The 1.1 top census is release
+By the stage that placed them, release 1.2's top (second release run) put
+3,619 setup buffers at global placement (3,592 in 1.1), whose own buffering
+passes are back in this run, 600 slew and length repeaters at the detail
+placement step and the rest at the clock tree stage and behind it
+(``runs/release-1.2/census_tso_top.rpt``). The first release run, without
+those passes, had 2,453 setup buffers and 2,128 slew and length repeaters,
+a clock tree of 877 buffers and 917 hold cells at memory inputs, 31,181
+routed cells in all. The 1.1 top census is release
 1.0's, which ECO 1 changed by 14 hold buffers.
 
 Figures
@@ -368,116 +373,116 @@ Figures
      - 32,791
      - 29,567
      - 33,434
-     - 31,181
+     - 30,490
    * - cell area (um2)
      - 5524.74
      - 5267.52
      - 5102.72
-     - 4919.39
+     - 4823.63
    * - wire length (um)
      - 292,361
      - 296,616
      - 632,933
-     - 635,927
+     - 636,241
    * - power at TT (mW)
      - 49.98
      - 49.91
      - 282.62
-     - 282.62
+     - 282.34
    * - internal (mW)
      - 27.20
      - 27.15
      - 59.37
-     - 59.50
+     - 59.33
    * - switching (mW)
      - 2.35
      - 2.33
      - 4.63
-     - 4.80
+     - 4.69
    * - leakage (mW)
      - 0.93
      - 0.93
      - 1.21
-     - 1.20
+     - 1.19
    * - clock (mW)
      - 2.49
      - 2.50
      - 4.07
-     - 4.38
+     - 4.22
    * - macros and partitions (mW)
      - 42.04
      - 42.04
      - 270.74
-     - 270.44
+     - 270.45
    * - setup, func, SS (ps)
      - +11.3
      - +20.1
      - +25.0
-     - +32.0
+     - +25.0
    * - hold, func, SS (ps)
      - +28.0
      - +28.5
      - +28.6
-     - +30.3
+     - +39.6
    * - setup, func, TT (ps)
      - +87.6
      - +89.3
      - +115.9
-     - +169.1
+     - +128.6
    * - hold, func, TT (ps)
      - +16.8
      - +16.8
      - +19.2
-     - +18.1
+     - +21.3
    * - setup, func, FF (ps)
      - +127.0
      - +125.0
      - +158.6
-     - +224.2
+     - +174.5
    * - hold, func, FF (ps)
      - +9.2
      - +9.1
      - +7.7
-     - +8.0
+     - +8.3
    * - setup, shift, SS (ps)
      - +7425.8
      - +7397.7
      - +4295.8
-     - +4397.4
+     - +4409.9
    * - hold, shift, SS (ps)
      - +28.0
      - +28.5
      - +28.6
-     - +30.3
+     - +39.6
    * - setup, shift, TT (ps)
      - +7543.3
      - +7527.6
      - +4448.8
-     - +4508.6
+     - +4543.0
    * - hold, shift, TT (ps)
      - +16.8
      - +16.8
      - +19.2
-     - +18.1
+     - +21.3
    * - setup, shift, FF (ps)
      - +7604.2
      - +7597.8
      - +4530.6
-     - +4566.2
+     - +4615.3
    * - hold, shift, FF (ps)
      - +9.2
      - +9.1
      - +7.7
-     - +8.0
+     - +8.3
 
 The 1.1 columns are the release 1.1 run's (the top is ECO 1's), the 1.2
-columns the release 1.2 run's. The top's power counts each partition at its
-own run's figure. SLVT share (``check-slvt``): partition 3.2%, top 8.2% in
-1.2 (1.1: 2.9% and 7.7%, by release 1.0's layouts). Flat timing
-(``check-flat-timing``, release 1.2): func setup at SS +1.5 ps, hold at FF
-+8.6 ps; shift hold at FF +8.6 ps (1.1: +16.2, +8.3, +8.3). The flat setup
-at SS is the recovery check of ``u_port3``'s reset synchronizer from the
-top's core reset register, under the +10 ps floor.
+columns the second release 1.2 run's (commit 20603cb; the partition is the
+first run's byte for byte). The top's power counts each partition at its own
+run's figure. SLVT share (``check-slvt``): partition 3.2%, top 6.8% in 1.2
+(1.1: 2.9% and 7.7%, by release 1.0's layouts). Flat timing
+(``check-flat-timing``, second release run): func setup at SS +19.7 ps, hold
+at FF +8.8 ps; shift hold at FF +8.8 ps (1.1: +16.2, +8.3, +8.3; first
+release run +1.5, +8.6, +8.6).
 
 Pictures
 --------
@@ -492,25 +497,28 @@ Both pictures are of release 1.2's routed layouts (``make picture-port``,
 What failed or went unchecked
 -----------------------------
 
-- The top's cell goal (27,500) is missed: 31,181 routed cells. The whole block
-  places 4 x 29,567 + 31,181 = 149,449 cells against 146,700.
-- The top's power goals are missed: 282.62 mW against 282.6, and 12.18 mW in
-  its own cells against 11.9. The clock tree came out with 877 buffers (777
-  in 1.1) and its power rose from 4.07 to 4.38 mW; switching rose 0.17 mW.
-- ``check-port-clocks`` fails: ``mac3_clk`` lands 18.0 ps ahead of port 3's
-  frame registers at SS and 20.2 ps at FF, which leaves the MAC's output
-  setup at -4.2 ps (SS) and its input hold at -10.1 ps (FF). The flow aims
-  port 3's forwarded clock 30 ps early for the drift from global to detailed
-  routes measured on release 1.0's layouts; on this layout that aim came out
-  18 ps too early. Not mended in this release.
-- ``check-flat-timing`` fails on its new +10 ps floor: flat setup at SS is
-  +1.5 ps, on the reset recovery into ``u_port3``.
-- The top's hold at the register files' write pins (917 cells) is not
-  mended (section above).
-- ``make handoff`` stops at the top's Liberty check, which reads the
-  reference arrival of the fabric clock from a reported input path, and
-  sign-off's 20 listed setup paths at SS hold none in release 1.2. The
-  check of the hand-off sums did not run.
+In the second release run:
+
+- The top's cell goal (27,500) is missed: 30,490 routed cells. The whole block
+  places 4 x 29,567 + 30,490 = 148,758 cells against 146,700.
+- The top's ``signoff run --release`` was ended by the out-of-memory killer
+  and not run again (run record Release 1.2 run).
+- The top's hold at the register files' write pins is not mended at its
+  cause (section above); the release layout's fabric tree came out deep
+  (its registers' mean at 410 ps at SS) and only 50 cells hold memory
+  inputs.
+- Own power meets its goal by 0.01 mW (11.89 against 11.9).
+
+In the first release run (825ef34), each mended for the second (section
+Mended after the first release run): the top's power goals missed (282.62
+and 12.18 mW); ``check-port-clocks`` failed on ``mac3_clk``, 18.0 ps early
+at SS (MAC output setup -4.2 ps, input hold -10.1 ps at FF);
+``check-flat-timing`` failed on its +10 ps floor with +1.5 ps on
+``rdreq_data[28]`` (that record named the reset recovery into ``u_port3``
+in error); ``make handoff`` stopped at the top's Liberty check.
+
+Throughout:
+
 - CI's floorplan and scan check reads the placement before the chains are
   walked, so chain balance and the rule that no chain ends on a
   synchronizer's first stage are checked on the walked chains only by the

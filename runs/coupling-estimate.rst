@@ -210,42 +210,42 @@ the flow column.
      - tso_top
      - func
      - SS
-     - 9.7
-     - -12.5
-     - -506.8
-     - 32.8
-     - 32.8
-     - -78.2
+     - 19.7
+     - -22.5
+     - -629.0
+     - 39.4
+     - 39.4
+     - -107.9
    * - 1.2
      - tso_top
      - func
      - FF
-     - 224.5
-     - 215.9
-     - 125.2
-     - 8.6
-     - 8.6
-     - -96.1
+     - 174.1
+     - 169.8
+     - 56.6
+     - 8.8
+     - 8.8
+     - -99.6
    * - 1.2
      - tso_top
      - shift
      - SS
-     - 4409.3
-     - 4397.3
-     - 4341.5
-     - 32.8
-     - 32.8
-     - -83.7
+     - 4426.2
+     - 4416.3
+     - 4348.0
+     - 39.4
+     - 39.4
+     - -120.8
    * - 1.2
      - tso_top
      - shift
      - FF
-     - 4578.6
-     - 4573.2
-     - 4508.6
-     - 8.6
-     - 8.6
-     - -83.6
+     - 4627.0
+     - 4622.3
+     - 4562.3
+     - 8.8
+     - 8.8
+     - -75.5
 
 Endpoints below zero with the estimate (in brackets where the derated reading
 has some too), and the worst of each, from the sessions' reports:
@@ -327,15 +327,17 @@ the PLL's control pins.
 Release 1.2
 -----------
 
-The rows of release 1.2 come from the release run's build folder of commit
-825ef34, read after its layouts were written, with the same command and
-``COUPLING_TOP_DIR`` set to its ``tso_top``. The top is the top laid out from
-the sources (no ECO), with the partition's release 1.2 views. With the
-estimate the partition's setup at SS stays about where it was (-154.4 ps
-against -158.2), its hold at FF loses 53.6 ps, and the top's setup at SS loses
-516.5 ps and its hold at FF 104.7 ps. The area recovery did not make the
-estimate worse at either level; it is still an estimate, and no sign-off
-figure.
+The rows of release 1.2 come from the second release run's build folder of
+commit 20603cb, read after its layouts were written, with the same command
+and ``COUPLING_TOP_DIR`` set to its ``tso_top`` (26 s). The top is the top
+laid out from the sources (no ECO), with the partition's release 1.2 views.
+With the estimate the partition's setup at SS stays about where it was
+(-154.4 ps against -158.2), its hold at FF loses 53.6 ps, and the top's setup
+at SS loses 648.7 ps (1.1: 654.0) and its hold at FF 108.4 ps (1.1: 87.5).
+The first release run's top (825ef34) lost 516.5 ps and 104.7 ps; its
+partition is the second run's. The area recovery did not make the setup
+estimate worse at either level, and the top's hold at FF about 21 ps worse;
+it is still an estimate, and no sign-off figure.
 
 Checks of the script
 --------------------

@@ -32,56 +32,56 @@ class cut at its cause (run record `runs/area-recovery.rst`):
 
 - the scan chains are walked again leaf by leaf once the clock tree is
   built, so that a hop seldom joins two leaves (scan-hop hold cells 2,745 to
-  116 in the partition, 1,110 to 45 at the top);
+  116 in the partition, 1,110 to 58 at the top);
 - hold repair may use the kit's delay cells, one in place of two to five
   buffers, but never on an output port's net;
 - the top's flow bounds `scan_en`, which sign-off holds still in both modes,
   loosely, so its net gets slew and load repair alone;
-- the top's global placement leaves buffering to the repairs behind it;
 - the top holds its scan inputs 35 ps past the edge, for the first register
-  of a walked chain.
+  of a walked chain;
+- after the first release run: the top holds its host outputs 100 ps past
+  the edge (from 115) and repairs its frame and host outputs 15 and 10 ps
+  beyond their budgets, so that flat timing keeps its floor; port 3's
+  forwarded clock aims 20 ps early (from 30) and the register files' read
+  clocks at the registers' mean (from 15 ps after); and the top's global
+  placement buffers on its own again, which gives fewer routed cells and a
+  clock tree 125 buffers smaller than without it.
 
-The release run built commit 825ef34 from a fresh clone and an empty build
-folder with 4 threads (`runs/release-1.2.rst`). The figures of this section
-and of the targets table come from it.
+The release run built commit 20603cb from a fresh clone and an empty build
+folder with 4 threads (`runs/release-1.2.rst`, second release run). The
+figures of this section and of the targets table come from it. A first
+release run of 825ef34 failed two project checks and the top's power goals;
+its record is kept in the same file.
 
 | target | goal | release 1.1 | release 1.2 |
 |---|---|---|---|
 | partition routed cells | 29,800 | 32,791 | 29,567, met |
-| top routed cells | 27,500 | 33,434 | 31,181, missed (pending) |
-| whole block, placed | 146,700 | 164,598 | 149,449, missed |
+| top routed cells | 27,500 | 33,434 | 30,490, missed (pending) |
+| whole block, placed | 146,700 | 164,598 | 148,758, missed |
 | partition power at TT | 49.98 mW | 49.98 mW | 49.91 mW, met |
-| top power at TT, own cells | 282.6 mW, 11.9 mW | 282.6 mW, 11.87 mW | 282.62 mW, 12.18 mW, missed (pending) |
-| setup, hold at sign-off | +10 ps, +5 ps | partition +11.3, +9.2; top +25.0, +7.7 | partition +20.1, +9.1; top +32.0, +8.0, met |
-| flat setup (SS), hold (FF) | +10 ps, +5 ps | +16.2, +8.3 ps | +1.5, +8.6 ps, setup missed |
+| top power at TT, own cells | 282.6 mW, 11.9 mW | 282.6 mW, 11.87 mW | 282.34 mW, 11.89 mW, met |
+| setup, hold at sign-off | +10 ps, +5 ps | partition +11.3, +9.2; top +25.0, +7.7 | partition +20.1, +9.1; top +25.0, +8.3, met |
+| flat setup (SS), hold (FF) | +10 ps, +5 ps | +16.2, +8.3 ps | +19.7, +8.8 ps, met |
 
-Closed in 1.2: the partition's cell and power goals, the slack goals of
-both levels, the fold of ECO 1, and a hand-off that copies the files that
-sign-off judged (when it runs to its end). The partition gives SIGNOFF PASS,
-also under `signoff run --release`.
+Closed in 1.2: the partition's cell and power goals, the top's power goals,
+the slack goals of both levels and of flat timing, the fold of ECO 1, every
+project check (19 of 19), and a hand-off that copies the files that sign-off
+judged, with its sums checked. The partition gives SIGNOFF PASS, also under
+`signoff run --release`. The top's final netlist is EQUIVALENT to the RTL.
 
 Open in 1.2:
 
-- The top's sign-off gives SIGNOFF FAIL on its goals: its cell goal
-  (pending when the run began) and its two power goals, missed by 0.02 mW in
-  all and 0.28 mW in its own cells, as its clock tree came out with 100 more
-  buffers than 1.1's. The power rows were added to `signoff/pending` after
-  the run. `make signoff` therefore stopped after the top's sign-off, and
-  the top's equivalence proof (EQUIVALENT) and `make checks` ran by hand on
-  the same build.
-- `check-port-clocks` fails: `mac3_clk` lands 18 to 20 ps ahead of port 3's
-  frame registers, so the MAC's output setup is -4.2 ps at SS and its input
-  hold -10.1 ps at FF. The flow aims that clock 30 ps early for a routing
-  drift measured on release 1.0's layouts.
-- `check-flat-timing` fails on its new +10 ps floor: flat setup at SS is
-  +1.5 ps on the reset recovery into `u_port3`'s reset synchronizer.
-- `make handoff` stops at the top's Liberty check, which finds no reported
-  fabric input path in sign-off's 20 worst at SS, so no release 1.2 hand-off
-  was written and its sum check did not run.
-- `signoff run --release` on the top gives SIGNOFF FAIL on the same goals
-  (28 checks passed, the record among them).
-- Hold at the top's register-file write pins (917 cells) comes from write
-  clocks that cannot come ahead of a shallow fabric tree; not mended.
+- The top's sign-off gives SIGNOFF OPEN: all 27 checks that ran pass but
+  its cell goal (30,490 routed cells against 27,500), which stands in
+  `signoff/pending` with its cause and three attempts. The whole block
+  places 148,758 cells against 146,700.
+- The top's `signoff run --release` was ended by the machine's
+  out-of-memory killer, beside two other sign-off runs, and was not run
+  again. It cannot pass while the cell goal is open.
+- Hold at the top's register-file write pins depends on how deep the fabric
+  tree comes out (the write clocks cannot come ahead of a shallow one); in
+  the release layout the tree is deep and few cells remain there, but the
+  cause is not mended.
 - Release 1.1's open items stand.
 
 ## Fold of ECO 1
@@ -260,36 +260,36 @@ has not changed since.
 
 ## Targets
 
-Figures from the release 1.2 run of commit 825ef34: sign-off figures from
-the sign-off command at each level, the others from `make checks` on the
-same layouts (`runs/release-1.2/` holds excerpts of their reports).
-Release 1.0's and 1.1's figures are in their sections above and in
+Figures from the second release 1.2 run, of commit 20603cb: sign-off
+figures from the sign-off command at each level, the others from `make
+checks` on the same layouts (`runs/release-1.2/` holds excerpts of their
+reports). Release 1.0's and 1.1's figures are in their sections above and in
 `runs/release-1.0.rst` and `runs/release-1.1.rst`.
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV | 853 ps | partition +20.1 ps; top +32.0 ps |
-| hold at SS, TT and FF | 0 ps (release goal +5 ps) | partition +9.1 ps; top +8.0 ps (FF, func and shift) |
-| flat timing across both levels, both modes, SS and FF | 0 ps (release goal +10 ps setup, +5 ps hold) | func setup +1.5 ps (SS), hold +8.6 ps (FF); shift hold +8.6 ps (FF): setup misses the release goal |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV | 853 ps | partition +20.1 ps; top +25.0 ps |
+| hold at SS, TT and FF | 0 ps (release goal +5 ps) | partition +9.1 ps; top +8.3 ps (FF, func and shift) |
+| flat timing across both levels, both modes, SS and FF | 0 ps (release goal +10 ps setup, +5 ps hold) | func setup +19.7 ps (SS), hold +8.8 ps (FF); shift hold +8.8 ps (FF) |
 | 64 KB send at MSS 1,448 from first completion | 4,500 cycles | 4,381 cycles (bench workload run) |
 | partition cells | about 23,000 (release goal 29,800 routed) | 25,912 at synthesis, 29,567 routed |
-| top cells | about 16,000 (release goal 27,500 routed) | 21,840 at synthesis, 31,181 routed: missed |
-| whole block, placed | about 108,000 (release goal 146,700) | 149,449: missed |
-| SLVT share | 28% of cells | partition 3.2%; top 8.2% |
+| top cells | about 16,000 (release goal 27,500 routed) | 21,840 at synthesis, 30,490 routed: missed |
+| whole block, placed | about 108,000 (release goal 146,700) | 148,758: missed |
+| SLVT share | 28% of cells | partition 3.2%; top 6.8% |
 | partition outline and utilization | 30,600 um2; 54% | 30,308 um2; 53.32% routed |
 | top bounding box | 344,000 um2 | 340,939 um2 |
 | static IR drop, VDD and VSS | 0.5% partition + 2.0% top | partition 0.34%, 0.31%; top 1.45%, 1.75% (sums 1.79% and 2.07%) |
 | PLL keep-out: no cell within 10 um, no signal wire over it | 0 | passes on the routed top (`check-floorplan-top`) |
 | clock-pin slew at TT | 60 ps | passes at both levels (sign-off `clocks`); figure not excerpted |
-| port registers around the mean arrival | 5% or 30 ps | top, flat, 41.65 ps (SS), limit 42.65 ps |
-| `macN_clk` against the frame registers | 30 ps, with the MAC's margins | -20.2 to +2.2 ps; `mac3_clk`: MAC output setup -4.2 ps (SS), input hold -10.1 ps (FF): fails |
-| power at TT on the workload | release goals 49.98 mW, 282.6 mW (11.9 mW own) | partition 49.91 mW; top 282.62 mW (12.18 mW own): top missed |
+| port registers around the mean arrival | 5% or 30 ps | top, flat, core 24.1 ps (SS), limit 42.65 ps; fabric 31.3 ps, limit 50 ps |
+| `macN_clk` against the frame registers | 30 ps, with the MAC's margins | -6.5 to +7.2 ps; the MAC's least margin 27.2 ps (SS), 6.2 ps (FF) |
+| power at TT on the workload | release goals 49.98 mW, 282.6 mW (11.9 mW own) | partition 49.91 mW; top 282.34 mW (11.89 mW own) |
 | bench coverage (lines and branches) | 90% | partition 99.79% and 99.35%; top 99.72% and 99.22% |
 | mutants caught | 85% all, 70% control | partition 29 of 30 and 19 of 20; top 26 of 30 and 19 of 20 |
 
 The flow keeps 10 ps of hold in the partition and 8 ps at the top, holds
-`txN_ready` 5 ps past the mean for the forwarded clocks, and holds the
-top's scan inputs 35 ps past it.
+`txN_ready` 5 ps past the mean for the forwarded clocks, holds the top's
+scan inputs 35 ps and its host outputs 100 ps past it.
 
 The passes before release 1.0 are recorded in `runs/tso_port-first-pass.rst`,
 `runs/tso_top-first-pass.rst` and `runs/closure-second-pass.rst`.
