@@ -56,3 +56,5 @@ area-H,39bd95f+,tso_top,slack,28.7,0,9.6,,,,"slack,electrical,power: as area-G, 
 area-I,39bd95f+,tso_top,cts,,,,,,,"as area-G with the read clocks aimed 5 ps after the mean: port_clocks passes by 0.7 ps (latest port register 42.0 ps after the mean)"
 area-J,edc7dd3+,tso_top,cts,,,,,,,"as area-H with the tree's leaves driven by BUFx8 (-sink_clustering_buffer): core tree 555 -> 477 buffers, fabric tree 145 -> 184; not kept"
 area-K,bbea70e+,tso_top,slack,25.0,0,8.3,,,,"slack,electrical,power: as area-H with the top's global placement buffering on its own again (keep_resize_below_overflow dropped); 30,490 cells; core tree 430 buffers at the tree stage (555 in area-H), leaves a median of 42 registers; own power 11.89 mW (82.711 without the partitions); flat setup 19.7, hold 8.8 ps; port_clocks passes (latest port register 24.1 ps after the mean)"
+tso_port-release-1.2b,20603cb,tso_port,signoff,20.1,0,9.1,0,0,5267.5,"second release run: SIGNOFF PASS (recorded), the first run's layout byte for byte; signoff run --release passes (28 checks)"
+tso_top-release-1.2b,20603cb,tso_top,signoff,25.0,0,8.3,0,0,4823.6,"second release run: SIGNOFF OPEN on placed_cells alone (30,490, pending); 282.34 mW, own 11.89 mW met; make checks 19 of 19; make handoff written, sums equal; --release run killed by the out-of-memory killer, not rerun"
