@@ -119,9 +119,13 @@ folder and 4 threads, as its release run was:
 |---|---|---|---|
 | 1.0 | e2e91bd | `make signoff THREADS=4` | `make THREADS=4 gds-top` |
 | 1.1 | 8f725f2 | `make signoff THREADS=4` (release 1.0's databases, then ECO 1) | `make THREADS=4 build/eco1/6_final.gds` |
+| 1.2 | 20603cb | `make signoff THREADS=4 SIGNOFF_ARGS=--record` | `make THREADS=4 gds-top` |
 
 At 8f725f2, `make THREADS=4 check-frozen-rebuild` holds the rebuilt release
-1.0 files to `runs/release-1.0.sha256`.
+1.0 files to `runs/release-1.0.sha256`; for release 1.2, `make release-sums`
+wrote `runs/release-1.2.sha256`, against which the next ECO's frozen start is
+checked. Release 1.2's second release run was itself such a rebuild: its
+final DEFs equal those of the development builds byte for byte.
 
 The layout of release 1.1 was rebuilt so from a fresh clone of 8f725f2
 (`make THREADS=4 build/eco1/6_final.gds`, about 9 minutes; sign-off was not
