@@ -101,7 +101,8 @@ Verdicts
 The lock check had nothing to compare in the clone, which holds no copy of
 the locked limits beside it. ``make ci`` (``.ci/run``) passed on clean
 clones of bbea70e (17.9 minutes) and of 20603cb (18.4 minutes), each beside
-the runs of this record.
+the runs of this record, and on a clean clone of 0f4a87a, which holds these
+records, in 19.4 minutes.
 
 Figures
 ~~~~~~~
