@@ -1,6 +1,8 @@
 # laypnr's crosstalk estimate on a level's final routed database, at one mode and both corners
 
 source flow/lib/setup.tcl
+# The plain reading comes first: the stages' own aim stays off until it is set below
+set flow_timing_aim 0
 
 proc stop {text} {
   puts "FAIL coupling_estimate $::flow_block $::coupling_mode: $text"

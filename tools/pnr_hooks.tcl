@@ -11,7 +11,36 @@ proc hook_clock_tree_options {} {
 # buffering it for sharper edges: about 4,200 buffers at the top's global route, for noise
 # that sign-off does not analyse and no limit asks for.
 proc hook_session_settings {} {
-  set_signoff_parts -noise_cures 0
+  if {[info exists ::env(PNR_NOISE_CURES)]} {
+    set_signoff_parts -noise_cures $::env(PNR_NOISE_CURES)
+  } else {
+    set_signoff_parts -noise_cures 0
+  }
+}
+
+# Timing against the tool's crosstalk estimate, after the constraints. Steps that set
+# ::flow_timing_aim to 0 (timing views, checks) time without it. The port delays are
+# budgets in ps, not shares of the period, so they do not grow with it (-ports 0).
+proc hook_timing_aim {} {
+  if {([info exists ::flow_timing_aim] && !$::flow_timing_aim)
+      || ([info exists ::env(PNR_AIM)] && !$::env(PNR_AIM))} {
+    set_signoff_aim -off
+    set ::flow_aim_on 0
+    return
+  }
+  set_signoff_aim -coupling 2 -ports 0
+  set ::flow_aim_on 1
+}
+
+# The aim is kept in the database: it is taken off for the write, so that every later
+# session opens a database that times as sign-off's tables do, and set again after it.
+proc hook_save_begin {} {
+  set_signoff_aim -off
+}
+proc hook_save_end {} {
+  if {[info exists ::flow_aim_on] && $::flow_aim_on} {
+    hook_timing_aim
+  }
 }
 
 # Hold repair. Without -hold_missed_only, repair_timing also pads every end that meets the
