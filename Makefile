@@ -109,26 +109,26 @@ $(PORT_DIR)/1_synth.v: $(PORT_DIR)/stamps/synth
 
 # 2 Floorplan, scan flops and power grid
 $(PORT_DIR)/stamps/floorplan: FORCE | $(PORT_DIR)/1_synth.v
-	$(call stamp,$@,$(PORT_DIR)/1_synth.v $(PORT_SDC) $(FLOW_LIB) $(PORT_SETUP) flow/$(PORT)/floorplan.tcl,$(PNR_SETTINGS))
+	$(call stamp,$@,$(PORT_DIR)/1_synth.v $(PORT_SDC) $(FLOW_LIB) $(PNR_HOOKS) $(PORT_SETUP) flow/$(PORT)/floorplan.tcl,$(PNR_SETTINGS))
 
 $(PORT_DIR)/2_1_floorplan.odb: $(PORT_DIR)/stamps/floorplan
 	$(call pnr,flow/$(PORT)/floorplan.tcl,2_1_floorplan)
 
 $(PORT_DIR)/stamps/pdn: FORCE | $(PORT_DIR)/2_1_floorplan.odb
-	$(call stamp,$@,$(PORT_DIR)/2_1_floorplan.odb $(PORT_SDC) $(FLOW_LIB) $(PORT_SETUP) flow/$(PORT)/pdn.tcl,$(PNR_SETTINGS))
+	$(call stamp,$@,$(PORT_DIR)/2_1_floorplan.odb $(PORT_SDC) $(FLOW_LIB) $(PNR_HOOKS) $(PORT_SETUP) flow/$(PORT)/pdn.tcl,$(PNR_SETTINGS))
 
 $(PORT_DIR)/2_2_pdn.odb: $(PORT_DIR)/stamps/pdn
 	$(call pnr,flow/$(PORT)/pdn.tcl,2_2_pdn)
 
 # 3 Placement: global placement with the scan chains stitched, then repair and legalization
 $(PORT_DIR)/stamps/global: FORCE | $(PORT_DIR)/2_2_pdn.odb
-	$(call stamp,$@,$(PORT_DIR)/2_2_pdn.odb $(PORT_SDC) $(FLOW_LIB) $(PORT_SETUP) flow/$(PORT)/place.tcl,$(PNR_SETTINGS))
+	$(call stamp,$@,$(PORT_DIR)/2_2_pdn.odb $(PORT_SDC) $(FLOW_LIB) $(PNR_HOOKS) $(PORT_SETUP) flow/$(PORT)/place.tcl,$(PNR_SETTINGS))
 
 $(PORT_DIR)/3_1_global.odb: $(PORT_DIR)/stamps/global
 	$(call pnr,flow/$(PORT)/place.tcl,3_1_global,FLOW_STEP=global)
 
 $(PORT_DIR)/stamps/place: FORCE | $(PORT_DIR)/3_1_global.odb
-	$(call stamp,$@,$(PORT_DIR)/3_1_global.odb $(PORT_SDC) $(FLOW_LIB) $(PORT_SETUP) flow/$(PORT)/place.tcl,$(PNR_SETTINGS))
+	$(call stamp,$@,$(PORT_DIR)/3_1_global.odb $(PORT_SDC) $(FLOW_LIB) $(PNR_HOOKS) $(PORT_SETUP) flow/$(PORT)/place.tcl,$(PNR_SETTINGS))
 
 $(PORT_DIR)/3_2_place.odb: $(PORT_DIR)/stamps/place
 	$(call pnr,flow/$(PORT)/place.tcl,3_2_place,FLOW_STEP=detail)
@@ -181,7 +181,7 @@ $(PORT_DIR)/6_final.gds: $(PORT_DIR)/stamps/gds
 PORT_VIEWS := $(PORT_DIR)/$(PORT).lef $(foreach corner,ss tt ff,$(PORT_DIR)/$(PORT)_$(corner).lib)
 
 $(PORT_DIR)/stamps/views: FORCE | $(PORT_DIR)/6_final.odb
-	$(call stamp,$@,$(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.spef $(PORT_SDC) $(FLOW_LIB) $(PORT_SETUP) flow/$(PORT)/abstract.tcl,$(PNR_CORNER_SETTINGS))
+	$(call stamp,$@,$(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.spef $(PORT_SDC) $(FLOW_LIB) $(PNR_HOOKS) $(PORT_SETUP) flow/$(PORT)/abstract.tcl,$(PNR_CORNER_SETTINGS))
 
 $(PORT_DIR)/$(PORT).lef: $(PORT_DIR)/stamps/views
 	$(call pnr,flow/$(PORT)/abstract.tcl,views_lef,FLOW_VIEW=lef)

@@ -132,14 +132,14 @@ $(addprefix $(HANDOFF_PORT)/,$(notdir $(HANDOFF_PORT_SDC))): $(HANDOFF_PORT)/%: 
 	$(handoff_copy)
 
 $(PORT_DIR)/stamps/handoff_sdc: FORCE | $(PORT_DIR)/6_final.odb
-	$(call stamp,$@,$(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.spef $(HANDOFF_PORT_SDC) $(FLOW_LIB) $(PORT_SETUP) flow/handoff.tcl,\
+	$(call stamp,$@,$(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.spef $(HANDOFF_PORT_SDC) $(FLOW_LIB) $(PNR_HOOKS) $(PORT_SETUP) flow/handoff.tcl,\
 	  $(PNR_CORNER_SETTINGS))
 
 $(HANDOFF_PORT)/$(PORT)_%.sdc: $(PORT_DIR)/stamps/handoff_sdc
 	$(call handoff_sdc,$(HANDOFF_PORT_MODES),$(HANDOFF_PORT),pnr)
 
 $(PORT_DIR)/stamps/handoff_netlists: FORCE | $(PORT_DIR)/6_final.odb
-	$(call stamp,$@,$(PORT_DIR)/6_final.odb $(FLOW_LIB) $(PORT_SETUP) flow/handoff.tcl,$(PNR_SETTINGS))
+	$(call stamp,$@,$(PORT_DIR)/6_final.odb $(FLOW_LIB) $(PNR_HOOKS) $(PORT_SETUP) flow/handoff.tcl,$(PNR_SETTINGS))
 
 $(HANDOFF_PORT)/$(PORT).v $(HANDOFF_PORT)/$(PORT).phys.v &: $(PORT_DIR)/stamps/handoff_netlists
 	$(call handoff_netlists,$(PORT_DIR),$(HANDOFF_PORT),pnr)
@@ -191,7 +191,7 @@ $(HANDOFF_TOP)/$(TOP)_%.sdc: $(HANDOFF_TOP_DIR)/stamps/handoff_sdc
 	$(call handoff_sdc,$(HANDOFF_TOP_MODES),$(HANDOFF_TOP),top_pnr)
 
 $(HANDOFF_TOP_DIR)/stamps/handoff_netlists: FORCE | $(HANDOFF_TOP_DIR)/6_final.odb
-	$(call stamp,$@,$(HANDOFF_TOP_DIR)/6_final.odb $(FLOW_LIB) $(TOP_SETUP) $(TOP_MACRO_LEFS) flow/handoff.tcl,$(PNR_SETTINGS))
+	$(call stamp,$@,$(HANDOFF_TOP_DIR)/6_final.odb $(FLOW_LIB) $(PNR_HOOKS) $(TOP_SETUP) $(TOP_MACRO_LEFS) flow/handoff.tcl,$(PNR_SETTINGS))
 
 $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP).phys.v &: $(HANDOFF_TOP_DIR)/stamps/handoff_netlists
 	$(call handoff_netlists,$(HANDOFF_TOP_DIR),$(HANDOFF_TOP),top_pnr)

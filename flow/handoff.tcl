@@ -1,6 +1,8 @@
 # Hand-off netlists and constraints of a routed level, from its final database
 
 source flow/lib/setup.tcl
+# Views and hand-off time as sign-off does, without the crosstalk estimate
+set flow_timing_aim 0
 set handoff $::env(HANDOFF_DIR)
 set view $::env(HANDOFF_VIEW)
 

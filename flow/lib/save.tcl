@@ -15,7 +15,9 @@ proc physical_masters {} {
 
 proc save_stage {stage} {
   connect_supplies
+  flow_hook save_begin
   write_db $::flow_results/$stage.odb
+  flow_hook save_end
   write_def $::flow_results/$stage.def
   write_verilog -remove_cells [physical_masters] $::flow_results/$stage.v
 }

@@ -97,6 +97,9 @@ proc read_constraints {} {
     set_max_delay $::flow_static_bound -from [get_ports $port]
     set_false_path -hold -from [get_ports $port]
   }
+
+  # Timing against the layout tool's crosstalk estimate, where the tool has it
+  flow_hook timing_aim
 }
 
 # A stage from the synthesized netlist

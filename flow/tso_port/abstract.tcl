@@ -4,6 +4,8 @@
 # would get the slow corner's clock to output, which hides hold misses at the top.
 
 source flow/lib/setup.tcl
+# Views and hand-off time as sign-off does, without the crosstalk estimate
+set flow_timing_aim 0
 set view $::env(FLOW_VIEW)
 
 if {$view eq "lef"} {

@@ -4,6 +4,8 @@
 # clock to output leaks into another's.
 
 source flow/lib/setup.tcl
+# Views and hand-off time as sign-off does, without the crosstalk estimate
+set flow_timing_aim 0
 set view $::env(FLOW_VIEW)
 
 if {$view eq "lef"} {

@@ -47,14 +47,14 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth
 
 # 2 Floorplan, scan flops and power grid
 $(TOP_DIR)/stamps/floorplan: FORCE | $(TOP_DIR)/1_synth.v
-	$(call stamp,$@,$(TOP_DIR)/1_synth.v $(TOP_FLOW_SDC) $(FLOW_LIB) $(TOP_SETUP) flow/$(TOP)/floorplan.tcl $(TOP_MACRO_LEFS),\
+	$(call stamp,$@,$(TOP_DIR)/1_synth.v $(TOP_FLOW_SDC) $(FLOW_LIB) $(PNR_HOOKS) $(TOP_SETUP) flow/$(TOP)/floorplan.tcl $(TOP_MACRO_LEFS),\
 	  $(PNR_SETTINGS) $(TOP_SLOW_LIBS))
 
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	$(call top_pnr,flow/$(TOP)/floorplan.tcl,2_1_floorplan)
 
 $(TOP_DIR)/stamps/pdn: FORCE | $(TOP_DIR)/2_1_floorplan.odb
-	$(call stamp,$@,$(TOP_DIR)/2_1_floorplan.odb $(FLOW_LIB) $(TOP_SETUP) flow/$(TOP)/pdn.tcl,$(PNR_SETTINGS) $(TOP_SLOW_LIBS))
+	$(call stamp,$@,$(TOP_DIR)/2_1_floorplan.odb $(FLOW_LIB) $(PNR_HOOKS) $(TOP_SETUP) flow/$(TOP)/pdn.tcl,$(PNR_SETTINGS) $(TOP_SLOW_LIBS))
 
 $(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/stamps/pdn
 	$(call top_pnr,flow/$(TOP)/pdn.tcl,2_2_pdn)
@@ -70,13 +70,13 @@ early-top: $(TOP_DIR)/2_2_pdn.odb $(PORT_VIEWS) $(PORT_DIR)/$(PORT).gds
 TOP_PNR_SETTINGS = $(PNR_SETTINGS) $(TOP_SLOW_LIBS)
 
 $(TOP_DIR)/stamps/global: FORCE | $(TOP_DIR)/2_2_pdn.odb
-	$(call stamp,$@,$(TOP_DIR)/2_2_pdn.odb $(TOP_FLOW_SDC) $(FLOW_LIB) $(TOP_SETUP) flow/$(TOP)/scan.tcl flow/$(TOP)/checks.tcl flow/$(TOP)/place.tcl,$(TOP_PNR_SETTINGS))
+	$(call stamp,$@,$(TOP_DIR)/2_2_pdn.odb $(TOP_FLOW_SDC) $(FLOW_LIB) $(PNR_HOOKS) $(TOP_SETUP) flow/$(TOP)/scan.tcl flow/$(TOP)/checks.tcl flow/$(TOP)/place.tcl,$(TOP_PNR_SETTINGS))
 
 $(TOP_DIR)/3_1_global.odb: $(TOP_DIR)/stamps/global
 	$(call top_pnr,flow/$(TOP)/place.tcl,3_1_global,FLOW_STEP=global)
 
 $(TOP_DIR)/stamps/place: FORCE | $(TOP_DIR)/3_1_global.odb
-	$(call stamp,$@,$(TOP_DIR)/3_1_global.odb $(TOP_FLOW_SDC) $(FLOW_LIB) $(TOP_SETUP) flow/$(TOP)/checks.tcl flow/$(TOP)/place.tcl,$(TOP_PNR_SETTINGS))
+	$(call stamp,$@,$(TOP_DIR)/3_1_global.odb $(TOP_FLOW_SDC) $(FLOW_LIB) $(PNR_HOOKS) $(TOP_SETUP) flow/$(TOP)/checks.tcl flow/$(TOP)/place.tcl,$(TOP_PNR_SETTINGS))
 
 $(TOP_DIR)/3_2_place.odb: $(TOP_DIR)/stamps/place
 	$(call top_pnr,flow/$(TOP)/place.tcl,3_2_place,FLOW_STEP=detail)
@@ -92,7 +92,7 @@ TOP_PARTITION_CLOCKS := $(PORT_DIR)/reports/6_final.clock.rpt
 TOP_KIT += FLOW_PARTITION_CLOCKS=$(TOP_PARTITION_CLOCKS)
 # The stages from the clock tree on time the partition at all three corners, so its
 # views are inputs of theirs.
-TOP_LAYOUT_SCRIPTS := $(FLOW_LIB) $(TOP_SETUP) flow/$(TOP)/scan.tcl flow/$(TOP)/checks.tcl $(TOP_PARTITION_CLOCKS) \
+TOP_LAYOUT_SCRIPTS := $(FLOW_LIB) $(PNR_HOOKS) $(TOP_SETUP) flow/$(TOP)/scan.tcl flow/$(TOP)/checks.tcl $(TOP_PARTITION_CLOCKS) \
   $(PORT_VIEWS)
 
 $(TOP_DIR)/stamps/cts: FORCE | $(TOP_DIR)/3_2_place.odb $(PORT_VIEWS)
