@@ -84,17 +84,18 @@ what = "constant_output"
 names = ["tx_error"]
 reason = "no frame that this design sends is to be discarded, so tx_error stays 0"
 
-# Release 1.2 targets
-# Area recovery on release 1.1's function: at most 29,800 routed cells (32,791 in 1.1), no
-# more power on the workload at TT than 1.1's 49.98 mW, and the slack that a rebuild needs
-# kept in hand at every corner and in both modes.
+# Release 1.3 targets
+# Closure against the layout tool's crosstalk estimate and spare cells, on release 1.1's
+# function: at most 33,000 routed cells with the spares (29,567 in 1.2), at most 4% more
+# power on the workload at TT than 1.2's 49.91 mW, and the slack that a rebuild needs kept
+# in hand at every corner and in both modes. The estimate itself is a project check.
 [[goal]]
 figure = "placed_cells"
-max = 29800
+max = 33000
 
 [[goal]]
 figure = "power_mw"
-max = 49.98
+max = 51.9
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -134,23 +134,25 @@ reason = "PLL dividers, still from the fetch of the PLL settings until the next 
 [power]
 mode = "func"
 
-# Release 1.2 targets
-# Area recovery on release 1.1's function: at most 27,500 routed cells (33,434 in 1.1), and
-# no more power on the workload at TT than 1.1's: 282.6 mW in all, at most 11.9 mW of it in
-# the top's own cells (the rest is the partitions' and the macros'). The slack that a
-# rebuild needs stays in hand at every corner and in both modes.
+# Release 1.3 targets
+# Closure against the layout tool's crosstalk estimate and spare cells, on release 1.1's
+# function: at most 34,500 routed cells with the spares (30,490 in 1.2), and at most 4% more
+# power on the workload at TT than 1.2's: 293.6 mW in all, at most 12.37 mW of it in the
+# top's own cells (the rest is the partitions' and the macros'). The slack that a rebuild
+# needs stays in hand at every corner and in both modes. The estimate itself is a project
+# check.
 [[goal]]
 figure = "placed_cells"
-max = 27500
+max = 34500
 
 [[goal]]
 figure = "power_mw"
-max = 282.6
+max = 293.6
 
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
-max = 11.9
+max = 12.37
 
 [[goal]]
 figure = "setup_slack_ns"
