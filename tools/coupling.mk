@@ -2,12 +2,14 @@
 #
 # It reads the final routed databases of a build folder, which may be another release's:
 #   make coupling-estimate THREADS=4 COUPLING_DIR=/path/to/build
-# The partition is taken from COUPLING_DIR/tso_port and the top that ships from
-# COUPLING_TOP_DIR. The folder is only read. The table goes to COUPLING_OUT/coupling.rpt.
+# The partition is taken from COUPLING_DIR/tso_port and the top from COUPLING_TOP_DIR, by
+# default COUPLING_DIR/tso_top, the top that ships. An ECO's top is read with
+# COUPLING_TOP_DIR=COUPLING_DIR/eco2. The folder is only read. The table goes to
+# COUPLING_OUT/coupling.rpt.
 
 COUPLING_DIR ?= $(BUILD)
 COUPLING_PORT_DIR ?= $(COUPLING_DIR)/$(PORT)
-COUPLING_TOP_DIR ?= $(COUPLING_DIR)/$(ECO)
+COUPLING_TOP_DIR ?= $(COUPLING_DIR)/$(TOP)
 COUPLING_OUT ?= $(BUILD)/coupling/$(notdir $(abspath $(COUPLING_DIR)))
 COUPLING_MODES := func shift
 COUPLING_SCRIPT := tools/coupling_estimate.tcl

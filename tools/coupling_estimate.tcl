@@ -101,6 +101,7 @@ read_slacks plain
 # the same aim is read once more with -coupling 1 and that share, to tell the crosstalk
 # apart from the rest.
 with_output_to_variable aim { set_signoff_aim -coupling 2 }
+# The confirmation stays in the log, where the project's check reads it
 puts $aim
 if {![regexp {aim at sign-off: -share ([\d.]+) .*-coupling 2 } $aim -> share]} {
   stop "set_signoff_aim did not confirm -coupling 2: [string trim $aim]"
@@ -132,3 +133,6 @@ foreach corner {slow fast} {
 }
 close $report
 close $rows
+
+# The project's check takes a session as ended well only with this line, after the rows
+puts "END coupling_estimate $flow_block $coupling_mode: rows and report written"
