@@ -66,3 +66,55 @@ coupling-estimate-bad:
 	  $(COUPLING_OUT)/bad/misfit/$(PORT)_func.log || { tail -5 $(COUPLING_OUT)/bad/misfit/$(PORT)_func.log; exit 1; }
 	@test -z "$$(find $(COUPLING_OUT)/bad -name '*.rows')" || { echo "rows were written for a bad input"; exit 1; }
 	@echo "the estimate refused the missing database and the other level's SPEF"
+
+# Project check on the estimate
+# The estimate runs on this build's final databases, the top from CHECK_TOP_DIR as the other
+# checks read it, and tools/check_coupling.py holds its setup at SS and hold at SS and FF, both
+# modes, to 0 ps. It also fails on a missing report or row, a session without its end line,
+# a FAIL or crash in a session's log, and a session where the tool did not confirm the aim.
+# The estimate's own output goes to coupling_estimate.log, and the table to coupling.rpt.
+COUPLING_CHECK := $(PYTHON) tools/check_coupling.py
+COUPLING_LEVELS = --level $(PORT)=$(PORT_DIR) --level $(TOP)=$(CHECK_TOP_DIR)
+
+.PHONY: check-coupling check-coupling-bad
+check-coupling:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory coupling-estimate COUPLING_DIR=$(BUILD) COUPLING_PORT_DIR=$(PORT_DIR) \
+	  COUPLING_TOP_DIR=$(CHECK_TOP_DIR) COUPLING_OUT=$(CHECKS_DIR)/coupling > $(CHECKS_DIR)/coupling_estimate.log 2>&1 \
+	  || status=$$?; \
+	$(COUPLING_CHECK) --out $(CHECKS_DIR)/coupling $(COUPLING_LEVELS) --modes $(COUPLING_MODES) \
+	  --report $(CHECKS_DIR)/coupling.rpt || status=1; \
+	if [ $$status -ne 0 ] && ! grep -qs '^check-coupling: FAIL' $(CHECKS_DIR)/coupling.rpt; then \
+	  echo "FAIL coupling: the estimate ended with status $$status, see $(CHECKS_DIR)/coupling_estimate.log"; fi; \
+	exit $$status
+
+# A good set of sessions must pass, and each fault of COUPLING_CASES/faults.tsv, planted in a
+# copy of it, must fail with its reason. A line of that table gives the fault's name, the file
+# it changes, a sed script (or "remove", which removes the file) and the text that the check
+# must print, separated by tabs.
+COUPLING_CASES := tools/cases/coupling
+COUPLING_CASE_LEVELS := --level $(PORT)=build/$(PORT) --level $(TOP)=build/$(TOP)
+
+check-coupling-bad:
+	@rm -rf $(CHECKS_DIR)/coupling_bad && mkdir -p $(CHECKS_DIR)/coupling_bad
+	@$(COUPLING_CHECK) --out $(COUPLING_CASES)/good $(COUPLING_CASE_LEVELS) > $(CHECKS_DIR)/coupling_bad/good.log 2>&1 \
+	  || { cat $(CHECKS_DIR)/coupling_bad/good.log; echo "FAIL check_coupling.py refused the good sessions"; exit 1; }
+	@missed=0; count=0; \
+	while IFS=$$'\t' read -r name file script expected; do \
+	  folder=$(CHECKS_DIR)/coupling_bad/$$name; count=$$((count + 1)); \
+	  cp -r $(COUPLING_CASES)/good $$folder; \
+	  if [ "$$script" = remove ]; then rm $$folder/$$file; else sed -i -e "$$script" $$folder/$$file; fi; \
+	  if cmp -s $(COUPLING_CASES)/good/$$file $$folder/$$file; then \
+	    echo "FAIL $$name: the fault left $$file as it was"; missed=1; \
+	  elif $(COUPLING_CHECK) --out $$folder $(COUPLING_CASE_LEVELS) > $$folder.log 2>&1; then \
+	    cat $$folder.log; echo "FAIL $$name: check_coupling.py passed it"; missed=1; \
+	  elif ! grep -qF -- "$$expected" $$folder.log; then \
+	    cat $$folder.log; echo "FAIL $$name: missed: $$expected"; missed=1; \
+	  else \
+	    echo "refused $$name: $$(grep -F -- "$$expected" $$folder.log | head -1)"; \
+	  fi; \
+	done < <(grep -v '^#' $(COUPLING_CASES)/faults.tsv); \
+	test $$count -gt 0 || { echo "FAIL no faults read from $(COUPLING_CASES)/faults.tsv"; exit 1; }; \
+	test $$missed -eq 0
+	@echo "check_coupling.py passed the good sessions and refused each planted fault as expected"
