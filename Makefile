@@ -356,10 +356,12 @@ model:
 # Project checks
 # What sign-off does not measure: scan shift, four-state outputs after reset, the SLVT share,
 # the top floorplan and PLL keep-out, the IR drop split between the levels, clock arrival at
-# port registers across both levels, and flat timing. Each check reads the latest layout of
+# port registers across both levels, flat timing, and the layout tool's crosstalk estimate
+# (check-coupling, in the tools' make include). Each check reads the latest layout of
 # each level and fails, naming the file, where that layout is not built yet. Each -bad twin
-# runs the check on small faulty inputs from tests/cases/ and passes only when it fails as
-# expected. Reports go to $(CHECKS_DIR).
+# runs the check on small faulty inputs from tests/cases/ (check-coupling's from tools/, since
+# they hold the layout tool's messages) and passes only when it fails as expected. Reports go
+# to $(CHECKS_DIR).
 CHECKS_DIR := $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_TOP := tso_top
@@ -385,7 +387,7 @@ CHECK_FAST_LIBS := $(call kit_libs,FF) $(foreach macro,$(KIT_MACROS) fakeregfile
 CHECK_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(PLATFORM)/lef/fakeregfile_128x64.lef views/core_pll.lef
 
 check-scan-shift check-scan-shift-port check-scan-shift-top check-scan-shift-bad check-port-clocks \
-check-port-clocks-bad check-flat-timing check-flat-timing-bad: THREADS := $(CHECK_THREADS)
+check-port-clocks-bad check-flat-timing check-flat-timing-bad check-coupling: THREADS := $(CHECK_THREADS)
 
 # $(call expect_failure,COMMAND,OUTPUT,EXPECTED[,REPORT]): COMMAND, its output in OUTPUT, must
 # fail, and REPORT (default OUTPUT) must hold each line of the file EXPECTED, with runs of
@@ -659,9 +661,9 @@ check-flat-timing-bad:
 # The frozen-rebuild check has no frozen start to judge in release 1.2: it joins CHECK_RUNS
 # with the next ECO, and its twin runs on this build's own sums.
 CHECK_RUNS := check-scan-shift-port check-scan-shift-top check-four-state-port check-four-state-top \
-  check-slvt-port check-slvt-top check-floorplan-top check-ir-split check-port-clocks check-flat-timing
+  check-slvt-port check-slvt-top check-floorplan-top check-ir-split check-port-clocks check-flat-timing check-coupling
 CHECK_TWINS := $(addsuffix -bad,check-frozen-rebuild check-scan-shift check-four-state check-slvt check-floorplan-top \
-  check-ir-split check-port-clocks check-flat-timing check-handoff-sums)
+  check-ir-split check-port-clocks check-flat-timing check-handoff-sums check-coupling)
 .PHONY: checks
 checks:
 	@mkdir -p $(CHECKS_DIR)
