@@ -342,6 +342,12 @@ databases of a build folder, this one by default, and tables the worst setup
 and hold slack of each level, mode and corner without and with the layout
 tool's crosstalk estimate (`tools/README.rst`). The estimate is no sign-off
 figure. `runs/coupling-estimate.rst` holds release 1.1's and 1.2's figures.
+`make check-coupling`, one of `make checks`, runs the estimate on this build's
+partition and top and fails where its setup at SS or its hold at SS or FF is
+below 0 ps in either mode, where a figure is missing, where a session did not
+end well, or where the layout tool did not confirm the estimate's settings.
+This figure is the layout tool's estimate, read by the project's own check,
+and the sign-off command times no crosstalk.
 
 `make excerpts`, run after `make checks`, writes short excerpts of the run's
 reports into `runs/release-1.2/` (or `EXCERPTS_DIR`), one text file per topic:
