@@ -54,16 +54,20 @@ Commands
 The build folder of the release run was only read. From a worktree of this
 commit's branch, with ``build`` linked to an empty cache folder::
 
-    make coupling-estimate THREADS=4 COUPLING_DIR=/var/cache/yt-rel11-build
-    make coupling-estimate-bad THREADS=4 COUPLING_DIR=/var/cache/yt-rel11-build
+    make coupling-estimate THREADS=4 COUPLING_DIR=/var/cache/yt-rel11-build \
+      COUPLING_TOP_DIR=/var/cache/yt-rel11-build/eco1
+    make coupling-estimate-bad THREADS=4 COUPLING_DIR=/var/cache/yt-rel11-build \
+      COUPLING_TOP_DIR=/var/cache/yt-rel11-build/eco1
 
 The first took 24 s for its four sessions (about 5 s for each of the
 partition's and 6 to 8 s for each of the top's) and wrote its table to
 ``build/coupling/yt-rel11-build/coupling.rpt``. Each session's worst
 endpoints and the number of endpoints below zero went to
 ``LEVEL_MODE.rpt`` beside it. Another release's figures come from the same
-command with ``COUPLING_DIR`` set to its build folder (and
-``COUPLING_TOP_DIR`` where its top is not in ``eco1``).
+command with ``COUPLING_DIR`` set to its build folder. The top is read
+from the folder's ``tso_top`` unless ``COUPLING_TOP_DIR`` names another, as
+it does above for ECO 1's top. (When release 1.1 was read, ``eco1`` was the
+default, so the commands above name it.)
 
 Results
 -------
@@ -357,6 +361,44 @@ wrote no table. The table is written only after all four sessions have ended
 well. A session also stops where a constraint matches nothing, where a corner
 has no timed path or its slack is not a finite number, and where the layout
 tool does not confirm the estimate.
+
+Project check
+-------------
+
+``make check-coupling``, one of ``make checks``, runs the estimate on the
+build's own partition and top and holds the estimate's setup at SS and hold
+at SS and FF, in both modes, to 0 ps (``tools/README.rst`` lists what else
+fails it). Release 1.2 fails it, as expected. The estimate's sessions were
+run on release 1.2's build folder, which was only read, and the check's
+reading was applied to them::
+
+    make coupling-estimate THREADS=4 COUPLING_DIR=/var/cache/yt-rel12b-build \
+      COUPLING_OUT=build/coupling/yt-rel12b-build
+    python3 tools/check_coupling.py --out build/coupling/yt-rel12b-build \
+      --level tso_port=/var/cache/yt-rel12b-build/tso_port \
+      --level tso_top=/var/cache/yt-rel12b-build/tso_top
+
+::
+
+    level     mode   corner    setup   ends     hold   ends
+    tso_port  func   SS       -154.4    627      6.7      0
+    tso_port  func   FF            -      -    -43.4   1059
+    tso_port  shift  SS       7359.1      0     10.5      0
+    tso_port  shift  FF            -      -    -43.4   1054
+    tso_top   func   SS       -629.0   4897   -107.9   1114
+    tso_top   func   FF            -      -    -99.6   2024
+    tso_top   shift  SS       4348.0      0   -120.8     15
+    tso_top   shift  FF            -      -    -75.5    146
+    check-coupling: FAIL, 8 faults, 12 of 12 figures read
+
+The endpoint counts here are of endpoints at or below zero. Those of the
+earlier table of endpoints are release 1.1's.
+
+``make check-coupling-bad`` passed. The check passed a set of good sessions
+and refused each of 15 faults planted in copies of it, among them a removed
+row, a setup of -2.7 ps, a hold of -0.0 ps, a log without its end line, a
+log without the confirmation of ``-coupling 2``, a session with a ``FAIL``
+line, a crash, and a report of another top's database.
 
 Not covered
 -----------
