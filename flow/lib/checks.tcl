@@ -176,7 +176,22 @@ proc check_port_buffers {} {
   return [lmap port [bare_ports] { list $port "meets logic with no buffer of its own" }]
 }
 
+# A check that a step of the stage asks for, run by finish_stage with those that the stage
+# names
+proc require_stage_check {check} {
+  if {![info exists ::flow_required_checks] || $check ni $::flow_required_checks} {
+    lappend ::flow_required_checks $check
+  }
+}
+
 proc finish_stage {stage checks} {
+  if {[info exists ::flow_required_checks]} {
+    foreach check $::flow_required_checks {
+      if {$check ni $checks} {
+        lappend checks $check
+      }
+    }
+  }
   set report [open $::flow_reports/$stage.checks.rpt w]
   set failed 0
   foreach check $checks {
@@ -189,6 +204,7 @@ proc finish_stage {stage checks} {
       clock { set faults [check_clock] }
       routing { set faults [check_routing] }
       ports { set faults [check_port_buffers] }
+      scan { set faults [check_scan $stage] }
       default { error "unknown check $check" }
     }
     if {[llength $faults]} {

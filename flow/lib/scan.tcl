@@ -219,6 +219,9 @@ proc scan_reorder_by_leaf {first_stages} {
     }
   }
   puts "scan chains in leaf order: $hops flops, $leaf_changes hops between leaves"
+
+  # The chains are checked as this stage leaves them, once its repairs are done.
+  require_stage_check scan
   return $leaf_changes
 }
 
@@ -230,7 +233,11 @@ proc scan_segment {exit} {
   set flops {}
   set stale {}
   set pin $exit
+  set limit [llength [[ord::get_db_block] getInsts]]
   while 1 {
+    if {[incr limit -1] < 0} {
+      error "scan chain loops before [[$exit getInst] getName]"
+    }
     set net [$pin getNet]
     lappend stale $net
     set driver [$net getFirstOutput]
@@ -324,4 +331,141 @@ proc scan_leaf_order {entry flops first_stages} {
     error "a scan run holds only synchronizer first stages"
   }
   return [linsert [lreplace $order $keep $keep] end [lindex $order $keep]]
+}
+
+# Chains as built
+# Each chain is traced back from its output cell, run by run across its lockup latches, to
+# its input cell. Returns one entry a chain: its index, the ports that it runs between, its
+# flops in order and the last flop of each run before a lockup latch.
+proc scan_chain_trace {} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^scan_chain(\d+)_out$} [$inst getName] -> index]} continue
+    set out_port [scan_port_ahead [$inst getFirstOutput]]
+    set pin [$inst findITerm A]
+    set flops {}
+    set latch_ends {}
+    set before_latch 0
+    while 1 {
+      lassign [scan_segment $pin] entry run
+      if {$before_latch && [llength $run]} {
+        lappend latch_ends [lindex $run end]
+      }
+      set flops [concat $run $flops]
+      set start [[$entry getFirstOutput] getInst]
+      if {![string match scan_chain*_lockup* [$start getName]]} break
+      set pin [$start findITerm D]
+      set before_latch 1
+    }
+    set in_port [scan_port_behind [lindex [scan_inputs $start] 0]]
+    lappend chains [list $index $in_port $out_port $flops $latch_ends]
+  }
+  return [lsort -integer -index 0 $chains]
+}
+
+# The port that a chain's output cell reaches through single-input cells
+proc scan_port_ahead {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [scan_inputs [[lindex $loads 0] getInst]]] != 1} {
+      return ""
+    }
+    set output [[[lindex $loads 0] getInst] getFirstOutput]
+    if {$output eq "NULL"} {
+      return ""
+    }
+    set net [$output getNet]
+  }
+  return ""
+}
+
+# The port behind a chain's input cell, through single-input cells
+proc scan_port_behind {iterm} {
+  while {$iterm ne ""} {
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [scan_inputs [$driver getInst]]] != 1} {
+      return ""
+    }
+    set iterm [lindex [scan_inputs [$driver getInst]] 0]
+  }
+  return ""
+}
+
+# Chain count, ports, membership, balance and ends, as the chains stand. The lengths may
+# differ by one flop, or by 1% of the longest chain. No chain, and no run before a lockup
+# latch, ends on a synchronizer's first stage. Writes STAGE.scan_chains.rpt.
+proc check_scan {stage} {
+  set faults {}
+  if {[catch {scan_chain_trace} chains]} {
+    return [list "chains not traced: $chains"]
+  }
+  set report [open $::flow_reports/$stage.scan_chains.rpt w]
+  puts $report [format "%-6s %-14s %-14s %6s %8s  %s" chain from to flops latches "last flop"]
+  set stitched {}
+  set lengths {}
+  foreach chain $chains {
+    lassign $chain index in_port out_port flops latch_ends
+    set last [expr {[llength $flops] ? [[lindex $flops end] getName] : "none"}]
+    puts $report [format "%-6s %-14s %-14s %6d %8d  %s" $index $in_port $out_port [llength $flops] \
+      [llength $latch_ends] $last]
+    lappend lengths [llength $flops]
+    if {$in_port ne "scan_in\[$index\]" || $out_port ne "scan_out\[$index\]"} {
+      lappend faults "chain $index runs from '$in_port' to '$out_port'"
+    }
+    foreach flop $flops {
+      dict incr stitched [$flop getName]
+    }
+    if {![llength $flops]} {
+      lappend faults "chain $index holds no flop"
+    } elseif {[scan_is_first_stage [lindex $flops end] $::scan_first_stages]} {
+      lappend faults "chain $index ends on the synchronizer stage $last"
+    }
+    foreach flop $latch_ends {
+      if {[scan_is_first_stage $flop $::scan_first_stages]} {
+        lappend faults "chain $index meets a lockup latch after the synchronizer stage [$flop getName]"
+      }
+    }
+  }
+  close $report
+
+  if {[llength $chains] != $::scan_chains} {
+    lappend faults "[llength $chains] chains traced, [set ::scan_chains] built"
+  }
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $stitched [$inst getName]]} {
+      lappend loose [$inst getName]
+    }
+  }
+  if {[llength $loose]} {
+    lappend faults "[llength $loose] scan flops are in no chain, such as [lindex $loose 0]"
+  }
+  dict for {name count} $stitched {
+    if {$count > 1} {
+      lappend faults "$name is in $count chains"
+    }
+  }
+  if {[llength $lengths]} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    if {$longest - $shortest > max(1, 0.01 * $longest)} {
+      lappend faults "chains are unbalanced: $lengths flops"
+    }
+  }
+  puts "scan chains: [llength $chains] of $lengths flops"
+  return $faults
 }
