@@ -331,6 +331,21 @@ $(TOP_DIR)/eq/report.json: $(TOP_DIR)/stamps/equiv
 .PHONY: top-equiv
 top-equiv: $(TOP_DIR)/eq/report.json
 
+# The scan check that the chain walk asks for must refuse the top after its clock tree with
+# one chain cut short, another ending on a synchronizer's first stage and a first stage
+# before a lockup latch.
+.PHONY: check-scan-chains-bad
+check-scan-chains-bad: $(TOP_DIR)/4_1_cts.odb
+	@rm -f $(TOP_DIR)/reports/scan_faults.checks.rpt
+	@if FLOW_BLOCK=$(TOP) FLOW_RESULTS=$(TOP_DIR) FLOW_SDC='$(TOP_FLOW_SDC)' FLOW_STAGE=scan_faults $(TOP_KIT) \
+	    $(PNR_RUN) tests/cases/scan_chains_bad/faults.tcl > $(TOP_DIR)/logs/scan_faults.log 2>&1; then \
+	  echo "the scan check passed faulty chains"; exit 1; fi
+	@while read -r expected; do \
+	  grep -qF -- "$$expected" $(TOP_DIR)/reports/scan_faults.checks.rpt || { echo "missed: $$expected"; exit 1; }; \
+	done < tests/cases/scan_chains_bad/expected.txt
+	@cat $(TOP_DIR)/reports/scan_faults.checks.rpt
+	@echo "the scan check refused the planted faults as expected"
+
 # Buffers of each level by kind, by the class of their loads and by the stage that placed
 # them, from the stage databases of the latest layout
 CENSUS_STAGES := 2_1_floorplan 3_1_global 3_2_place 4_1_cts 5_1_grt 5_2_route 6_final
@@ -662,7 +677,7 @@ check-flat-timing-bad:
 # with the next ECO, and its twin runs on this build's own sums.
 CHECK_RUNS := check-scan-shift-port check-scan-shift-top check-four-state-port check-four-state-top \
   check-slvt-port check-slvt-top check-floorplan-top check-ir-split check-port-clocks check-flat-timing check-coupling
-CHECK_TWINS := $(addsuffix -bad,check-frozen-rebuild check-scan-shift check-four-state check-slvt check-floorplan-top \
+CHECK_TWINS := $(addsuffix -bad,check-frozen-rebuild check-scan-shift check-scan-chains check-four-state check-slvt check-floorplan-top \
   check-ir-split check-port-clocks check-flat-timing check-handoff-sums check-coupling)
 .PHONY: checks
 checks:
