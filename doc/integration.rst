@@ -61,7 +61,9 @@ hand-off from the files that sign-off judged.
        against release 1.1's hand-off); the fabric tree reaches its
        registers later (mean 410 ps at SS in flat timing). The hold arcs of
        ``scan_en`` against ``fabric_clk`` and ``ref_clk`` are no longer in
-       the views; why was not traced
+       the views, because the session that wrote them took the layout
+       flow's loose bound on ``scan_en``, which has no hold check. They are
+       not true arcs (see `Hand-off views`_)
    * - power at TT
      - partition 49.91 mW (49.98); top 282.34 mW (282.62), 11.89 mW of it in
        the top's own cells (11.87)
@@ -929,6 +931,24 @@ The top's view times only the ports of the fabric and reference clocks,
 because the core clock starts inside the block at the PLL. The frame ports
 and the forwarded clocks have no arcs in it, and the chip times them against
 ``macN_clk`` with the budgets under `Port budgets`_.
+
+The top's views hold ``test_mode``, ``test_clk``, ``scan_en`` and
+``scan_in`` at 0, as the functional constraints do, so none of these pins
+has an arc. ``scan_en`` does reach the scan enable of registers on the
+fabric and reference trees, but it is 1 only with ``test_mode`` at 1, when
+``test_clk`` clocks every register and ``fabric_clk`` and ``ref_clk`` reach
+none. An arc of ``scan_en`` against either clock therefore times a transfer
+that never happens. The chip changes ``scan_en`` only while the test clock
+is stopped, since no capture mode is timed (see `Test`_).
+
+Release 1.1's views had setup and hold arcs of ``scan_en`` against both
+clocks, and release 1.2's had the setup arcs alone. Both came from the
+session that wrote the views, which freed ``scan_en`` of its case analysis
+as the layout flow does. In release 1.2 that session also took the flow's
+loose bound on ``scan_en``, which has no hold check, so its setup arcs read
+the delay of a net buffered for slew and load alone (1,561 ps against
+``fabric_clk`` at SS, more than the clock's period). Since release 1.3 the
+session keeps the case analysis, and the views have no ``scan_en`` arcs.
 
 Each level has one SPEF, because the kit's extraction rules hold one corner,
 and sign-off uses that extraction at SS, TT and FF alike. ``make handoff``

@@ -6,6 +6,13 @@
 source flow/lib/setup.tcl
 # Views and hand-off time as sign-off does, without the crosstalk estimate
 set flow_timing_aim 0
+
+# The views hold scan_en and scan_in at 0 as the functional constraints do. scan_en is 1
+# only with test_mode at 1, when test_clk clocks every register, so an arc of it against
+# fabric_clk or ref_clk times nothing. The layout flow frees these inputs and bounds scan_en
+# loosely, which taken into the views gave such arcs.
+set flow_free_inputs {}
+set flow_static_inputs {}
 set view $::env(FLOW_VIEW)
 
 if {$view eq "lef"} {
