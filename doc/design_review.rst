@@ -471,13 +471,17 @@ run). The partition is the same layout in both runs.
        netlist's scan shift check does not test the synchronizer rule. In
        T2 no run ended on a first stage.
      - medium
-     - the scan part of the floorplan check run on the clock tree stage's
-       and the final DEF
-     - CI floorplan and scan check, extended to the final DEF;
+     - the walk asks its stage for a scan check, which traces each chain
+       as the stage leaves it, once its repairs are done
+     - the clock tree stage's scan check at both levels
+       (``STAGE.scan_chains.rpt``), ``check-scan-chains-bad``;
        ``check-scan-shift``
-     - open: CI's check still reads the placement before the walk; the walk
-       refuses a run that would end on a first stage, and the scan shift
-       check passed on the final netlist (20 chains, 0 of 1,280 bits wrong)
+     - closed for release 1.3: the check fails the stage on a chain count
+       other than the flow's, a chain off its own ports, a scan flop in no
+       chain, lengths more than one flop or 1% apart, or a chain or a run
+       before a lockup latch that ends on a first stage. The partition has
+       no scan flop that is a first stage. CI's floorplan check still reads
+       the placement before the walk
    * - chain-end-far-from-output
      - The walk goes from leaf to leaf and ignores where the chain's output
        cell stands. After the walk, ``scan_out[2]`` of T2's partition
