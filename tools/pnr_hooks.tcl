@@ -7,13 +7,13 @@ proc hook_clock_tree_options {} {
 }
 
 # Settings of every stage's session
-# The tool's repair cures crosstalk on every net into or over a hardened block by
-# buffering it for sharper edges: about 4,200 buffers at the top's global route, for noise
-# that sign-off does not analyse and no limit asks for.
+# The crosstalk cures go by the aim (below): those that go by timing windows need it.
+# Without the aim the tool's own cures buffer every net into or over a hardened block for
+# sharper edges: about 4,200 buffers at the top's global route, for noise that sign-off
+# does not analyse.
 proc hook_session_settings {} {
-  if {[info exists ::env(PNR_NOISE_CURES)]} {
-    set_signoff_parts -noise_cures $::env(PNR_NOISE_CURES)
-  } else {
+  set_signoff_parts -reset
+  if {[info exists ::flow_timing_aim] && !$::flow_timing_aim} {
     set_signoff_parts -noise_cures 0
   }
 }
@@ -22,8 +22,7 @@ proc hook_session_settings {} {
 # ::flow_timing_aim to 0 (timing views, checks) time without it. The port delays are
 # budgets in ps, not shares of the period, so they do not grow with it (-ports 0).
 proc hook_timing_aim {} {
-  if {([info exists ::flow_timing_aim] && !$::flow_timing_aim)
-      || ([info exists ::env(PNR_AIM)] && !$::env(PNR_AIM))} {
+  if {[info exists ::flow_timing_aim] && !$::flow_timing_aim} {
     set_signoff_aim -off
     set ::flow_aim_on 0
     return
@@ -43,6 +42,17 @@ proc hook_save_end {} {
   }
 }
 
+# The clock tree is built against sign-off's tables, which judge its skew and the port
+# registers' window, and the aim comes back for the repairs behind it.
+proc hook_tree_begin {} {
+  set_signoff_aim -off
+}
+proc hook_tree_end {} {
+  if {[info exists ::flow_aim_on] && $::flow_aim_on} {
+    hook_timing_aim
+  }
+}
+
 # Hold repair. Without -hold_missed_only, repair_timing also pads every end that meets the
 # margin narrowly: at the top that put about 9,800 buffers on scan hops that met hold by 10
 # to 30 ps, where the ends under the margin took 48.
@@ -50,10 +60,12 @@ proc hook_hold_repair {hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 
-# Setup and hold repair on extracted wires, rerouting and extracting again after each round
+# Setup and hold repair on extracted wires, rerouting and extracting again after each round.
+# Hold may take setup slack here: under the estimate a few frame ready registers have
+# hardly any window, and the repair otherwise left them short of hold to keep setup.
 proc hook_routed_repair {setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -hold_args [list -hold_missed_only] \
+    -hold_args [list -hold_missed_only -allow_setup_violations] \
     -extract_args [list -ext_model_file $::env(KIT_RC_RULES)]
 }
 
