@@ -196,3 +196,22 @@ proc report_clock_tree {stage clock port_inputs port_outputs} {
   report_clock_latency -digits 1 >> $::flow_reports/$stage.clock.rpt
   return $worst_port
 }
+
+# The driver of a net, and the net on an instance's output
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}

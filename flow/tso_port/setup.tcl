@@ -76,16 +76,21 @@ set clock_max_slew 50
 set clock_max_skew 20
 set clock_estimate_layer M5
 set clock_port_window 30.0
+set clock_frame_inputs {tx_ready}
+set clock_frame_buffer BUFx4_ASAP7_75t_L
+set clock_frame_tolerance 0.0
+set clock_frame_window_margin 5.0
 set clock_port_inputs {desc_* rdreq_ready lane_* rpt_ready tx_ready scan_in*}
 set clock_port_outputs {desc_ready rdreq_valid rdreq_data* lane_credit rpt_valid rpt_data* tx_* scan_out*}
 
 # Timing repair
-# The SRAMs ask 50 ps of hold at every input. The hold margin covers the few ps that flat
-# timing at the top reads worse than the block alone, and the 4 ps by which sign-off's
-# extraction read scan hops worse than the flow's: with 6 ps here, seven hops ended
-# between 2.1 and 5 ps at FF in sign-off.
+# The SRAMs ask 50 ps of hold at every input. The stages time against the crosstalk
+# estimate, whose early edges already come 6 to 50 ps sooner than sign-off's, so the hold
+# margin is small: it covers the few ps by which sign-off's extraction reads scan hops
+# worse than the flow's, where the estimate adds little. At 3 ps the routed partition kept
+# 8.1 ps of hold without the estimate (run xn) and 2,900 to 3,400 hold cells.
 set setup_margin 10.0
-set hold_margin 10.0
+set hold_margin 3.0
 
 # Routing
 # A fifth of each layer's tracks is kept back in global routing for the detailed router's

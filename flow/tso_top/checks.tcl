@@ -61,21 +61,3 @@ proc register_mean {{clock clk_core} {corner slow}} {
   return [expr {$sum / $count}]
 }
 
-# The driver of a net, and the net on an instance's output
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}

@@ -166,5 +166,12 @@ set test_clock_fabric_margin 15.0
 set setup_margin 10.0
 set hold_margin 8.0
 
+# The top's stages time as sign-off's tables do, without the layout tool's crosstalk
+# estimate. Timed and repaired against it from placement on, the top grew from 30,500 to
+# 40,600 cells and still missed the estimate by 200 ps, with 84 ps of sign-off setup lost
+# at the register files' write data. Its hold alone, repaired against the estimate after
+# routing, took 4,600 buffers that cost the lanes more setup than they won.
+set flow_timing_aim 0
+
 # Routing
 set route_layer_adjustment 0.20
