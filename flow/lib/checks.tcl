@@ -16,10 +16,49 @@ proc check_timing {stage} {
   set stream [open $report]
   set text [string trim [read $stream]]
   close $stream
+  set text [drop_spare_clock_pins $text]
   if {$text ne ""} {
     return [list "timing setup: see [file tail $report]"]
   }
   return {}
+}
+
+# The spare flops' clock pins stand on their group's tie cell, so they are unclocked by
+# design. They leave the list of unclocked pins, and nothing else does.
+proc drop_spare_clock_pins {text} {
+  set block [ord::get_db_block]
+  set kept {}
+  set section {}
+  set section_dropped 0
+  set dropped 0
+  foreach line [concat [split $text \n] {{}}] {
+    if {[regexp {^\s+(\S+)/CLK$} $line -> name] && [string match "*unclocked*" [lindex $section 0]]} {
+      set inst [$block findInst $name]
+      set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {[string match spare_* $name] && $driver ne "NULL"
+          && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        incr dropped
+        incr section_dropped
+        continue
+      }
+    }
+    if {[regexp {^\S} $line] || $line eq ""} {
+      # A section that listed only spare clock pins goes whole.
+      if {[llength $section] > 1 || ([llength $section] == 1 && !$section_dropped)} {
+        lappend kept {*}$section
+      }
+      set section {}
+      set section_dropped 0
+    }
+    if {$line ne ""} {
+      lappend section $line
+    }
+  }
+  if {$dropped} {
+    puts "timing setup: $dropped spare flop clock pins on tie cells left out"
+  }
+  return [string trim [join $kept \n]]
 }
 
 # Each macro is fixed, inside the core, on the manufacturing grid, in an allowed

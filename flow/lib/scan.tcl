@@ -59,12 +59,13 @@ proc scan_buffer {name from to x y} {
 # Stitches the scan flops into equal chains by place. The flops are cut into groups by x,
 # and each chain walks down the left half of its group and up the right half, so that it
 # starts and ends near the top edge where the scan ports are. A chain never ends on a
-# synchronizer's first stage: the last flop that is not one moves to the end.
+# synchronizer's first stage: the last flop that is not one moves to the end. Spare flops
+# stay out of the chains.
 proc scan_stitch {chain_count in_port out_port first_stages} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![scan_is_spare $inst]} {
       lassign [$inst getLocation] x y
       lappend flops [list $x $y $inst]
     }
@@ -122,6 +123,11 @@ proc scan_stitch {chain_count in_port out_port first_stages} {
     scan_buffer "scan_chain${chain}_out" $previous $out_net $x $y
     puts "scan chain $chain: [llength $order] flops"
   }
+}
+
+# A spare cell, which a later metal change may stitch in by hand
+proc scan_is_spare {inst} {
+  return [string match spare_* [$inst getName]]
 }
 
 proc scan_is_first_stage {inst patterns} {

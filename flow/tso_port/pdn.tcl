@@ -32,6 +32,12 @@ add_pdn_connect -grid rams -layers {M4 M5}
 
 pdngen
 
+# Spare cells
+# Every row within 35 um of a group. The partition's registers stand three times as dense
+# as the top's, so its groups stand closer.
+source flow/lib/spares.tcl
+spare_insert 35.0 $macro_halo
+
 save_stage $flow_stage
 report_stage $flow_stage
 finish_stage $flow_stage {sdc macros supplies}

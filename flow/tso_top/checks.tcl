@@ -2,12 +2,14 @@
 
 # check_setup as the library's timing check, but neither a forwarded clock's port nor an
 # endpoint that a set_max_delay bounds (a synchronizer's first stage behind an
-# asynchronous input) counts as unconstrained. Ends the stage on a fault.
+# asynchronous input) counts as unconstrained, and the spare flops' tied clock pins are left
+# out. Ends the stage on a fault.
 proc top_check_timing {stage} {
   set report $::flow_reports/$stage.check_setup.rpt
   with_output_to_variable text {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   }
+  set text [drop_spare_clock_pins $text]
   set kept {}
   set unconstrained 0
   foreach line [split $text \n] {

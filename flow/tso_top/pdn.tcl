@@ -264,6 +264,20 @@ foreach shape [pin_shapes $pll VDDA M9] {
   add_bump $vdda_pin $x1 [expr {$y - $bump_length / 2}] $x2 [expr {$y + $bump_length / 2}]
 }
 
+# Spare cells
+# Every row within 50 um of a group, and rings of extra groups where the PLL control's
+# fixes would go: beside the PLL's control pins east of the keep-out, and in the band
+# either side of the notch's inner corner, where placement puts the PLL control (about
+# 48 um west of the corner and 10 um below it in release 1.2) and the configuration
+# decode (about 60 um east and 16 um below).
+source flow/lib/spares.tcl
+set control_pins [[$pll findITerm enable] getBBox]
+set spare_rings [list \
+  [list pll [expr {[microns [$keepout xMax]] + 6.0}] [microns [$control_pins yMin]]] \
+  [list pllctl [expr {$notch_x - 48.0}] [expr {$notch_y - 10.0}]] \
+  [list cfg [expr {$notch_x + 60.0}] [expr {$notch_y - 16.0}]]]
+spare_insert 50.0 $macro_halo $spare_rings 8.0 3
+
 save_stage $flow_stage
 report_stage $flow_stage
 finish_stage $flow_stage {sdc macros supplies}

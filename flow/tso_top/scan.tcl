@@ -60,7 +60,7 @@ proc top_scan_stitch {chain_count first in_port out_port clocks first_stages lat
   }
   set flops_by_tree {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [scan_is_spare $inst]} continue
     set name [string map {\\ {}} [$inst getName]]
     if {![dict exists $tree_of $name]} {
       error "scan flop $name is on none of the clocks $clocks"
