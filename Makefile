@@ -363,6 +363,21 @@ census-port census-top:
 	done
 	@cat $(CENSUS_LEVEL_DIR)/reports/buffer_census.rpt
 
+# Spare cells of each level's final layout: count by kind, the farthest register from a
+# group, and a picture with the groups marked
+SPARE_CELLS = $(PYTHON_KLAYOUT) scripts/spare_cells.py
+
+.PHONY: spares spares-port spares-top
+spares: spares-port spares-top
+
+spares-port: $(PORT_DIR)/6_final.odb
+	$(SPARE_CELLS) --def $(PORT_DIR)/6_final.def --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
+	  --reach 50 --picture runs/spares-port.png | tee $(PORT_DIR)/reports/spare_cells.rpt
+
+spares-top: $(TOP_DIR)/6_final.odb
+	$(SPARE_CELLS) --def $(TOP_DIR)/6_final.def --lef $(CHECK_LEFS) $(CHECK_PORT_LEF) \
+	  --reach 50 --picture runs/spares-top.png | tee $(TOP_DIR)/reports/spare_cells.rpt
+
 # Protocol models, outside CI
 .PHONY: model
 model:

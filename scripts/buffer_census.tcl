@@ -4,13 +4,22 @@
 # writes the names of the buffers that first appear there to CENSUS_WORK/STAGE.names,
 # and the run on the last stage also writes CENSUS_REPORT. Hold buffers are classed by the
 # pins that their chain ends on; the others by the name that their step gave them.
-# Inverters that a step inserted count as buffers.
+# Inverters that a step inserted count as buffers. Spare cells (spare_*) are counted apart,
+# as the class spare.
 
 set stages $::env(CENSUS_STAGES)
 set stage $::env(CENSUS_STAGE)
 set folder $::env(CENSUS_DIR)
 
+# Spare cells are a class of their own, whatever their kind.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc is_buffer {inst} {
+  if {[is_spare $inst]} {
+    return 0
+  }
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller] || [$master isEndCap]} {
     return 0
@@ -127,7 +136,7 @@ read_db $database
 set block [ord::get_db_block]
 set names {}
 foreach inst [$block getInsts] {
-  if {![is_buffer $inst]} continue
+  if {![is_buffer $inst] && ![is_spare $inst]} continue
   set name [$inst getName]
   if {![dict exists $first_stage $name]} {
     dict set first_stage $name $stage
@@ -150,8 +159,12 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller] || [$master isEndCap] || [string match TAPCELL* [$master getName]]} continue
   incr cells
-  if {![is_buffer $inst]} continue
   set name [$inst getName]
+  if {[is_spare $inst]} {
+    dict incr table "spare [dict get $first_stage $name]"
+    continue
+  }
+  if {![is_buffer $inst]} continue
   set kind [buffer_kind $name]
   if {$kind eq "hold"} {
     set output ""
@@ -182,7 +195,7 @@ foreach inst [$block getInsts] {
 }
 
 set out [open $report w]
-puts $out "# buffers by kind and by the stage that placed them; written by scripts/buffer_census.tcl"
+puts $out "# buffers by kind and by the stage that placed them, and the spare cells; written by scripts/buffer_census.tcl"
 puts $out "cells $cells"
 puts $out [format "%-22s %s %s" kind [join $stages " "] total]
 set kinds [lsort -unique [lmap key [dict keys $table] { lindex $key 0 }]]

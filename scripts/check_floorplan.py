@@ -26,6 +26,7 @@ PIN_SIDES = {
 }
 SCAN_CHAINS = 4
 SCAN_FLOPS = 'SDFH*'
+SPARE_PREFIX = 'spare_'
 PASS_THROUGH = ('BUF*', 'HB*', 'INV*')
 
 
@@ -308,7 +309,10 @@ def check_scan(report, design, cells, settings):
             else:
                 loads[net].append((instance, pin))
 
-    flops = sorted(name for name, (master, _) in components.items() if fnmatch.fnmatchcase(master, SCAN_FLOPS))
+    scan_masters = [name for name, (master, _) in components.items() if fnmatch.fnmatchcase(master, SCAN_FLOPS)]
+    # spare flops stay out of the chains until a metal change stitches one in
+    spares = [name for name in scan_masters if plain(name).startswith(SPARE_PREFIX)]
+    flops = sorted(set(scan_masters) - set(spares))
     faults = []
     if settings.get('scan_chains') != SCAN_CHAINS:
         faults.append(f'the flow builds {settings.get("scan_chains")} chains')
@@ -401,7 +405,7 @@ def check_scan(report, design, cells, settings):
         faults.append(f'{enable} reaches {len(reached)} of {len(flops)} scan enables through buffers')
     if direct:
         faults.append(f'{enable} drives {direct} scan enables without a buffer')
-    report.check('scan chains', faults, f'{len(lengths)} chains of {lengths} flops')
+    report.check('scan chains', faults, f'{len(lengths)} chains of {lengths} flops, {len(spares)} spare flops outside them')
 
 
 def main():
