@@ -26,6 +26,10 @@ class Failure(Exception):
     pass
 
 
+# Spare cells, which stay out of the chains until a metal change stitches one in
+SPARE_PREFIX = 'spare_'
+
+
 # Verilog netlist
 TOKEN = re.compile(r"""
     (?P<space>\s+)
@@ -414,13 +418,14 @@ class Design:
         cell = self.cells.get(master)
         return bool(cell and cell.state and not cell.latch and 'SI' in cell.directions)
 
-    def scan_flops(self, module_name):
+    def scan_flops(self, module_name, spares=False):
+        """Scan flops of a module and its blocks: the spare ones if spares, else all others."""
         module = self.modules[module_name]
         count = 0
-        for master, _, _ in module.instances:
+        for master, name, _ in module.instances:
             if master in self.modules:
-                count += self.scan_flops(master)
-            elif self.is_scan_flop(master):
+                count += self.scan_flops(master, spares)
+            elif self.is_scan_flop(master) and name.lstrip('\\').startswith(SPARE_PREFIX) == spares:
                 count += 1
         return count
 
@@ -747,7 +752,8 @@ def main():
             chains.append((start, end, flops, inverted))
             in_chains += flops
         total = design.scan_flops(args.top)
-        print(f'scan flops in chains: {in_chains} of {total}')
+        print(f'scan flops in chains: {in_chains} of {total}; spare scan flops, outside the chains: '
+              f'{design.scan_flops(args.top, spares=True)}')
         if in_chains != total:
             raise Failure(f'{total - in_chains} scan flops are in no chain')
         if in_chains == 0:
