@@ -347,8 +347,9 @@ check-scan-chains-bad: $(TOP_DIR)/4_1_cts.odb
 	@echo "the scan check refused the planted faults as expected"
 
 # Buffers of each level by kind, by the class of their loads and by the stage that placed
-# them, from the stage databases of the latest layout
-CENSUS_STAGES := 2_1_floorplan 3_1_global 3_2_place 4_1_cts 5_1_grt 5_2_route 6_final
+# them, and the spare cells, which the power grid stage places, from the stage databases of
+# the latest layout
+CENSUS_STAGES := 2_1_floorplan 2_2_pdn 3_1_global 3_2_place 4_1_cts 5_1_grt 5_2_route 6_final
 .PHONY: census census-port census-top
 census: census-port census-top
 census-port: CENSUS_LEVEL_DIR = $(PORT_DIR)
