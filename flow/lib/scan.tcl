@@ -453,7 +453,8 @@ proc check_scan {stage} {
   }
   set loose {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $stitched [$inst getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![scan_is_spare $inst]
+        && ![dict exists $stitched [$inst getName]]} {
       lappend loose [$inst getName]
     }
   }
