@@ -308,11 +308,18 @@ ci-function:
 ci: ci-function ci-port early-port early-top
 
 # Both levels from a clean checkout to GDS, the sign-off command on each, the top's final
-# netlist proved equal to the RTL, then the project's checks
+# netlist proved equal to the RTL, then the project's checks. The partition's sign-off runs
+# beside the top's layout and sign-off, since the top's run takes over two hours, most of
+# it DRC. Three runs at once, two of them the top's, ran out of memory in release 1.2.
 .PHONY: signoff
 signoff:
-	$(MAKE) signoff-port
-	$(MAKE) signoff-top
+	$(MAKE) $(PORT_DIR)/6_final.gds $(PORT_VIEWS) $(PORT_DIR)/$(PORT).gds
+	@mkdir -p $(BUILD)/signoff
+	@$(MAKE) --no-print-directory signoff-port > $(BUILD)/signoff/signoff-port.out 2>&1 & port=$$!; \
+	  top=0; $(MAKE) signoff-top || top=$$?; \
+	  port_status=0; wait $$port || port_status=$$?; \
+	  echo "partition sign-off (exit $$port_status):"; tail -3 $(BUILD)/signoff/signoff-port.out; \
+	  test $$top -eq 0 && test $$port_status -eq 0
 	$(MAKE) top-equiv
 	$(MAKE) checks
 
@@ -562,7 +569,7 @@ check-floorplan-top-bad:
 # byte from the unchanged sources: each level's synthesized and routed netlists, DEF and SPEF
 # file against the sums that make release-sums wrote in the release run. The GDS is left out,
 # since the stream writes its date into it, and the DEF that it is streamed from is in.
-FROZEN_RELEASE := 1.2
+FROZEN_RELEASE := 1.3
 FROZEN_SUMS := runs/release-$(FROZEN_RELEASE).sha256
 FROZEN_FILES := $(foreach level,$(PORT) $(TOP),$(addprefix $(level)/,1_synth.v 6_final.def 6_final.v 6_final.spef))
 
@@ -689,7 +696,7 @@ check-flat-timing-bad:
 # All checks, each level on its own, and their twins, each to the end with one line of result.
 # The lines also go to $(CHECKS_DIR)/summary.txt, which is removed first and written only once
 # every check has run, so that it never speaks for an earlier or unfinished run.
-# The frozen-rebuild check has no frozen start to judge in release 1.2: it joins CHECK_RUNS
+# The frozen-rebuild check has no frozen start to judge in release 1.3: it joins CHECK_RUNS
 # with the next ECO, and its twin runs on this build's own sums.
 CHECK_RUNS := check-scan-shift-port check-scan-shift-top check-four-state-port check-four-state-top \
   check-slvt-port check-slvt-top check-floorplan-top check-ir-split check-port-clocks check-flat-timing check-coupling
@@ -716,7 +723,7 @@ checks:
 # Short excerpts of a run's sign-off and check reports, one text file per topic in
 # EXCERPTS_DIR, for the run records. Nothing is written unless every file and section that
 # the topics need reads in full.
-EXCERPTS_DIR ?= runs/release-1.2
+EXCERPTS_DIR ?= runs/release-1.3
 EXCERPTS = $(PYTHON) scripts/report_excerpts.py --partition $(PORT) --top $(CHECK_TOP) --blocks $(CHECK_BLOCKS)
 EXCERPT_CASES := tests/cases/excerpts_bad
 
