@@ -54,13 +54,16 @@ set_output_delay {*}$core -min 0 $band_outputs
 # it at FF with the fast one, and their shortest paths are one or two gates. At 390 ps
 # synthesis let the longest grow to 410 ps at SS, so the top met neither setup (-13 ps)
 # nor hold (-60 ps). So the partition takes tx_ready at 565 ps, which keeps its paths
-# short, and holds its flops 10 ps past the mean arrival, which pads the shortest ones
-# inside: held 50 ps past, its own repair stopped 49 ps short where setup had 15 ps left,
-# and 15 ps past left 1.9 ps.
+# short, and holds its flops to the mean arrival. Held 50 ps past it, its own repair
+# stopped 49 ps short where setup had 15 ps left. Held 10 ps past, as up to release 1.2,
+# the crosstalk estimate left no window at all: its hold pads at FF cost twice their delay
+# in setup at SS, and the read pointer missed one side or the other by 1 to 24 ps in every
+# trial. The top pads those 10 ps on its own side, where tx_ready's hold had 6 to 16 ps
+# to spare under the estimate in release 1.2.
 set frame_inputs [get_ports tx_ready]
 set frame_outputs [get_ports {tx_valid tx_data[*] tx_bytes[*] tx_start tx_end tx_error}]
 set_input_delay {*}$core -max 565 $frame_inputs
-set_input_delay {*}$core -min -10 $frame_inputs
+set_input_delay {*}$core -min 0 $frame_inputs
 set_output_delay {*}$core -max 390 $frame_outputs
 set_output_delay {*}$core -min 0 $frame_outputs
 
