@@ -343,14 +343,12 @@ foreach index {0 1 2 3} {
 }
 
 
-# Register files on the register trees
-# Each clock pin (25 fF) gets a buffer of its own beside it, fed by a second buffer at the
-# tree net that it taps, so that the wire to the file loads no net of the tree. The tap is
-# the leaf nearest the file, or a net further up until the pin's edge comes no later than
-# the registers' mean arrival. The write clock comes ahead of the mean by most of the
-# register files' hold time: the completion inputs reach the write pins straight from
-# their ports, and their budget counts from the fabric registers' mean arrival. Fed
-# straight from higher nets, the files' wires had spread the fabric tree by 50 ps.
+# Read clocks on the core tree
+# Each read clock pin (25 fF) gets a buffer of its own beside it, fed by a second buffer at
+# the tree net that it taps, so that the wire to the file loads no net of the tree. The tap
+# is the leaf nearest the file, or a net further up until the pin's edge comes no later
+# than the core registers' mean arrival. Fed straight from higher nets, the files' wires
+# had spread the tree by 50 ps.
 proc leaf_nets {root} {
   set leaves {}
   set queue [list $root]
@@ -377,17 +375,18 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-set regfile_target [dict create \
-  rclk [expr {[register_mean clk_core] - [dict get $regfile_clock_advance rclk]}] \
-  wclk [expr {[register_mean clk_fabric] - [dict get $regfile_clock_advance wclk]}]]
-set regfile_fast_target [dict create \
-  rclk [expr {[register_mean clk_core fast] - [dict get $regfile_clock_advance rclk]}] \
-  wclk [expr {[register_mean clk_fabric fast] - [dict get $regfile_clock_advance wclk]}]]
+set regfile_target [dict create rclk [expr {[register_mean clk_core] - [dict get $regfile_clock_advance rclk]}]]
+set regfile_fast_target [dict create rclk [expr {[register_mean clk_core fast] - [dict get $regfile_clock_advance rclk]}]]
 set regfile_count 0
+set write_clock_pins {}
 foreach entry $regfile_pins {
   lassign $entry iterm root
   set pin_name [[$iterm getMTerm] getName]
-  set clock [expr {$pin_name eq "wclk" ? "clk_fabric" : "clk_core"}]
+  if {$pin_name eq "wclk"} {
+    lappend write_clock_pins $iterm
+    continue
+  }
+  set clock clk_core
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
@@ -454,6 +453,104 @@ foreach entry $regfile_pins {
 }
 connect_supplies
 estimate_parasitics -placement
+
+# Write clocks beside the fabric tree
+# The write clocks share one branch from the fabric root: a head buffer beside the root's
+# driver, a buffer in the middle of each row of files, and a buffer beside each write
+# clock pin, so that every file sees three buffers and short wires from the root.
+# Everything else on the root is the fabric registers' tree, which then gets delay buffers
+# ahead of it until its registers' mean comes regfile_write_lead after the latest write
+# clock at FF. A tree deep enough to lead by more delays the branch instead. Tapped from
+# the tree after it was built, each write clock had a wire of its own from its tap, up to
+# 190 um long to the far banks, that the tree's depth decided: where the tree came out
+# shallow, the far banks' clocks were late even at the root, and the completions took up
+# to 1,000 hold cells at the write pins.
+if {[llength $write_clock_pins] != 9} {
+  error "expected nine register file write clocks, found [llength $write_clock_pins]"
+}
+
+proc clock_buffer {master name input output x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set root_driver [net_driver $fabric_net]
+lassign [$root_driver getAvgXY] found root_x root_y
+set write_net [odb::dbNet_create $block regfile_clock_write_net]
+set write_head [clock_buffer $regfile_tap_buffer regfile_clock_write $fabric_net $write_net $root_x $root_y]
+
+# files by row
+set rows {}
+foreach iterm $write_clock_pins {
+  dict lappend rows [lindex [[$iterm getInst] getLocation] 1] $iterm
+}
+set write_pin_names {}
+set index 0
+set row_index 0
+foreach row_y [lsort -integer [dict keys $rows]] {
+  set xs {}
+  set ys {}
+  foreach iterm [dict get $rows $row_y] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set row_net [odb::dbNet_create $block regfile_clock_write_row${row_index}_net]
+  clock_buffer $regfile_tap_buffer regfile_clock_write_row$row_index $write_net $row_net $middle_x $middle_y
+  foreach iterm [dict get $rows $row_y] {
+    lassign [$iterm getAvgXY] found x y
+    set name regfile_clock_write$index
+    set pin_net [odb::dbNet_create $block ${name}_net]
+    clock_buffer $regfile_clock_buffer $name $row_net $pin_net $x $y
+    $iterm connect $pin_net
+    lappend write_pin_names "[[$iterm getInst] getName]/wclk"
+    incr index
+  }
+  incr row_index
+}
+connect_supplies
+estimate_parasitics -placement
+
+# How far the fabric registers' mean comes after the latest write clock, at one corner
+proc write_lead {corner} {
+  set latest [tcl::mathfunc::max {*}[lmap pin $::write_pin_names { clock_pin_arrival [get_pins $pin] $corner clk_fabric }]]
+  return [expr {[register_mean clk_fabric $corner] - $latest}]
+}
+
+set root_location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+set tree_loads {}
+foreach iterm [$fabric_net getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getInst] eq $write_head} continue
+  lappend tree_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set tree_delays 0
+while {[write_lead fast] < $regfile_write_lead && $tree_delays < 40} {
+  set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $tree_loads] -location $root_location \
+    -buffer_name fabric_tree_delay -net_name fabric_tree_delay_net]
+  set tree_loads [list [get_full_name $buffer]/A]
+  estimate_parasitics -placement
+  incr tree_delays
+}
+set branch_delays 0
+while {[write_lead fast] > $regfile_write_lead + 2 * $clock_delay_tolerance && $branch_delays < 40} {
+  insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins regfile_clock_write/A] -location $root_location \
+    -buffer_name regfile_clock_write_delay -net_name regfile_clock_write_delay_net
+  estimate_parasitics -placement
+  incr branch_delays
+}
+foreach pin $write_pin_names {
+  puts [format "%s from regfile_clock_write at %.1f ps (FF %.1f)" $pin \
+    [clock_pin_arrival [get_pins $pin] slow clk_fabric] [clock_pin_arrival [get_pins $pin] fast clk_fabric]]
+}
+puts [format "write clocks: %d delay buffers ahead of the fabric tree, %d on the branch; the fabric registers %.1f ps after the latest at SS and %.1f at FF, at %.1f ps (FF %.1f)" \
+  $tree_delays $branch_delays [write_lead slow] [write_lead fast] [register_mean clk_fabric slow] [register_mean clk_fabric fast]]
 
 # Test clock legs
 # In shift test_clk reaches the registers through the test leg of each root mux and the

@@ -128,26 +128,34 @@ set forwarded_clock_route_drift {13.0 13.0 13.0 20.0}
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set mac_branch_buffer BUFx8_ASAP7_75t_L
 
-# Each register file's clock pin has a buffer of its own, and its edge
-# comes no later than this ahead of its registers' mean arrival: for the
-# write clock, most of the files' 50 ps hold time. With 50 ps the
-# completions' setup to the write pins missed by 7 ps at the slow corner.
-# The read clocks aimed 15 ps after the mean, since on the third pass's
-# layouts the routed read clocks came up to 30 ps early at SS. In release
-# 1.2's layouts they come later on the routes than at the tree, by 15 to
-# 27 ps in flat timing at SS, and one aimed 15 ps after the mean landed
-# 56 ps after the core registers' mean (run area-G), beyond the port
-# registers' 42.65 ps; aimed 5 ps after, the latest landed at 42.0 (area-I).
-# So they aim at the mean (area-H: the latest 29.5 ps after it).
+# Each register file's read clock has a buffer of its own, and its edge
+# comes no later than the core registers' mean arrival. The read clocks
+# aimed 15 ps after the mean, since on the third pass's layouts the routed
+# read clocks came up to 30 ps early at SS. In release 1.2's layouts they
+# come later on the routes than at the tree, by 15 to 27 ps in flat timing
+# at SS, and one aimed 15 ps after the mean landed 56 ps after the core
+# registers' mean (run area-G), beyond the port registers' 42.65 ps; aimed
+# 5 ps after, the latest landed at 42.0 (area-I). So they aim at the mean
+# (area-H: the latest 29.5 ps after it).
 set regfile_clock_buffer BUFx4_ASAP7_75t_L
 set regfile_tap_buffer BUFx12_ASAP7_75t_L
-set regfile_clock_advance {rclk 0.0 wclk 30.0}
+set regfile_clock_advance {rclk 0.0}
 
-# The read clocks are brought to their target from both sides. The write
-# clocks may come earlier, which the completions' hold at the write pins
-# takes: aligned to the target as well, they added about 1,600 hold buffers
-# on the completions.
+# The read clocks are brought to their target from both sides.
 set regfile_aligned_pins {rclk}
+
+# The write clocks share one branch from the fabric root, beside the tree,
+# and the fabric registers' tree is delayed behind it until their mean comes
+# this long after the latest write clock at FF. The completions reach the
+# write pins straight from their ports, with 50 ps of hold and budgets that
+# count from that mean. On release 1.2's last layout the status file's
+# write pins, 75 ps ahead of the mean at FF, met hold by 3.4 ps with their
+# port buffers alone; 110 ps leaves the repair's margin and the routes'
+# drift. The lead at SS is about 1.7 times as long and comes off the
+# completions' setup, which has about 300 ps before it. Where the tree
+# comes out so deep that the lead exceeds this by twice the tolerance, the
+# branch is delayed instead.
+set regfile_write_lead 110.0
 
 # In shift test_clk enters the core, fabric and reference roots, whose
 # trees differ by several hundred ps. Delay buffers on the test legs bring
