@@ -150,12 +150,15 @@ set regfile_aligned_pins {rclk}
 # write pins straight from their ports, with 50 ps of hold and budgets that
 # count from that mean. On release 1.2's last layout the status file's
 # write pins, 75 ps ahead of the mean at FF, met hold by 3.4 ps with their
-# port buffers alone; 110 ps leaves the repair's margin and the routes'
-# drift. The lead at SS is about 1.7 times as long and comes off the
-# completions' setup, which has about 300 ps before it. Where the tree
-# comes out so deep that the lead exceeds this by twice the tolerance, the
-# branch is delayed instead.
-set regfile_write_lead 110.0
+# port buffers alone. On the routes the branch came about 50 ps sooner than
+# the tree step's estimate and the tree about 10 ps sooner, so the lead grows
+# by about 35 ps to the final layout. The lead at SS is 1.8 times as long and
+# comes off the completions' setup, which cpl_valid and cpl_tag, each at all
+# nine files, use most: with 110 ps here they missed setup at SS by 68 ps on
+# the tree step's estimate, where the write pins met hold by 28 ps at FF.
+# Where the tree comes out so deep that the lead exceeds this by twice the
+# tolerance, the branch is delayed instead.
+set regfile_write_lead 85.0
 
 # In shift test_clk enters the core, fabric and reference roots, whose
 # trees differ by several hundred ps. Delay buffers on the test legs bring
