@@ -58,3 +58,7 @@ area-J,edc7dd3+,tso_top,cts,,,,,,,"as area-H with the tree's leaves driven by BU
 area-K,bbea70e+,tso_top,slack,25.0,0,8.3,,,,"slack,electrical,power: as area-H with the top's global placement buffering on its own again (keep_resize_below_overflow dropped); 30,490 cells; core tree 430 buffers at the tree stage (555 in area-H), leaves a median of 42 registers; own power 11.89 mW (82.711 without the partitions); flat setup 19.7, hold 8.8 ps; port_clocks passes (latest port register 24.1 ps after the mean)"
 tso_port-release-1.2b,20603cb,tso_port,signoff,20.1,0,9.1,0,0,5267.5,"second release run: SIGNOFF PASS (recorded), the first run's layout byte for byte; signoff run --release passes (28 checks)"
 tso_top-release-1.2b,20603cb,tso_top,signoff,25.0,0,8.3,0,0,4823.6,"second release run: SIGNOFF OPEN on placed_cells alone (30,490, pending); 282.34 mW, own 11.89 mW met; make checks 19 of 19; make handoff written, sums equal; --release run killed by the out-of-memory killer, not rerun"
+wclk-A,d29d462+,tso_top,cts,-30.4,-414.4,5.9,,,4794.2,"write clocks on their own branch, lead 85 ps, without the crosstalk estimate: 5 delay buffers ahead of the fabric tree, no hold cell at the write pins; 30,380 cells; stopped at global route on the fabric port window (40.8 ps over 40)"
+wclk-B,d29d462+,tso_top,cts,-35.6,-370.6,6.5,,,4845.1,"as wclk-A with sink clusters of 8 (trial setting, not kept): 5 delay buffers, 6 hold cells at the write pins; 31,128 cells"
+wclk-C,d29d462,tso_top,slack,-186.9,,14.0,,,5529.8,"write clocks on their own branch, lead 110 ps, under the crosstalk estimate: 4 delay buffers; 713 hold cells at the write pins for the estimate's 127.6 ps hold at FF; setup/func/SS -186.9 ps at cpl_data[55], output_setup -39.3 ps; electrical passes; 38,428 cells"
+wclk-D,d29d462,tso_top,route,-290.9,-392151.8,1.9,,,5535.1,"as wclk-C with BUFx4 and BUFx8 alone in the fabric and core trees (trial setting, not kept): 5 delay buffers, 622 hold cells at the write pins; flow figures under the estimate; 38,178 cells"

@@ -148,10 +148,10 @@ set regfile_aligned_pins {rclk}
 # and the fabric registers' tree is delayed behind it until their mean comes
 # this long after the latest write clock at FF. The completions reach the
 # write pins straight from their ports, with 50 ps of hold and budgets that
-# count from that mean. On release 1.2's last layout the status file's
-# write pins, 75 ps ahead of the mean at FF, met hold by 3.4 ps with their
-# port buffers alone. On the routes the branch came about 50 ps sooner than
-# the tree step's estimate and the tree about 10 ps sooner, so the lead grows
+# count from that mean. On the release 1.2 flow's last layout the status
+# file's write pins, 75 ps ahead of the mean at FF, met hold by 3.4 ps with
+# their port buffers alone. On the routes the branch came about 50 ps sooner
+# than the tree step's estimate and the tree about 10 ps sooner, so the lead grows
 # by about 35 ps to the final layout. The lead at SS is 1.8 times as long and
 # comes off the completions' setup, which cpl_valid and cpl_tag, each at all
 # nine files, use most: with 110 ps here they missed setup at SS by 68 ps on
