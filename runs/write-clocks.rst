@@ -17,8 +17,8 @@ buffer beside the file, and it climbed towards the root until it came 30 ps ahea
 registers' mean. The root is the fabric clock mux at (430.7, 197.6) um, and the banks lie
 up to 150 um west of it, so a tap at the root meant a wire of up to 190 um. On the tree
 step's estimate such a wire cost more than the tree's own levels, and where the tree came
-out shallow the far banks stayed late even at the root. The tree step of release 1.2's
-last layout (fabric registers at 326.8 ps at SS):
+out shallow the far banks stayed late even at the root. The tree step of the last layout
+of the release 1.2 flow (30,588 routed cells, fabric registers at 326.8 ps at SS):
 
 .. code-block:: text
 
@@ -60,65 +60,78 @@ The write clocks are now built beside the fabric tree, not tapped from it
 - where the tree comes out so deep that the lead exceeds that by twice the tolerance
   (16 ps), the delay buffers go on the branch instead.
 
-The write clocks' arrival is then fixed by the branch alone: 305 to 317 ps at SS on the
-tree step's estimate and 257 to 261 ps on the routes, in every layout below. The tree's
-depth only decides how many delay buffers stand ahead of it. The read clocks keep their
-taps on the core tree. The lead was first set at 110 ps. On the tree step's estimate that
-left 28 ps of hold at FF and cost the completions 68 ps of setup at SS on ``cpl_valid``,
-whose net reaches all nine files, so it came down to 85 ps.
+The write clocks' arrival is then fixed by the branch alone, the same in every layout
+below, and the tree's depth only decides how many delay buffers stand ahead of it. The
+read clocks keep their taps on the core tree. The lead was first set at 110 ps. On the
+tree step's estimate that left 28 ps of hold at FF and cost the completions 68 ps of setup
+at SS on ``cpl_valid``, whose net reaches all nine files, so it came down to 85 ps.
 
 Results
 -------
 
 All figures at the write pins are read without the crosstalk estimate, as sign-off times,
-in sessions of the layout tool on each database: hold cells are the cells named by hold
-repair on the chains from each write pin back to its port.
+in sessions of the layout tool on each database. Hold cells are the cells named by hold
+repair on the chains from each write pin back to its port. The tree's own depth is the
+fabric registers' mean at SS at the tree step, less the delay buffers ahead of it (about
+16.6 ps each). The two trial settings (B, D) hardly moved the depth; the placements with
+and without the crosstalk estimate differ by about 60 ps, and the release flow's last
+tree was 80 ps shallower still.
 
 .. list-table::
    :header-rows: 1
 
    * - layout
-     - fabric tree (levels, registers' mean SS/FF)
+     - tree's own depth
      - delay buffers ahead of the tree
+     - registers' mean, SS / FF
      - hold cells into the write pins
      - worst hold at the write pins, SS / FF
      - worst setup at the write pins, SS
-   * - release 1.2's last layout, routed
-     - 2 to 5, 348.9 / 198.4 ps
+   * - the release 1.2 flow's last layout, routed
+     - 326.8 ps
      - none (taps)
+     - 348.9 / 198.4 ps
      - 561
      - 39.2 / 3.4 ps
      - 35.0 ps
    * - A: this flow without the crosstalk estimate, tree step
-     - 2 to 12, 489.2 / 297.1 ps
+     - about 404 ps
      - 5
+     - 489.2 / 297.1 ps
      - 0
      - 68.3 / 9.7 ps
      - -30.4 ps (estimate)
    * - B: as A with sink clusters of 8, tree step
-     - 2 to 11, 496.8 / 292.8 ps
+     - about 411 ps
      - 5
+     - 496.8 / 292.8 ps
      - 6
      - 79.2 / 9.8 ps
      - -35.6 ps (estimate)
    * - A with a lead of 110 ps, tree step
-     - 2 to 14, 524.8 / 316.9 ps
+     - about 405 ps
      - 7
+     - 524.8 / 316.9 ps
      - 0
      - 101.7 / 28.5 ps
      - -68.2 ps (estimate)
    * - C: this flow with the crosstalk estimate, lead 110 ps, routed
-     - 2 to 14, 509.9 / 304.2 ps
+     - about 463 ps
      - 4
+     - 509.9 / 304.2 ps
      - 713
      - 174.2 / 79.6 ps
      - -193.9 ps
-   * - D: as C with BUFx4 and BUFx8 alone in the tree, routed
-     - 2 to 14, 536.9 / 312.5 ps
+   * - D: as C with BUFx4 and BUFx8 alone in the trees, routed
+     - about 467 ps
      - 5
+     - 536.9 / 312.5 ps
      - 622
      - 192.5 / 86.6 ps
      - -117.4 ps
+
+The write clocks came at 308 to 320 ps at SS (192 to 206 at FF) at the tree step of A and
+B, and at 257 to 261 ps (149 to 154 at FF) on the routes of C and D.
 
 Without the crosstalk estimate the write pins take no hold cells at the tree step in
 either layout, against 561 in the release layout, and their hold at FF is the lead less
