@@ -164,11 +164,14 @@ What failed or went unchecked
   register 40.8 ps from the mean, over 40 ps, where the tree step had 6.2 ps (41.6 ps with
   the lead at 110 ps). One leaf, ``clknet_leaf_5__08911_`` (``u_cfg``'s counters and the
   fabric reset synchronizer), comes 6 ps after the mean on the tree step's estimate and
-  40.8 ps before it on the global routes, where the mean moves 35.5 ps later. The release
-  flow's taps on the same placement pass that check at global route (17.5 ps, mean 21.5 ps
-  later), so the mend is the likely cause, and it is not yet found. A and B were not
-  routed, so their setup at the write pins is the tree step's estimate on ``cpl_valid``
-  and ``cpl_tag``, and their routed hold is not measured.
+  40.8 ps before it on the global routes, where the mean moves 35.5 ps later. Walked buffer
+  by buffer, the root, the delay buffers and the tree's first level keep their times within
+  1 ps on the global routes, while the descriptor FIFOs' gated branches come about 50 ps
+  later and that leaf 11 ps sooner. The release flow's taps on the same placement pass the
+  check at global route (17.5 ps, the mean 21.5 ps later), so the mend is the likely cause,
+  through the tree's own branches rather than the shared root, and it is not yet found. A
+  and B were not routed, so their setup at the write pins is the tree step's estimate on
+  ``cpl_valid`` and ``cpl_tag``, and their routed hold is not measured.
 - C and D are routed under the crosstalk estimate with the lead at 110 ps, before it came
   down to 85 ps, and miss setup at SS under it and at sign-off (above). C's routed top has
   38,428 cells and D's 38,178, against 30,588 in the release layout; the difference is the
