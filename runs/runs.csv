@@ -62,3 +62,4 @@ wclk-A,d29d462+,tso_top,cts,-30.4,-414.4,5.9,,,4794.2,"write clocks on their own
 wclk-B,d29d462+,tso_top,cts,-35.6,-370.6,6.5,,,4845.1,"as wclk-A with sink clusters of 8 (trial setting, not kept): 5 delay buffers, 6 hold cells at the write pins; 31,128 cells"
 wclk-C,d29d462,tso_top,slack,-186.9,,14.0,,,5529.8,"write clocks on their own branch, lead 110 ps, under the crosstalk estimate: 4 delay buffers; 713 hold cells at the write pins for the estimate's 127.6 ps hold at FF; setup/func/SS -186.9 ps at cpl_data[55], output_setup -39.3 ps; electrical passes; 38,428 cells"
 wclk-D,d29d462,tso_top,route,-290.9,-392151.8,1.9,,,5535.1,"as wclk-C with BUFx4 and BUFx8 alone in the fabric and core trees (trial setting, not kept): 5 delay buffers, 622 hold cells at the write pins; flow figures under the estimate; 38,178 cells"
+wclk-E,8f8f8d5,tso_top,slack,-165.7,,14.4,,,5530.2,"as wclk-C with the lead at 85 ps: 1 delay buffer ahead of the fabric tree; 889 hold cells at the write pins; setup/func/SS -165.7 ps at cpl_data[46], output_setup -30.1 ps; electrical passes; 38,564 cells"

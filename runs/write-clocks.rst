@@ -129,17 +129,25 @@ tree was 80 ps shallower still.
      - 622
      - 192.5 / 86.6 ps
      - -117.4 ps
+   * - E: as C with the lead at 85 ps (commit 8f8f8d5), routed
+     - about 461 ps
+     - 1
+     - 460.2 / 278.0 ps
+     - 889
+     - 195.6 / 89.9 ps
+     - -174.0 ps
 
 The write clocks came at 308 to 320 ps at SS (192 to 206 at FF) at the tree step of A and
-B, and at 257 to 261 ps (149 to 154 at FF) on the routes of C and D.
+B, and at 253 to 261 ps (146 to 154 at FF) on the routes of C, D and E.
 
-Without the crosstalk estimate the write pins take no hold cells at the tree step in
-either layout, against 561 in the release layout, and their hold at FF is the lead less
-the port paths' own need. With it (C, D) the layout tool times the files' pins with a
+Without the crosstalk estimate the write pins take no hold cell at the tree step in A and
+six in B, against 561 in the release flow's last layout, and their hold at FF is the lead
+less the port paths' own need. With it (C, D, E) the layout tool times the files' pins with a
 hold of 127.6 ps at FF in place of 50 (the estimate's hold for hastened early edges), so
-repair adds 620 to 710 hold cells whatever the clocks do, and these cost the completions
-up to 194 ps of setup at SS as sign-off reads it. That is the crosstalk closure's class of
-hold where the early edge is hastened, and it is left to that work.
+repair adds 620 to 890 hold cells whatever the clocks do (more with the smaller lead of
+E), and these cost the completions 117 to 194 ps of setup at SS as sign-off reads it.
+That is the crosstalk closure's class of hold where the early edge is hastened, and it is
+left to that work.
 
 Sign-off
 --------
@@ -157,6 +165,13 @@ completions, and passes electrical; hold is met everywhere (+14.0 ps):
 The failing write pin's path carries three hold cells (``hold22626`` HB4, ``hold23820``
 and ``hold22627`` HB1, 226 ps at SS) behind its port buffer.
 
+The same run on E (commit 8f8f8d5) reads about the same, with hold met by +14.4 ps:
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.030108 ns (at least 0), u_rpt.u_output.q[54]$_DFF_P_/QN to rpt_data[54]; 18 of 688 endpoints miss, by 0.1532 ns in all
+   fail setup/func/SS: -0.16565 ns (at least 0), cpl_data[46] to u_rob.g_bank[0].u_bank.u_ram/wdata_in[46]; 601 of 16534 endpoints miss, by 54.52 ns in all
+
 What failed or went unchecked
 -----------------------------
 
@@ -172,11 +187,11 @@ What failed or went unchecked
   through the tree's own branches rather than the shared root, and it is not yet found. A
   and B were not routed, so their setup at the write pins is the tree step's estimate on
   ``cpl_valid`` and ``cpl_tag``, and their routed hold is not measured.
-- C and D are routed under the crosstalk estimate with the lead at 110 ps, before it came
-  down to 85 ps, and miss setup at SS under it and at sign-off (above). C's routed top has
-  38,428 cells and D's 38,178, against 30,588 in the release layout; the difference is the
-  crosstalk flow's repair, not the clocks (the write clocks add 12 buffers and 4 to 7 delay
-  buffers). No layout of the final setting was routed under the estimate.
+- C, D and E are routed under the crosstalk estimate and miss setup at SS under it and at
+  sign-off (above). Their routed tops have 38,428, 38,178 and 38,564 cells, against 30,588
+  in the release flow's last layout; the difference is the crosstalk flow's repair, not the
+  clocks (the write clocks add 12 buffers and 1 to 7 delay buffers). E's final summary
+  under the estimate reads setup -474.6 ps at SS and hold +1.1 ps at FF.
 - The partition was held at its release 1.2 build (``make -o`` on its views, GDS and
   database), since the flow's new inputs would otherwise rebuild it.
 - ``check-port-clocks`` was not run on these layouts.
