@@ -148,17 +148,15 @@ set regfile_aligned_pins {rclk}
 # and the fabric registers' tree is delayed behind it until their mean comes
 # this long after the latest write clock at FF. The completions reach the
 # write pins straight from their ports, with 50 ps of hold and budgets that
-# count from that mean. On the release 1.2 flow's last layout the status
-# file's write pins, 75 ps ahead of the mean at FF, met hold by 3.4 ps with
-# their port buffers alone. On the routes the branch came about 50 ps sooner
-# than the tree step's estimate and the tree about 10 ps sooner, so the lead grows
-# by about 35 ps to the final layout. The lead at SS is 1.8 times as long and
-# comes off the completions' setup, which cpl_valid and cpl_tag, each at all
-# nine files, use most: with 110 ps here they missed setup at SS by 68 ps on
-# the tree step's estimate, where the write pins met hold by 28 ps at FF.
-# Where the tree comes out so deep that the lead exceeds this by twice the
-# tolerance, the branch is delayed instead.
-set regfile_write_lead 85.0
+# count from that mean. The lead at SS is about 1.8 times as long and comes
+# off the completions' setup, which cpl_valid and cpl_tag, each at all nine
+# files, use most. At 85 ps the routed top missed sign-off setup at SS by
+# 0.14 ps on cpl_tag[1]; at 55 ps (64 ps once the delay buffers are counted)
+# it kept +13.1 ps of setup and +8.7 ps of hold at sign-off, with 925 hold
+# cells in all against 1,518 with the former taps on the same partition
+# and spares. Where the tree comes out so deep that the lead exceeds this by
+# twice the tolerance, the branch is delayed instead.
+set regfile_write_lead 55.0
 
 # In shift test_clk enters the core, fabric and reference roots, whose
 # trees differ by several hundred ps. Delay buffers on the test legs bring
