@@ -688,3 +688,193 @@ run). The partition is the same layout in both runs.
        from leaves that drove half as many registers); second release run,
        with the top's placement buffering on its own again: 282.34 mW,
        11.89 mW own (goals met); IR split passed
+
+Release 1.3
+-----------
+
+Release 1.3 closes the layout against the layout tool's crosstalk estimate,
+puts spare cells into both levels for metal-only changes, and takes up release
+1.2's open items: the hold at the top's register-file write pins, the
+``scan_en`` arcs of the top's timing views, and the chain checks after the
+walk by leaf. Before the trial runs the plan was read against the
+requirements, the sign-off configurations, the constraints, the run records
+Crosstalk estimate and Release 1.2 run, the sign-off checks notes and the
+layout tool's own help on the estimate and its parts, by a reviewer who had no
+part in it. No check was run for the review itself, and every figure in the
+hazard column comes from release 1.2's records. The last column gives what
+the trials of run record Crosstalk closure: release 1.3 showed; no release
+run of 1.3 has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 8 24 20
+
+   * - name
+     - hazard
+     - severity
+     - covered by
+     - status
+   * - partition-utilization
+     - The floorplan check holds the partition within 1.5 points of 54%,
+       and release 1.2 stands at 54.22% of its core, so only about 370 um2 of
+       cells fit before 55.5%. The 3,433 cells that the 33,000 goal allows
+       would take about 611 um2.
+     - high
+     - the partition's floorplan check at global placement, ``make census``
+     - the check reads the placed partition, before the repairs that add
+       cells: 52.89% with the spares in the spares trial (the 140 spares
+       take 0.07 points), inside the band
+   * - cells-for-hold
+     - The estimate's hold misses alone could fill the cell goals: 2,215
+       endpoints at FF at the top (worst -99.6 ps) against 4,010 cells of
+       headroom, 1,135 in the partition against 3,433.
+     - high
+     - ``make census`` by class, ``placed_cells`` goals
+     - seen: the partition's hold cells rose from 713 to 2,900 to 4,600,
+       and its goal is missed; the top's hold under the estimate took about
+       4,600 buffers and was not kept (the top times without the estimate)
+   * - late-data-factor
+     - The estimate's factor of 1.04 on late data comes from the SRAM views'
+       slew marks but applies to every path, and took 42 to 43 ps of setup at
+       SS at both levels in release 1.2, which sign-off does not charge.
+     - high
+     - the derated reading of ``make coupling-estimate``
+     - seen: it is part of the estimate that ``check-coupling`` holds to
+       0 ps; the partition meets it (+17.8 ps in the trial of 2738678)
+   * - cures-one-switch
+     - The tool gives one switch for its crosstalk cures. Off, it also ends
+       the cures that go by timing windows; left to the estimate it brings
+       back the cures that buffer every net into or over a partition.
+     - high
+     - top trials through global route with the cures off and by the aim,
+       ``make census`` by stage
+     - seen: with the estimate the cures go by it at both levels' trials; a
+       top without the estimate but with the cures on took 4,750 cells at
+       global route, so a level that times without the estimate keeps them
+       off
+   * - hold-pads-cost-setup
+     - Delay cells take about twice their FF delay at SS, so padding the
+       estimate's hold at FF costs setup at SS on the same ends, and where
+       those are late too, neither side closes.
+     - high
+     - ``signoff run --only slack``, the estimate's hold and setup lists
+     - seen on the partition's ``tx_ready`` registers (no window in eleven
+       trials) and on the top's register-file write data (sign-off setup
+       -84 ps when the top repaired against the estimate); the partition's
+       ``tx_ready`` budget moved (run record Crosstalk closure)
+   * - hold-margin-twice
+     - The flow kept hold margins of 10 ps and 8 ps while it now times
+       against the estimate, which already brings early edges forward.
+     - medium
+     - hold at FF in sign-off, hold cells in ``make census``
+     - addressed: the partition's margin is 3 ps; the top times without the
+       estimate and keeps 8 ps
+   * - port-buffers-under-aim
+     - Under the estimate the tool gives no buffer to ports whose outside
+       the constraints give, and repairs may take such buffers out after the
+       last place where the flow puts them back.
+     - medium
+     - the routing stage's port check, sign-off ``electrical``
+     - no trial stopped on the port check; the partition's sign-off
+       ``electrical`` passed in the spares trial
+   * - copies-under-aim
+     - Under the estimate, paths into and out of the four partition copies
+       get rows of quick buffers and further hold checks.
+     - medium
+     - the partition-pin class of ``make census`` at the top
+     - not reached: the top times without the estimate
+   * - band-spacing
+     - The band's long layers are about 55% full, so a rule that keeps the
+       next track free fits on the two lanes each side of it but not on
+       every long bus there.
+     - high
+     - global route overflow at the top
+     - not tried at the top; on the partition the tool's rule for long late
+       nets changed nothing
+   * - split-estimate
+     - Each level's estimate sees only its own side of a port path, and a
+       lane over a partition couples with the partition's wires, which
+       neither estimate sees.
+     - medium
+     - the record's list of what went unchecked
+     - open, listed in the run record and the integration notes
+   * - frame-output-margins
+     - Faster drivers on the frame outputs make ``txN_*`` reach the MAC
+       earlier, and the MAC kept only 6.2 ps of input hold at FF in release
+       1.2.
+     - high
+     - ``make check-port-clocks``
+     - passed on the trials of 2738678 and of the write-clock branch
+   * - trees-under-aim
+     - Under the estimate the tool builds trees differently, while the
+       forwarded clocks' route drift and the read clocks' aim were measured
+       on release 1.2's trees.
+     - high
+     - ``make check-port-clocks`` on two builds
+     - the tree is built without the estimate (hooks); port_clocks passed on
+       the trials
+   * - write-clock-window
+     - A write clock taken from higher in the tree scales less than the
+       registers' buffers, so it can break the fabric port window or leave
+       the completions short of setup.
+     - high
+     - ``make check-port-clocks``, sign-off slack on ``cpl_*``
+     - seen: the write-clock branch (run record Register file write clocks)
+       stopped two trials at global route on the fabric port window and
+       left sign-off setup at -0.14 ps on ``cpl_tag[1]`` with an 85 ps lead;
+       not in this release's flow
+   * - spare-flops-and-scan
+     - The scan swap and stitch take every plain flop, so spares placed
+       before them would join the chains, and a spare of a kind without a
+       scan twin could never be scanned.
+     - medium
+     - ``make check-scan-shift``, the clock tree stage's chain check
+     - addressed: spares go in after the swap, the stitch skips them, the
+       flop spares are SDFHx1 and the checks count them apart
+   * - spare-clock-on-tie
+     - A spare flop with its clock on a tie cell is a register without a
+       clock, which CI's placement check and sign-off's ``constrained`` may
+       refuse.
+     - high
+     - the placement stage's timing check, sign-off ``constrained``
+     - passed: the stage check leaves out the spares' tied clock pins by
+       name, and sign-off passed ``constrained`` and ``clocks`` on the
+       partition with spares
+   * - spares-and-equivalence
+     - Spares are in the placed and final netlists only, so an extra
+       register may fail or stall the equivalence proofs.
+     - high
+     - sign-off ``equiv``, ``rtl``, ``structure``, ``lvs``; ``make top-equiv``
+     - passed in the spares trial at both levels (EQUIVALENT, and the four
+       sign-off checks)
+   * - spares-removed
+     - Repairs may resize or remove cells put in by hand, and spares with
+       open outputs look like dead logic.
+     - medium
+     - the spare class of ``make census`` at every stage
+     - addressed: FIXED and dont_touch; all 140 and 470 spares were in the
+       trials' final databases
+   * - own-power
+     - The top's own-cell power goal leaves 0.48 mW, and cures and delay
+       cells on the full-rate lanes add switching power.
+     - medium
+     - sign-off ``power``, ``make check-ir-split``
+     - not run on 1.3's top yet; the partition read 50.06 mW in a trial
+       (goal 51.9)
+   * - signoff-memory
+     - Three sign-off runs at once ran out of memory in release 1.2, and one
+       at a time the release takes six hours or more. ``--release``
+       compares ``runs/signoff.csv`` and fails on moved figures unless the
+       same run records them.
+     - medium
+     - each run's peak memory, the release record
+     - ``make signoff`` now runs the partition's sign-off beside the top's
+       layout and sign-off; ``--release`` with ``--record`` was tried on the
+       partition (run record Crosstalk closure)
+   * - pll-hold-ring
+     - The estimate asks the PLL's ``fb_div`` for about 110 ps of hold at FF,
+       so its hold cells must stand outside the 10 um ring.
+     - medium
+     - ``check-floorplan-top``
+     - not reached: the top times without the estimate; the spares stand
+       outside the keep-out (``check-floorplan-top``)
