@@ -151,22 +151,24 @@ set regfile_aligned_pins {rclk}
 # count from that mean. The lead at SS is about 1.8 times as long and comes
 # off the completions' setup, which cpl_valid and cpl_tag, each at all nine
 # files, use most. At 85 ps the routed top missed sign-off setup at SS by
-# 0.14 ps on cpl_tag[1]; at 55 ps (64 ps once the delay buffers are counted)
-# it kept +13.1 ps of setup and +8.7 ps of hold at sign-off, with 925 hold
-# cells in all against 1,518 with the former taps on the same partition
-# and spares. Where the tree comes out so deep that the lead exceeds this by
-# twice the tolerance, the branch is delayed instead.
-set regfile_write_lead 55.0
+# 0.14 ps on cpl_tag[1]. At 55 ps it kept +13.1 ps of setup and +8.7 ps of
+# hold at sign-off, with 925 hold cells in all against 1,518 with the former
+# taps on the same partition and spares, but flat timing read only 8.9 ps of
+# setup on the write addresses once the shift leg above moved; at 50 ps it
+# read +25.0 ps. Where the tree comes out so deep that the lead exceeds this
+# by twice the tolerance, the branch is delayed instead.
+set regfile_write_lead 50.0
 
 # In shift test_clk enters the core, fabric and reference roots, whose
 # trees differ by several hundred ps. Delay buffers on the test legs bring
 # the three trees' registers to one edge within the tolerance, at the slow
 # and the fast corner. The fabric tree comes a little later, for the host
 # outputs' shift hold; the flow's own constraints pad those outputs for the
-# rest, since the register files' write clock on the same tree takes the
-# completions, whose shift hold wants the tree no later than the mean.
+# rest. With the write clocks on a branch of their own, 15 ps here left the
+# host outputs 6.9 ps short of flat shift hold at FF; 32 ps gave them
+# +9.0 ps, with the completions' shift hold still met.
 set test_clock_tolerance 15.0
-set test_clock_fabric_margin 15.0
+set test_clock_fabric_margin 32.0
 
 # Timing repair
 # The register files ask 50 ps of hold at every input, and the PLL's
