@@ -1,19 +1,19 @@
 name,figure,value
 tso_port,bench_send64k_cycles,4381
 tso_port,bench_send64k_idle_cycles,103
-tso_port,cell_area_um2,5267.52
+tso_port,cell_area_um2,5683.71
 tso_port,core_area_um2,28807.3
 tso_port,die_area_um2,30307.7
 tso_port,excepted_endpoints,4
 tso_port,exceptions,6
-tso_port,hold_slack_ns,0.009051
+tso_port,hold_slack_ns,0.008932
 tso_port,max_delays_ns,0.853
 tso_port,period_ns,0.853
-tso_port,power_mw,49.9066
-tso_port,setup_slack_ns,0.020088
+tso_port,power_mw,49.8632
+tso_port,setup_slack_ns,0.04037
 tso_port,synth_cells,25912
 tso_port,timed_endpoints,35537
-tso_port,wire_length_um,296616
+tso_port,wire_length_um,314589
 tso_top,bench_send64k_cycles,4381
 tso_top,bench_send64k_idle_cycles,100
 tso_top,cell_area_um2,4823.63
