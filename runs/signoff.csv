@@ -16,20 +16,20 @@ tso_port,timed_endpoints,35537
 tso_port,wire_length_um,314589
 tso_top,bench_send64k_cycles,4381
 tso_top,bench_send64k_idle_cycles,100
-tso_top,cell_area_um2,4823.63
+tso_top,cell_area_um2,4886.41
 tso_top,core_area_um2,335545
 tso_top,die_area_um2,340939
 tso_top,excepted_endpoints,1470
 tso_top,exceptions,30
-tso_top,hold_slack_ns,0.008311
+tso_top,hold_slack_ns,0.008689
 tso_top,max_delays_ns,11.853
-tso_top,own_power_mw,11.8897
+tso_top,own_power_mw,11.9271
 tso_top,period_ns,1
 tso_top,power_mw,282.338
-tso_top,setup_slack_ns,0.024973
-tso_top,synth_cells,21840
+tso_top,setup_slack_ns,0.032046
+tso_top,synth_cells,21878
 tso_top,timed_endpoints,26576
-tso_top,wire_length_um,636241
+tso_top,wire_length_um,643105
 tso_top-eco1,bench_send64k_cycles,4381
 tso_top-eco1,bench_send64k_idle_cycles,100
 tso_top-eco1,cell_area_um2,5102.72
