@@ -24,8 +24,8 @@ input is never a pass.
      - limit
    * - ``check-frozen-rebuild``
      - the partition's and the frozen top's synthesized and final netlists, DEFs and SPEF
-       files, as rebuilt, against the release run's sums in ``runs/release-1.2.sha256``.
-       Not applicable in release 1.2, which has no frozen start: only its twin runs
+       files, as rebuilt, against the release run's sums in ``runs/release-1.3.sha256``.
+       Not applicable in release 1.3, which has no frozen start: only its twin runs
      - byte for byte
    * - ``check-scan-shift``
      - a pattern through every scan chain of each level's final netlist
@@ -48,6 +48,9 @@ input is never a pass.
    * - ``check-flat-timing``
      - flat timing of both levels with extracted parasitics
      - no negative slack, in both modes at SS and FF
+   * - ``check-coupling``
+     - the layout tool's crosstalk estimate on each level's final database
+     - setup at SS, hold at SS and FF, both modes: not below 0 ps
 
 ``make checks`` runs every check and every ``-bad`` twin to the end and prints
 one line for each with a closing count. The same lines go to
@@ -68,9 +71,9 @@ release run wrote with ``make release-sums``: each level's ``1_synth.v`` and
 its final ``.def``, ``.v`` and ``.spef``. The GDS is not among them, because
 the stream writes its date into it, but the DEF that it is streamed from is.
 
-Release 1.2 is the first release built from the folded sources, so no ECO
-starts from it yet and the check is not applicable in its ``make signoff``:
-it is left out of ``make checks``. Its sums, ``runs/release-1.2.sha256``, are
+No ECO starts from release 1.3 yet, so the check is not applicable in its
+``make signoff``: it is left out of ``make checks``. Its sums,
+``runs/release-1.3.sha256``, are
 written in the release run after ``make signoff``, and the check joins
 ``make checks`` with the next ECO (ECO patches, section Adding a patch).
 Release 1.0's sums, ``runs/release-1.0.sha256``, stay as a record and no
@@ -287,6 +290,35 @@ design at FF, whose worst setup is +5.5 ps, fails on ``setup WNS 5.521``.
 
 Note that the top's constraints derate the register files alone at 10%, so
 the partitions' SRAMs are timed flat with the 5% derate of other cells.
+
+Crosstalk estimate
+------------------
+
+Sign-off times no crosstalk, so the layout tool's own estimate stands in
+(``set_signoff_aim -coupling 2``, run record Crosstalk estimate). ``make
+check-coupling`` runs ``make coupling-estimate`` on the build's final
+databases of both levels, one session of the layout tool for each level and
+mode at SS and FF, and then reads every session's report and log. It fails
+where the estimate's setup at SS or its hold at SS or FF is below 0 ps, where
+a level, mode or corner has no row, where a report names another database,
+where a session failed, crashed or lacks its closing line, or where the tool
+did not confirm the estimate's settings in that session. It prints the table
+that it judged. The twin plants fifteen faults of those kinds in copies of
+good sessions (``tools/cases/coupling/``, since their logs hold the tool's
+own messages), and passes only when each is refused with its reason.
+
+Scan chains after the walk
+--------------------------
+
+The clock tree stage walks each chain again leaf by leaf, so the chains that
+ship are the walked ones. That stage's checks trace every chain from its
+``scan_out`` back across its lockup latches and fail on a chain count other
+than the flow's, a chain that does not run from its own ``scan_in`` to its
+``scan_out``, a scan flop in no chain or in two (spare flops aside), chain
+lengths more than one flop or 1% apart, and a chain, or the run before a
+lockup latch, that ends on a synchronizer's first stage.
+``make check-scan-chains-bad`` plants such faults in the top's clock tree
+database and passes only when the check refuses each of them.
 
 Hand-off sums
 -------------
