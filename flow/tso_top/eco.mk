@@ -162,7 +162,7 @@ ECO_PICTURE_AREA :=
 ECO_PICTURE_MARKED :=
 
 $(ECO_DIR)/stamps/picture: FORCE | $(ECO_DIR)/6_final.odb
-	$(call stamp,$@,$(ECO_DIR)/6_final.def scripts/eco_picture.py,$(TOP_GDS_LEFS) $(ECO_PICTURE_AREA) $(ECO_PICTURE_MARKED))
+	$(call stamp,$@,$(ECO_DIR)/6_final.def scripts/eco_picture.py scripts/lef_sizes.py,$(TOP_GDS_LEFS) $(ECO_PICTURE_AREA) $(ECO_PICTURE_MARKED))
 
 runs/$(TOP)-$(ECO).png: $(ECO_DIR)/stamps/picture
 	@test -n "$(ECO_PICTURE_AREA)" || { echo "ECO_PICTURE_AREA (x1 y1 x2 y2 in um) is not set for $(ECO)"; exit 1; }
