@@ -208,8 +208,9 @@ runs/$(PORT).png: $(PORT_DIR)/stamps/picture
 .PHONY: signoff-port
 # SIGNOFF_ARGS=--record renews the partition's row in runs/signoff.csv.
 SIGNOFF_ARGS ?=
+PORT_SIGNOFF = signoff run signoff/$(PORT).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS)
 signoff-port: $(PORT_DIR)/6_final.gds $(PORT_VIEWS)
-	signoff run signoff/$(PORT).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(PORT_DIR)/logs/signoff.log
+	$(PORT_SIGNOFF) 2>&1 | tee $(PORT_DIR)/logs/signoff.log
 
 # Floorplan and scan targets of the placed partition
 $(PORT_DIR)/stamps/floorplan_check: FORCE | $(PORT_DIR)/3_1_global.odb
@@ -310,15 +311,15 @@ ci: ci-function ci-port early-port early-top
 # Both levels from a clean checkout to GDS, the sign-off command on each, the top's final
 # netlist proved equal to the RTL, then the project's checks. The partition's sign-off runs
 # beside the top's layout and sign-off, since the top's run takes over two hours, most of
-# it DRC. Three runs at once, two of them the top's, ran out of memory in release 1.2.
+# it DRC. Three runs at once, two of them the top's, ran out of memory in release 1.2. The
+# partition's run goes without make, whose stamps the top's make also writes.
 .PHONY: signoff
 signoff:
 	$(MAKE) $(PORT_DIR)/6_final.gds $(PORT_VIEWS) $(PORT_DIR)/$(PORT).gds
-	@mkdir -p $(BUILD)/signoff
-	@$(MAKE) --no-print-directory signoff-port > $(BUILD)/signoff/signoff-port.out 2>&1 & port=$$!; \
+	@$(PORT_SIGNOFF) > $(PORT_DIR)/logs/signoff.log 2>&1 & port=$$!; \
 	  top=0; $(MAKE) signoff-top || top=$$?; \
 	  port_status=0; wait $$port || port_status=$$?; \
-	  echo "partition sign-off (exit $$port_status):"; tail -3 $(BUILD)/signoff/signoff-port.out; \
+	  echo "partition sign-off (exit $$port_status):"; tail -3 $(PORT_DIR)/logs/signoff.log; \
 	  test $$top -eq 0 && test $$port_status -eq 0
 	$(MAKE) top-equiv
 	$(MAKE) checks
