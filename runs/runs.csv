@@ -63,3 +63,21 @@ wclk-B,d29d462+,tso_top,cts,-35.6,-370.6,6.5,,,4845.1,"as wclk-A with sink clust
 wclk-C,d29d462,tso_top,slack,-186.9,,14.0,,,5529.8,"write clocks on their own branch, lead 110 ps, under the crosstalk estimate: 4 delay buffers; 713 hold cells at the write pins for the estimate's 127.6 ps hold at FF; setup/func/SS -186.9 ps at cpl_data[55], output_setup -39.3 ps; electrical passes; 38,428 cells"
 wclk-D,d29d462,tso_top,route,-290.9,-392151.8,1.9,,,5535.1,"as wclk-C with BUFx4 and BUFx8 alone in the fabric and core trees (trial setting, not kept): 5 delay buffers, 622 hold cells at the write pins; flow figures under the estimate; 38,178 cells"
 wclk-E,8f8f8d5,tso_top,slack,-165.7,,14.4,,,5530.2,"as wclk-C with the lead at 85 ps: 1 delay buffer ahead of the fabric tree; 889 hold cells at the write pins; setup/func/SS -165.7 ps at cpl_data[46], output_setup -30.1 ps; electrical passes; 38,564 cells"
+xtalk-xa,0581e3f+,tso_port,final,-46.9,,10.3,,,,"estimate from placement, cures off, hold margin 10 ps: 35,192 cells; estimate setup -46.9 / hold 10.3 ps, flow -15.8 / 16.3"
+xtalk-xb,0581e3f+,tso_port,final,-8.5,,-19.5,,,,"as xa with the cures by the aim: 34,687 cells; flow 15.1 / -2.1"
+xtalk-xc,0581e3f+,tso_port,final,-15.9,,4.6,,,,"as xa, hold margin 5 ps: 34,575 cells"
+xtalk-xd,0581e3f+,tso_port,final,18.8,,-29.2,,,,"as xb, hold margin 5 ps: 33,015 cells; tx_ready registers miss hold (flow -12.5 ps); wide_late_nets gave the same layout"
+xtalk-xg,0581e3f+,tso_port,final,-22.9,,3.9,,,,"as xd, routed hold repair may take setup: 33,031 cells; tx_ready registers miss setup"
+xtalk-xh,0581e3f+,tso_port,final,-6.6,,-23.9,,,,"as xg with LVT clock gates (not kept): 33,569 cells"
+xtalk-xl,0581e3f+,tso_port,final,-3.6,,4.4,,,,"as xg with the tx_ready registers tapped higher: 33,411 cells"
+xtalk-xm,0581e3f+,tso_port,final,-13.6,,3.0,,,,"as xl, hold margin 3 ps, the tool's tree and clock-power parts off: 33,113 cells"
+xtalk-xn,0581e3f+,tso_port,final,-0.6,,2.7,,,,"as xl, hold margin 3 ps, tree built without the estimate: 33,551 cells; sign-off slack +27.9 / +8.3 ps, 50.06 mW"
+xtalk-xq,0581e3f+,tso_port,final,-8.0,,-6.0,,,,"as xn with placement without the estimate: 34,162 cells (412 tree buffers against 651)"
+xtalk-dev2,25fe012,tso_port,final,-10.3,,-1.6,,,,"as xn with the spares: 33,140 cells"
+xtalk-w3,2738678,tso_port,final,17.8,,3.0,,,,"tx_ready held to the mean arrival: 34,716 cells; estimate met on both sides and modes; sign-off slack +40.4 / +8.9 ps, 49.86 mW (recording run)"
+xtalk-ya,0581e3f+,tso_top,final,-368.5,,-3.7,,,,"top from placement against the estimate, cures off (flow stage figures under the estimate): 40,849 cells"
+xtalk-yb,0581e3f+,tso_top,final,-199.8,,5.7,,,,"as ya with the cures by the aim: 40,637 cells; flow setup -84.3 ps at the register files' write data"
+xtalk-yc,0581e3f+,tso_top,final,-458.5,,-79.5,,,,"without the estimate but cures on, hold repaired against it after routing: 36,016 cells; 3,541 hold buffers taken back twice"
+xtalk-yd,0581e3f+,tso_top,final,,,,,,,"as yc with the cures off: 30,990 cells; the estimate's hold repair took 4,600 buffers to -7.9 ps and was taken back"
+wclk-w4,2738678+,tso_top,slack,13.1,,8.7,,,,"write-clock branch at a 55 ps lead on this release's flow: 30,866 cells, 925 hold cells (1,518 with the taps); flat shift hold at FF -6.9 ps (host outputs); port_clocks passes"
+wclk-w7,f6b06e7,tso_top,final,20.5,,4.0,,,,"lead 50 ps, fabric shift leg 32 ps: 30,776 cells, 907 hold cells; flat timing passes (+25.0 / +9.0 ps); port_clocks passes (flow figures)"

@@ -172,6 +172,59 @@ The same run on E (commit 8f8f8d5) reads about the same, with hold met by +14.4 
    fail output_setup/func/SS: -0.030108 ns (at least 0), u_rpt.u_output.q[54]$_DFF_P_/QN to rpt_data[54]; 18 of 688 endpoints miss, by 0.1532 ns in all
    fail setup/func/SS: -0.16565 ns (at least 0), cpl_data[46] to u_rob.g_bank[0].u_bank.u_ram/wdata_in[46]; 601 of 16534 endpoints miss, by 54.52 ns in all
 
+In this release's flow
+----------------------
+
+The trials above ran with the top timing against the crosstalk estimate, which this
+release does not keep at the top (run record Crosstalk closure: release 1.3). On the flow
+that ships, with the partition of commit 2738678 and the spares, the branch was routed at
+three leads (sign-off and project checks read on each routed top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - lead, shift leg margin
+     - routed cells
+     - hold cells in the top
+     - sign-off setup / hold
+     - flat timing
+   * - the former taps (trial w3)
+     - taps, 15 ps
+     - 31,265
+     - 1,518
+     - not read
+     - shift hold at FF -8.6 ps (host outputs)
+   * - w2 (on the partition of 25fe012)
+     - 85 ps, 15 ps
+     - 30,874
+     - not counted
+     - -0.14 ps (``cpl_tag[1]`` to bank 7's ``waddr_in[1]``) / +7.5 ps
+     - not read
+   * - w4
+     - 55 ps, 15 ps
+     - 30,866
+     - 925
+     - +13.1 / +8.7 ps
+     - shift hold at FF -6.9 ps (host outputs)
+   * - w6
+     - 55 ps, 32 ps
+     - 30,526
+     - 819
+     - not read
+     - func setup at SS +8.9 ps (write addresses), shift hold at FF +4.3 ps
+   * - w7, the setting of this release
+     - 50 ps, 32 ps
+     - 30,776
+     - 907
+     - see the release record
+     - passes: +25.0 ps setup at SS, +9.0 ps hold at FF in both modes
+
+``check-port-clocks`` passed on w4 and w7. The two global-route stops of trials A and B
+did not occur in these layouts, whose fabric port registers stayed inside the window; the
+cause found there (a leaf of ``u_cfg``'s counters moving 40 ps against the mean on the
+global routes) is not mended, only not met again.
+
 What failed or went unchecked
 -----------------------------
 
