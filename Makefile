@@ -309,18 +309,14 @@ ci-function:
 ci: ci-function ci-port early-port early-top
 
 # Both levels from a clean checkout to GDS, the sign-off command on each, the top's final
-# netlist proved equal to the RTL, then the project's checks. The partition's sign-off runs
-# beside the top's layout and sign-off, since the top's run takes over two hours, most of
-# it DRC. Three runs at once, two of them the top's, ran out of memory in release 1.2. The
-# partition's run goes without make, whose stamps the top's make also writes.
+# netlist proved equal to the RTL, then the project's checks. The top's sign-off reads the
+# partition's own finished run, for its levels check and for the partitions' power, so the
+# partition's run ends first: run beside the top's, in the first release 1.3 run, the top
+# found no partition run and left the partitions' power out.
 .PHONY: signoff
 signoff:
-	$(MAKE) $(PORT_DIR)/6_final.gds $(PORT_VIEWS) $(PORT_DIR)/$(PORT).gds
-	@$(PORT_SIGNOFF) > $(PORT_DIR)/logs/signoff.log 2>&1 & port=$$!; \
-	  top=0; $(MAKE) signoff-top || top=$$?; \
-	  port_status=0; wait $$port || port_status=$$?; \
-	  echo "partition sign-off (exit $$port_status):"; tail -3 $(PORT_DIR)/logs/signoff.log; \
-	  test $$top -eq 0 && test $$port_status -eq 0
+	$(MAKE) signoff-port
+	$(MAKE) signoff-top
 	$(MAKE) top-equiv
 	$(MAKE) checks
 
