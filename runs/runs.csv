@@ -81,3 +81,5 @@ xtalk-yc,0581e3f+,tso_top,final,-458.5,,-79.5,,,,"without the estimate but cures
 xtalk-yd,0581e3f+,tso_top,final,,,,,,,"as yc with the cures off: 30,990 cells; the estimate's hold repair took 4,600 buffers to -7.9 ps and was taken back"
 wclk-w4,2738678+,tso_top,slack,13.1,,8.7,,,,"write-clock branch at a 55 ps lead on this release's flow: 30,866 cells, 925 hold cells (1,518 with the taps); flat shift hold at FF -6.9 ps (host outputs); port_clocks passes"
 wclk-w7,f6b06e7,tso_top,final,20.5,,4.0,,,,"lead 50 ps, fabric shift leg 32 ps: 30,776 cells, 907 hold cells; flat timing passes (+25.0 / +9.0 ps); port_clocks passes (flow figures)"
+tso_port-release-1.3,dd627af,tso_port,signoff,40.4,0,8.9,0,0,5683.7,"release run, --release: SIGNOFF FAIL on the open cell goal alone (34,716 routed cells, pending); crosstalk estimate +17.8 / +3.0 ps; 49.86 mW; the layout of trial w3 byte for byte"
+tso_top-release-1.3,dd627af,tso_top,signoff,32.0,0,8.7,0,0,4886.4,"release run, --release: SIGNOFF FAIL on levels and record (the partition's run had not ended, so the partitions' power and current were left out); 27 checks passed, DRC and LVS among them; 30,776 cells; own power 11.93 mW; estimate -552.4 ps; make checks 21 of 22 (check-coupling fails)"
