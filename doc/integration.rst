@@ -28,6 +28,123 @@ marked (estimate) rests on the typical-only models of the SRAMs and register
 files, on the partition's timing views rather than its netlist, or on powers
 assigned to macros rather than measured.
 
+Release 1.3
+-----------
+
+Release 1.3 has release 1.1's function and pins. The partition is laid out
+against the layout tool's crosstalk estimate, both levels carry spare cells,
+and the register files' write clocks come from a branch of their own (run
+records Crosstalk closure: release 1.3 and Register file write clocks). Its release run, of commit dd627af (run
+record Release 1.3 run), ended with SIGNOFF FAIL at both levels under
+``--release``: the partition on its open cell goal alone (34,716 routed
+cells against 33,000), the top on its levels and record checks, because its
+run started before the partition's had ended, so it also left the
+partitions' power and current out. Every other sign-off check passed at both
+levels, DRC and LVS among them, and 21 of 22 project checks passed
+(``check-coupling`` fails on the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.3 against 1.2
+   * - outline, pins
+     - unchanged; both levels' LEFs are the same files as release 1.2's,
+       byte for byte
+   * - constraints of sign-off and of the chip
+     - the partition's ``tx_ready`` is taken from the mean clock arrival
+       (``-min 0`` in place of ``-10``), so the top covers 10 ps more of its
+       hold; the top's constraints are unchanged
+   * - GDS, netlists, SPEF
+     - new layouts: 34,716 cells a partition with 140 spares (29,567),
+       30,776 at the top with 470 spares (30,490)
+   * - partition timing views
+     - moved: the median table by 26.7 ps at SS, 16.3 ps at TT and 7.8 ps
+       at FF, 906 tables by more than 20 ps at SS
+   * - top timing views
+     - moved: the median table by 33.5 ps at SS, 23.3 ps at TT and 20.4 ps
+       at FF (``scripts/liberty_compare.py`` against release 1.2's
+       hand-off); the four ``scan_en`` tables against ``fabric_clk`` and
+       ``ref_clk`` are gone, since the views hold ``scan_en`` at 0 as the
+       functional constraints do
+   * - power at TT
+     - partition 49.86 mW (49.91); top's own cells 11.93 mW (11.89), 282.2 mW
+       in all with the partitions, reckoned from the two runs
+   * - register files' write clocks
+     - one branch of their own from the fabric root, 53.9 ps ahead of the
+       fabric registers' mean at FF and 128.9 ps at SS on the tree stage's
+       estimate; the fabric port registers lie within 5.4 ps of the mean
+       (limit 50)
+   * - forwarded clocks
+     - each ``macN_clk`` lands within 19.5 ps of its partition's frame
+       registers at SS and FF; the MAC keeps at least 11.2 ps at SS and
+       12.8 ps at FF (``runs/release-1.3/port_budgets.txt``)
+
+Crosstalk
+~~~~~~~~~
+
+Sign-off analyses no crosstalk. The layout tool estimates it on a routed
+database: it delays late edges by the wires that switch beside a net in its
+timing window and hastens early ones by the net's share of wire, and takes a
+factor of 1.04 on late data for the SRAM views' slew marks. ``make
+check-coupling`` holds that estimate to 0 ps on each level's final database,
+setup at SS and hold at SS and FF, in both modes.
+
+The partition meets it: every layout stage times and repairs against it, and
+the tool's crosstalk cures go by it. On the release layout it leaves
++17.8 ps of setup at SS and +3.0 ps of hold at FF in the functional mode,
+and as much in shift. The top does not: it
+times as sign-off does and misses the estimate by 552.4 ps of setup at SS and 105.8 ps of hold at SS
+(77.3 ps at FF) in the functional mode, and 71.6 ps of hold at FF in shift. Its worst
+nets for a chip's noise analysis are the request, report and descriptor
+streams and the lanes across the inner corner into ``u_port3`` and
+``u_port0`` (setup), and the host and fabric inputs into the configuration
+registers and the descriptor FIFOs, the register files' write data, the reset
+and clock control and the PLL's control pins (hold). Neither level's estimate
+sees a whole port path, nor the coupling between the top's wires over a
+partition and the partition's own.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of ten kit cells for metal-only changes, each one
+row abutted, FIXED and dont_touch: ``TIELOx1`` and ``TIEHIx1``, ``INVx2``,
+``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1`` (with the
+inverter on its select, the 2:1 mux that the kit lacks), ``SDFHx1`` and
+``DFFASRHQNx1``, all RVT. Every input stands on the group's ties (the reset
+flop's set and reset on the high one) and every output is open. They are
+named ``spare_GROUP_KIND`` so that a frozen check can list them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - where
+   * - ``tso_port`` (each copy)
+     - 14
+     - a lattice of 35 um over the rows, clear of the SRAMs' halos
+   * - ``tso_top``
+     - 47
+     - a lattice of 50 um over the rows, and three groups each beside the
+       PLL's control pins (``spare_pll*``, outside the keep-out), the PLL
+       control (``spare_pllctl*``) and the configuration decode
+       (``spare_cfg*``)
+
+A change reworks M1 and above and leaves the cells in place. A spare flop
+takes its clock by cutting CLK from the low tie and joining the nearest leaf
+net of the wanted tree, and the change is timed again at both corners. The
+reset flop takes its reset from the output of that domain's reset
+synchronizer. ``SDFHx1`` takes a synchronous reset through the group's NOR2 or
+AOI21 on D, and can join a scan chain: SE goes to the nearest ``scan_en``
+buffer net, and one hop between two neighbouring chain flops is split through
+it, so the chain grows by one flop and flips polarity. The planned fix of the
+PLL control's three hazards (design review) would take a flop, an OAI21, an
+inverter and a NOR2 from the ``spare_pllctl*`` groups for the settings fetch,
+one or two flops with their set and clear gates from the ``spare_cfg*`` groups
+for a reset just after a loading write, and NOR2, NAND2 and AOI21 cells from
+the ``spare_pllctl*`` and nearby groups for the zero test of the dividers.
+
 Release 1.2
 -----------
 
@@ -857,12 +974,9 @@ Not checked
   pins with no package.
 * One set of RC rules serves the slow and the fast corner, so there is one
   extraction.
-* Crosstalk was neither analysed nor cured. Sign-off analyses no noise, and
-  the layout tool's crosstalk cures are turned off at both levels. They
-  buffered every net into or over a hardened block for sharper edges, 3,727
-  buffers at the top's global route in run 8, for a limit that nothing here
-  sets. The top's nets over and beside the partitions are the ones to look
-  at in the chip's noise analysis.
+* Sign-off analyses no crosstalk. The partition meets the layout tool's
+  estimate, the top does not (section Crosstalk above), and the estimate of
+  each level stops at its own pins.
 * Flat timing runs at SS and FF only. The four-state check of the outputs
   after reset runs on the RTL only.
 * Equivalence of the netlists with the RTL was proved with ``scan_en`` and

@@ -13,7 +13,7 @@ four times, schedules 64 queues by weighted round-robin, buffers each
 segment until its checksum is summed, rewrites the header and emits one
 128-bit word a cycle.
 
-![tso_top, routed, release 1.2](runs/tso_top.png)
+![tso_top, routed, release 1.3](runs/tso_top.png)
 
 The design is described in `doc/spec.rst` (specification, floorplan,
 clocking, power, scan), `doc/interface.rst` (ports, formats, registers,
@@ -23,6 +23,84 @@ tests that cover them), `doc/signoff.rst` (the project's own checks) and
 limitations and hand-off views for the chip).
 The runs are recorded in `runs/` (`runs/runs.csv` and one record per run
 that decided something).
+
+## Release 1.3
+
+Release 1.3 closes the partition against the layout tool's crosstalk
+estimate, puts spare cells into both levels for metal-only changes, and
+takes up release 1.2's open items, on release 1.1's function (no RTL change;
+run records `runs/crosstalk-closure.rst` and `runs/write-clocks.rst`):
+
+- every layout stage of the partition times and repairs against the
+  estimate; its `tx_ready` registers get clock taps of their own, and
+  `tx_ready`'s early budget moved from 10 ps before the mean clock arrival
+  to the mean arrival itself;
+- the top still times without the estimate: against it, the top grew to
+  about 40,600 cells and still missed by 200 ps;
+- spare groups of ten kit cells (inverter, NAND2, NOR2, AOI21, OAI21, AO22
+  as a mux, a scan flop and a reset flop, with their ties), FIXED before
+  placement, 14 in the partition and 47 at the top, three each beside the
+  PLL's pins, the PLL control and the configuration decode;
+- the register files' write clocks come from one branch of their own at the
+  fabric root, ahead of the fabric registers' tree, so the write pins' hold
+  no longer depends on the tree's depth;
+- the chain checks run on the chains as the walk by leaf leaves them, and
+  the top's timing views hold `scan_en` at 0, as the functional constraints
+  do;
+- `make signoff` runs the partition's sign-off beside the top's.
+
+The crosstalk figure is the layout tool's estimate, read by the project's
+own check (`make check-coupling`, in `make checks`). The sign-off command
+times no crosstalk.
+
+The release run built commit dd627af from a fresh clone and an empty build
+folder with 4 threads, with `signoff run --release` at both levels
+(`runs/release-1.3.rst`). The figures of this section and of the targets
+table come from it. Its final DEFs equal those of the development builds on
+which the settings were judged, byte for byte.
+
+| target | goal | release 1.2 | release 1.3 |
+|---|---|---|---|
+| crosstalk estimate, partition (setup SS; hold SS, FF; both modes) | 0 ps | -154.4; +6.7, -43.4 ps | +17.8; +17.5, +3.0 ps, met |
+| crosstalk estimate, top | 0 ps | -629.0; -107.9, -99.6 ps | -552.4; -105.8, -77.3 ps (shift hold -35.7, -71.6), missed |
+| setup, hold at sign-off | +10 ps, +5 ps | partition +20.1, +9.1; top +25.0, +8.3 | partition +40.4, +8.9; top +32.0, +8.7, met |
+| flat setup (SS), hold (FF) | +10 ps, +5 ps | +19.7, +8.8 ps | +25.0, +9.0 ps, met |
+| partition routed cells, spares included | 33,000 | 29,567 | 34,716 (140 spares), missed (pending) |
+| top routed cells, spares included | 34,500 | 30,490 | 30,776 (470 spares), met |
+| whole block, placed | 166,500 | 148,758 | 169,640, missed |
+| partition power at TT | 51.9 mW | 49.91 mW | 49.86 mW, met |
+| top power at TT, own cells | 293.6 mW, 12.37 mW | 282.34 mW, 11.89 mW | 282.2 mW reckoned (the run left the partitions out), 11.93 mW, met |
+
+Closed in 1.3: the partition's crosstalk estimate in both modes, the slack
+goals of both levels and of flat timing, the top's cell goal and both
+levels' power goals, the spares (kept through every stage; sign-off's
+structure, equivalence, LVS, power and IR checks passed with them, and the
+top's final netlist is EQUIVALENT to the RTL), the write clocks (907 hold
+cells at the top against 1,518 with the former taps on the same layout), the
+chain checks after the walk, and 21 of 22 project checks. `make handoff`
+wrote both levels' hand-off from the files that sign-off judged.
+
+Open in 1.3:
+
+- The top's crosstalk estimate is missed in both modes, and
+  `check-coupling` fails on it. Repairing the top against the estimate
+  took it to about 40,600 cells and still missed by 200 ps; its classes
+  (lanes across the inner corner, long buses in the band, the host and
+  fabric inputs' hold) need floorplan or budget changes that this release
+  keeps out.
+- The partition's cell goal: 34,716 routed cells against 33,000, on the
+  pending list with its cause (hold against the estimate at the SRAM pins)
+  and four attempts. The whole block places 169,640 cells against 166,500.
+- Both sign-off verdicts are SIGNOFF FAIL under `--release`. The
+  partition's only failure is that open cell goal. The top's are its levels
+  and record checks: in this commit `make signoff` ran the partition's
+  sign-off beside the top's, and the top's run found no partition run to
+  read, so it also left the partitions' power and current out of its power
+  and IR figures. The Makefile runs them one after the other again
+  (ed63ba9); the top's sign-off was not run again.
+- Release 1.2's open items stand where not named above; the write-clock
+  branch's global-route stop seen in two trials (run record Register file
+  write clocks) is not mended, only not met again.
 
 ## Release 1.2
 
@@ -110,7 +188,7 @@ works in `build/eco2`. `eco/README.rst` says how to add a patch and what the
 stage does with none. `runs/release-1.0.sha256` stays as the record of
 release 1.0, and no check reads it.
 
-## Rebuilding releases 1.0 and 1.1
+## Rebuilding releases
 
 Each release is rebuilt from a fresh clone of its commit with an empty build
 folder and 4 threads, as its release run was:
@@ -120,6 +198,7 @@ folder and 4 threads, as its release run was:
 | 1.0 | e2e91bd | `make signoff THREADS=4` | `make THREADS=4 gds-top` |
 | 1.1 | 8f725f2 | `make signoff THREADS=4` (release 1.0's databases, then ECO 1) | `make THREADS=4 build/eco1/6_final.gds` |
 | 1.2 | 20603cb | `make signoff THREADS=4 SIGNOFF_ARGS=--record` | `make THREADS=4 gds-top` |
+| 1.3 | dd627af | `make signoff THREADS=4 SIGNOFF_ARGS=--release` | `make THREADS=4 gds-top` |
 
 At 8f725f2, `make THREADS=4 check-frozen-rebuild` holds the rebuilt release
 1.0 files to `runs/release-1.0.sha256`; for release 1.2, `make release-sums`
@@ -264,36 +343,38 @@ has not changed since.
 
 ## Targets
 
-Figures from the second release 1.2 run, of commit 20603cb: sign-off
-figures from the sign-off command at each level, the others from `make
-checks` on the same layouts (`runs/release-1.2/` holds excerpts of their
-reports). Release 1.0's and 1.1's figures are in their sections above and in
-`runs/release-1.0.rst` and `runs/release-1.1.rst`.
+Figures from the release 1.3 run, of commit dd627af: sign-off figures from
+the sign-off command at each level, the others from `make checks` on the same
+layouts (`runs/release-1.3/` holds excerpts of their reports). Earlier
+releases' figures are in their sections above and in their run records.
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV | 853 ps | partition +20.1 ps; top +25.0 ps |
-| hold at SS, TT and FF | 0 ps (release goal +5 ps) | partition +9.1 ps; top +8.3 ps (FF, func and shift) |
-| flat timing across both levels, both modes, SS and FF | 0 ps (release goal +10 ps setup, +5 ps hold) | func setup +19.7 ps (SS), hold +8.8 ps (FF); shift hold +8.8 ps (FF) |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV | 853 ps | partition +40.4 ps; top +32.0 ps |
+| hold at SS, TT and FF | 0 ps (release goal +5 ps) | partition +8.9 ps; top +8.7 ps |
+| flat timing across both levels, both modes, SS and FF | 0 ps (release goal +10 ps setup, +5 ps hold) | func setup +25.0 ps (SS), hold +9.0 ps (FF); shift hold +9.0 ps (FF) |
+| crosstalk estimate of the layout tool (`check-coupling`), both modes | release goal 0 ps | partition +17.8 ps setup, +3.0 ps hold; top -552.4 ps setup, -105.8 ps hold: missed |
 | 64 KB send at MSS 1,448 from first completion | 4,500 cycles | 4,381 cycles (bench workload run) |
-| partition cells | about 23,000 (release goal 29,800 routed) | 25,912 at synthesis, 29,567 routed |
-| top cells | about 16,000 (release goal 27,500 routed) | 21,840 at synthesis, 30,490 routed: missed |
-| whole block, placed | about 108,000 (release goal 146,700) | 148,758: missed |
-| SLVT share | 28% of cells | partition 3.2%; top 6.8% |
-| partition outline and utilization | 30,600 um2; 54% | 30,308 um2; 53.32% routed |
+| partition cells | about 23,000 (release goal 33,000 routed) | 25,912 at synthesis, 34,716 routed with 140 spares: missed |
+| top cells | about 16,000 (release goal 34,500 routed) | 21,878 at synthesis, 30,776 routed with 470 spares |
+| whole block, placed | about 108,000 (release goal 166,500) | 169,640: missed |
+| SLVT share | 28% of cells | partition 8.4%; top 12.1% |
+| partition outline and utilization | 30,600 um2; 54% | 30,308 um2; 54.77% routed |
 | top bounding box | 344,000 um2 | 340,939 um2 |
-| static IR drop, VDD and VSS | 0.5% partition + 2.0% top | partition 0.34%, 0.31%; top 1.45%, 1.75% (sums 1.79% and 2.07%) |
+| static IR drop, VDD and VSS | 0.5% partition + 2.0% top | partition 0.29%, 0.30%; top 1.13%, 1.16% without the partitions' current (this run; 1.45% and 1.75% in release 1.2) |
 | PLL keep-out: no cell within 10 um, no signal wire over it | 0 | passes on the routed top (`check-floorplan-top`) |
 | clock-pin slew at TT | 60 ps | passes at both levels (sign-off `clocks`); figure not excerpted |
-| port registers around the mean arrival | 5% or 30 ps | top, flat, core 24.1 ps (SS), limit 42.65 ps; fabric 31.3 ps, limit 50 ps |
-| `macN_clk` against the frame registers | 30 ps, with the MAC's margins | -6.5 to +7.2 ps; the MAC's least margin 27.2 ps (SS), 6.2 ps (FF) |
-| power at TT on the workload | release goals 49.98 mW, 282.6 mW (11.9 mW own) | partition 49.91 mW; top 282.34 mW (11.89 mW own) |
-| bench coverage (lines and branches) | 90% | partition 99.79% and 99.35%; top 99.72% and 99.22% |
-| mutants caught | 85% all, 70% control | partition 29 of 30 and 19 of 20; top 26 of 30 and 19 of 20 |
+| port registers around the mean arrival | 5% or 30 ps | top, flat, core 27.1 ps (SS), limit 42.65 ps; fabric 4.4 ps, limit 50 ps |
+| `macN_clk` against the frame registers | 30 ps, with the MAC's margins | -19.5 to +15.0 ps; the MAC's least margin 11.2 ps (SS), 12.8 ps (FF) |
+| power at TT on the workload | release goals 51.9 mW, 293.6 mW (12.37 mW own) | partition 49.86 mW; top 11.93 mW own, 282.2 mW in all reckoned by hand |
+| bench coverage (lines and branches) | 90% | passes at both levels (sign-off `coverage`); figures not excerpted |
+| mutants caught | 85% all, 70% control | partition 96.7% and 95.0%; top 86.7% and 95.0% |
 
-The flow keeps 10 ps of hold in the partition and 8 ps at the top, holds
-`txN_ready` 5 ps past the mean for the forwarded clocks, holds the top's
-scan inputs 35 ps and its host outputs 100 ps past it.
+The partition's flow times against the crosstalk estimate and keeps 3 ps of
+hold; the top's keeps 8 ps and times without the estimate. The flow holds
+`txN_ready` 5 ps, the top's scan inputs 35 ps and its host outputs 100 ps
+past the mean arrival, and the partition takes `tx_ready` from the mean
+arrival itself.
 
 The passes before release 1.0 are recorded in `runs/tso_port-first-pass.rst`,
 `runs/tso_top-first-pass.rst` and `runs/closure-second-pass.rst`.
