@@ -702,8 +702,8 @@ Crosstalk estimate and Release 1.2 run, the sign-off checks notes and the
 layout tool's own help on the estimate and its parts, by a reviewer who had no
 part in it. No check was run for the review itself, and every figure in the
 hazard column comes from release 1.2's records. The last column gives what
-the trials of run record Crosstalk closure: release 1.3 showed; no release
-run of 1.3 has been made yet.
+the trials of run record Crosstalk closure: release 1.3 and the release run
+of commit dd627af (run record Release 1.3 run) showed.
 
 .. list-table::
    :header-rows: 1
@@ -845,8 +845,8 @@ run of 1.3 has been made yet.
        register may fail or stall the equivalence proofs.
      - high
      - sign-off ``equiv``, ``rtl``, ``structure``, ``lvs``; ``make top-equiv``
-     - passed in the spares trial at both levels (EQUIVALENT, and the four
-       sign-off checks)
+     - passed in the spares trial and in the release run at both levels
+       (EQUIVALENT, and the four sign-off checks)
    * - spares-removed
      - Repairs may resize or remove cells put in by hand, and spares with
        open outputs look like dead logic.
@@ -859,8 +859,9 @@ run of 1.3 has been made yet.
        cells on the full-rate lanes add switching power.
      - medium
      - sign-off ``power``, ``make check-ir-split``
-     - not run on 1.3's top yet; the partition read 50.06 mW in a trial
-       (goal 51.9)
+     - the release run: partition 49.86 mW (goal 51.9), the top's own cells
+       11.93 mW (12.37); the top's run left the partitions' power and current
+       out, so its IR split passed on figures that do not stand for the chip
    * - signoff-memory
      - Three sign-off runs at once ran out of memory in release 1.2, and one
        at a time the release takes six hours or more. ``--release``
@@ -868,9 +869,11 @@ run of 1.3 has been made yet.
        same run records them.
      - medium
      - each run's peak memory, the release record
-     - ``make signoff`` now runs the partition's sign-off beside the top's
-       layout and sign-off; ``--release`` with ``--record`` was tried on the
-       partition (run record Crosstalk closure)
+     - seen: the sign-off command refuses ``--release`` with ``--record``, so
+       the figures were recorded beforehand on the same layouts; peaks of
+       10.8 GB (partition) and 28.1 GB (top), 33.0 GB together. Run side by
+       side, the top's run found no partition run and failed its levels and
+       record checks, so the runs go one after the other again
    * - pll-hold-ring
      - The estimate asks the PLL's ``fb_div`` for about 110 ps of hold at FF,
        so its hold cells must stand outside the 10 um ring.
