@@ -932,9 +932,11 @@ top timing closure, flat timing and forwarded clocks, counted in the run
 record Third pass, section Buffer census).
 
 The host latency that the block covers depends on how many ports are busy.
-A 64 KB send alone on its port meets its cycle target at up to 300 ns, and
-the bench measured 4,381 cycles against 4,500 (workload run, at both
-levels). With four ports busy, the 128 tags carry all four at the MAC rate
+A 64 KB send alone on its port meets its cycle target when the host
+answers every request at the same latency, up to 300 ns, and the bench
+measured 4,381 cycles against 4,500 (workload run, at both levels). Where
+the latencies differ, the count also holds the wait from the first
+completion to the last completion of the first segment. With four ports busy, the 128 tags carry all four at the MAC rate
 only while a tag lives up to about 164 ns, and at 300 ns the block carries
 about half of that, as Yttrialite-TSO specification, section
 Tags and host latency, derives.

@@ -147,9 +147,11 @@ host cookie, which comes back in every report that the packet causes.
      - partition of its port, answered with error ``BAD_TYPE``
 
 The top passes every packet except a register write, beats in order, to
-the partition named by its port field. A stalled port holds only its own
-descriptor FIFO. ``desc_ready`` falls for all ports when the FIFO of the
-port named by the next beat is full.
+the partition named by its port field. Beats enter a two-beat buffer and
+leave it in order, each to its port's descriptor FIFO. A beat whose port
+FIFO is full waits in the buffer and holds the beats behind it, whatever
+their port, and ``desc_ready`` falls once two beats wait. Beats already in
+a port's FIFO wait for that port alone.
 
 Send descriptor (type 1):
 
@@ -206,8 +208,8 @@ The partition does not check the geometry. For the frames below to be
 correct the host keeps ``l3_offset + 20 <= l4_offset`` (IPv4) or
 ``l3_offset + 40 <= l4_offset`` (IPv6, no extension headers), and
 ``l4_offset + 20 <= header_length`` (TCP) or ``l4_offset + 8 <=
-header_length`` (UDP). Outside these the frame contents are not specified,
-but no other queue or port is affected.
+header_length`` (UDP). Outside these the header fields are not specified,
+while frame lengths, the report and other queues and ports are as above.
 
 Template write (type 3): the command beat is followed by exactly eight data
 beats. Data beat ``i`` holds template bytes ``16i`` to ``16i+15``. The
@@ -233,11 +235,14 @@ Register write (type 4): bits ``[115:108]`` give the register address and
 
 The PLL runs at ``156.25 MHz * feedback / reference``. The reset value gives
 1.171875 GHz. Values other than the reset value are for test only, since
-timing is closed at 853 ps alone. Both dividers must be nonzero. With a zero
-divider (feedback 0 or reference 0) the PLL never locks, the core stays in
-reset and ``desc_ready`` stays 0. The block then recovers only through
-``fabric_rst_n``, which sets ``PLL_CFG`` back to 15, 2, followed by
-``ref_rst_n``, which makes the PLL fetch it.
+timing is closed at 853 ps alone. Both dividers must be nonzero, and a test
+value must keep the core clock at or above the fabric clock (feedback /
+reference at least 6.4), since completions have no ready and the core takes
+one completion notice a cycle. With a zero divider (feedback 0 or reference
+0) the PLL never locks, the core stays in reset and ``desc_ready`` stays 0.
+The block then recovers only through ``fabric_rst_n``, which sets
+``PLL_CFG`` back to 15, 2, followed by ``ref_rst_n``, which makes the PLL
+fetch it.
 
 The PLL runs with the dividers that it fetched from ``PLL_CFG`` at its last
 start. Every write to ``PLL_CFG`` writes the register, and its bits
@@ -352,10 +357,13 @@ free tag is given is not specified. The host answers each
 request with one completion beat (``cpl_tag``, ``cpl_data`` with block
 byte ``k`` in ``[8k+7:8k]``, ``cpl_poison`` for the whole block), in any
 order and at any time after the request. A 64 KB send meets its cycle
-target at a host latency (request transfer to completion beat) up to
-300 ns while the other ports are idle. While every port is busy each holds
-at most 56 tags, which keeps a port at its full rate up to a host latency
-of about 200 ns.
+target while the other ports are idle and the host answers every request
+at the same latency (request transfer to completion beat), up to 300 ns.
+Where the latencies differ, the count also holds the wait from the first
+completion to the last completion of the first segment. With every port
+busy, the 128 tags carry the four ports at the MAC rate only while a tag
+lives up to about 164 ns (Yttrialite-TSO specification, section Tags and
+host latency).
 
 Frames
 ------
@@ -394,7 +402,8 @@ Rewrites for segment ``i`` of ``n``, with ``H = header_length``,
    * - IPv4
      - header checksum (``L3+10``, ``L3+11``)
      - ones' complement of the ones' complement sum of the 16-bit words
-       from ``L3`` to ``L4-1``, with this field as 0
+       from ``L3`` to ``L4-1``, with this field as 0. An odd last byte is
+       summed as the high byte of a word whose low byte is 0
    * - IPv6
      - payload length (``L3+4``, ``L3+5``)
      - ``H - L3 - 40 + P_i``
@@ -484,7 +493,8 @@ Reports
      - descriptor, setup or template to a queue with a send in progress
    * - 2
      - ``BAD_MSS``
-     - ``mss`` below 64, or ``mss + header_length`` above 8,192
+     - ``mss`` below 64, or ``mss + header_length`` above 8,192, where a
+       queue without a setup counts as ``header_length`` 0
    * - 3
      - ``BAD_LENGTH``
      - ``length`` 0 or above 65,536
@@ -494,7 +504,7 @@ Reports
        core reset
    * - 5
      - ``BAD_QUEUE``
-     - queue number not below ``NUM_QUEUES``
+     - setup or template to a queue not below ``NUM_QUEUES``
    * - 6
      - ``BAD_TYPE``
      - unknown packet type
@@ -550,12 +560,15 @@ A core reset runs as follows.
    relock, while ``macN_rst_n`` is already 0. A frame in progress is cut
    without ``txN_end``, and the MAC ends it as it handles its own reset.
 3. While the core is in reset, completions still write their slot and are
-   counted, and post no notice. Sends accepted earlier are lost.
+   counted, and post no notice. Sends accepted earlier are lost, and a
+   packet cut by the reset (a template with some data beats taken, for
+   example) is lost whole.
 4. The core reset ends when every cause is gone, lock is 1 and every
    requested block has completed. ``macN_rst_n`` then rise, and the fabric
    side opens.
 5. The fabric side offers one ``RESET`` report on ``rpt_*``.
-   ``desc_ready`` stays 0 until that report has been taken.
+   ``desc_ready`` stays 0 until that report has been taken, and the first
+   beat taken after it starts a packet.
 
 ``ref_rst_n`` and a PLL settings load first reset the core as above, then
 the PLL controller, whose outputs change only at ``ref_clk`` edges. The PLL
@@ -600,7 +613,9 @@ Resets of the partition
 The partition's ``rst_n`` is the core reset, asserted and released by the
 top. It clears every queue's state, including the setup and template
 valid bits, and the partition raises ``desc_ready`` once its own reset
-synchronizer has released.
+synchronizer has released. The outputs ``desc_ready``, ``rdreq_valid``,
+``rpt_valid`` and ``lane_credit`` fall by the second core edge after
+``rst_n`` falls, and ``tx_valid`` within three.
 
 Shared resources
 ----------------
@@ -685,11 +700,14 @@ The partition runs on one clock, the core clock on ``clk``.
      - out
      - 1
      - one pulse for each word that leaves the input FIFO; the top starts
-       with 12 credits
+       with 12 credits. The words of a segment's last block that follow its
+       payload leave only when the next segment starts, so an idle
+       partition can hold up to three credits
    * - ``rpt_valid``, ``rpt_ready``, ``rpt_data``
      - out, in, out
      - 1, 1, 64
-     - reports, format as above
+     - reports, format as above; the port field holds the port bits of the
+       packet's command beat
    * - ``tx_valid``, ``tx_ready``, ``tx_data``, ``tx_bytes``,
        ``tx_start``, ``tx_end``, ``tx_error``
      - out, in, out, out, out, out, out

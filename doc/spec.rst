@@ -367,7 +367,8 @@ Partition
    * - ``u_fetch``
      - turns a segment into a block run on ``rdreq_*`` and a segment record.
        A block shared by two consecutive segments of a queue is fetched once
-       and kept in the aligner for the second
+       and kept in the aligner for the second, when no other queue's segment
+       comes between them
    * - ``u_align``
      - the 12-word input FIFO, then a byte rotator that drops the host
        offset and places the payload after the header
@@ -1146,15 +1147,15 @@ core cycles at MSS 64 (see `Segment rate at a small MSS`_). The requirement
 we size for is a 64 KB send alone on its port, at an MSS of 1,448, which
 must leave within 4,500 core cycles of its first completion.
 
-The send makes 65,536 / 1,448 = 45 full segments (65,160 bytes) and one of
-376 bytes. With a 54-byte IPv4 and TCP header a full frame is 1,502 bytes,
-94 words, and the last is 430 bytes, 27 words, so 45 x 94 + 27 = 4,257 words
-leave. The lane carries 65,536 / 16 = 4,096 words for them, because each
-block is fetched once even where two segments share it. The frames leave
-back to back only if the lane is busy 4,096 / 4,257 = 96% of the time, which
-the credit pool and the overlapped status read allow. That leaves
-4,500 - 4,257 = 243 cycles for the first segment to arrive, be summed and
-start.
+The send makes 65,536 / 1,448 = 45 full segments (65,160 bytes) and one of 376
+bytes. With a 54-byte IPv4 and TCP header a full frame is 1,502 bytes, 94
+words, and the last is 430 bytes, 27 words, so 45 x 94 + 27 = 4,257 words
+leave. The lane carries 65,536 / 16 = 4,096 words for them, because each block
+is fetched once even where two segments share it, for a send alone on its
+port. The frames leave back to back only if the lane is busy 4,096 / 4,257 =
+96% of the time, which the credit pool and the overlapped status read allow.
+That leaves 4,500 - 4,257 = 243 cycles for the first segment to arrive, be
+summed and start.
 
 .. list-table::
    :header-rows: 1
