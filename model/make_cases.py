@@ -688,6 +688,16 @@ def case_small_mss_rate():
             case.send(port, queue, 64, length, case.region(length, aligned=True))
     case.rate(range(ref.PORTS), 8000, 32, 4000)
     case.quiet()
+
+    # Templates of queues 1 to 40 written back to back into the same partition while queue 0's frames leave.
+    # The header words of a started frame must still come one a cycle.
+    case.send(0, 0, 64, 8000, case.region(8000, aligned=True))
+    case.wait_cycles(1000)
+    for queue in range(1, 41):
+        case.generation += 1
+        template = make_template(case.rng, 0, queue, case.generation, IPV4_TCP)
+        case.packet(ref.template_write(0, queue, template, case.next_cookie()))
+    case.quiet()
     return case
 
 

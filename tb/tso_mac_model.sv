@@ -224,6 +224,9 @@ module tso_mac_model
           fail("tx word changed before the transfer");
         end
       end
+      if (in_frame && tx_ready && !tx_valid) begin
+        fail($sformatf("tx_valid low inside a frame of queue %0d after word %0d", queue, word_index));
+      end
       if (tx_valid && tx_ready) take(tx_data, tx_bytes, tx_start, tx_end, tx_error);
       last_valid = tx_valid;
       last_ready = tx_ready;
