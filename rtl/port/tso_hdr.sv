@@ -4,7 +4,8 @@
 // header and the pseudo-header addresses, which are then finished one addition a cycle, the
 // L4 sum once the payload checksum is known. The second pass writes every field with its
 // final value and sends the words to the frame output. Sums are kept in frame byte order
-// and byte-swapped where the IP or L4 header starts on an odd byte.
+// and byte-swapped where the IP or L4 header starts on an odd byte. A template write takes
+// the RAM from a first-pass read, but the intake holds template beats for second-pass reads.
 module tso_hdr
   import tso_port_pkg::*;
 #(
@@ -18,6 +19,7 @@ module tso_hdr
   input  logic [5:0]   template_queue,
   input  logic [2:0]   template_word,
   input  logic [127:0] template_data,
+  output logic         template_hold,
 
   input  logic         table_allocated,
   input  logic         table_complete,
@@ -90,6 +92,7 @@ module tso_hdr
   logic                 want_read;
   logic                 read_blocked;
   logic                 read_issue;
+  logic                 pass2_next;
   logic [127:0]         ram_data [2];
   logic                 read_valid;
   logic                 read_pass2;
@@ -287,6 +290,13 @@ module tso_hdr
       endcase
     end
   end
+
+  // Template beats for this RAM are held in each cycle before a second-pass read, because a frame's header
+  // words leave as they are read. The intake writes a beat in the cycle after it lets it go.
+  assign pass2_next    = ((state == ST_FRAME) && frame_ready)
+                         || ((state == ST_PASS2) && !(read_issue && (word == header_words - 4'd1)));
+  assign template_hold = pass2_next && ((credits > 3'(read_issue)) || header_taken)
+                         && (template_queue[5] == segment.queue[5]);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

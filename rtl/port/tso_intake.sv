@@ -1,8 +1,9 @@
 // Packet intake of the partition.
 // Command beats are checked against the queue's busy bit at once and never wait for a
 // queue to become idle. Descriptors and setups are handed to the queue context, which
-// makes the checks that need the stored setup; template beats go straight to the
-// template RAMs. Every refused packet is answered by an error report.
+// makes the checks that need the stored setup; template beats go to the template RAMs,
+// held while the header unit reads a leaving frame's header from the same RAM. Every
+// refused packet is answered by an error report.
 module tso_intake
   import tso_pkg::*;
   import tso_port_pkg::*;
@@ -33,6 +34,7 @@ module tso_intake
   output logic [2:0]            template_word,
   output logic [127:0]          template_data,
   output logic                  template_done,
+  input  logic                  template_hold,
 
   output logic                  error_valid,
   input  logic                  error_ready,
@@ -120,7 +122,7 @@ module tso_intake
   assign command_go = command_refused || !(head_type inside {PKT_SEND, PKT_SETUP});
   assign buffer_pop = head_valid && (((state == ST_COMMAND) && command_go)
                                      || ((state == ST_WAIT) && context_done)
-                                     || (state == ST_DATA));
+                                     || ((state == ST_DATA) && !template_hold));
 
   // packet sequencing
   always_ff @(posedge clk) begin
@@ -175,7 +177,7 @@ module tso_intake
           end
         end
         ST_DATA: begin
-          if (head_valid) begin
+          if (head_valid && !template_hold) begin
             template_write <= data_write;
             template_done  <= data_write && data_last;
             data_beat      <= data_beat + 1'b1;

@@ -57,6 +57,7 @@ module tso_port
   logic [2:0]            template_word;
   logic [127:0]          template_data;
   logic                  template_done;
+  logic                  template_hold;
   logic                  error_valid;
   logic                  error_ready;
   logic [3:0]            error_code;
@@ -178,6 +179,7 @@ module tso_port
     .template_word  (template_word),
     .template_data  (template_data),
     .template_done  (template_done),
+    .template_hold  (template_hold),
     .error_valid    (error_valid),
     .error_ready    (error_ready),
     .error_code     (error_code),
@@ -326,6 +328,7 @@ module tso_port
     .template_queue  (template_queue),
     .template_word   (template_word),
     .template_data   (template_data),
+    .template_hold   (template_hold),
     .table_allocated (table_allocated),
     .table_complete  (table_complete),
     .table_segment   (table_segment),

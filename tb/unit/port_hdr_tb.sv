@@ -7,10 +7,11 @@ module port_hdr_tb;
 
   logic         clk = 1'b0;
   logic         rst_n;
-  logic         template_write;
+  logic         template_write = 1'b0;
   logic [5:0]   template_queue;
   logic [2:0]   template_word;
   logic [127:0] template_data;
+  logic         template_hold;
   logic         table_allocated;
   logic         table_complete;
   segment_t     table_segment;
@@ -40,6 +41,7 @@ module port_hdr_tb;
     .template_queue  (template_queue),
     .template_word   (template_word),
     .template_data   (template_data),
+    .template_hold   (template_hold),
     .table_allocated (table_allocated),
     .table_complete  (table_complete),
     .table_segment   (table_segment),
@@ -66,9 +68,17 @@ module port_hdr_tb;
   logic [7:0] received [$];
   int         drops;
   int         frames;
+  logic       header_open = 1'b0;
 
   always @(posedge clk) begin
     header_taken <= header_valid;
+    if (header_open && !header_valid) begin
+      errors++;
+      $display("header word %0d came a cycle late", received.size() / 16);
+    end
+    if (header_valid) begin
+      header_open <= !header_end;
+    end
     if (header_valid) begin
       if (header_first != (received.size() == 0)) begin
         errors++;
@@ -86,18 +96,43 @@ module port_hdr_tb;
     end
   end
 
-  task automatic write_template(input int queue, input logic [7:0] bytes [128]);
-    for (int word = 0; word < 8; word++) begin
-      @(negedge clk);
-      template_write = 1'b1;
-      template_queue = 6'(queue);
-      template_word  = 3'(word);
-      for (int k = 0; k < 16; k++) begin
-        template_data[8*k +: 8] = bytes[16 * word + k];
-      end
+  // template beats as the intake gives them: a beat let go at an edge is written in the next cycle
+  logic [136:0] beats [$];
+  int           held;
+  bit           feeding;
+
+  always @(posedge clk) begin
+    if (beats.size() != 0 && !template_hold) begin
+      {template_queue, template_word, template_data} <= beats.pop_front();
+      template_write <= 1'b1;
+    end else begin
+      template_write <= 1'b0;
     end
-    @(negedge clk);
-    template_write = 1'b0;
+    if (beats.size() != 0 && template_hold) begin
+      held++;
+    end
+  end
+
+  // Paced beats come one a cycle with a cycle left out after every fourth, as from the slower fabric clock.
+  task automatic push_template(input int queue, input logic [7:0] bytes [128], input bit paced);
+    logic [127:0] data;
+    for (int word = 0; word < 8; word++) begin
+      for (int k = 0; k < 16; k++) begin
+        data[8*k +: 8] = bytes[16 * word + k];
+      end
+      if (paced) begin
+        repeat (word % 4 == 0 ? 2 : 1) @(negedge clk);
+      end
+      beats.push_back({6'(queue), 3'(word), data});
+    end
+  endtask
+
+  task automatic write_template(input int queue, input logic [7:0] bytes [128]);
+    push_template(queue, bytes, 1'b0);
+    do begin
+      @(posedge clk);
+    end while (beats.size() != 0);
+    @(posedge clk);
   endtask
 
   task automatic run_segment(input segment_t segment, input logic [15:0] checksum, input bit dropped,
@@ -138,7 +173,6 @@ module port_hdr_tb;
     errors          = 0;
     drops           = 0;
     frames          = 0;
-    template_write  = 1'b0;
     table_allocated = 1'b0;
     table_complete  = 1'b0;
     rst_n           = 1'b0;
@@ -167,6 +201,29 @@ module port_hdr_tb;
                 8'h45, 8'h00, 8'h00, 8'h73, 8'h00, 8'h00, 8'h40, 8'h00, 8'h40, 8'h11, 8'hb8, 8'h61,
                 8'hc0, 8'ha8, 8'h00, 8'h01, 8'hc0, 8'ha8, 8'h00, 8'hc7,
                 8'h30, 8'h39, 8'h00, 8'h35, 8'h00, 8'h5f, 8'h4c, 8'ha9};
+    run_segment(segment, 16'h0000, 1'b0, expected);
+
+    // Templates of queues 0 to 7, in the same RAM, written back to back while the frame's header is read
+    // again. The header words still come one a cycle, and every template beat is written.
+    held    = 0;
+    feeding = 1'b1;
+    fork
+      begin
+        repeat (30) @(posedge clk);
+        for (int queue = 0; queue < 8; queue++) begin
+          push_template(queue, template_bytes, 1'b1);
+        end
+        feeding = 1'b0;
+      end
+    join_none
+    run_segment(segment, 16'h0000, 1'b0, expected);
+    wait (!feeding && beats.size() == 0);
+    repeat (2) @(posedge clk);
+    if (held == 0) begin
+      errors++;
+      $display("no template beat waited for a header read");
+    end
+    segment.queue = 6'd5;
     run_segment(segment, 16'h0000, 1'b0, expected);
 
     // TCP over IPv4 at byte 15, fourth segment of MSS 1,000 with payload bytes 7k+3: identification ffff+3,
@@ -199,7 +256,7 @@ module port_hdr_tb;
     // a dropped segment reads no second pass and sends no word
     expected = {};
     run_segment(segment, 16'h0000, 1'b1, expected);
-    if (received.size() != 0 || drops != 1 || frames != 2) begin
+    if (received.size() != 0 || drops != 1 || frames != 4) begin
       errors++;
       $display("dropped segment: %0d header bytes, %0d drops, %0d frames", received.size(), drops, frames);
     end
