@@ -634,8 +634,10 @@ Shared resources
      - intake wins the cycle, the scheduler retries
    * - template RAMs
      - template writes and header reads
-     - write wins the cycle; a template is never written while its queue
-       is busy
+     - a header read for a frame being sent wins, and the template beat
+       waits in the partition, at most eight core cycles a frame. Otherwise
+       the write wins the cycle. A template is never written while its
+       queue is busy
    * - report stream of a partition
      - intake errors and send reports
      - in the order they arise; order between queues not specified
