@@ -78,8 +78,6 @@ module port_hdr_tb;
     end
     if (header_valid) begin
       header_open <= !header_end;
-    end
-    if (header_valid) begin
       if (header_first != (received.size() == 0)) begin
         errors++;
         $display("first flag wrong on header word %0d", received.size() / 16);
@@ -113,7 +111,7 @@ module port_hdr_tb;
     end
   end
 
-  // Paced beats come one a cycle with a cycle left out after every fourth, as from the slower fabric clock.
+  // Paced beats leave a cycle out before every fourth beat, near the rate of the slower fabric clock.
   task automatic push_template(input int queue, input logic [7:0] bytes [128], input bit paced);
     logic [127:0] data;
     for (int word = 0; word < 8; word++) begin
