@@ -28,6 +28,7 @@ OP_NOT_YET = 0x0A
 OP_HELD = 0x0B
 OP_STALLED = 0x0C
 OP_RATE = 0x0D
+OP_LOCK_LOSS = 0x0E
 
 # settings
 SET_HOST_LATENCY = 1
@@ -283,6 +284,13 @@ class Case:
         self.op(OP_RESET, arg, data)
         if not joins:
             self.new_epoch()
+
+    def lock_loss(self, nanoseconds, outstanding=0):
+        """The PLL model drops lock for that long once the host holds that many blocks, and the core reset
+        that follows ends the epoch. The PLL relocks with the dividers that it ran."""
+        assert not self.loading, "a lock loss right after a load is not modelled"
+        self.op(OP_LOCK_LOSS, outstanding, nanoseconds)
+        self.new_epoch()
 
     def pll_write(self, *values):
         """PLL_CFG written with each value in turn, in consecutive fabric cycles; returns True when one of
@@ -1209,9 +1217,21 @@ def pll_min_resets(case):
         after_reset(case, 1)
 
 
+def pll_lock_losses(case):
+    """Lock lost for 1.5 us after traffic on every port, with every request answered, then again with 40 blocks
+    outstanding. Nothing of the earlier epoch may come out after either."""
+    steady_traffic(case, 16000)
+    case.quiet()
+    case.lock_loss(1500)
+    after_reset(case)
+    steady_traffic(case, 12000)
+    case.lock_loss(1500, outstanding=40)
+    after_reset(case)
+
+
 def case_reset_pll():
     case = Case("reset_ref_pll", 10)
-    case.watchdog(70)
+    case.watchdog(90)
     case.host(300, 50, ORDER_RANDOM)
     setup_two_per_port(case)
     steady_traffic(case, 16000)
@@ -1226,6 +1246,7 @@ def case_reset_pll():
     pll_one_field(case)
     pll_fabric_reset(case)
     pll_after_resets(case)
+    pll_lock_losses(case)
     steady_traffic(case)
     case.quiet()
     return case

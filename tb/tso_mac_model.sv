@@ -217,6 +217,10 @@ module tso_mac_model
       end
       last_valid = 1'b0;
     end else begin
+      // The core reset lasts at least four core edges, the one that releases it included.
+      if (reset_edges > 0 && reset_edges < 4) begin
+        fail($sformatf("macN_rst_n rose after %0d core edges in reset", reset_edges));
+      end
       reset_edges = 0;
       if (last_valid && !last_ready) begin
         if (!tx_valid) fail("tx_valid withdrawn before the transfer");

@@ -321,6 +321,7 @@ module tso_tb;
         fail($sformatf("mac%0d_rst_n rose with %0d blocks outstanding", port, u_host.outstanding_count));
       end
       if (!fabric_rst_n || !core_rst_n || !ref_rst_n) fail($sformatf("mac%0d_rst_n rose in a reset", port));
+      if (core_pll_model_pkg::lock_lost) fail($sformatf("mac%0d_rst_n rose with lock lost", port));
     end
   end
 
@@ -464,6 +465,22 @@ module tso_tb;
       quiet_from = fabric_cycles;
       mac_reset_seen = '0;
     end
+  endtask
+
+  // Lock taken away by the PLL model once the host holds arg blocks, for data[31:0] ns. The cause is seen
+  // in the fabric domain as core_rst_n is.
+  task automatic lose_lock(input logic [23:0] arg, input logic [127:0] data);
+    longint limit;
+    limit = fabric_cycles + 10000;
+    while (u_host.outstanding_count < int'(arg[7:0]) && fabric_cycles < limit) @(posedge fabric_clk);
+    if (fabric_cycles >= limit) fail($sformatf("never %0d blocks outstanding before the lock loss", arg[7:0]));
+    @(posedge fabric_clk);
+    #(real'(random_below(1000)) / 1000.0);
+    $display("NOTE %0t lock lost for %0d ns, %0d outstanding", $time, data[31:0], u_host.outstanding_count);
+    begin_reset(5);
+    core_pll_model_pkg::lock_lost = 1'b1;
+    #(real'(data[31:0]));
+    core_pll_model_pkg::lock_lost = 1'b0;
   endtask
 
   // descriptor driver
@@ -821,6 +838,7 @@ module tso_tb;
         end
         OP_STALLED: wait_stalled(int'(argument[1:0]), longint'(data[31:0]), longint'(data[63:32]));
         OP_RATE: measure_rate(argument, data);
+        OP_LOCK_LOSS: lose_lock(argument, data);
         OP_HELD: begin
           if (mac_hold(int'(argument[1:0])) == 0) fail($sformatf("port %0d hold ended too early", argument[1:0]));
         end

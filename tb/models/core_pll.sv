@@ -1,6 +1,13 @@
 // Behavioural model of the core PLL for simulation
 `timescale 1ns/1ps
 
+// A bench takes lock away by setting lock_lost, as a PLL that loses lock on
+// its own. Lock falls at once and returns LOCK_CYCLES reference edges after
+// lock_lost is cleared.
+package core_pll_model_pkg;
+  bit lock_lost = 1'b0;
+endpackage
+
 module core_pll (
   input  logic       ref_clk,
   input  logic       enable,
@@ -42,7 +49,8 @@ module core_pll (
 
   // lock after LOCK_CYCLES reference edges with steady inputs
   always @(posedge ref_clk) begin
-    if (enable !== 1'b1 || fb_div !== fb_held || ref_div !== ref_held || fb_div == 8'd0 || ref_div == 4'd0) begin
+    if (enable !== 1'b1 || fb_div !== fb_held || ref_div !== ref_held || fb_div == 8'd0 || ref_div == 4'd0
+        || core_pll_model_pkg::lock_lost) begin
       lock = 1'b0;
       locking_cycles = 0;
       fb_held = fb_div;
@@ -62,6 +70,13 @@ module core_pll (
       lock = 1'b0;
       locking_cycles = 0;
     end
+  end
+
+  always begin
+    wait (core_pll_model_pkg::lock_lost);
+    lock = 1'b0;
+    locking_cycles = 0;
+    wait (!core_pll_model_pkg::lock_lost);
   end
 
   // Edges are placed from the lock time rather than from the previous edge,

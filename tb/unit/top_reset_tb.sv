@@ -285,12 +285,17 @@ module top_reset_tb;
 
   // Frame ports are seen at the MAC clock. The partition registers its reset
   // once more before the frame output, so txN_valid falls by the second MAC
-  // clock edge in the core reset and stays low.
-  int mac_edges_in_reset [4];
+  // clock edge in the core reset and stays low. Every core reset, power-up
+  // included, lasts at least four core edges, the releasing one included.
+  int mac_edges_in_reset [4] = '{0, 0, 0, 0};
 
   for (genvar p = 0; p < 4; p++) begin : g_mac
     always @(posedge mac_clk[p]) begin
       if (mac_rst_n[p]) begin
+        if (mac_edges_in_reset[p] > 0) begin
+          check(mac_edges_in_reset[p] >= 4, $sformatf("mac%0d_rst_n rose after %0d core edges in reset", p,
+                                                      mac_edges_in_reset[p]));
+        end
         mac_edges_in_reset[p] = 0;
       end else begin
         if (mac_edges_in_reset[p] > 1) begin
@@ -477,6 +482,29 @@ module top_reset_tb;
     free_ports();
     expect_recovery("lock loss", started, 1'b1);
 
+    // lock loss with an idle host: every send reported and every request
+    // answered, so that nothing holds the release once lock is back
+    traffic = 1'b0;
+    begin
+      automatic int waited = 0;
+      while ((send_posted.size() != 0 || desc_queue.size() != 0 || outstanding != 0) && waited < 100000) begin
+        @(posedge fabric_clk);
+        waited++;
+      end
+    end
+    check(send_posted.size() == 0 && outstanding == 0, "lock loss, idle host: the host did not go idle");
+    repeat (200) @(posedge fabric_clk);
+    @(negedge fabric_clk);
+    started = $realtime;
+    force dut.pll_lock = 1'b0;
+    repeat (4) @(posedge fabric_clk);
+    #0.01;
+    check(!desc_ready && !rdreq_valid && !rpt_valid, "lock loss, idle host: ports still open 4 edges after the cause");
+    #1500;
+    release dut.pll_lock;
+    traffic = 1'b1;
+    expect_recovery("lock loss, idle host", started, 1'b1);
+
     // core_rst_n again with a long host latency, so completions arrive in the reset
     latency_max = 600;
     repeat (500) @(posedge fabric_clk);
@@ -499,7 +527,7 @@ module top_reset_tb;
     check(send_posted.size() == 0, $sformatf("%0d sends never reported", send_posted.size()));
 
     $display("core resets %0d, RESET reports %0d, DONE reports %0d", core_resets, reset_reports, done_reports);
-    check(core_resets == 8 && reset_reports == 8, "core resets and RESET reports do not match the causes applied");
+    check(core_resets == 9 && reset_reports == 9, "core resets and RESET reports do not match the causes applied");
     if (errors == 0) begin
       $display("top_reset: PASS, %0d checks", checks);
     end else begin
