@@ -511,13 +511,23 @@ inputs enter through reset synchronizers on the fabric clock and are
 registered once, and lock and the acknowledgement through two-flop
 synchronizers. A cause is therefore seen
 first in the fabric domain, and the fabric halves of the crossings close
-before the core halves are cleared. The fabric halves are cleared only once
-the core has been seen in reset. A fabric half cleared while its core half
-still runs would let the core read a pointer that went back to zero and
-replay old notices or descriptors, which the message model of the reorder
-protocol showed. Cleared the other way round, a core write pointer at 0
-facing an old fabric read pointer shows an old report or request as new, and
-``desc_ready`` stays 1 for two or three fabric edges after the core has gone.
+before the core halves are cleared. Cleared the other way round, a core
+write pointer at 0 facing an old fabric read pointer shows an old report or
+request as new, and ``desc_ready`` stays 1 for two or three fabric edges
+after the core has gone. The fabric halves are cleared at the first fabric
+edge of the hold, when the core reset is already asserted, so no core half
+reads while a fabric pointer goes back to zero.
+
+A core half then still compares its own cleared pointer with the old fabric
+pointer in its two-flop synchronizer until the core clock has run two edges,
+and after a loss of lock or at power-up that clock may not have run at all.
+The controller therefore asks the core domain to show that it has. It raises
+a request once the fabric halves are cleared, a two-flop chain on the core
+clock answers two core edges later, and the answer returns through a
+synchronizer. The chain is cleared at once while the request is low, so
+whatever its power-up state it answers only core edges that followed the
+request. The request falls when the hold ends, and rises again only once
+the fabric has seen the answer fall.
 
 .. list-table::
    :header-rows: 1
@@ -542,14 +552,14 @@ facing an old fabric read pointer shows an old report or request as new, and
    * - 4
      - while held
      - completions still write their slots and are counted, and post no
-       notice, because the notice FIFO's fabric half is closed. Once the
-       core has been seen in reset, the fabric halves are cleared too, so
-       both halves of each FIFO are cleared while the other is held
+       notice, because the notice FIFO's fabric half is closed. The fabric
+       halves are cleared at the first edge of the hold, and the controller
+       then asks the core domain to show that the core clock has run
    * - 5
      - release
      - when all causes are gone, a PLL restart has been acknowledged, lock
-       is 1, the issued-minus-completed count is 0 and the core has been
-       seen in reset, the controller releases the core reset
+       is 1, the issued-minus-completed count is 0 and the core domain has
+       answered, the controller releases the core reset
    * - 6
      - after release
      - once the fabric sees the core running, the fabric halves open and
@@ -562,13 +572,15 @@ fabric halves and the core are cleared together. ``fabric_rst_n`` also
 clears the issued-minus-completed count, since the host is reset with it and
 no completion of an earlier request arrives afterwards.
 
-The core's reset, registered on the core clock and synchronized back to the
-fabric clock, tells the controller that the core has been seen in reset.
-Waiting for it means that the core clock has run with the reset asserted,
-which matters after a loss of lock that stopped the clock. From the first
+The answer comes two core edges after the request, and the core's reset
+synchronizer releases two core edges after the controller. From the first
 core edge in reset to the release of the core's reset synchronizer there
-are at least four core edges, which covers the synchronous clear of the
-frame ports (three). Waiting for a count of 0 means that no tag is reused
+are therefore at least four core edges, whatever the power-up state. That
+covers the synchronous clear of the frame ports (three), and every core
+half sees the cleared fabric pointers before it leaves reset. The controller
+sees the core running (step 6) through a register on the core clock that the
+core reset clears at once and that is set at the first core edge after the
+release. Waiting for a count of 0 means that no tag is reused
 while its completion is in flight. No block is then outstanding, so nothing
 reaches the fabric halves in the few fabric edges between the core's release
 and their opening, and both halves of each FIFO start empty. Each partition

@@ -101,10 +101,31 @@ from = ["u_desc_fifo*.write_gray", "u_desc_fifo*.read_gray", "u_req.u_request_fi
 reason = "Gray-coded FIFO pointers, one bit changing at a time"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_clkrst.seen_request"]
+to = ["u_clkrst.u_seen_chain.*"]
+modes = ["func"]
+reason = "the core reset sequence's request to the core domain clears the answering chain at once while low; its rise is taken on core edges through the chain"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_pllctl.u_config_handshake.request", "u_pllctl.u_config_handshake.acknowledge", "u_pllctl.hold_ack",
-        "u_clkrst.load_hold", "u_clkrst.core_alive"]
-reason = "handshake requests and acknowledges and the reset sequence's levels, each held until it is answered"
+from = ["u_pllctl.u_config_handshake.request", "u_pllctl.u_config_handshake.acknowledge"]
+reason = "the PLL settings fetch's request and acknowledge, each held until the other side has answered it; the requesting side stays in reset while the PLL is held, which at power-up outlasts the fabric reset, so it acts only on a request raised after both resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pllctl.hold_ack", "u_clkrst.load_hold"]
+reason = "the PLL hold of a settings load and its acknowledge, each held until it is answered; at power-up the reference reset holds the PLL and lock stays low until that hold has ended, so no power-up value of either releases the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst.u_seen_chain.stage2"]
+reason = "the core domain's answer to the core reset sequence's request, cleared at once while the request is low and set two core edges after it rises, so it stays high until the fabric side has seen it and lowered the request; at power-up the fabric reset holds the request low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst.core_alive"]
+reason = "the core out of reset, cleared at once by the core reset, power-up included, and set at the first core edge after its release; the fabric side reads it only after the core domain has answered its request"
 
 [[crossing]]
 scheme = "qualified"

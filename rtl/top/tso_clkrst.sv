@@ -1,11 +1,12 @@
 // Clock roots, reset synchronizers and the core reset sequence.
 // Every cause of a core reset is seen in the fabric domain, where one state
-// machine first stops the fabric halves of the crossings and then holds the
-// core in reset. The fabric halves are cleared only once the core is seen in
-// reset, so a core half never reads a pointer that went back to zero under
-// it. The core goes when every cause is gone, the PLL is locked and no
-// requested block is outstanding, the fabric side reopens once the core is
-// seen running, and descriptors wait until the RESET report has been taken.
+// machine first stops the fabric halves of the crossings, then holds the core
+// in reset and clears the fabric halves. A request to the core domain then
+// proves that the gated core clock has run in reset after that clear, so the
+// core halves and their pointer synchronizers hold the cleared pointers. The
+// core goes when every cause is gone, the PLL is locked, no requested block is
+// outstanding and the request is answered, the fabric side reopens once the
+// core is seen running, and descriptors wait until the RESET report is taken.
 module tso_clkrst (
   input  logic fabric_clk,
   input  logic ref_clk,
@@ -66,6 +67,9 @@ module tso_clkrst (
   logic fabric_open;
   logic core_alive;
   logic core_alive_fabric;
+  logic seen_request;
+  logic core_seen;
+  logic core_seen_fabric;
   logic hold_ack_fabric;
   logic load_hold;
   logic restart_pending;
@@ -150,6 +154,12 @@ module tso_clkrst (
     .sync_out (core_alive_fabric)
   );
 
+  tso_sync u_seen_sync (
+    .clk      (clk_fabric),
+    .async_in (core_seen),
+    .sync_out (core_seen_fabric)
+  );
+
   tso_sync u_hold_ack_sync (
     .clk      (clk_fabric),
     .async_in (pll_hold_ack),
@@ -198,7 +208,7 @@ module tso_clkrst (
   end
 
   // core reset sequence
-  assign release_ready = ~new_cause & ~restart_pending & ~load_hold & outstanding_zero & ~core_alive_fabric;
+  assign release_ready = ~new_cause & ~restart_pending & ~load_hold & outstanding_zero & seen_request & core_seen_fabric;
 
   always_comb begin
     state_next = state;
@@ -252,15 +262,38 @@ module tso_clkrst (
     end
   end
 
+  // The fabric halves are cleared on the first edge in HOLD, with the core
+  // reset already asserted, and stay cleared until the core is seen running.
   always_ff @(posedge clk_fabric) begin
     if (!fabric_reset_n) begin
       fabric_fifo_rst_n <= 1'b0;
-    end else if ((state == HOLD) && !core_alive_fabric) begin
+    end else if (state == HOLD) begin
       fabric_fifo_rst_n <= 1'b0;
     end else if ((state == RELEASE) && (state_next == REPORT)) begin
       fabric_fifo_rst_n <= 1'b1;
     end
   end
+
+  // Seen-in-reset handshake
+  // The request rises once the fabric halves are cleared and the answer to
+  // the last request has gone, and falls when HOLD ends. The answer is a
+  // chain on the core clock that the low request clears at once, so it rises
+  // only after two gated core edges that followed the request, from any
+  // power-up state.
+  always_ff @(posedge clk_fabric) begin
+    if (!fabric_reset_n) begin
+      seen_request <= 1'b0;
+    end else begin
+      seen_request <= (state == HOLD) & ~fabric_fifo_rst_n & (seen_request | ~core_seen_fabric);
+    end
+  end
+
+  tso_reset_sync u_seen_chain (
+    .clk       (clk_core),
+    .rst_in_n  (seen_request),
+    .test_mode (test_mode),
+    .rst_out_n (core_seen)
+  );
 
   // A fabric reset asserts the core reset at once, while the fabric side
   // takes its handshakes down at once through the port gates.
@@ -271,8 +304,14 @@ module tso_clkrst (
     .rst_out_n (core_reset_n)
   );
 
-  always_ff @(posedge clk_core) begin
-    core_alive <= core_reset_n;
+  // Cleared at once by the core reset, so it never says running before the
+  // core has left reset, whatever its power-up state.
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      core_alive <= 1'b0;
+    end else begin
+      core_alive <= 1'b1;
+    end
   end
 
   // ref_rst_n reaches the reference domain through two flops on purpose. It
