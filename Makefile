@@ -483,6 +483,17 @@ CHECK_BAD_PORT := tests/cases/four_state_bad/tso_port.sv
 FOUR_STATE_PORT ?= $(PORT)
 FOUR_STATE_TOP ?= $(CHECK_TOP)
 
+# The top harness runs on the top's synthesized netlist too, where an unknown select is not
+# taken as the else branch of an if, as it is in the RTL. The partitions are their RTL, and
+# the cells the kit's RVT models, copied under the LVT and SLVT names without the shared
+# primitives.
+CHECK_TOP_SYNTH := $(CHECK_TOP_DIR)/1_synth.v
+CHECK_TOP_GATES_PORT := $(CHECK_TOP_SOURCES)rtl/port/tso_port.sv
+FOUR_STATE_CELLS := $(CHECKS_DIR)/four_state/cells
+CHECK_TOP_GATES = $(CHECK_TOP_SYNTH) $(CHECK_CELL_MODELS) $(foreach flavour,L SL,$(addprefix $(FOUR_STATE_CELLS)/$(flavour)_,\
+  $(notdir $(CHECK_CELL_MODELS)))) $(CHECK_MACRO_MODELS) $(addprefix $(CHECK_TOP_SOURCES),$(filter-out rtl/port/tso_port.sv,$(PORT_RTL))) \
+  $(CHECK_TOP_GATES_PORT)
+
 # $(call four_state,NAME,HARNESS,FILES): one run, its log in $(CHECKS_DIR)/four_state/NAME.log
 define four_state
 	@mkdir -p $(CHECKS_DIR)/four_state
@@ -493,14 +504,25 @@ define four_state
 	@grep -q '^four_state .*: PASS' $(CHECKS_DIR)/four_state/$(1).log
 endef
 
-.PHONY: check-four-state check-four-state-port check-four-state-top check-four-state-bad
-check-four-state: check-four-state-port check-four-state-top
+.PHONY: check-four-state check-four-state-port check-four-state-top check-four-state-top-netlist check-four-state-bad
+check-four-state: check-four-state-port check-four-state-top check-four-state-top-netlist
 
 check-four-state-port:
 	$(call four_state,$(FOUR_STATE_PORT),port,$(CHECK_PORT_RTL))
 
 check-four-state-top:
 	$(call four_state,$(FOUR_STATE_TOP),top,$(CHECK_TOP_RTL))
+
+check-four-state-top-netlist:
+	@test -f $(CHECK_TOP_SYNTH) || { echo "FAIL four_state: no netlist $(CHECK_TOP_SYNTH)"; exit 1; }
+	@mkdir -p $(FOUR_STATE_CELLS)
+	@for flavour in L SL; do \
+	  for model in $(CHECK_CELL_MODELS); do \
+	    perl -0pe 's/^\s*primitive\b.*?^\s*endprimitive\b//gms; s/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' $$model \
+	      > $(FOUR_STATE_CELLS)/$${flavour}_$$(basename $$model); \
+	  done; \
+	done
+	$(call four_state,$(FOUR_STATE_TOP)_netlist,top,$(CHECK_TOP_GATES))
 
 check-four-state-bad:
 	@mkdir -p $(CHECKS_DIR)/four_state
@@ -510,7 +532,10 @@ check-four-state-bad:
 	$(call expect_failure,$(MAKE) --no-print-directory check-four-state-top FOUR_STATE_TOP=bad_top \
 	  CHECK_TOP_RTL='$(patsubst $(CHECK_TOP_SOURCES)rtl/port/tso_port.sv,$(CHECK_BAD_PORT),$(CHECK_TOP_RTL))',$(CHECKS_DIR)/four_state/bad_top.out,\
 	  tests/cases/four_state_bad/expected_top.txt)
-	@echo "four_state refused a partition with an unreset frame valid, alone and in the top"
+	$(call expect_failure,$(MAKE) --no-print-directory check-four-state-top-netlist FOUR_STATE_TOP=bad_top \
+	  CHECK_TOP_GATES_PORT=$(CHECK_BAD_PORT),$(CHECKS_DIR)/four_state/bad_top_netlist.out,\
+	  tests/cases/four_state_bad/expected_top.txt)
+	@echo "four_state refused a partition with an unreset frame valid, alone, in the top and in the top's netlist"
 
 # SLVT share
 # At most 28% of the standard cells of each level's final netlist are SLVT.
@@ -696,7 +721,7 @@ check-flat-timing-bad:
 # The frozen-rebuild check has no frozen start to judge in release 1.3: it joins CHECK_RUNS
 # with the next ECO, and its twin runs on this build's own sums.
 CHECK_RUNS := check-scan-shift-port check-scan-shift-top check-four-state-port check-four-state-top \
-  check-slvt-port check-slvt-top check-floorplan-top check-ir-split check-port-clocks check-flat-timing check-coupling
+  check-four-state-top-netlist check-slvt-port check-slvt-top check-floorplan-top check-ir-split check-port-clocks check-flat-timing check-coupling
 CHECK_TWINS := $(addsuffix -bad,check-frozen-rebuild check-scan-shift check-scan-chains check-four-state check-slvt check-floorplan-top \
   check-ir-split check-port-clocks check-flat-timing check-handoff-sums check-coupling)
 .PHONY: checks

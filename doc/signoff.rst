@@ -31,7 +31,8 @@ input is never a pass.
      - a pattern through every scan chain of each level's final netlist
      - exact length and polarity of each chain
    * - ``check-four-state``
-     - control outputs of the RTL after reset, in four-state simulation
+     - control outputs after reset, in four-state simulation, of the RTL of
+       each level and of the top's synthesized netlist
      - never x or z
    * - ``check-slvt``
      - SLVT share of the standard cells of each level's final netlist
@@ -156,8 +157,16 @@ output, starting where the reset has acted on it.
 
 The top run also fails when the core reset is not released within 3 us or
 ``desc_ready`` is not 1 500 ns after it, and the partition run when
-``desc_ready`` is not 1 after 500 cycles. The bad input is a partition whose
-``tx_valid`` is a register without reset. Alone and inside the top it gives::
+``desc_ready`` is not 1 after 500 cycles.
+
+``check-four-state-top-netlist`` runs the top harness once more on the top's
+synthesized netlist, with the kit's cell models and the partitions as RTL.
+In the RTL an unknown condition takes an ``if``'s else branch, so a register
+that powers up unknown can pass there and still leave the netlist unknown.
+The run fails, naming the file, when the netlist has not been built.
+
+The bad input is a partition whose ``tx_valid`` is a register without reset.
+Alone, inside the top and inside the top's netlist it gives::
 
    ERROR: ...: 4.95 ns: tx_valid is unknown
    ERROR: ...: 334.75 ns: tx3_valid is unknown
