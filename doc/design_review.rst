@@ -80,11 +80,14 @@ for none, and the bench run or check that covers it. Bench runs are named by the
        notices and requests.
      - high
      - Every cause goes through one core reset, which clears both halves of
-       every crossing FIFO and is released only with lock high and no block
-       outstanding.
-     - ``+test=reset_ref_pll``, ``ref_rst_n`` and lock loss mid-traffic with
-       no frame, report or request repeated
-     - passes (bench at fccf739)
+       every crossing FIFO and is released only with lock high, no block
+       outstanding and the core clock seen to run in reset after the fabric
+       halves were cleared.
+     - ``+test=reset_ref_pll``, ``ref_rst_n`` in mid-traffic and lock
+       taken away for 1.5 us with every request answered and again with 40
+       blocks outstanding, with no frame, report or request repeated; the
+       reset unit bench's lock loss with an idle host
+     - passes (bench at 4cd9d1b)
    * - drain-notice
      - The notice FIFO's fabric half reopened during the drain. Completions
        for old tags 3 and 17 posted notices, the reissued tags read the old
@@ -180,8 +183,9 @@ for none, and the bench run or check that covers it. Bench runs are named by the
      - high
      - Every cause is seen first in the fabric domain. The fabric halves
        close at the next fabric edge, and only then is the core reset
-       asserted. Both halves of each FIFO are cleared once the core is seen
-       in reset, and reopen after the release.
+       asserted. Both halves of each FIFO are cleared in the core reset,
+       which ends only after the core clock has run in it, and reopen after
+       the release.
      - ``+test=reset_core`` and ``+test=reset_min_length``, resets in each
        cycle of a transfer between clocks with no transfer accepted and no
        old report or request after the reset starts
