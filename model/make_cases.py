@@ -28,6 +28,7 @@ OP_NOT_YET = 0x0A
 OP_HELD = 0x0B
 OP_STALLED = 0x0C
 OP_RATE = 0x0D
+OP_HOLDING = 0x0E
 
 # settings
 SET_HOST_LATENCY = 1
@@ -38,6 +39,7 @@ SET_RDREQ_READY = 5
 SET_LATE = 6
 SET_TEST_CLK = 7
 SET_WATCHDOG = 8
+SET_PORT_LATENCY = 9
 
 # ready patterns
 READY_ALWAYS = 0
@@ -229,6 +231,10 @@ class Case:
         self.set(SET_HOST_LATENCY, latency | (jitter << 32))
         self.set(SET_HOST_ORDER, order)
 
+    def port_latency(self, port, latency=None):
+        """The host's latency for one port's requests, in place of the common one; None returns to it."""
+        self.set(SET_PORT_LATENCY, 0xFFFFFFFF if latency is None else latency, port)
+
     def tx_ready(self, port, mode, percent=50, hold=0):
         self.set(SET_TX_READY, mode | (percent << 8) | (hold << 16), port)
 
@@ -316,6 +322,11 @@ class Case:
     def progress(self, ports, window, minimum, while_late=False):
         mask = sum(1 << port for port in ports)
         self.op(OP_PROGRESS, mask, window | (minimum << 32) | (int(while_late) << 64))
+
+    def holding(self, counts):
+        """Checks the blocks that each port in `counts` (port: count) has outstanding at the host."""
+        mask = sum(1 << port for port in counts)
+        self.op(OP_HOLDING, mask, sum(count << (8 * port) for port, count in counts.items()))
 
     def not_yet(self, cookie):
         self.op(OP_NOT_YET, cookie)

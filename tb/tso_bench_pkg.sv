@@ -16,6 +16,7 @@ package tso_bench_pkg;
   localparam logic [7:0] OP_HELD        = 8'h0B;
   localparam logic [7:0] OP_STALLED     = 8'h0C;
   localparam logic [7:0] OP_RATE        = 8'h0D;
+  localparam logic [7:0] OP_HOLDING     = 8'h0E;
 
   // settings
   localparam int SET_HOST_LATENCY = 1;
@@ -26,6 +27,7 @@ package tso_bench_pkg;
   localparam int SET_LATE         = 6;
   localparam int SET_TEST_CLK     = 7;
   localparam int SET_WATCHDOG     = 8;
+  localparam int SET_PORT_LATENCY = 9;
 
   // ready patterns
   localparam int READY_ALWAYS       = 0;

@@ -17,6 +17,7 @@ module tso_host_model
 
   // settings
   int latency = 100;
+  int port_latency [4] = '{-1, -1, -1, -1};
   int jitter = 0;
   int order = 0;
   int ready_mode = READY_ALWAYS;
@@ -45,6 +46,7 @@ module tso_host_model
   int port_requests [4];
   bit over_alone [4];
   bit over_shared [4];
+  bit over_reserve = 1'b0;
   int outstanding_count = 0;
   longint now = 0;
   longint request_number = 0;
@@ -207,7 +209,8 @@ module tso_host_model
         outstanding[tag] = 1'b1;
         tag_block[tag] = block;
         tag_port[tag] = int'(port);
-        tag_due[tag] = now + longint'(latency) + ((jitter > 0) ? longint'(random_below(jitter + 1)) : 64'd0);
+        tag_due[tag] = now + longint'((port_latency[port] >= 0) ? port_latency[port] : latency)
+                       + ((jitter > 0) ? longint'(random_below(jitter + 1)) : 64'd0);
         tag_order[tag] = request_number++;
         if (late_armed && block == late_block) begin
           tag_due[tag] += longint'(late_cycles);
@@ -219,6 +222,20 @@ module tso_host_model
         port_requests[port]++;
         outstanding_count++;
         if (outstanding_count > 128) fail("more than 128 tags in flight");
+        // Every port keeps 8 tags, so with each port counted at 8 or more, no more than 128 are taken.
+        begin
+          int charged;
+          charged = 0;
+          for (int other = 0; other < 4; other++) charged += (held[other] > 8) ? held[other] : 8;
+          if (charged <= 128) begin
+            over_reserve = 1'b0;
+          end else if (!over_reserve) begin
+            over_reserve = 1'b1;
+            fail($sformatf("port %0d takes a tag into another port's 8, with ports 0 to 3 holding %0d %0d %0d %0d",
+                           port, held[0], held[1], held[2], held[3]));
+          end
+        end
+
         // caps, each reported once until the port drops back under it
         if (held[port] > 104 && !over_alone[port]) begin
           over_alone[port] = 1'b1;

@@ -654,6 +654,18 @@ module tso_tb;
     end
   endtask
 
+  // blocks that each port in arg has outstanding at the host, one byte a port in data
+  task automatic check_holding(input logic [23:0] arg, input logic [127:0] data);
+    for (int port = 0; port < 4; port++) begin
+      if (arg[port] && u_host.held[port] != int'(data[8*port +: 8])) begin
+        fail($sformatf("port %0d holds %0d tags at the host, %0d expected", port, u_host.held[port],
+                       data[8*port +: 8]));
+      end
+    end
+    $display("NOTE %0t tags held at the host by ports 0 to 3: %0d %0d %0d %0d", $time, u_host.held[0],
+             u_host.held[1], u_host.held[2], u_host.held[3]);
+  endtask
+
   // Segment and word rate of the ports in arg, in core cycles, over a window of fabric cycles. The window
   // opens once each port has sent a number of frames since this step began, and must close while every
   // port still has frames to send, so that it lies inside the sustained load.
@@ -808,6 +820,7 @@ module tso_tb;
             end
             SET_TEST_CLK: test_clock_on = data[0];
             SET_WATCHDOG: watchdog_ns = 1000.0 * real'(data[31:0]);
+            SET_PORT_LATENCY: u_host.port_latency[argument[1:0]] = int'(data[31:0]);
             default: fail($sformatf("unknown setting %h", argument));
           endcase
         end
@@ -821,6 +834,7 @@ module tso_tb;
         end
         OP_STALLED: wait_stalled(int'(argument[1:0]), longint'(data[31:0]), longint'(data[63:32]));
         OP_RATE: measure_rate(argument, data);
+        OP_HOLDING: check_holding(argument, data);
         OP_HELD: begin
           if (mac_hold(int'(argument[1:0])) == 0) fail($sformatf("port %0d hold ended too early", argument[1:0]));
         end
