@@ -910,7 +910,7 @@ def case_errors():
 
 def case_review():
     case = Case("review_cases", 7)
-    case.watchdog(60)
+    case.watchdog(100)
     case.host(300, 20, ORDER_OLDEST)
 
     # weights 4, 1 and 2 turns a round
@@ -951,6 +951,23 @@ def case_review():
     case.resetup()
     case.send(3, 0, 8064, 20000)
     case.send(3, 1, 1448, 20000)
+    case.quiet()
+
+    # Port 0 holds 104 tags that the host answers only after 40 us. Ports 1 to 3 then start together and
+    # get 8 tags each, and port 1, which the host answers at once, sends all 14 frames on its own 8.
+    for port in range(ref.PORTS):
+        case.queue(port, 5, IPV4_TCP)
+    case.host(40000, 0, ORDER_OLDEST)
+    case.port_latency(1, 1)
+    case.send(0, 5, 1448, 65536)
+    case.wait_cycles(400)
+    case.holding({0: 104})
+    for port in range(1, ref.PORTS):
+        case.send(port, 5, 1448, 20000)
+    case.progress([1], 10000, 14)
+    case.holding({0: 104, 1: 0, 2: 8, 3: 8})
+    case.host(300, 20, ORDER_OLDEST)
+    case.port_latency(1)
     case.quiet()
     return case
 
