@@ -1,7 +1,8 @@
 // Read request and tag allocation. Each partition's block run is held in a
 // run register and gets one free tag a block, one tag a cycle to the ports in
-// turn, with a port held under 56 tags while another port has a run or holds
-// tags, and under 104 alone. Each tag is appended to its port's in-order list,
+// turn. Every port keeps 8 tags that no other port can take, so a lone port
+// stops at 104, and a port is held under 56 tags while another port has a run
+// or holds tags. Each tag is appended to its port's in-order list,
 // a linked list through next_tag, and {queue, port, tag, block} crosses to the
 // fabric clock in a Gray FIFO, whose fabric side counts issued minus
 // completed blocks.
@@ -39,7 +40,7 @@ module tso_req
 );
 
   localparam int REQUEST_BITS   = 73;
-  localparam int TAGS_ALONE_CAP = 104;
+  localparam int TAGS_RESERVED  = 8;
 
   // run registers
   logic [3:0]       run_active;
@@ -49,8 +50,12 @@ module tso_req
 
   // tags held per port
   logic [3:0][7:0]  held;
+  logic [3:0]       in_reserve;
   logic [3:0]       under_cap;
-  logic [3:0]       under_alone_cap;
+  logic [7:0]       charged;
+  logic [2:0]       charge_freed;
+  logic [3:0]       charge_new;
+  logic             pool_open;
   logic [3:0]       port_active;
   logic [3:0]       eligible;
 
@@ -119,12 +124,33 @@ module tso_req
   // tag caps
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      under_cap[p]       = (held[p] < 8'(TAGS_SHARED_CAP));
-      under_alone_cap[p] = (held[p] < 8'(TAGS_ALONE_CAP));
-      port_active[p]     = run_active[p] | (held[p] != '0);
+      in_reserve[p]  = (held[p] < 8'(TAGS_RESERVED));
+      under_cap[p]   = (held[p] < 8'(TAGS_SHARED_CAP));
+      port_active[p] = run_active[p] | (held[p] != '0);
     end
+    pool_open = (charged < 8'(TAGS));
     for (int p = 0; p < 4; p++) begin
-      eligible[p] = run_active[p] & (under_cap[p] | (under_alone_cap[p] & ((port_active & ~(4'b1 << p)) == '0)));
+      eligible[p] = run_active[p] & (in_reserve[p] | (pool_open & (under_cap[p] | ((port_active & ~(4'b1 << p)) == '0))));
+    end
+  end
+
+  // Each port is charged at least its 8 reserved tags, and a port past its
+  // own 8 takes a tag only while the charges are under 128. We keep the
+  // total in a register, moved by the same frees and allocations as the
+  // counts, so that no adder sits on the allocation path.
+  always_comb begin
+    charge_freed = '0;
+    for (int p = 0; p < 4; p++) begin
+      charge_freed  = charge_freed + 3'(free_valid[p] & (held[p] > 8'(TAGS_RESERVED)));
+      charge_new[p] = (held[p] > 8'(TAGS_RESERVED)) | ((held[p] == 8'(TAGS_RESERVED)) & ~free_valid[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      charged <= 8'(4 * TAGS_RESERVED);
+    end else begin
+      charged <= charged - 8'(charge_freed) + 8'((append & charge_new) != '0);
     end
   end
 

@@ -1,4 +1,4 @@
-// Tag allocation bench: tag caps, unique tags, list order and request order
+// Tag allocation bench: tag caps, reserved tags, unique tags, list order and request order
 `timescale 1ns/1ps
 module top_req_tb;
 
@@ -71,6 +71,7 @@ module top_req_tb;
   bit          in_use [128];
   int          allocations = 0;
   int          cap_checks = 0;
+  int          reserve_checks = 0;
 
   // expected requests per port, in run order
   logic [57:0] expected_block [4][$];
@@ -125,6 +126,18 @@ module top_req_tb;
       if (held[p] >= 104) begin
         $display("ERROR port %0d holds more than 104 tags", p);
         errors++;
+      end
+      if (held[p] >= 8) begin
+        automatic int charged = held[p] + 1;
+        reserve_checks++;
+        for (int q = 0; q < 4; q++) begin
+          if (q != p) charged += (held[q] > 8) ? held[q] : 8;
+        end
+        if (charged > 128) begin
+          $display("ERROR port %0d given tag %0d at %0d held, which leaves another port fewer than 8 (%0d %0d %0d %0d)",
+                   p, tag, held[p], held[0], held[1], held[2], held[3]);
+          errors++;
+        end
       end
       held[p]++;
       if (held[p] > max_held[p]) max_held[p] = held[p];
@@ -274,12 +287,13 @@ module top_req_tb;
     check(held[0] == 104, $sformatf("port 0 alone holds %0d tags, not 104", held[0]));
     check(blocks_waiting[0] == 96, $sformatf("port 0 alone has %0d blocks waiting, not 96", blocks_waiting[0]));
 
-    // port 1 arrives: it gets the 24 free tags at once and those port 0
-    // frees, and port 0 waits until it is under 56
+    // port 1 arrives: it gets its own 8 at once, the other 16 free tags
+    // stay with ports 2 and 3, then it gets those port 0 frees, and port 0
+    // waits until it is under 56
     repeat (10) @(posedge clk);
     add_run(1, 58'h2000, 40, 6'd9);
     repeat (40) @(posedge clk);
-    check(held[1] == 24, $sformatf("port 1 got %0d tags beside port 0's 104, not 24", held[1]));
+    check(held[1] == 8, $sformatf("port 1 got %0d tags beside port 0's 104, not 8", held[1]));
     allow_pop[0] = 1'b1;
     allow_free[0] = 1'b1;
     repeat (300) @(posedge clk);
@@ -289,6 +303,37 @@ module top_req_tb;
     repeat (1500) @(posedge clk);
     check(blocks_waiting[0] == 0 && blocks_waiting[1] == 0, "runs of ports 0 and 1 not finished");
     check(held[0] == 0 && held[1] == 0, "tags of ports 0 and 1 not returned");
+
+    // Port 0 holds 104 tags and frees none. Ports 1 to 3 start in one cycle
+    // and get 8 each, and port 1, read at once, keeps its 8 to itself.
+    allow_pop[0] = 1'b0;
+    allow_free[0] = 1'b0;
+    allow_pop[1] = 1'b0;
+    allow_free[1] = 1'b0;
+    add_run(0, 58'h4000, 200, 6'd3);
+    repeat (600) @(posedge clk);
+    check(held[0] == 104, $sformatf("port 0 alone holds %0d tags, not 104", held[0]));
+    add_run(1, 58'h5000, 120, 6'd4);
+    add_run(2, 58'h6000, 120, 6'd5);
+    add_run(3, 58'h7000, 120, 6'd6);
+    repeat (100) @(posedge clk);
+    check(held[1] == 8 && held[2] == 8 && held[3] == 8,
+          $sformatf("ports 1 to 3 started together beside 104 hold %0d %0d %0d, not 8 each", held[1], held[2], held[3]));
+    allow_pop[1] = 1'b1;
+    allow_free[1] = 1'b1;
+    repeat (2000) @(posedge clk);
+    check(blocks_waiting[1] == 0, $sformatf("port 1 has %0d of its 120 blocks waiting beside three stalled ports",
+                                            blocks_waiting[1]));
+    check(held[0] == 104 && held[2] == 8 && held[3] == 8,
+          $sformatf("stalled ports hold %0d %0d %0d, not 104, 8 and 8", held[0], held[2], held[3]));
+    for (int p = 0; p < 4; p++) begin
+      allow_pop[p] = 1'b1;
+      allow_free[p] = 1'b1;
+    end
+    repeat (4000) @(posedge clk);
+    check(blocks_waiting[0] + blocks_waiting[1] + blocks_waiting[2] + blocks_waiting[3] == 0,
+          "runs beside the stalled ports not finished");
+    check(held[0] + held[1] + held[2] + held[3] == 0, "tags beside the stalled ports not returned");
 
     // four ports, random traffic, slow reads on port 2
     for (int p = 0; p < 4; p++) begin
@@ -313,8 +358,8 @@ module top_req_tb;
     check(completed == issued, $sformatf("%0d requests, %0d completions", issued, completed));
     check(outstanding_zero == 1'b1, "outstanding count not zero after the drain");
 
-    $display("allocations %0d, requests %0d, allocations above 56 %0d, most tags held %0d %0d %0d %0d",
-             allocations, issued, cap_checks, max_held[0], max_held[1], max_held[2], max_held[3]);
+    $display("allocations %0d, requests %0d, allocations above 56 %0d, above 8 %0d, most tags held %0d %0d %0d %0d",
+             allocations, issued, cap_checks, reserve_checks, max_held[0], max_held[1], max_held[2], max_held[3]);
     if (errors == 0) begin
       $display("top_req: PASS, %0d checks", checks);
     end else begin
