@@ -346,16 +346,18 @@ Read requests and completions
 
 A tag is in use from its request until the core has read its slot. At most
 128 tags are in use. A port may hold at most 56 tags while any other port
-has blocks waiting for a tag or holds one itself. Alone, a port may hold
-up to 104, which leaves 8 tags for each other port to start with. Which
-free tag is given is not specified. The host answers each
-request with one completion beat (``cpl_tag``, ``cpl_data`` with block
-byte ``k`` in ``[8k+7:8k]``, ``cpl_poison`` for the whole block), in any
-order and at any time after the request. A 64 KB send meets its cycle
-target at a host latency (request transfer to completion beat) up to
-300 ns while the other ports are idle. While every port is busy each holds
-at most 56 tags, which keeps a port at its full rate up to a host latency
-of about 200 ns.
+has blocks waiting for a tag or holds one itself. Every port keeps 8 tags
+that no other port can take. A port that holds 8 or more gets another only
+while the tags in use, with a port below 8 counted as 8, are fewer than 128.
+Alone, a port may hold up to 104, and a port that starts gets its 8 without
+waiting for another port to free a tag. Which free tag is given is not
+specified. The host answers each request with one completion beat
+(``cpl_tag``, ``cpl_data`` with block byte ``k`` in ``[8k+7:8k]``,
+``cpl_poison`` for the whole block), in any order and at any time after the
+request. A 64 KB send meets its cycle target at a host latency (request
+transfer to completion beat) up to 300 ns while the other ports are idle.
+While every port is busy each holds at most 56 tags, which keeps a port at
+its full rate up to a host latency of about 200 ns.
 
 Frames
 ------
@@ -613,7 +615,8 @@ Shared resources
      - outcome
    * - tags
      - four ports' block runs
-     - one tag a cycle, ports served round-robin, caps as above
+     - one tag a cycle, ports served round-robin, caps and reserved tags as
+       above
    * - reorder slots
      - completions and core reads
      - slot = tag; a slot is read only after its notice, and its tag is

@@ -1199,8 +1199,11 @@ latency.
 
 A port is held to 56 tags while another port waits for tags or holds any.
 56 leaves each of the other three ports 24 tags, a 1,448-byte segment at any
-alignment (128 - 3 x 24 = 56). Alone, a port may hold up to 104 tags, so 8
-stay free for each other port. The 56-tag cap alone was not enough for the
+alignment (128 - 3 x 24 = 56). Every port also keeps 8 tags that no other
+port can take. A port that holds 8 or more gets another only while the tags
+in use, with a port below 8 counted as 8, are fewer than 128. Alone, a port
+therefore holds up to 104 tags, and three busy ports share 120 beside an
+idle one. The 56-tag cap alone was not enough for the
 throughput target, because at a 400 ns tag lifetime (469 cycles) 56 tags
 carry the 968 blocks after the first 56 in 968 / 56 x 469 = 8,100 cycles.
 The limit of 104 rather than 128 keeps the fix for a late completion. A port
