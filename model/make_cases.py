@@ -699,6 +699,14 @@ def case_small_mss_rate():
             case.send(port, queue, 64, length, case.region(length, aligned=True))
     case.rate(range(ref.PORTS), 8000, 32, 4000)
     case.quiet()
+
+    # Under that load the ports sit at their 8 reserved tags. Port 0 alone must then still take exactly
+    # 104, with the host at 2 us so that none completes first.
+    case.host(2000, 0, ORDER_OLDEST)
+    case.send(0, 0, 1448, length, case.region(length, aligned=True))
+    case.wait_cycles(1000)
+    case.holding({0: 104})
+    case.quiet()
     return case
 
 

@@ -335,6 +335,36 @@ module top_req_tb;
           "runs beside the stalled ports not finished");
     check(held[0] + held[1] + held[2] + held[3] == 0, "tags beside the stalled ports not returned");
 
+    // Four ports above their 8 free a tag each in one cycle, several times
+    // over, and port 0 alone must still reach 104 afterwards.
+    for (int p = 0; p < 4; p++) begin
+      allow_free[p] = 1'b0;
+      add_run(p, 58'(64'h8000 + 64'h1000 * p), 64, 6'(p));
+    end
+    for (int round = 0; round < 6; round++) begin
+      repeat (200) @(posedge clk);
+      check(held[0] > 8 && held[1] > 8 && held[2] > 8 && held[3] > 8,
+            $sformatf("ports hold %0d %0d %0d %0d before freeing together", held[0], held[1], held[2], held[3]));
+      for (int p = 0; p < 4; p++) begin
+        read_delay[p] = 0;
+        allow_free[p] = 1'b1;
+      end
+      @(posedge clk);
+      @(posedge clk);
+      for (int p = 0; p < 4; p++) allow_free[p] = 1'b0;
+    end
+    for (int p = 0; p < 4; p++) allow_free[p] = 1'b1;
+    repeat (2000) @(posedge clk);
+    check(held[0] + held[1] + held[2] + held[3] == 0, "tags after the joint frees not returned");
+    allow_pop[0] = 1'b0;
+    allow_free[0] = 1'b0;
+    add_run(0, 58'h9000, 120, 6'd7);
+    repeat (600) @(posedge clk);
+    check(held[0] == 104, $sformatf("port 0 alone holds %0d tags after the joint frees, not 104", held[0]));
+    allow_pop[0] = 1'b1;
+    allow_free[0] = 1'b1;
+    repeat (1000) @(posedge clk);
+
     // four ports, random traffic, slow reads on port 2
     for (int p = 0; p < 4; p++) begin
       allow_pop[p] = 1'b1;
