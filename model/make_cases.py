@@ -29,6 +29,7 @@ OP_HELD = 0x0B
 OP_STALLED = 0x0C
 OP_RATE = 0x0D
 OP_LOCK_LOSS = 0x0E
+OP_HOLDING = 0x0F
 
 # settings
 SET_HOST_LATENCY = 1
@@ -39,6 +40,7 @@ SET_RDREQ_READY = 5
 SET_LATE = 6
 SET_TEST_CLK = 7
 SET_WATCHDOG = 8
+SET_PORT_LATENCY = 9
 
 # ready patterns
 READY_ALWAYS = 0
@@ -230,6 +232,10 @@ class Case:
         self.set(SET_HOST_LATENCY, latency | (jitter << 32))
         self.set(SET_HOST_ORDER, order)
 
+    def port_latency(self, port, latency=None):
+        """The host's latency for one port's requests, in place of the common one; None returns to it."""
+        self.set(SET_PORT_LATENCY, 0xFFFFFFFF if latency is None else latency, port)
+
     def tx_ready(self, port, mode, percent=50, hold=0):
         self.set(SET_TX_READY, mode | (percent << 8) | (hold << 16), port)
 
@@ -324,6 +330,11 @@ class Case:
     def progress(self, ports, window, minimum, while_late=False):
         mask = sum(1 << port for port in ports)
         self.op(OP_PROGRESS, mask, window | (minimum << 32) | (int(while_late) << 64))
+
+    def holding(self, counts):
+        """Checks the blocks that each port in `counts` (port: count) has outstanding at the host."""
+        mask = sum(1 << port for port in counts)
+        self.op(OP_HOLDING, mask, sum(count << (8 * port) for port, count in counts.items()))
 
     def not_yet(self, cookie):
         self.op(OP_NOT_YET, cookie)
@@ -706,6 +717,13 @@ def case_small_mss_rate():
         template = make_template(case.rng, 0, queue, case.generation, IPV4_TCP)
         case.packet(ref.template_write(0, queue, template, case.next_cookie()))
     case.quiet()
+
+    # Port 0 alone must still take exactly 104 tags, with the host at 2 us so that none completes first.
+    case.host(2000, 0, ORDER_OLDEST)
+    case.send(0, 0, 1448, length, case.region(length, aligned=True))
+    case.wait_cycles(1000)
+    case.holding({0: 104})
+    case.quiet()
     return case
 
 
@@ -917,7 +935,7 @@ def case_errors():
 
 def case_review():
     case = Case("review_cases", 7)
-    case.watchdog(60)
+    case.watchdog(100)
     case.host(300, 20, ORDER_OLDEST)
 
     # weights 4, 1 and 2 turns a round
@@ -958,6 +976,23 @@ def case_review():
     case.resetup()
     case.send(3, 0, 8064, 20000)
     case.send(3, 1, 1448, 20000)
+    case.quiet()
+
+    # Port 0 holds 104 tags that the host answers only after 40 us. Ports 1 to 3 then start together and
+    # get 8 tags each, and port 1, which the host answers at once, sends all 14 frames on its own 8.
+    for port in range(ref.PORTS):
+        case.queue(port, 5, IPV4_TCP)
+    case.host(40000, 0, ORDER_OLDEST)
+    case.port_latency(1, 1)
+    case.send(0, 5, 1448, 65536)
+    case.wait_cycles(400)
+    case.holding({0: 104})
+    for port in range(1, ref.PORTS):
+        case.send(port, 5, 1448, 20000)
+    case.progress([1], 10000, 14)
+    case.holding({0: 104, 1: 0, 2: 8, 3: 8})
+    case.host(300, 20, ORDER_OLDEST)
+    case.port_latency(1)
     case.quiet()
     return case
 
