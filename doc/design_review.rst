@@ -70,10 +70,14 @@ for none, and the bench run or check that covers it. Bench runs are named by the
      - medium
      - A port holds at most 56 tags, which leaves each other port a
        1,448-byte segment's worth. Since tag-cap-latency the cap applies
-       only while another port waits for or holds tags.
+       only while another port waits for or holds tags. Every port keeps 8
+       tags that no other port can take.
      - ``+test=review_cases``, one completion on port 0 held back 2 us while
-       port 1 streams
-     - passes (bench at fccf739)
+       port 1 streams, and port 1 answered at once beside ports 0, 2 and 3
+       waiting 40 us for theirs (port 1 sends its 14 frames, the others
+       hold 104, 8 and 8); every request checked against every port's 8
+       tags in every run
+     - passes (bench at 7b43a79)
    * - relock-replay
      - Lock loss or ``ref_rst_n`` reset only the core halves of the crossing
        FIFOs, and after relock they replayed 37 old descriptors and stale
@@ -210,8 +214,9 @@ for none, and the bench run or check that covers it. Bench runs are named by the
        a late completion on the lone port still stops no other port. The
        covered host latency is 300 ns, and the 64 KB run is made at it.
      - ``+test=workload`` at 300 ns, ``+test=review_cases`` with two ports
-       sharing tags
-     - passes (bench at fccf739)
+       sharing tags, ``+test=small_mss_rate`` ending with port 0 alone at
+       exactly 104 tags
+     - passes (bench at 7b43a79)
    * - mid-frame-reset
      - A core reset in the middle of a frame left the MAC with an open
        frame, and ``txN_valid`` fell asynchronously in mid-cycle.
