@@ -231,6 +231,30 @@ proc scan_reorder_by_leaf {first_stages} {
   return $leaf_changes
 }
 
+# Nets from each chain's output cell to its scan output port. Timing repair may hang a
+# flop's other loads on the output cell, which buffers the same bit, and the chain then no
+# longer reaches its port alone. These nets stay out of repair's reach from the walk on.
+proc scan_protect_outputs {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^scan_chain\d+_out$} [$inst getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    while {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      incr count
+      if {[llength [$net getBTerms]]} break
+      set loads [lmap iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else continue
+      }]
+      if {[llength $loads] != 1} break
+      set output [[[lindex $loads 0] getInst] getFirstOutput]
+      if {$output eq "NULL"} break
+      set net [$output getNet]
+    }
+  }
+  puts "scan outputs: $count nets kept from repair"
+}
+
 # Walks a chain back from an exit pin to the element before its run of flops: returns the
 # net that this element drives, the flops in chain order and the nets left behind. Placement
 # repair may have put buffers or inverters of a flop's other loads on a hop: the new hops

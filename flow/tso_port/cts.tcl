@@ -23,6 +23,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[f
 flow_hook tree_end
 connect_supplies
 scan_reorder_by_leaf $scan_first_stages
+scan_protect_outputs
 
 # Port budgets on the built tree
 estimate_parasitics -placement

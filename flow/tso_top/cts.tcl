@@ -691,6 +691,7 @@ delete_clock [get_clocks flow_test_clock]
 set_case_analysis 0 [get_ports test_clk]
 
 scan_reorder_by_leaf $scan_first_stages
+scan_protect_outputs
 detailed_placement
 check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
 
