@@ -317,7 +317,8 @@ Host rules
 3. Every completion answers one request of the same tag, once. A tag is
    not completed before it was requested.
 4. The host takes reports. A report that is not taken holds the reports
-   behind it, and after a core reset holds ``desc_ready`` at 0.
+   behind it, and after a core reset holds ``desc_ready`` at 0. It may
+   also hold a port's next frame, but never a frame that has started.
 
 A descriptor, setup or template to a queue with a send in progress
 breaks rule 1 and is dropped with an error report (``BUSY``). Ports and
@@ -371,7 +372,10 @@ Frame words leave on ``txN_data`` with byte 0 of the frame in byte 0 of the
 first word. ``txN_start`` marks the first word and ``txN_end`` the last.
 ``txN_bytes`` gives the valid bytes of a word (16 on every word but the
 last, 1 to 16 on the last, always counted from byte 0). Bytes above the
-count are not specified. Frames of one queue leave in segment order and
+count are not specified. Once a frame's first word has been transferred,
+``txN_valid`` stays 1 until its last word has been transferred, so the
+frame leaves at one word a cycle while ``txN_ready`` is 1. A frame may
+wait before its first word. Frames of one queue leave in segment order and
 are never interleaved word by word with other frames. ``txN_error`` is 0 on
 every frame this design sends, since a poisoned segment is dropped before
 its first word. It is reserved for a frame that must be discarded.

@@ -437,10 +437,11 @@ one more word is written.
      - 1, 1
      - 0
      - emit or transfer, but not both
-   * - ``done_valid``, ``done_held``
+   * - ``done_valid``, ``ends_kept``
      - 1, 2
      - 0
-     - emit or transfer of a send's last word
+     - emit of the first word of a send's last frame, transfer of a send's
+       last word
 
 We built the buffer this way for the timing of ``tx_ready``. A transfer
 only moves the read pointer, the occupancy (``tx_valid`` and
@@ -455,11 +456,15 @@ outputs have the 433 ps that the output budget leaves. The start and end bits ar
 registers have no reset.
 
 A send's end goes to ``u_report`` when the send's last word is transferred.
-``u_report`` offers room for four ends (``done_room``), and a send's last
-word is emitted only while that room is larger than the ends held in the
-buffer (``done_held``, at most 2) plus the one being passed on
+``u_report`` offers room for four ends (``done_room``). Room for an end is
+kept from the first word of the send's last frame until its last word is
+transferred (``ends_kept``, at most 2), and that first word is emitted only
+while the room is larger than the ends kept plus the one being passed on
 (``done_valid``). The FIFO of ends in ``u_report`` therefore never
-overflows, however long ``tx_ready`` stays 0.
+overflows, however long ``tx_ready`` or ``rpt_ready`` stays 0. Reports that
+are not taken stop a port's frames only before a frame's first word. Once
+that word has been emitted, the frame's words follow one a cycle while
+``tx_ready`` is 1.
 
 Buffer sizes
 ~~~~~~~~~~~~

@@ -769,6 +769,15 @@ def case_backpressure():
     case.held(2)
     case.tx_ready(2, READY_ALWAYS)
     case.quiet()
+
+    # Reports held while 32 one-segment sends wait on port 0 with tx0_ready at 1. A frame whose end the
+    # report path cannot take waits before its first word, and every frame that starts leaves whole.
+    for queue in range(32):
+        case.queue(0, queue, IPV4_TCP)
+    case.rpt_ready(READY_ALWAYS, hold=6000)
+    for queue in range(32):
+        case.send(0, queue, 1448, 1400)
+    case.quiet()
     return case
 
 

@@ -218,6 +218,10 @@ module tso_mac_model
       last_valid = 1'b0;
     end else begin
       reset_edges = 0;
+
+      // Once a frame has started, a word follows in every cycle until its end.
+      if (in_frame && !tx_valid) fail($sformatf("tx_valid 0 inside a frame of queue %0d after %0d words", queue,
+                                                word_index));
       if (last_valid && !last_ready) begin
         if (!tx_valid) fail("tx_valid withdrawn before the transfer");
         else if (tx_data != last_data || {tx_bytes, tx_start, tx_end, tx_error} != last_side) begin

@@ -5,6 +5,8 @@
 // word registers written in turn and read through a read pointer, and a word is emitted
 // only while the registered occupancy shows room. tx_ready steers only the read pointer,
 // the occupancy and valid flops and the send-end bookkeeping, never the word registers.
+// A send's last frame starts only once room for its end is kept in the report's FIFO, so
+// a frame that has started never waits for the report path.
 module tso_txout
   import tso_port_pkg::*;
 #(
@@ -85,8 +87,9 @@ module tso_txout
   logic         read_pointer;
   logic         buffer_full;
   logic         transfer;
-  logic [1:0]   done_held;
-  logic         done_allowed;
+  logic [1:0]   ends_kept;
+  logic         end_room;
+  logic         start_allowed;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
@@ -146,20 +149,20 @@ module tso_txout
   // word selection
   assign join_words   = header_head[128] && (frame_head.header_lanes != 4'd0);
   assign words_after  = join_words ? frame_head.words - 10'd1 : frame_head.words;
-  assign done_allowed = (done_room > (3'(done_held) + 3'(done_valid)));
+  assign end_room      = (done_room > (3'(ends_kept) + 3'(done_valid)));
+  assign start_allowed = !header_head[129] || !frame_head.send_last || end_room;
 
   always_comb begin
     emit_header  = 1'b0;
     emit_payload = 1'b0;
     if (!buffer_full && frame_available) begin
       if (in_payload) begin
-        emit_payload = payload_available && ((payload_left != 10'd1) || !frame_head.send_last || done_allowed);
-      end else if (header_available) begin
+        emit_payload = payload_available;
+      end else if (header_available && start_allowed) begin
         if (!header_head[128]) begin
           emit_header = 1'b1;
         end else begin
-          emit_header  = (!join_words || payload_available)
-                         && ((words_after != '0) || !frame_head.send_last || done_allowed);
+          emit_header  = !join_words || payload_available;
           emit_payload = emit_header && join_words;
         end
       end
@@ -260,14 +263,15 @@ module tso_txout
   assign tx_end   = head.stop;
   assign tx_error = 1'b0;
 
-  // send ends, reported once the last word has left
+  // send ends, kept from the first word of a send's last frame and reported once its last word has left
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       done_valid <= 1'b0;
-      done_held  <= '0;
+      ends_kept  <= '0;
     end else begin
       done_valid <= transfer && head.done;
-      done_held  <= done_held + ((emit && word.done) ? 2'd1 : 2'd0) - ((transfer && head.done) ? 2'd1 : 2'd0);
+      ends_kept  <= ends_kept + ((emit && word.start && frame_head.send_last) ? 2'd1 : 2'd0)
+                    - ((transfer && head.done) ? 2'd1 : 2'd0);
     end
     done_queue <= head.queue;
     done_count <= head.count;
