@@ -482,7 +482,8 @@ Reports
      - cause
    * - 0
      - ``DONE``
-     - a send ended: its last segment left or was dropped
+     - a send ended: its last segment left or was dropped. It comes after
+       the last word of every frame of the send has been transferred
    * - 1
      - ``BUSY``
      - descriptor, setup or template to a queue with a send in progress

@@ -384,7 +384,7 @@ Partition
        ``tx_*`` back to back through a two-word output buffer (see
        `Frame output`_)
    * - ``u_report``
-     - one report per send when its last segment leaves or is dropped, and
+     - one report per send when its end comes back from ``u_txout``, and
        the intake's error reports, in the order they arise
 
 A turn is one segment, and a weight gives 1 to 16 turns a round, as in
@@ -465,6 +465,16 @@ overflows, however long ``tx_ready`` or ``rpt_ready`` stays 0. Reports that
 are not taken stop a port's frames only before a frame's first word. Once
 that word has been emitted, the frame's words follow one a cycle while
 ``tx_ready`` is 1.
+
+A send whose last segment is dropped has no last word. When ``u_report``
+takes that drop from ``u_hdr``, the send's end enters the frame FIFO in
+the segment's place, as an entry without words, and ``u_report`` takes
+the drop only while that FIFO has room. At the head of the FIFO the entry
+waits until the output buffer is empty and the room check above passes,
+and then goes to ``u_report`` in place of a transfer. Its ``DONE`` therefore
+follows every frame of the send, as any other ``DONE`` does, and a core
+reset that cuts one of those frames also loses the ``DONE``. The wait
+falls between frames, and only after such a send.
 
 Buffer sizes
 ~~~~~~~~~~~~

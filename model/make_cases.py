@@ -28,6 +28,7 @@ OP_NOT_YET = 0x0A
 OP_HELD = 0x0B
 OP_STALLED = 0x0C
 OP_RATE = 0x0D
+OP_IN_FRAME = 0x0E
 
 # settings
 SET_HOST_LATENCY = 1
@@ -326,6 +327,10 @@ class Case:
     def stalled(self, port, idle, limit):
         """Waits until the port has asked for no block for `idle` cycles and holds none at the host."""
         self.op(OP_STALLED, port, idle | (limit << 32))
+
+    def in_frame(self, port, limit=4000):
+        """Waits until a frame has started on the port and not yet ended."""
+        self.op(OP_IN_FRAME, port, limit)
 
     def rate(self, ports, window, warmup, limit):
         """Prints each port's segment and word rate over `window` fabric cycles, opened once every port has
@@ -629,6 +634,21 @@ def case_poison():
     poisoned_send(2, 0, 64, 64 * 64, alternate(0), aligned=True)
     poisoned_send(3, 1, 200, 64 * 60, alternate(1), aligned=True)
     case.quiet()
+
+    # Segment 1 of 712 bytes at MSS 512 is dropped while frame 0 waits for tx2_ready. The DONE may come
+    # only once frame 0 has left, and a core reset in the wait cuts the frame and takes the DONE with it.
+    case.host(200, 0, ORDER_OLDEST)
+    case.queue(2, 3, IPV4_TCP)
+    for reset in (False, True):
+        poisoned_send(2, 3, 512, 712, last)
+        case.in_frame(2)
+        case.tx_ready(2, READY_HOLD, hold=3000)
+        case.wait_cycles(1500)
+        case.held(2)
+        if reset:
+            case.reset(CORE, mid_frame_port=2)
+            cleared(case, 1)
+        case.quiet()
     return case
 
 

@@ -16,6 +16,7 @@ package tso_bench_pkg;
   localparam logic [7:0] OP_HELD        = 8'h0B;
   localparam logic [7:0] OP_STALLED     = 8'h0C;
   localparam logic [7:0] OP_RATE        = 8'h0D;
+  localparam logic [7:0] OP_IN_FRAME    = 8'h0E;
 
   // settings
   localparam int SET_HOST_LATENCY = 1;

@@ -53,6 +53,7 @@ module tso_mac_model
 
   int reset_edges = 0;
   bit reset_seen = 1'b0;
+  bit cut [65536];
   logic last_valid = 1'b0;
   logic last_ready = 1'b0;
   logic [127:0] last_data;
@@ -60,6 +61,7 @@ module tso_mac_model
 
   task automatic load(input string folder);
     $readmemh($sformatf("%s/frames_p%0d.hex", folder, PORT), expected);
+    for (int cookie = 0; cookie < 65536; cookie++) cut[cookie] = 1'b0;
     count = 0;
     while (9 * count < FRAME_LINES && expected[9 * count][127:120] != END_EPOCH) begin
       pending[expected[9 * count][117:112]].push_back(count);
@@ -82,6 +84,18 @@ module tso_mac_model
       end
     end
     return total + int'(in_frame);
+  endfunction
+
+  // Frames of a send, by cookie, not yet fully received; the one in progress counts.
+  function automatic int frames_open(input logic [15:0] cookie);
+    int total;
+    total = 0;
+    for (int key = 0; key < 64; key++) begin
+      foreach (pending[key][position]) begin
+        if (expected[9 * pending[key][position]][79:64] == cookie) total++;
+      end
+    end
+    return total;
   endfunction
 
   task automatic purge();
@@ -212,7 +226,10 @@ module tso_mac_model
         if (!closing) fail($sformatf("frame of queue %0d cut with no reset", queue));
         else $display("NOTE %t port %0d: frame of queue %0d cut by the reset after %0d words", $time, PORT, queue,
                       word_index);
-        if (known) void'(pending[queue].pop_front());
+        if (known) begin
+          cut[expected[9 * frame][79:64]] = 1'b1;
+          void'(pending[queue].pop_front());
+        end
         in_frame = 1'b0;
       end
       last_valid = 1'b0;

@@ -224,6 +224,24 @@ module tso_tb;
     endcase
   endfunction
 
+  function automatic int mac_frames_open(input int port, input logic [15:0] cookie);
+    case (port)
+      0: return u_mac0.frames_open(cookie);
+      1: return u_mac1.frames_open(cookie);
+      2: return u_mac2.frames_open(cookie);
+      default: return u_mac3.frames_open(cookie);
+    endcase
+  endfunction
+
+  function automatic bit mac_cut(input int port, input logic [15:0] cookie);
+    case (port)
+      0: return u_mac0.cut[cookie];
+      1: return u_mac1.cut[cookie];
+      2: return u_mac2.cut[cookie];
+      default: return u_mac3.cut[cookie];
+    endcase
+  endfunction
+
   function automatic int mac_hold(input int port);
     case (port)
       0: return u_mac0.hold_left;
@@ -300,6 +318,24 @@ module tso_tb;
       if (mac_rst_n != 4'hF) fail($sformatf("RESET report taken with macN_rst_n at %b", mac_rst_n));
       reset_reports_since_release++;
       if (reset_reports_since_release > 1) fail("two RESET reports for one end of a core reset");
+    end
+  end
+
+  // A send ends when its last segment has left or was dropped, so its DONE follows every frame it counts.
+  always @(posedge fabric_clk) begin
+    if (rpt_valid && rpt_ready && rpt_data[63:60] == CODE_DONE) begin
+      int port;
+      int open;
+      port = int'(rpt_data[59:58]);
+      open = mac_frames_open(port, rpt_data[15:0]);
+      if (open > 0) begin
+        fail($sformatf("DONE of cookie %h on port %0d queue %0d taken with %0d of its frames still to leave",
+                       rpt_data[15:0], port, rpt_data[57:52], open));
+      end
+      if (mac_cut(port, rpt_data[15:0])) begin
+        fail($sformatf("DONE of cookie %h on port %0d queue %0d counts a frame that a reset cut", rpt_data[15:0],
+                       port, rpt_data[57:52]));
+      end
     end
   end
 
@@ -729,6 +765,13 @@ module tso_tb;
     end
   endtask
 
+  task automatic wait_in_frame(input int port, input longint cycles);
+    longint limit;
+    limit = fabric_cycles + cycles;
+    while (!mac_in_frame(port) && fabric_cycles < limit) @(posedge fabric_clk);
+    if (!mac_in_frame(port)) fail($sformatf("no frame started on port %0d within %0d cycles", port, cycles));
+  endtask
+
   task automatic wait_quiet();
     longint stable;
     stable = 0;
@@ -821,6 +864,7 @@ module tso_tb;
         end
         OP_STALLED: wait_stalled(int'(argument[1:0]), longint'(data[31:0]), longint'(data[63:32]));
         OP_RATE: measure_rate(argument, data);
+        OP_IN_FRAME: wait_in_frame(int'(argument[1:0]), longint'(data[31:0]));
         OP_HELD: begin
           if (mac_hold(int'(argument[1:0])) == 0) fail($sformatf("port %0d hold ended too early", argument[1:0]));
         end

@@ -139,6 +139,7 @@ module tso_port
   logic                  drop_last;
 
   // output to report
+  logic                  end_valid;
   logic [2:0]            done_room;
   logic                  done_valid;
   logic [5:0]            done_queue;
@@ -363,6 +364,9 @@ module tso_port
     .frame_valid   (frame_valid),
     .frame         (frame),
     .frame_ready   (frame_ready),
+    .drop_end      (end_valid),
+    .drop_queue    (drop_queue),
+    .drop_index    (drop_index),
     .payload_valid (payload_valid),
     .payload_data  (payload_data),
     .payload_taken (payload_taken),
@@ -394,6 +398,8 @@ module tso_port
     .drop_queue       (drop_queue),
     .drop_index       (drop_index),
     .drop_last        (drop_last),
+    .end_valid        (end_valid),
+    .end_ready        (frame_ready),
     .done_valid       (done_valid),
     .done_queue       (done_queue),
     .done_count       (done_count),

@@ -1,7 +1,8 @@
 // Report stream of the partition: error reports from the intake and one report a send.
 // Drops are counted in the queue context as the header unit passes them, so that a
-// send's report, built from the same entry when its last segment leaves or is dropped,
-// carries the final counts.
+// send's report, built from the same entry when its end comes back from the frame output,
+// carries the final counts. The end of a send whose last segment is dropped is handed to
+// the frame output with the drop, so that it comes back behind the send's earlier frames.
 module tso_report
   import tso_pkg::*;
   import tso_port_pkg::*;
@@ -22,6 +23,8 @@ module tso_report
   input  logic [5:0]   drop_queue,
   input  logic [9:0]   drop_index,
   input  logic         drop_last,
+  output logic         end_valid,
+  input  logic         end_ready,
 
   input  logic         done_valid,
   input  logic [5:0]   done_queue,
@@ -66,7 +69,6 @@ module tso_report
   logic         out_full;
   logic [1:0]   out_count;
   logic         out_pop;
-  logic         operation_last;
   logic [10:0]  operation_count;
   logic [10:0]  dropped;
   logic [10:0]  sent;
@@ -96,9 +98,11 @@ module tso_report
   assign done_room = 3'd4 - done_count_stored;
 
   // one source at a time, errors first
+  // A drop that waits for room in the frame output lets ends pass, since they make that room.
   assign error_ready = (state == ST_IDLE) && !out_full && error_valid;
-  assign drop_ready  = (state == ST_IDLE) && !out_full && !error_valid && drop_valid;
-  assign done_pop    = (state == ST_IDLE) && !out_full && !error_valid && !drop_valid && done_available;
+  assign drop_ready  = (state == ST_IDLE) && !error_valid && drop_valid && (!drop_last || end_ready);
+  assign done_pop    = (state == ST_IDLE) && !out_full && !error_valid && !drop_ready && done_available;
+  assign end_valid   = drop_ready && drop_last;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -132,13 +136,9 @@ module tso_report
       context_drop    <= 1'b1;
       context_queue   <= drop_queue;
       context_index   <= drop_index;
-      operation_last  <= drop_last;
-      operation_count <= 11'(drop_index) + 11'd1;
     end else if (done_pop) begin
       context_drop    <= 1'b0;
       context_queue   <= done_head[16:11];
-      context_index   <= '0;
-      operation_last  <= 1'b1;
       operation_count <= done_head[10:0];
     end
   end
@@ -155,7 +155,7 @@ module tso_report
     out_report = {error_code, port, error_queue, 12'd0, 12'hFFF, 12'd0, error_cookie};
     if (error_ready) begin
       out_push = 1'b1;
-    end else if ((state == ST_WAIT) && context_done && operation_last) begin
+    end else if ((state == ST_WAIT) && context_done && !context_drop) begin
       out_push   = 1'b1;
       out_report = {RPT_DONE, port, context_queue, 12'(sent), first_dropped, 12'(dropped), context_cookie};
     end
@@ -165,7 +165,7 @@ module tso_report
     if (!reset_n) begin
       busy_clear <= 1'b0;
     end else begin
-      busy_clear <= (state == ST_WAIT) && context_done && operation_last;
+      busy_clear <= (state == ST_WAIT) && context_done && !context_drop;
     end
     busy_clear_queue <= context_queue;
   end

@@ -6,7 +6,9 @@
 // only while the registered occupancy shows room. tx_ready steers only the read pointer,
 // the occupancy and valid flops and the send-end bookkeeping, never the word registers.
 // A send's last frame starts only once room for its end is kept in the report's FIFO, so
-// a frame that has started never waits for the report path.
+// a frame that has started never waits for the report path. The end of a send whose last
+// segment was dropped takes that segment's place in the frame FIFO, without words, and
+// goes to the report once every word ahead of it has left.
 module tso_txout
   import tso_port_pkg::*;
 #(
@@ -26,6 +28,10 @@ module tso_txout
   input  logic         frame_valid,
   input  frame_t       frame,
   output logic         frame_ready,
+
+  input  logic         drop_end,
+  input  logic [5:0]   drop_queue,
+  input  logic [9:0]   drop_index,
 
   input  logic         payload_valid,
   input  logic [127:0] payload_data,
@@ -65,7 +71,9 @@ module tso_txout
   logic         payload_available;
   logic         payload_full;
   logic [2:0]   payload_count;
+  frame_t       frame_entry;
   frame_t       frame_head;
+  logic         head_end_only;
   logic         frame_available;
   logic         frame_full;
   logic [1:0]   frame_count;
@@ -90,6 +98,7 @@ module tso_txout
   logic [1:0]   ends_kept;
   logic         end_room;
   logic         start_allowed;
+  logic         end_pass;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
@@ -128,17 +137,26 @@ module tso_txout
     .count     (payload_count)
   );
 
+  // The header unit offers a frame and a drop in different states, never both.
+  always_comb begin
+    frame_entry = frame;
+    if (drop_end) begin
+      frame_entry.queue = drop_queue;
+      frame_entry.count = 11'(drop_index) + 11'd1;
+    end
+  end
+
   tso_fifo #(
-    .WIDTH ($bits(frame_t)),
+    .WIDTH ($bits(frame_t) + 1),
     .DEPTH (2)
   ) u_frame_fifo (
     .clk       (clk),
     .reset_n   (reset_n),
     .test_mode (test_mode),
-    .push      (frame_valid && frame_ready),
-    .push_data (frame),
-    .pop       (frame_stop),
-    .head      (frame_head),
+    .push      ((frame_valid && frame_ready) || drop_end),
+    .push_data ({drop_end, frame_entry}),
+    .pop       (frame_stop || end_pass),
+    .head      ({head_end_only, frame_head}),
     .not_empty (frame_available),
     .full      (frame_full),
     .count     (frame_count)
@@ -155,7 +173,7 @@ module tso_txout
   always_comb begin
     emit_header  = 1'b0;
     emit_payload = 1'b0;
-    if (!buffer_full && frame_available) begin
+    if (!buffer_full && frame_available && !head_end_only) begin
       if (in_payload) begin
         emit_payload = payload_available;
       end else if (header_available && start_allowed) begin
@@ -264,17 +282,19 @@ module tso_txout
   assign tx_error = 1'b0;
 
   // send ends, kept from the first word of a send's last frame and reported once its last word has left
+  assign end_pass = frame_available && head_end_only && !tx_valid && end_room;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       done_valid <= 1'b0;
       ends_kept  <= '0;
     end else begin
-      done_valid <= transfer && head.done;
+      done_valid <= (transfer && head.done) || end_pass;
       ends_kept  <= ends_kept + ((emit && word.start && frame_head.send_last) ? 2'd1 : 2'd0)
                     - ((transfer && head.done) ? 2'd1 : 2'd0);
     end
-    done_queue <= head.queue;
-    done_count <= head.count;
+    done_queue <= end_pass ? frame_head.queue : head.queue;
+    done_count <= end_pass ? frame_head.count : head.count;
   end
 
 endmodule
