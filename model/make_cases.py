@@ -46,6 +46,7 @@ READY_RANDOM = 1
 READY_TWO_OF_THREE = 2
 READY_HOLD = 3
 READY_BURSTY = 4
+READY_END_HOLD = 5
 
 # host completion order
 ORDER_OLDEST = 0
@@ -635,10 +636,41 @@ def case_poison():
     poisoned_send(3, 1, 200, 64 * 60, alternate(1), aligned=True)
     case.quiet()
 
-    # Segment 1 of 712 bytes at MSS 512 is dropped while frame 0 waits for tx2_ready. The DONE may come
-    # only once frame 0 has left, and a core reset in the wait cuts the frame and takes the DONE with it.
+    # Reports held while port 3 drops every other segment, three one-segment sends end beside it and
+    # descriptors with an MSS below 64 wait to be refused. A drop and the ends wait behind the refusals,
+    # and once rpt_ready returns the report unit meets a drop and an end in the same cycle.
+    case.host(20, 0, ORDER_OLDEST)
+    for queue in range(3, 6):
+        case.queue(3, queue, IPV4_TCP)
+    case.rpt_ready(READY_ALWAYS, hold=3000)
+    poisoned_send(3, 0, 64, 64 * 64, alternate(1), aligned=True)
+    for queue in range(3, 6):
+        case.send(3, queue, 1448, 300)
+    for index in range(16):
+        case.send(3, 20 + index, 63, 1000)
+    case.quiet()
+
+    # Segment 1 of 712 bytes at MSS 512 is dropped while frame 0 waits for tx2_ready before its last
+    # word. The DONE may come only once frame 0 has left.
     case.host(200, 0, ORDER_OLDEST)
     case.queue(2, 3, IPV4_TCP)
+    poisoned_send(2, 3, 512, 712, last)
+    case.tx_ready(2, READY_END_HOLD, hold=2000)
+    case.quiet()
+
+    # tx2_ready falls inside a frame, a second frame fills the frame FIFO, and a one-segment send is
+    # dropped whole behind them, so its end waits for room there. The second frame's header (UDP, three
+    # words) fits in the header FIFO behind the first.
+    case.send(2, 0, 1448, 1000)
+    case.send(2, 2, 1448, 1000)
+    poisoned_send(2, 1, 1448, 1000, first)
+    case.in_frame(2)
+    case.wait_cycles(10)
+    case.tx_ready(2, READY_HOLD, hold=3000)
+    case.quiet()
+
+    # The 712-byte send with tx2_ready low from inside frame 0, once to the end and once with a core
+    # reset in the wait, which cuts the frame and takes the DONE with it.
     for reset in (False, True):
         poisoned_send(2, 3, 512, 712, last)
         case.in_frame(2)

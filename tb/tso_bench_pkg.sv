@@ -34,6 +34,7 @@ package tso_bench_pkg;
   localparam int READY_TWO_OF_THREE = 2;
   localparam int READY_HOLD         = 3;
   localparam int READY_BURSTY       = 4;
+  localparam int READY_END_HOLD     = 5;
 
   // report codes
   localparam logic [3:0] CODE_DONE  = 4'd0;

@@ -251,7 +251,10 @@ module tso_mac_model
       last_data = tx_data;
       last_side = {tx_bytes, tx_start, tx_end, tx_error};
     end
-    if (hold_left > 0) begin
+    // READY_END_HOLD takes every word until a frame's last is next, and then holds.
+    if (ready_mode == READY_END_HOLD && !(in_frame && known && frame_length - 16 * word_index <= 16)) begin
+      tx_ready <= 1'b1;
+    end else if (hold_left > 0) begin
       hold_left--;
       tx_ready <= 1'b0;
       if (hold_left == 0) ready_mode = READY_ALWAYS;
