@@ -441,7 +441,7 @@ one more word is written.
      - 1, 2
      - 0
      - emit of the first word of a send's last frame, transfer of a send's
-       last word
+       last word, a dropped send's end leaving the frame FIFO
 
 We built the buffer this way for the timing of ``tx_ready``. A transfer
 only moves the read pointer, the occupancy (``tx_valid`` and
