@@ -5,10 +5,6 @@
 // word registers written in turn and read through a read pointer, and a word is emitted
 // only while the registered occupancy shows room. tx_ready steers only the read pointer,
 // the occupancy and valid flops and the send-end bookkeeping, never the word registers.
-// A send's last frame starts only once room for its end is kept in the report's FIFO, so
-// a frame that has started never waits for the report path. The end of a send whose last
-// segment was dropped takes that segment's place in the frame FIFO, without words, and
-// goes to the report once every word ahead of it has left.
 module tso_txout
   import tso_port_pkg::*;
 #(
@@ -137,7 +133,8 @@ module tso_txout
     .count     (payload_count)
   );
 
-  // The header unit offers a frame and a drop in different states, never both.
+  // The end of a send whose last segment was dropped takes the segment's place in the frame
+  // FIFO, without words. The header unit offers a frame and a drop in different states, never both.
   always_comb begin
     frame_entry = frame;
     if (drop_end) begin
@@ -167,6 +164,9 @@ module tso_txout
   // word selection
   assign join_words   = header_head[128] && (frame_head.header_lanes != 4'd0);
   assign words_after  = join_words ? frame_head.words - 10'd1 : frame_head.words;
+
+  // A send's last frame starts only once room for its end is kept, so a started frame never
+  // waits for reports.
   assign end_room      = (done_room > (3'(ends_kept) + 3'(done_valid)));
   assign start_allowed = !header_head[129] || !frame_head.send_last || end_room;
 
@@ -282,6 +282,7 @@ module tso_txout
   assign tx_error = 1'b0;
 
   // send ends, kept from the first word of a send's last frame and reported once its last word has left
+  // A dropped send's end leaves once every word ahead of it has been transferred.
   assign end_pass = frame_available && head_end_only && !tx_valid && end_room;
 
   always_ff @(posedge clk) begin
