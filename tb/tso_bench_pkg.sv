@@ -18,6 +18,7 @@ package tso_bench_pkg;
   localparam logic [7:0] OP_RATE        = 8'h0D;
   localparam logic [7:0] OP_LOCK_LOSS   = 8'h0E;
   localparam logic [7:0] OP_HOLDING     = 8'h0F;
+  localparam logic [7:0] OP_IN_FRAME    = 8'h10;
 
   // settings
   localparam int SET_HOST_LATENCY = 1;
@@ -36,6 +37,7 @@ package tso_bench_pkg;
   localparam int READY_TWO_OF_THREE = 2;
   localparam int READY_HOLD         = 3;
   localparam int READY_BURSTY       = 4;
+  localparam int READY_END_HOLD     = 5;
 
   // report codes
   localparam logic [3:0] CODE_DONE  = 4'd0;

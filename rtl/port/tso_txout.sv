@@ -25,6 +25,10 @@ module tso_txout
   input  frame_t       frame,
   output logic         frame_ready,
 
+  input  logic         drop_end,
+  input  logic [5:0]   drop_queue,
+  input  logic [9:0]   drop_index,
+
   input  logic         payload_valid,
   input  logic [127:0] payload_data,
   output logic         payload_taken,
@@ -63,7 +67,9 @@ module tso_txout
   logic         payload_available;
   logic         payload_full;
   logic [2:0]   payload_count;
+  frame_t       frame_entry;
   frame_t       frame_head;
+  logic         head_end_only;
   logic         frame_available;
   logic         frame_full;
   logic [1:0]   frame_count;
@@ -85,8 +91,10 @@ module tso_txout
   logic         read_pointer;
   logic         buffer_full;
   logic         transfer;
-  logic [1:0]   done_held;
-  logic         done_allowed;
+  logic [1:0]   ends_kept;
+  logic         end_room;
+  logic         start_allowed;
+  logic         end_pass;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
@@ -125,17 +133,27 @@ module tso_txout
     .count     (payload_count)
   );
 
+  // The end of a send whose last segment was dropped takes the segment's place in the frame
+  // FIFO, without words. The header unit offers a frame and a drop in different states, never both.
+  always_comb begin
+    frame_entry = frame;
+    if (drop_end) begin
+      frame_entry.queue = drop_queue;
+      frame_entry.count = 11'(drop_index) + 11'd1;
+    end
+  end
+
   tso_fifo #(
-    .WIDTH ($bits(frame_t)),
+    .WIDTH ($bits(frame_t) + 1),
     .DEPTH (2)
   ) u_frame_fifo (
     .clk       (clk),
     .reset_n   (reset_n),
     .test_mode (test_mode),
-    .push      (frame_valid && frame_ready),
-    .push_data (frame),
-    .pop       (frame_stop),
-    .head      (frame_head),
+    .push      ((frame_valid && frame_ready) || drop_end),
+    .push_data ({drop_end, frame_entry}),
+    .pop       (frame_stop || end_pass),
+    .head      ({head_end_only, frame_head}),
     .not_empty (frame_available),
     .full      (frame_full),
     .count     (frame_count)
@@ -146,20 +164,23 @@ module tso_txout
   // word selection
   assign join_words   = header_head[128] && (frame_head.header_lanes != 4'd0);
   assign words_after  = join_words ? frame_head.words - 10'd1 : frame_head.words;
-  assign done_allowed = (done_room > (3'(done_held) + 3'(done_valid)));
+
+  // A send's last frame starts only once room for its end is kept, so a started frame never
+  // waits for reports.
+  assign end_room      = (done_room > (3'(ends_kept) + 3'(done_valid)));
+  assign start_allowed = !header_head[129] || !frame_head.send_last || end_room;
 
   always_comb begin
     emit_header  = 1'b0;
     emit_payload = 1'b0;
-    if (!buffer_full && frame_available) begin
+    if (!buffer_full && frame_available && !head_end_only) begin
       if (in_payload) begin
-        emit_payload = payload_available && ((payload_left != 10'd1) || !frame_head.send_last || done_allowed);
-      end else if (header_available) begin
+        emit_payload = payload_available;
+      end else if (header_available && start_allowed) begin
         if (!header_head[128]) begin
           emit_header = 1'b1;
         end else begin
-          emit_header  = (!join_words || payload_available)
-                         && ((words_after != '0) || !frame_head.send_last || done_allowed);
+          emit_header  = !join_words || payload_available;
           emit_payload = emit_header && join_words;
         end
       end
@@ -260,17 +281,21 @@ module tso_txout
   assign tx_end   = head.stop;
   assign tx_error = 1'b0;
 
-  // send ends, reported once the last word has left
+  // send ends, kept from the first word of a send's last frame and reported once its last word has left
+  // A dropped send's end leaves once every word ahead of it has been transferred.
+  assign end_pass = frame_available && head_end_only && !tx_valid && end_room;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       done_valid <= 1'b0;
-      done_held  <= '0;
+      ends_kept  <= '0;
     end else begin
-      done_valid <= transfer && head.done;
-      done_held  <= done_held + ((emit && word.done) ? 2'd1 : 2'd0) - ((transfer && head.done) ? 2'd1 : 2'd0);
+      done_valid <= (transfer && head.done) || end_pass;
+      ends_kept  <= ends_kept + ((emit && word.start && frame_head.send_last) ? 2'd1 : 2'd0)
+                    - ((transfer && head.done) ? 2'd1 : 2'd0);
     end
-    done_queue <= head.queue;
-    done_count <= head.count;
+    done_queue <= end_pass ? frame_head.queue : head.queue;
+    done_count <= end_pass ? frame_head.count : head.count;
   end
 
 endmodule
