@@ -690,8 +690,10 @@ dict for {mux pins} $test_legs {
 delete_clock [get_clocks flow_test_clock]
 set_case_analysis 0 [get_ports test_clk]
 
+# The chains' output nets stay open to repair here, unlike the partition's: a chain
+# ends up to 200 um from its port, and that wire needs repair's buffers (406 ps of slew
+# without them).
 scan_reorder_by_leaf $scan_first_stages
-scan_protect_outputs
 detailed_placement
 check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
 
