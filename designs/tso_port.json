@@ -60,6 +60,7 @@
       "+test=ipv6_udp +seed=2",
       "+test=poison +seed=3",
       "+test=mss_limits +seed=4",
+      "+test=small_mss_rate +seed=12",
       "+test=backpressure +seed=5",
       "+test=errors +seed=6",
       "+test=review_cases +seed=7",

@@ -31,6 +31,7 @@ OP_RATE = 0x0D
 OP_LOCK_LOSS = 0x0E
 OP_HOLDING = 0x0F
 OP_IN_FRAME = 0x10
+OP_LATENCY = 0x11
 
 # settings
 SET_HOST_LATENCY = 1
@@ -351,6 +352,14 @@ class Case:
     def in_frame(self, port, limit=4000):
         """Waits until a frame has started on the port and not yet ended."""
         self.op(OP_IN_FRAME, port, limit)
+
+    def latency(self, start, reports=0, sending=None, frames=0, slack=0):
+        """Opens or closes a window over the reports of the packets offered inside it, in fabric cycles from
+        command beat to report. A window closes once `reports` have come. Closed with no sending port, its
+        longest becomes the reference. Closed with a sending port, its longest may exceed the reference by
+        `slack` at most, and the port must have sent `frames` frames in it and still have frames left."""
+        arg = int(start) if sending is None else int(start) | 2 | (sending << 8)
+        self.op(OP_LATENCY, arg, reports | (frames << 32) | (slack << 64))
 
     def rate(self, ports, window, warmup, limit):
         """Prints each port's segment and word rate over `window` fabric cycles, opened once every port has
@@ -768,6 +777,34 @@ def case_small_mss_rate():
         case.generation += 1
         template = make_template(case.rng, 0, queue, case.generation, IPV4_TCP)
         case.packet(ref.template_write(0, queue, template, case.next_cookie()))
+    case.quiet()
+
+    # Templates of queues 32 to 63 go to the other template RAM than queue 2's, so no header read of queue 2
+    # may hold their beats. Each is followed by a packet of an unknown type, refused BAD_TYPE at its command
+    # beat, twice over, first on a quiet port and then while queue 2 sends 128-byte headers at MSS 64. The
+    # two-entry crossing into the partition limits the beat rate, so a held beat shows only as a later
+    # report. The refusal needs no queue context, which the scheduler holds for some cycles of every
+    # segment. A report under load may come one fabric cycle after the quiet port's longest, for the phase
+    # of the crossings on its way, while a held beat costs up to nine core cycles. The templates are probes,
+    # as the bench allows NUM_QUEUES to start at 32.
+    def refused_after_templates():
+        for queue in list(range(32, 64)) * 2:
+            case.generation += 1
+            template = make_template(case.rng, 0, queue, case.generation, IPV4_TCP)
+            case.probe(0, queue, ref.template_write(0, queue, template, case.next_cookie()))
+            case.raw(ref.command_beat(5, 0, 20, case.next_cookie()))
+            assert case.reports[-1][2].code == ref.BAD_TYPE
+
+    case.queue(0, 2, Geometry(ipv6=True, tcp_options=40, extra=14))
+    case.latency(True)
+    refused_after_templates()
+    case.latency(False, 64)
+    case.quiet()
+    case.send(0, 2, 64, 16000, case.region(16000, aligned=True))
+    case.wait_cycles(1000)
+    case.latency(True, sending=0)
+    refused_after_templates()
+    case.latency(False, 64, sending=0, frames=32, slack=1)
     case.quiet()
 
     # Port 0 alone must still take exactly 104 tags, with the host at 2 us so that none completes first.

@@ -19,6 +19,7 @@ package tso_bench_pkg;
   localparam logic [7:0] OP_LOCK_LOSS   = 8'h0E;
   localparam logic [7:0] OP_HOLDING     = 8'h0F;
   localparam logic [7:0] OP_IN_FRAME    = 8'h10;
+  localparam logic [7:0] OP_LATENCY     = 8'h11;
 
   // settings
   localparam int SET_HOST_LATENCY = 1;

@@ -539,6 +539,7 @@ module tso_tb;
       data_beats_left--;
     end else begin
       posted[beat[79:64]] = 1'b1;
+      posted_cycle[int'(beat[79:64])] = fabric_cycles;
       if (beat[127:124] == 4'd3) data_beats_left = 8;
     end
   endtask
@@ -801,6 +802,67 @@ module tso_tb;
     if (!mac_in_frame(port)) fail($sformatf("no frame started on port %0d within %0d cycles", port, cycles));
   endtask
 
+  // Fabric cycles from a command beat's transfer to its report's, over the packets offered in a window
+  longint posted_cycle [int];
+  bit latency_open = 1'b0;
+  longint latency_opened;
+  longint latency_longest;
+  longint latency_reference = -1;
+  int latency_reports;
+  int latency_frames;
+
+  always @(posedge fabric_clk) begin
+    if (latency_open && rpt_valid && rpt_ready && rpt_data[63:60] != CODE_QUEUE
+        && posted_cycle.exists(int'(rpt_data[15:0])) && posted_cycle[int'(rpt_data[15:0])] >= latency_opened) begin
+      longint cycles;
+      cycles = fabric_cycles - posted_cycle[int'(rpt_data[15:0])];
+      latency_reports++;
+      if (cycles > latency_longest) latency_longest = cycles;
+    end
+  end
+
+  task automatic check_latency(input logic [23:0] arg, input logic [127:0] data);
+    int port;
+    int frames;
+    longint limit;
+    port = int'(arg[9:8]);
+    if (arg[0]) begin
+      latency_opened = fabric_cycles;
+      latency_longest = 0;
+      latency_reports = 0;
+      latency_frames = mac_frames(port);
+      if (arg[1] && mac_left(port) == 0) fail($sformatf("port %0d has no frame left as the window opens", port));
+      latency_open = 1'b1;
+      return;
+    end
+    limit = fabric_cycles + 10000;
+    while (latency_reports < int'(data[31:0]) && fabric_cycles < limit) @(posedge fabric_clk);
+    latency_open = 1'b0;
+    if (latency_reports < int'(data[31:0])) begin
+      fail($sformatf("%0d reports in the latency window, %0d expected", latency_reports, data[31:0]));
+    end
+    if (!arg[1]) begin
+      latency_reference = latency_longest;
+      $display("NOTE %0t reference: %0d reports, the longest %0d fabric cycles after its command beat", $time,
+               latency_reports, latency_longest);
+      return;
+    end
+    frames = mac_frames(port) - latency_frames;
+    if (mac_left(port) == 0) fail($sformatf("port %0d ran out of frames inside the latency window", port));
+    if (frames < int'(data[63:32])) begin
+      fail($sformatf("port %0d sent %0d frames in the latency window, at least %0d expected", port, frames,
+                     data[63:32]));
+    end
+    if (latency_reference < 0) begin
+      fail("latency window closed with no reference");
+    end else if (latency_longest > latency_reference + longint'(data[95:64])) begin
+      fail($sformatf("a report came %0d fabric cycles after its command beat while port %0d sent, %0d when quiet",
+                     latency_longest, port, latency_reference));
+    end
+    $display("NOTE %0t %0d reports, the longest %0d fabric cycles after its command beat, %0d frames from port %0d",
+             $time, latency_reports, latency_longest, frames, port);
+  endtask
+
   task automatic wait_quiet();
     longint stable;
     stable = 0;
@@ -897,6 +959,7 @@ module tso_tb;
         OP_LOCK_LOSS: lose_lock(argument, data);
         OP_HOLDING: check_holding(argument, data);
         OP_IN_FRAME: wait_in_frame(int'(argument[1:0]), longint'(data[31:0]));
+        OP_LATENCY: check_latency(argument, data);
         OP_HELD: begin
           if (mac_hold(int'(argument[1:0])) == 0) fail($sformatf("port %0d hold ended too early", argument[1:0]));
         end
