@@ -711,6 +711,18 @@ report_corners ${flow_stage}_tree
 # Repair
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+
+# Once routed, each forwarded clock lands up to 8.6 ps before its partition's frame
+# registers at FF, which the repair above does not see: port 0's MAC kept -3.8 ps of
+# txN_ready hold and flat hold 4.8 ps. One buffer more ahead of each partition's
+# tx_ready pin, where every txN_ready kept 23 ps or more of setup at SS.
+foreach index {0 1 2 3} {
+  set pin [[$block findInst u_port$index] findITerm tx_ready]
+  lassign [$pin getAvgXY] found x y
+  insert_buffer -buffer_cell $kit_buffer -load_pins [list [get_pins u_port$index/tx_ready]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name tx${index}_ready_pad -net_name tx${index}_ready_pad_net
+}
 buffer_bare_ports
 detailed_placement
 check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
