@@ -311,8 +311,8 @@ ci: ci-function ci-port early-port early-top
 # Both levels from a clean checkout to GDS, the sign-off command on each, the top's final
 # netlist proved equal to the RTL, then the project's checks. The top's sign-off reads the
 # partition's own finished run, for its levels check and for the partitions' power, so the
-# partition's run ends first: run beside the top's, in the first release 1.3 run, the top
-# found no partition run and left the partitions' power out.
+# partition's run ends first. Run beside it, the top's finds no partition run and leaves the
+# partitions' power out.
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-port
@@ -591,7 +591,7 @@ check-floorplan-top-bad:
 # byte from the unchanged sources: each level's synthesized and routed netlists, DEF and SPEF
 # file against the sums that make release-sums wrote in the release run. The GDS is left out,
 # since the stream writes its date into it, and the DEF that it is streamed from is in.
-FROZEN_RELEASE := 1.3
+FROZEN_RELEASE := 1.4
 FROZEN_SUMS := runs/release-$(FROZEN_RELEASE).sha256
 FROZEN_FILES := $(foreach level,$(PORT) $(TOP),$(addprefix $(level)/,1_synth.v 6_final.def 6_final.v 6_final.spef))
 
@@ -718,7 +718,7 @@ check-flat-timing-bad:
 # All checks, each level on its own, and their twins, each to the end with one line of result.
 # The lines also go to $(CHECKS_DIR)/summary.txt, which is removed first and written only once
 # every check has run, so that it never speaks for an earlier or unfinished run.
-# The frozen-rebuild check has no frozen start to judge in release 1.3: it joins CHECK_RUNS
+# The frozen-rebuild check has no frozen start to judge in a release run: it joins CHECK_RUNS
 # with the next ECO, and its twin runs on this build's own sums.
 CHECK_RUNS := check-scan-shift-port check-scan-shift-top check-four-state-port check-four-state-top \
   check-four-state-top-netlist check-slvt-port check-slvt-top check-floorplan-top check-ir-split check-port-clocks check-flat-timing check-coupling
@@ -745,7 +745,7 @@ checks:
 # Short excerpts of a run's sign-off and check reports, one text file per topic in
 # EXCERPTS_DIR, for the run records. Nothing is written unless every file and section that
 # the topics need reads in full.
-EXCERPTS_DIR ?= runs/release-1.3
+EXCERPTS_DIR ?= runs/release-1.4
 EXCERPTS = $(PYTHON) scripts/report_excerpts.py --partition $(PORT) --top $(CHECK_TOP) --blocks $(CHECK_BLOCKS)
 EXCERPT_CASES := tests/cases/excerpts_bad
 
