@@ -28,6 +28,60 @@ marked (estimate) rests on the typical-only models of the SRAMs and register
 files, on the partition's timing views rather than its netlist, or on powers
 assigned to macros rather than measured.
 
+Release 1.4
+-----------
+
+Release 1.4 mends six faults of release 1.3's RTL, found against
+Yttrialite-TSO interface and Yttrialite-TSO specification, and lays both
+levels out again (run record Release 1.4 run). Pins and outlines are
+unchanged. These are the changes that the chip sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.4 against 1.3
+   * - core reset
+     - released only once the core domain has answered a request that the
+       fabric side raises after clearing its halves of the crossings, so the
+       core halves see the cleared pointers before they leave reset. From
+       any power-up state the core reset now lasts at least four core edges,
+       and a loss of lock with no request outstanding no longer brings old
+       descriptors, notices or requests back
+   * - frames
+     - once a frame's first word has been emitted, ``txN_valid`` stays 1
+       and a word follows each cycle while ``txN_ready`` is 1. Reports that
+       are not taken hold a port's frames only before a frame's first word
+   * - ``DONE`` of a send whose last segment is dropped
+     - follows the send's earlier frames, as every other ``DONE`` does, and
+       is lost with them if a core reset cuts one of them
+   * - template writes
+     - a template beat for the template RAM that a leaving frame's header is
+       read from waits in the partition, at most eight core cycles a frame;
+       ``desc_ready`` falls only once two beats wait
+   * - tags
+     - every port keeps 8 tags that no other port can take, idle ports
+       included, so three busy ports beside an idle one share 120 tags
+       (128 before). A lone port still holds up to 104
+   * - constraints of the chip
+     - unchanged
+   * - GDS, netlists, SPEF, timing views
+     - new layouts: 33,448 cells a partition with 140 spares (34,716),
+       31,380 at the top with 470 spares (30,776); each partition's
+       ``tx_ready`` pin has one buffer ahead of it at the top
+   * - power at TT
+     - partition 49.87 mW (49.86); top's own cells 11.68 mW (11.93), 282.0 mW in all
+       with the partitions, from the sign-off run (282.2 reckoned)
+   * - forwarded clocks
+     - each ``macN_clk`` lands within 9.1 ps of its partition's frame
+       registers at SS and FF; the MAC keeps at least 13.7 ps at SS and
+       7.2 ps at FF (``runs/release-1.4/port_budgets.txt``)
+
+Both sign-off runs end SIGNOFF OPEN, so the block is not signed off. The
+partition's only open item is its cell goal (33,448 routed cells against
+33,000); the top's only open item is ``levels``, which follows from it.
+Every other check passed at both levels, DRC and LVS among them.
+
 Release 1.3
 -----------
 
@@ -614,9 +668,10 @@ Yttrialite-TSO specification, section Reset and lock.
 The minimum lengths count cycles of the input clocks, and a cause is seen
 only at fabric clock edges, so ``fabric_clk`` and ``ref_clk`` must run while
 the resets are low. The project's four-state check holds all three low
-together from power-up and releases each after its minimum length. The core
-reset then ends only when lock is high and no requested block is
-outstanding.
+together from power-up and releases each after its minimum length, on the
+RTL and on the top's synthesized netlist. The core reset then ends only when
+lock is high, no requested block is outstanding and the core clock has been
+seen to run in reset, at least four core edges, from any power-up state.
 
 Each MAC gets ``macN_rst_n``. It falls asynchronously with the core reset,
 also when lock loss has stopped the core clock, and rises at a core clock
@@ -931,14 +986,14 @@ the repair that also padded ends meeting the margin, the top had routed with
 top timing closure, flat timing and forwarded clocks, counted in the run
 record Third pass, section Buffer census).
 
-The host latency that the block covers depends on how many ports are busy.
-A 64 KB send alone on its port meets its cycle target when the host
-answers every request at the same latency, up to 300 ns, and the bench
-measured 4,381 cycles against 4,500 (workload run, at both levels). Where
-the latencies differ, the count also holds the wait from the first
-completion to the last completion of the first segment. With four ports busy, the 128 tags carry all four at the MAC rate
-only while a tag lives up to about 164 ns, and at 300 ns the block carries
-about half of that, as Yttrialite-TSO specification, section
+The host latency that the block covers depends on how many ports are busy. A
+64 KB send alone on its port meets its cycle target when the host answers
+every request at the same latency, up to 300 ns, and the bench measured 4,381
+cycles against 4,500 (workload run, at both levels). Where the latencies
+differ, the count also holds the wait from the first completion to the last
+completion of the first segment. With four ports busy, the 128 tags carry all
+four at the MAC rate only while a tag lives up to about 164 ns, and at 300 ns
+the block carries about half of that, as Yttrialite-TSO specification, section
 Tags and host latency, derives.
 
 ``txN_error`` is always 0, since a poisoned segment is dropped before its

@@ -83,3 +83,9 @@ wclk-w4,2738678+,tso_top,slack,13.1,,8.7,,,,"write-clock branch at a 55 ps lead 
 wclk-w7,f6b06e7,tso_top,final,20.5,,4.0,,,,"lead 50 ps, fabric shift leg 32 ps: 30,776 cells, 907 hold cells; flat timing passes (+25.0 / +9.0 ps); port_clocks passes (flow figures)"
 tso_port-release-1.3,dd627af,tso_port,signoff,40.4,0,8.9,0,0,5683.7,"release run, --release: SIGNOFF FAIL on the open cell goal alone (34,716 routed cells, pending); crosstalk estimate +17.8 / +3.0 ps; 49.86 mW; the layout of trial w3 byte for byte"
 tso_top-release-1.3,dd627af,tso_top,signoff,32.0,0,8.7,0,0,4886.4,"release run, --release: SIGNOFF FAIL on levels and record (the partition's run had not ended, so the partitions' power and current were left out); 27 checks passed, DRC and LVS among them; 30,776 cells; own power 11.93 mW; estimate -552.4 ps; make checks 21 of 22 (check-coupling fails)"
+tso_port-release-1.4,eadfbb2,tso_port,signoff,11.1,0,8.4,0,0,5624.7,"--record: SIGNOFF OPEN on the open cell goal alone (33,448 routed cells, pending); crosstalk estimate -14.4 / +2.4 ps (u_txout.ends_kept); 49.87 mW"
+top-1.4-1,eadfbb2,tso_top,signoff,,,,,,,"scan output nets kept from repair at the top too: electrical failed (chain 18's output net 406 ps of slew at SS); stopped"
+top-1.4-2,8c28eb1,tso_top,slack,13.7,,6.1,,,,"chain output nets open to repair: 31,290 cells; port_clocks failed at FF (MAC tx0_ready hold -3.8 ps), flat hold at FF 4.8 ps"
+top-1.4-3,8c28eb1+,tso_top,final,-22.2,,7.0,,,,"txN_ready held 12 ps in the flow's repair: HB3 delay cell on tx0_ready (86.7 ps at SS); not signed off"
+top-1.4-4,8c28eb1+,tso_top,slack,-0.4,,6.3,,,,"held 8 ps: a delay cell again; sign-off setup -0.4 ps on tx0_ready; port_clocks passes; flat setup at SS 8.3 ps"
+tso_top-release-1.4,8a93095,tso_top,signoff,26.1,0,7.7,0,0,4962.8,"--record: SIGNOFF OPEN on levels alone (the partition's run is OPEN); 28 checks passed, DRC and LVS among them; 31,380 cells; 282.0 mW, own 11.68 mW; flat +15.4 / +8.3 ps; make checks 22 of 23 (check-coupling fails)"

@@ -13,7 +13,7 @@ four times, schedules 64 queues by weighted round-robin, buffers each
 segment until its checksum is summed, rewrites the header and emits one
 128-bit word a cycle.
 
-![tso_top, routed, release 1.3](runs/tso_top.png)
+![tso_top, routed, release 1.4](runs/tso_top.png)
 
 The design is described in `doc/spec.rst` (specification, floorplan,
 clocking, power, scan), `doc/interface.rst` (ports, formats, registers,
@@ -23,6 +23,73 @@ tests that cover them), `doc/signoff.rst` (the project's own checks) and
 limitations and hand-off views for the chip).
 The runs are recorded in `runs/` (`runs/runs.csv` and one record per run
 that decided something).
+
+## Release 1.4
+
+Release 1.4 mends six faults that release 1.3's RTL had against the
+interface and the specification, with a test for each in the top bench
+that failed on release 1.3's RTL (run record `runs/release-1.4.rst`):
+
+- a loss of lock with no request outstanding no longer replays old
+  descriptors and notices: the core leaves reset only once the core clock
+  has been seen to run after the fabric halves of the crossings were
+  cleared, which also gives every power-up at least four core edges in
+  reset;
+- a frame that has started is never held by reports that are not taken,
+  nor by a template write: its words follow one a cycle while `txN_ready`
+  is 1;
+- every port keeps 8 tags that no other port can take;
+- the `DONE` of a send whose last segment is dropped follows the send's
+  earlier frames.
+
+The interface and the specification state the repaired rules, and thirteen
+of their statements that the design already met were corrected or
+completed. Both levels were laid out again. The flow keeps the partition's
+scan output nets from repair after the walk by leaf, and puts one buffer at
+each partition's `tx_ready` pin at the top.
+
+The layouts were built and signed off in the development build folder with
+4 threads, the partition at commit eadfbb2 and the top at 8a93095 (the
+partition's files are the same at both), and no fresh clone was built. The
+figures of this section and of the targets table come from these runs
+(`runs/release-1.4.rst`, excerpts in `runs/release-1.4/`).
+
+| target | goal | release 1.3 | release 1.4 |
+|---|---|---|---|
+| setup, hold at sign-off | +10 ps, +5 ps | partition +40.4, +8.9; top +32.0, +8.7 | partition +11.1, +8.4; top +26.1, +7.7, met |
+| flat setup (SS), hold (FF) | +10 ps, +5 ps | +25.0, +9.0 ps | +15.4, +8.3 ps, met |
+| the MAC's margins behind `macN_clk` | 0 ps | 11.2 ps (SS), 12.8 ps (FF) | 13.7 ps (SS), 7.2 ps (FF), met |
+| crosstalk estimate, partition (setup SS; hold SS, FF) | 0 ps | +17.8; +17.5, +3.0 ps | -14.4; +12.9, +2.4 ps, missed |
+| crosstalk estimate, top | 0 ps | -552.4; -105.8, -77.3 ps | -576.4; -68.1, -70.6 ps (shift hold -107.5, -92.2), missed |
+| partition routed cells, spares included | 33,000 | 34,716 | 33,448 (140 spares), missed (pending) |
+| top routed cells, spares included | 34,500 | 30,776 | 31,380 (470 spares), met |
+| whole block, placed | 166,500 | 169,640 | 165,172, met |
+| partition power at TT | 51.9 mW | 49.86 mW | 49.87 mW, met |
+| top power at TT, own cells | 293.6 mW, 12.37 mW | 282.2 mW reckoned, 11.93 mW | 282.0 mW, 11.68 mW, met |
+
+The partition's sign-off ends SIGNOFF OPEN: 27 checks pass, and only its
+cell goal is open, on the pending list. The top's ends SIGNOFF OPEN: 28
+checks pass, DRC, LVS, equivalence, crossings and its seven goals among
+them, and only `levels` is open, because the partition's own run is OPEN.
+Neither level is signed off. `make top-equiv` proves the top's final
+netlist EQUIVALENT to the RTL, and `make checks` passes 22 of 23, the eleven bad-input twins among them
+(`check-coupling` fails on the crosstalk estimate).
+
+Open in 1.4:
+
+- The partition's cell goal: 33,448 routed cells against 33,000, on the
+  pending list with its cause (hold cells against the crosstalk estimate,
+  3,415 of them) and release 1.3's four attempts.
+- The crosstalk estimate is missed at both levels, and `check-coupling`
+  fails. The partition's worst end is `u_txout.ends_kept`, the frame
+  output's new count of kept report room, five gates behind `tx_ready`
+  after its two hold pads (-14.4 ps, 6 endpoints); the top's classes are
+  release 1.3's.
+- The ECO stage (`flow/tso_top/eco.mk`, `flow/tso_top/eco.tcl`, `eco/`) is
+  outside `make signoff` and CI. ECO 1 ran through it at commit 8f725f2
+  (release 1.1); with no patch in `eco/` it stops at its comparison. The
+  next ECO starts from release 1.4's routed top, held to
+  `runs/release-1.4.sha256`.
 
 ## Release 1.3
 
@@ -343,38 +410,40 @@ has not changed since.
 
 ## Targets
 
-Figures from the release 1.3 run, of commit dd627af: sign-off figures from
-the sign-off command at each level, the others from `make checks` on the same
-layouts (`runs/release-1.3/` holds excerpts of their reports). Earlier
-releases' figures are in their sections above and in their run records.
+Figures from the release 1.4 runs (partition at eadfbb2, top at 8a93095):
+sign-off figures from the sign-off command at each level, the others from
+`make checks` on the same layouts (`runs/release-1.4/` holds excerpts of
+their reports). Earlier releases' figures are in their sections above and in
+their run records.
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV | 853 ps | partition +40.4 ps; top +32.0 ps |
-| hold at SS, TT and FF | 0 ps (release goal +5 ps) | partition +8.9 ps; top +8.7 ps |
-| flat timing across both levels, both modes, SS and FF | 0 ps (release goal +10 ps setup, +5 ps hold) | func setup +25.0 ps (SS), hold +9.0 ps (FF); shift hold +9.0 ps (FF) |
-| crosstalk estimate of the layout tool (`check-coupling`), both modes | release goal 0 ps | partition +17.8 ps setup, +3.0 ps hold; top -552.4 ps setup, -105.8 ps hold: missed |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV | 853 ps | partition +11.1 ps; top +26.1 ps |
+| hold at SS, TT and FF | 0 ps (release goal +5 ps) | partition +8.4 ps; top +7.7 ps |
+| flat timing across both levels, both modes, SS and FF | 0 ps (release goal +10 ps setup, +5 ps hold) | func setup +15.4 ps (SS), hold +8.3 ps (FF); shift hold +8.3 ps (FF) |
+| crosstalk estimate of the layout tool (`check-coupling`), both modes | release goal 0 ps | partition -14.4 ps setup, +2.4 ps hold; top -576.4 ps setup, -107.5 ps hold: missed |
 | 64 KB send at MSS 1,448 from first completion | 4,500 cycles | 4,381 cycles (bench workload run) |
-| partition cells | about 23,000 (release goal 33,000 routed) | 25,912 at synthesis, 34,716 routed with 140 spares: missed |
-| top cells | about 16,000 (release goal 34,500 routed) | 21,878 at synthesis, 30,776 routed with 470 spares |
-| whole block, placed | about 108,000 (release goal 166,500) | 169,640: missed |
-| SLVT share | 28% of cells | partition 8.4%; top 12.1% |
-| partition outline and utilization | 30,600 um2; 54% | 30,308 um2; 54.77% routed |
+| partition cells | about 23,000 (release goal 33,000 routed) | 25,710 at synthesis, 33,448 routed with 140 spares: missed |
+| top cells | about 16,000 (release goal 34,500 routed) | 21,891 at synthesis, 31,380 routed with 470 spares |
+| whole block, placed | about 108,000 (release goal 166,500) | 165,172 |
+| SLVT share | 28% of cells | partition 8.8%; top 9.4% |
+| partition outline and utilization | 30,600 um2; 54% | 30,308 um2; 54.56% routed |
 | top bounding box | 344,000 um2 | 340,939 um2 |
-| static IR drop, VDD and VSS | 0.5% partition + 2.0% top | partition 0.29%, 0.30%; top 1.13%, 1.16% without the partitions' current (this run; 1.45% and 1.75% in release 1.2) |
+| static IR drop, VDD and VSS | 0.5% partition + 2.0% top | partition 0.25%, 0.31%; top 1.45%, 1.75%, with the partitions' current |
 | PLL keep-out: no cell within 10 um, no signal wire over it | 0 | passes on the routed top (`check-floorplan-top`) |
 | clock-pin slew at TT | 60 ps | passes at both levels (sign-off `clocks`); figure not excerpted |
-| port registers around the mean arrival | 5% or 30 ps | top, flat, core 27.1 ps (SS), limit 42.65 ps; fabric 4.4 ps, limit 50 ps |
-| `macN_clk` against the frame registers | 30 ps, with the MAC's margins | -19.5 to +15.0 ps; the MAC's least margin 11.2 ps (SS), 12.8 ps (FF) |
-| power at TT on the workload | release goals 51.9 mW, 293.6 mW (12.37 mW own) | partition 49.86 mW; top 11.93 mW own, 282.2 mW in all reckoned by hand |
-| bench coverage (lines and branches) | 90% | passes at both levels (sign-off `coverage`); figures not excerpted |
-| mutants caught | 85% all, 70% control | partition 96.7% and 95.0%; top 86.7% and 95.0% |
+| port registers around the mean arrival | 5% or 30 ps | top, flat, core 34.6 ps (SS), limit 42.65 ps; fabric 8.7 ps, limit 50 ps |
+| `macN_clk` against the frame registers | 30 ps, with the MAC's margins | -9.1 to +7.0 ps; the MAC's least margin 13.7 ps (SS), 7.2 ps (FF) |
+| power at TT on the workload | release goals 51.9 mW, 293.6 mW (12.37 mW own) | partition 49.87 mW; top 282.0 mW in all, 11.68 mW own |
+| bench coverage (lines and branches) | 90% | partition 99.8% and 99.6%; top 99.7% and 99.4% |
+| mutants caught | 85% all, 70% control | partition 96.7% and 95.0%; top 90.0% and 100% |
 
 The partition's flow times against the crosstalk estimate and keeps 3 ps of
 hold; the top's keeps 8 ps and times without the estimate. The flow holds
 `txN_ready` 5 ps, the top's scan inputs 35 ps and its host outputs 100 ps
-past the mean arrival, and the partition takes `tx_ready` from the mean
-arrival itself.
+past the mean arrival, and puts one buffer at each partition's `tx_ready`
+pin after its repair; the partition takes `tx_ready` from the mean arrival
+itself.
 
 The passes before release 1.0 are recorded in `runs/tso_port-first-pass.rst`,
 `runs/tso_top-first-pass.rst` and `runs/closure-second-pass.rst`.
@@ -396,12 +465,12 @@ on both levels. It takes about 20 minutes on 15 cores.
 sign-off command on the partition and on the top (`make signoff-port`,
 `make signoff-top`), proves the top's final netlist equal to the RTL
 (`make top-equiv`), then the project's own checks (`make checks`), which
-read `build/tso_top` and `rtl/`. The frozen-rebuild check is not applicable
-in release 1.2 and is not among them: it holds a rebuild to the sums of a
-frozen release, and release 1.2 is not frozen yet. `make release-sums`,
-run in the release run after `make signoff`, writes
-`runs/release-1.2.sha256` for the next ECO's frozen start, and the check's
-twin runs on the build's own sums meanwhile.
+read `build/tso_top` and `rtl/`. The frozen-rebuild check is not among
+them: it holds a rebuild to the sums of a frozen release, and a release run
+builds the release that it freezes. `make release-sums`, run in the release
+run after `make signoff`, writes `runs/release-1.4.sha256` for the next
+ECO's frozen start, and the check's twin runs on the build's own sums
+meanwhile.
 
 The ECO's steps stay as targets for the next ECO: `make eco-source` (the
 patched copy in `build/eco2/src`), `make eco-synth`, `make eco-compare` (the
@@ -431,7 +500,7 @@ This figure is the layout tool's estimate, read by the project's own check,
 and the sign-off command times no crosstalk.
 
 `make excerpts`, run after `make checks`, writes short excerpts of the run's
-reports into `runs/release-1.2/` (or `EXCERPTS_DIR`), one text file per topic:
+reports into `runs/release-1.4/` (or `EXCERPTS_DIR`), one text file per topic:
 sign-off timing, port budgets and forwarded clocks, the PLL control window,
 flat timing, IR drop, and the verdicts of sign-off and of the project's
 checks. Each file names the build files it was cut from. When a file or
