@@ -72,8 +72,9 @@ cell goal is open, on the pending list. The top's ends SIGNOFF OPEN: 28
 checks pass, DRC, LVS, equivalence, crossings and its seven goals among
 them, and only `levels` is open, because the partition's own run is OPEN.
 Neither level is signed off. `make top-equiv` proves the top's final
-netlist EQUIVALENT to the RTL, and `make checks` passes 22 of 23, the eleven bad-input twins among them
-(`check-coupling` fails on the crosstalk estimate).
+netlist EQUIVALENT to the RTL, and `make checks` passes 22 of 23, the
+eleven bad-input twins among them (`check-coupling` fails on the crosstalk
+estimate).
 
 Open in 1.4:
 
@@ -85,11 +86,18 @@ Open in 1.4:
   output's new count of kept report room, five gates behind `tx_ready`
   after its two hold pads (-14.4 ps, 6 endpoints); the top's classes are
   release 1.3's.
-- The ECO stage (`flow/tso_top/eco.mk`, `flow/tso_top/eco.tcl`, `eco/`) is
-  outside `make signoff` and CI. ECO 1 ran through it at commit 8f725f2
-  (release 1.1); with no patch in `eco/` it stops at its comparison. The
-  next ECO starts from release 1.4's routed top, held to
-  `runs/release-1.4.sha256`.
+- Weaknesses of the new tests, found while writing them: no run makes a
+  drop and a send's end ready together with report room, so the order
+  between them in `tso_report` is untested; nothing asserts that the frame
+  output's kept room stays under three; the report-latency check of
+  `small_mss_rate` allows one fabric cycle and caught its mutant by one
+  cycle at a 0.995 ns fabric period; the pause after a frame's first word
+  that reports could cause was not reproduced on release 1.3's RTL.
+
+The ECO stage (`flow/tso_top/eco.mk`, `flow/tso_top/eco.tcl`, `eco/`) is
+outside `make signoff` and CI. ECO 1 ran through it at commit 8f725f2
+(release 1.1); with no patch in `eco/` it stops at its comparison. The next
+ECO starts from release 1.4's routed top, held to `runs/release-1.4.sha256`.
 
 ## Release 1.3
 
@@ -266,6 +274,7 @@ folder and 4 threads, as its release run was:
 | 1.1 | 8f725f2 | `make signoff THREADS=4` (release 1.0's databases, then ECO 1) | `make THREADS=4 build/eco1/6_final.gds` |
 | 1.2 | 20603cb | `make signoff THREADS=4 SIGNOFF_ARGS=--record` | `make THREADS=4 gds-top` |
 | 1.3 | dd627af | `make signoff THREADS=4 SIGNOFF_ARGS=--release` | `make THREADS=4 gds-top` |
+| 1.4 | 87ceb9c (layouts as at eadfbb2 and 8a93095) | `make signoff THREADS=4 SIGNOFF_ARGS=--record` | `make THREADS=4 gds-top` |
 
 At 8f725f2, `make THREADS=4 check-frozen-rebuild` holds the rebuilt release
 1.0 files to `runs/release-1.0.sha256`; for release 1.2, `make release-sums`
