@@ -70,8 +70,9 @@ unchanged. These are the changes that the chip sees.
        31,380 at the top with 470 spares (30,776); each partition's
        ``tx_ready`` pin has one buffer ahead of it at the top
    * - power at TT
-     - partition 49.87 mW (49.86); top's own cells 11.68 mW (11.93), 282.0 mW in all
-       with the partitions, from the sign-off run (282.2 reckoned)
+     - partition 49.87 mW (49.86); top's own cells 11.68 mW (11.93),
+       282.0 mW in all with the partitions, from the sign-off run (282.2
+       reckoned by hand)
    * - forwarded clocks
      - each ``macN_clk`` lands within 9.1 ps of its partition's frame
        registers at SS and FF; the MAC keeps at least 13.7 ps at SS and

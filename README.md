@@ -274,7 +274,7 @@ folder and 4 threads, as its release run was:
 | 1.1 | 8f725f2 | `make signoff THREADS=4` (release 1.0's databases, then ECO 1) | `make THREADS=4 build/eco1/6_final.gds` |
 | 1.2 | 20603cb | `make signoff THREADS=4 SIGNOFF_ARGS=--record` | `make THREADS=4 gds-top` |
 | 1.3 | dd627af | `make signoff THREADS=4 SIGNOFF_ARGS=--release` | `make THREADS=4 gds-top` |
-| 1.4 | 87ceb9c (layouts as at eadfbb2 and 8a93095) | `make signoff THREADS=4 SIGNOFF_ARGS=--record` | `make THREADS=4 gds-top` |
+| 1.4 | 4ccedb7 (the layouts of eadfbb2 and 8a93095) | `make signoff THREADS=4 SIGNOFF_ARGS=--record` | `make THREADS=4 gds-top` |
 
 At 8f725f2, `make THREADS=4 check-frozen-rebuild` holds the rebuilt release
 1.0 files to `runs/release-1.0.sha256`; for release 1.2, `make release-sums`
