@@ -215,7 +215,10 @@ The whole block places 4 x 33,448 + 31,380 = 165,172 cells against 166,500.
 netlists, final DEFs, netlists and SPEF files of both levels, for the next
 ECO's frozen start. The figures in parentheses are release 1.3's.
 
-Not done: no fresh clone was built for these runs, and neither level was
-run with ``--release``, which fails on anything open. The partition's
+A fresh clone of 4ccedb7 with an empty build folder and 4 threads
+(``make THREADS=4 gds-top``, 8 minutes) rebuilt all eight files of
+``runs/release-1.4.sha256`` byte for byte (``make check-frozen-rebuild``:
+eight lines OK); sign-off was not run on that clone. Neither level was run
+with ``--release``, which fails on anything open. The partition's
 crosstalk estimate, met in release 1.3, is missed by the new register on
 ``tx_ready``'s path; the layout was not run again for it.

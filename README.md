@@ -50,8 +50,12 @@ each partition's `tx_ready` pin at the top.
 
 The layouts were built and signed off in the development build folder with
 4 threads, the partition at commit eadfbb2 and the top at 8a93095 (the
-partition's files are the same at both), and no fresh clone was built. The
-figures of this section and of the targets table come from these runs
+partition's files are the same at both). A fresh clone of 4ccedb7, built
+with an empty build folder and 4 threads (`make THREADS=4 gds-top`),
+rebuilt both levels' synthesized netlists, final DEFs, netlists and SPEF
+files byte for byte (`make check-frozen-rebuild` against
+`runs/release-1.4.sha256`); sign-off was not run on that clone. The figures
+of this section and of the targets table come from the development runs
 (`runs/release-1.4.rst`, excerpts in `runs/release-1.4/`).
 
 | target | goal | release 1.3 | release 1.4 |
