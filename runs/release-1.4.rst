@@ -71,7 +71,7 @@ Layouts
 The flow needed three changes for the new netlists. The runs were made in
 the development build folder with 4 threads, the partition at commit
 eadfbb2 and the top at 8a93095 (the partition's files are the same at
-both); no fresh clone was built.
+both); the fresh clone below was built but not signed off.
 
 .. list-table::
    :header-rows: 1
