@@ -40,7 +40,7 @@ release 1.3's RTL and passes now:
        that a leaving frame's header is read from waits in the intake
      - ``small_mss_rate``: templates of queues 1 to 40 written back to back
        beside a 8,000-byte send at MSS 64: ``tx_valid`` low after header
-       word 1, 2 or 3 in six frames
+       word 1, 2 or 3 in four frames
    * - tags were not kept per port
      - ``tso_req``: every port keeps 8 tags that no other port can take, by
        a register that holds the tags in use with each port counted at 8 or
