@@ -93,10 +93,15 @@ IPV4_TCP = Geometry()
 
 
 def make_template(rng, port, queue, generation, geometry, flags=0x18):
-    """Header template; bytes 10 and 11 carry port and queue so the bench can sort frames."""
+    """Header template; bytes 10 and 11 carry port and queue so the bench can sort frames. A template
+    whose IP header starts at byte 0, with no Ethernet header, carries them in bytes 12 and 13, part of the
+    source address, since the IP header's fields cover bytes 10 and 11."""
+    assert geometry.l3 == 0 or geometry.l3 >= 12
     template = bytearray(rng.getrandbits(8) for _ in range(ref.TEMPLATE_BYTES))
     template[0:6] = bytes([0x0A, 0x00, 0x00, 0x00, port, queue])
     template[6:12] = bytes([0x02, 0x00, 0x00, generation & 0xFF, port, queue])
+    if geometry.l3 == 0:
+        template[12:14] = bytes([port, queue])
     ethertype = 0x86DD if geometry.ipv6 else 0x0800
     if geometry.vlan:
         template[12:14] = bytes([0x81, 0x00])
@@ -708,6 +713,25 @@ def case_poison():
         if reset:
             case.reset(CORE, mid_frame_port=2)
             cleared(case, 1)
+        case.quiet()
+
+    # Dropped segments between two sent ones while tx0_ready is low from inside frame 0 until every
+    # segment is summed, so the next sent frame's header waits in the frame output. Once tx0_ready
+    # returns, the segment buffer skips the dropped entries and reaches the next segment's first payload
+    # word later than after a segment that follows directly. The frame must then still leave at one word
+    # a cycle from its first word: a 28-byte header (two words, IPv4 and UDP from byte 0) after one
+    # dropped segment, and a 42-byte header (three words) after two.
+    case.host(20, 0, ORDER_OLDEST)
+    for queue, geometry, dropped in ((3, Geometry(udp=True, l3=0), [1]), (4, Geometry(udp=True), [1, 2])):
+        assert geometry.length == (28 if queue == 3 else 42)
+        case.queue(0, queue, geometry)
+
+        def pick(descriptor, dropped=dropped):
+            return [descriptor.address // 64 + 16 * segment + 4 for segment in dropped]
+
+        poisoned_send(0, queue, 1024, 1024 * (len(dropped) + 1) + 64, pick, aligned=True)
+        case.in_frame(0)
+        case.tx_ready(0, READY_HOLD, hold=2000)
         case.quiet()
     return case
 

@@ -133,6 +133,7 @@ module tso_mac_model
 
   task automatic take(input logic [127:0] data, input logic [4:0] bytes, input logic start, input logic last,
                       input logic error);
+    logic [7:0] frame_port;
     words_done++;
     if (error) fail("tx_error set");
     if (start && in_frame) fail($sformatf("tx_start inside a frame of queue %0d", queue));
@@ -144,9 +145,17 @@ module tso_mac_model
       in_frame = 1'b1;
       word_index = 0;
       frame_bad = 1'b0;
-      queue = int'(data[93:88]);
+      // Bytes 10 and 11 carry port and queue, or bytes 12 and 13 where the frame starts with its IP
+      // header (version 4 or 6 in byte 0; an Ethernet header starts with 0x0A here).
+      if (data[7:4] == 4'h4 || data[7:4] == 4'h6) begin
+        frame_port = data[103:96];
+        queue      = int'(data[109:104]);
+      end else begin
+        frame_port = data[87:80];
+        queue      = int'(data[93:88]);
+      end
       known = 1'b0;
-      if (data[87:80] != 8'(PORT)) fail($sformatf("frame of port %0d on this port", data[87:80]));
+      if (frame_port != 8'(PORT)) fail($sformatf("frame of port %0d on this port", frame_port));
       if (pending[queue].size() == 0) begin
         fail($sformatf("unexpected frame for queue %0d", queue));
       end else begin
