@@ -463,9 +463,24 @@ transferred (``ends_kept``, at most 2), and that first word is emitted only
 while the room is larger than the ends kept plus the one being passed on
 (``done_valid``). The FIFO of ends in ``u_report`` therefore never
 overflows, however long ``tx_ready`` or ``rpt_ready`` stays 0. Reports that
-are not taken stop a port's frames only before a frame's first word. Once
-that word has been emitted, the frame's words follow one a cycle while
-``tx_ready`` is 1.
+are not taken stop a port's frames only before a frame's first word.
+
+A frame's first word is emitted when all of these hold: the frame is at the
+head of the frame FIFO, its first header word is at the head of the header
+FIFO, its first payload word is at the head of the payload FIFO, the output
+buffer is not full, and, for a send's last frame, the report room above is
+kept. When the previous frame's last payload word has been taken, the
+payload FIFO holds no other frame's word, so its head is this frame's first
+payload word. That word can come late: where the entries after a segment
+were dropped, the segment buffer's reader spends a cycle on each dropped
+entry and one more starting the next segment. From the first payload word
+on, the reader stays on the frame's segment, and its four credits cover the
+four cycles from a payload word taken to the next word in the FIFO, so the
+other payload words follow one a cycle. The header unit's credits do the
+same for the header words, and the intake holds a template beat back in
+each cycle in which the header unit reads a header word from the same
+template RAM. Once the first word has been emitted, the frame's words
+follow one a cycle while ``tx_ready`` is 1.
 
 A send whose last segment is dropped has no last word. When ``u_report``
 takes that drop from ``u_hdr``, the send's end enters the frame FIFO in

@@ -165,10 +165,14 @@ module tso_txout
   assign join_words   = header_head[128] && (frame_head.header_lanes != 4'd0);
   assign words_after  = join_words ? frame_head.words - 10'd1 : frame_head.words;
 
-  // A send's last frame starts only once room for its end is kept, so a started frame never
-  // waits for reports.
+  // A frame's first word leaves only once the frame's first payload word is in the payload FIFO,
+  // which then holds no word of an earlier frame. From that word on the segment buffer's reader
+  // stays on the segment, and its four credits cover the four cycles from a payload word taken to
+  // the next one in the FIFO, so the frame's other payload words come one a cycle however late the
+  // first one was. A send's last frame also starts only once room for its end is kept. A started
+  // frame therefore waits neither for payload nor for reports.
   assign end_room      = (done_room > (3'(ends_kept) + 3'(done_valid)));
-  assign start_allowed = !header_head[129] || !frame_head.send_last || end_room;
+  assign start_allowed = !header_head[129] || (payload_available && (!frame_head.send_last || end_room));
 
   always_comb begin
     emit_header  = 1'b0;
