@@ -69,6 +69,13 @@ proc hook_routed_repair {setup_margin hold_margin} {
     -extract_args [list -ext_model_file $::env(KIT_RC_RULES)]
 }
 
+# Slew and capacitance repair on extracted wires, once timing is repaired: one round, no hold
+# repair, rerouting and extracting again
+proc hook_routed_limits {setup_margin} {
+  repair_routed_timing -rounds 1 -skip_hold -setup_margin $setup_margin \
+    -extract_args [list -ext_model_file $::env(KIT_RC_RULES)]
+}
+
 # Opens, dead ends and loops in the wiring, by metal alone
 proc hook_wiring_faults {} {
   return [check_wiring]
