@@ -37,6 +37,13 @@ if {$step eq "detail"} {
   report_corners ${flow_stage}_extracted
   flow_hook routed_repair $setup_margin $hold_margin
 
+  # Slew and capacitance on the nets of inputs held constant, with the case analysis lifted
+  if {[llength $flow_routed_constant_inputs]} {
+    unset_case_analysis [get_ports $flow_routed_constant_inputs]
+    flow_hook routed_limits $setup_margin
+    set_case_analysis 0 [get_ports $flow_routed_constant_inputs]
+  }
+
   save_stage $flow_stage
   read_extracted $flow_stage
   report_routing $flow_stage

@@ -56,9 +56,18 @@ set flow_free_inputs {scan_en}
 set flow_static_inputs {}
 set flow_static_bound 5000.0
 
-# Inputs that the functional constraints hold at 0 and whose nets the routing stages
-# repair all the same (see flow/lib/route.tcl): none here.
+# Inputs that the functional constraints hold at 0 and whose nets the global routing stage
+# repairs all the same (see flow/lib/route.tcl): none here.
 set flow_constant_inputs {}
+
+# Inputs that the functional constraints hold at 0 and whose nets the detailed routing stage
+# repairs for slew and capacitance on the extracted wires, once timing is repaired. test_mode
+# reaches the test enable of every clock gate in the partition, and sign-off holds its net to
+# the slew limit in both modes: left out, its repeaters at the clock gates came to 338 ps at
+# SS against 320 once routed (380 on the global routes). Repaired at the global routing stage
+# instead, the net took 4 buffers, but the hold repair of that stage then placed about 400
+# more cells.
+set flow_routed_constant_inputs {test_mode}
 
 # Placement
 set place_density 0.60
