@@ -41,6 +41,44 @@ if {$step eq "global"} {
   }
 
   repair_on_routes
+
+  # Register file read clocks on the routes
+  # The clock tree step aligns each read clock to the registers' mean on placement estimates.
+  # Where a file's nearest leaf comes too late, its tap climbs the tree, up to the root, and
+  # leaves a long wire from the tap to the file's delay buffers. Repair on the routes then
+  # buffers that wire for slew, and the edge comes early: bank 7's, tapped at the root and
+  # buffered so, came 90 ps before the registers' mean at SS once routed. Each read clock
+  # gets delay buffers ahead of its file's clock buffer here until it is within the clock
+  # step's tolerance at both corners, as at the clock tree step.
+  estimate_parasitics -global_routing
+  set regfile_slow_target [expr {[register_mean clk_core slow] - [dict get $regfile_clock_advance rclk]}]
+  set regfile_fast_target [expr {[register_mean clk_core fast] - [dict get $regfile_clock_advance rclk]}]
+  set regfile_route_delays 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set pin [get_pins "[$inst getName]/rclk"]
+    set buffer [[net_driver [[$inst findITerm rclk] getNet]] getInst]
+    set delays 0
+    while {$delays < 20} {
+      set slow [clock_pin_arrival $pin slow clk_core]
+      set fast [clock_pin_arrival $pin fast clk_core]
+      if {$slow >= $regfile_slow_target + 2 * $clock_delay_tolerance \
+        || ($slow >= $regfile_slow_target - $clock_delay_tolerance \
+          && $fast >= $regfile_fast_target - $clock_delay_tolerance)} break
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list [get_pins [$buffer getName]/A]] \
+        -location [lmap value [$buffer getLocation] { ord::dbu_to_microns $value }] \
+        -buffer_name [$buffer getName]_route_delay -net_name [$buffer getName]_route_delay_net
+      estimate_parasitics -global_routing
+      incr delays
+      incr regfile_route_delays
+    }
+    puts [format "%s/rclk on the routes: %d delay buffers, %.1f ps (FF %.1f) against the registers' %.1f (FF %.1f)" \
+      [$inst getName] $delays [clock_pin_arrival $pin slow clk_core] [clock_pin_arrival $pin fast clk_core] \
+      $regfile_slow_target $regfile_fast_target]
+  }
+  if {$regfile_route_delays > 0} {
+    detailed_placement
+  }
   global_route -end_incremental
   check_placement -verbose -report_file_name $flow_reports/$flow_stage.placement.rpt
   set flow_antenna_count [check_route_antennas]
