@@ -5,6 +5,26 @@ source flow/lib/route.tcl
 source flow/$flow_block/checks.tcl
 set step $::env(FLOW_STEP)
 
+# Takes out the delay buffer that drives the head of port INDEX's forwarded clock branch, where
+# the clock tree step put one; returns 1 if it did.
+proc remove_branch_delay {index} {
+  set block [ord::get_db_block]
+  set head [[$block findInst mac${index}_branch0] findITerm A]
+  set net [$head getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || [llength [$net getITerms]] != 2} {
+    return 0
+  }
+  set inst [$driver getInst]
+  if {![string match "mac${index}_delay*" [$inst getName]]} {
+    return 0
+  }
+  $head connect [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  return 1
+}
+
 if {$step eq "global"} {
   open_routing $flow_results/4_1_cts.odb
   set congested [route_global]
@@ -17,18 +37,30 @@ if {$step eq "global"} {
   # Forwarded clocks on the routes
   # The clock tree step brings each macN_clk to the partition's port registers on wires
   # estimated at M5, but the long branches route higher and faster: routed, the ports came
-  # 95 to 114 ps before the registers at SS. On the global routes each port gets delay
-  # buffers at the head of its branch until it meets the registers' time, less the drift
-  # from the global to the detailed routes: aligned to the registers' time itself, the
-  # routed ports came 9 to 29 ps later than the global routes had them (-4 ps once).
+  # 95 to 114 ps before the registers at SS. On the global routes each port is brought to
+  # the registers' time, less the drift from the global to the detailed routes (aligned to
+  # the registers' time itself, the routed ports came 9 to 29 ps later than the global routes
+  # had them, -4 ps once) and less forwarded_clock_route_lead. A port that is early gains
+  # delay buffers at the head of its branch, and one that is late loses those of the clock
+  # tree step, until it is within the clock step's tolerance of that aim, about half of one
+  # buffer's delay at SS. Only added to, port 3 stayed 5.6 ps late on the global routes and
+  # came 12.4 ps after its registers once routed, where the MAC's tx3_ready setup at SS was
+  # 1.5 ps short.
   foreach index {0 1 2 3} {
     set head [get_pins mac${index}_branch0/A]
     set delays 0
-    while {$delays < 40} {
+    set removed 0
+    while {$delays < 40 && $removed < 40} {
       set target [expr {[clock_pin_arrival [get_pins u_port$index/clk] slow clk_core] + $partition_clock_latency \
-        - [lindex $forwarded_clock_route_drift $index]}]
+        - [lindex $forwarded_clock_route_drift $index] - $forwarded_clock_route_lead}]
       set arrival [port_arrival mac${index}_clk]
-      if {$target - $arrival <= $clock_delay_tolerance} break
+      if {$arrival - $target > $clock_delay_tolerance && $delays == 0} {
+        if {![remove_branch_delay $index]} break
+        estimate_parasitics -global_routing
+        incr removed
+        continue
+      }
+      if {$target - $arrival <= $clock_delay_tolerance || $removed > 0} break
       set location [[[ord::get_db_block] findInst mac${index}_branch0] getLocation]
       insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $head] \
         -location [lmap value $location { ord::dbu_to_microns $value }] \
@@ -36,8 +68,8 @@ if {$step eq "global"} {
       estimate_parasitics -global_routing
       incr delays
     }
-    puts [format "mac%d_clk on the routes: %d delay buffers, arrival %.1f ps against %.1f at the frame registers" \
-      $index $delays $arrival $target]
+    puts [format "mac%d_clk on the routes: %d delay buffers added, %d removed, arrival %.1f ps against %.1f" \
+      $index $delays $removed $arrival $target]
   }
 
   repair_on_routes

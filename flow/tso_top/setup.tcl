@@ -125,6 +125,11 @@ set clock_delay_tolerance 8.0
 # -10.1 at FF): its drift there was 19.5 ps (3 to 21 on the others), so it
 # aims 20 ps early.
 set forwarded_clock_route_drift {13.0 13.0 13.0 20.0}
+# The MAC's window around its frame registers' edge is wider on the early side. In the
+# first layouts of release 1.5 its tx_ready setup at SS ran out with the port 11 to 16 ps
+# after the registers, while its tx_ready hold at FF kept 9 ps with the port 13 ps before
+# them at FF (17 at SS). The ports aim this much before the drift-corrected time.
+set forwarded_clock_route_lead 7.0
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set mac_branch_buffer BUFx8_ASAP7_75t_L
 
