@@ -591,7 +591,7 @@ check-floorplan-top-bad:
 # byte from the unchanged sources: each level's synthesized and routed netlists, DEF and SPEF
 # file against the sums that make release-sums wrote in the release run. The GDS is left out,
 # since the stream writes its date into it, and the DEF that it is streamed from is in.
-FROZEN_RELEASE := 1.4
+FROZEN_RELEASE := 1.5
 FROZEN_SUMS := runs/release-$(FROZEN_RELEASE).sha256
 FROZEN_FILES := $(foreach level,$(PORT) $(TOP),$(addprefix $(level)/,1_synth.v 6_final.def 6_final.v 6_final.spef))
 
@@ -745,7 +745,7 @@ checks:
 # Short excerpts of a run's sign-off and check reports, one text file per topic in
 # EXCERPTS_DIR, for the run records. Nothing is written unless every file and section that
 # the topics need reads in full.
-EXCERPTS_DIR ?= runs/release-1.4
+EXCERPTS_DIR ?= runs/release-1.5
 EXCERPTS = $(PYTHON) scripts/report_excerpts.py --partition $(PORT) --top $(CHECK_TOP) --blocks $(CHECK_BLOCKS)
 EXCERPT_CASES := tests/cases/excerpts_bad
 

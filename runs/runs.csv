@@ -89,3 +89,11 @@ top-1.4-2,8c28eb1,tso_top,slack,13.7,,6.1,,,,"chain output nets open to repair: 
 top-1.4-3,8c28eb1+,tso_top,final,-22.2,,7.0,,,,"txN_ready held 12 ps in the flow's repair: HB3 delay cell on tx0_ready (86.7 ps at SS); not signed off"
 top-1.4-4,8c28eb1+,tso_top,slack,-0.4,,6.3,,,,"held 8 ps: a delay cell again; sign-off setup -0.4 ps on tx0_ready; port_clocks passes; flat setup at SS 8.3 ps"
 tso_top-release-1.4,8a93095,tso_top,signoff,26.1,0,7.7,0,0,4962.8,"--record: SIGNOFF OPEN on levels alone (the partition's run is OPEN); 28 checks passed, DRC and LVS among them; 31,380 cells; 282.0 mW, own 11.68 mW; flat +15.4 / +8.3 ps; make checks 22 of 23 (check-coupling fails)"
+tso_port-1.5-1,4f3ef9f,tso_port,signoff,10.2,0,8.2,0,0,5657.6,"SIGNOFF FAIL on electrical alone: test_mode's repeaters and clock gate test enables at 338 ps of slew at SS (limit 320); 33,854 routed cells"
+top-1.5-1,4f3ef9f,tso_top,slack,12.9,,6.7,,,,"check-port-clocks failed: bank 7's read clock 90.5 ps before the core registers' mean at SS, its root tap's wire buffered on the global routes; flat shift hold at FF 2.9 ps"
+top-1.5-2,fdeea72+,tso_top,final,10.6,,6.7,,,,"read clocks aligned again on the global routes (partition 1): port clocks pass; flat shift hold at FF 2.9 ps on rdreq_data[45]; not signed off"
+tso_port-1.5-2,55bf530+,tso_port,final,-1.7,,3.2,,,,"test_mode's net repaired at global routing: 34,227 cells (about 400 more hold cells there); flow figures with the crosstalk estimate; not signed off"
+tso_port-1.5-3,55bf530,tso_port,slack,13.1,,8.2,,,,"test_mode's net repaired after the routed timing repair: 33,859 cells; slack and electrical pass"
+top-1.5-3,fdeea72,tso_top,final,4.2,,8.2,,,,"on partition 3: flat timing passes; check-port-clocks failed on tx3_ready setup at SS (-1.5 ps, mac3_clk 12.4 ps late); not signed off"
+tso_port-release-1.5,7f3faa0,tso_port,signoff,13.1,0,8.2,0,0,5658.1,"--record: SIGNOFF OPEN on the open cell goal alone (33,859 routed cells, pending); crosstalk estimate -9.9 / +3.3 ps (u_txout.ends_kept); 50.03 mW"
+tso_top-release-1.5,7f3faa0,tso_top,signoff,18.1,0,8.0,0,0,4936.3,"--record: SIGNOFF OPEN on levels alone (the partition's run is OPEN); 28 checks passed, DRC and LVS among them; 31,453 cells; 283.3 mW, own 12.34 mW; flat +10.7 / +8.3 ps; make checks 22 of 23 (check-coupling fails)"
