@@ -28,6 +28,44 @@ marked (estimate) rests on the typical-only models of the SRAMs and register
 files, on the partition's timing views rather than its netlist, or on powers
 assigned to macros rather than measured.
 
+Release 1.5
+-----------
+
+Release 1.5 mends one fault of release 1.4's RTL, found against
+Yttrialite-TSO interface, section Frames, and lays both levels out again (run
+record Release 1.5 run). Pins and outlines are unchanged. These are the
+changes that the chip sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.5 against 1.4
+   * - frames
+     - a frame's first word leaves only once its first payload word is in
+       the partition's payload FIFO, so a frame behind dropped segments no
+       longer stops for a cycle after its first word: once a frame's first
+       word has been transferred, a word follows each cycle while
+       ``txN_ready`` is 1. A frame behind dropped segments may wait a cycle
+       or two longer before its first word
+   * - constraints of the chip
+     - unchanged
+   * - GDS, netlists, SPEF, timing views
+     - new layouts: 33,859 cells a partition with 140 spares (33,448),
+       31,453 at the top with 470 spares (31,380)
+   * - power at TT
+     - partition 50.03 mW (49.87); top's own cells 12.34 mW (11.68), 283.3
+       mW in all with the partitions, from the sign-off runs
+   * - forwarded clocks
+     - each ``macN_clk`` lands between 16.6 ps before and 1.3 ps before its
+       partition's frame registers at SS and FF; the MAC keeps at least
+       10.7 ps at SS and 9.5 ps at FF (``runs/release-1.5/port_budgets.txt``)
+
+Both sign-off runs end SIGNOFF OPEN, so the block is not signed off. The
+partition's only open item is its cell goal (33,859 routed cells against
+33,000); the top's only open item is ``levels``, which follows from it.
+Every other check passed at both levels, DRC and LVS among them.
+
 Release 1.4
 -----------
 
@@ -49,9 +87,10 @@ unchanged. These are the changes that the chip sees.
        and a loss of lock with no request outstanding no longer brings old
        descriptors, notices or requests back
    * - frames
-     - once a frame's first word has been emitted, ``txN_valid`` stays 1
-       and a word follows each cycle while ``txN_ready`` is 1. Reports that
-       are not taken hold a port's frames only before a frame's first word
+     - reports that are not taken and template writes hold a port's frames
+       only before a frame's first word. A frame behind dropped segments
+       could still stop for a cycle after its first word in this release
+       (see Release 1.5)
    * - ``DONE`` of a send whose last segment is dropped
      - follows the send's earlier frames, as every other ``DONE`` does, and
        is lost with them if a core reset cuts one of them
@@ -501,10 +540,14 @@ MAC that samples ``txN_*`` and drives ``txN_ready`` on ``macN_clk`` then sees
 the 340 ps budget. The forwarded clocks reach their pins later on the
 detailed routes than the global routes predict, so at the global route the
 flow aims each one early by that drift. The drift is taken as 13 ps for
-ports 0 to 2 and 30 ps for port 3, whose branch is the longest. Aimed 13 ps
+ports 0 to 2 and 20 ps for port 3, whose branch is the longest. Aimed 13 ps
 early, port 3's clock came 21 to 23 ps late at SS on four layouts in the run
 record Third pass: hold repair volume, the frame ports' ready window and
-margins. In shift each ``macN_clk`` carries the test clock.
+margins. Since release 1.5 every port aims a further 7 ps early, because the
+MAC's window is wider on the early side, and a port that is late on the
+global routes loses delay buffers of the clock tree step as well as an
+early one gaining them (run record Release 1.5 run). In shift each
+``macN_clk`` carries the test clock.
 
 The project's port clock check holds each ``macN_clk`` to 30 ps of its frame
 registers and takes the offset off the frame ports' slack. An early clock
@@ -554,9 +597,10 @@ The least margin is 10.97 ps of setup on ``tx3_ready`` at SS, where
 Inside the block the tree gives the register files' clock pins targets of
 their own. A write clock comes at least 30 ps ahead of the mean arrival at
 its clock's registers, which covers most of the files' 50 ps hold on the
-completions. A read clock aims 15 ps after the core registers' mean, since
-read clocks aimed at the mean came up to 45 ps early once routed (layout t8
-in the same run record). Neither reaches a pin of the block.
+completions. A read clock aims at the core registers' mean arrival, at the
+clock tree step and again on the global routes after their repair, which
+may buffer the wire to a file whose tap climbed the tree (run record
+Release 1.5 run). Neither reaches a pin of the block.
 
 Port budgets
 ------------

@@ -99,11 +99,12 @@ in full before the next.
 Commands: at 7f3faa0, ``make THREADS=4 signoff-port SIGNOFF_ARGS=--record``
 (22:59 to 23:24 UTC) and then ``make THREADS=4 signoff-top SIGNOFF_ARGS=--record``
 (23:24 to 00:56 UTC, DRC most of it), ``make top-equiv``, ``make checks``,
-``make release-sums``, ``make excerpts``, ``make census`` and the pictures.
+``make release-sums``, ``make excerpts``, ``make census``, the pictures and
+``make handoff`` (its 9 files equal those that sign-off judged).
 The partition's layout files are the same at 55bf530 and 7f3faa0 (the
 commits between change the top's flow and the pending list), and the
-top's at 18a4b7f and 7f3faa0 (the pending list). ``make handoff`` and ``make spares`` were not run for
-this release, and no fresh clone was built.
+top's at 18a4b7f and 7f3faa0 (the pending list). ``make spares`` was
+not run for this release, and no fresh clone was built.
 
 Verdicts
 ~~~~~~~~
@@ -126,7 +127,7 @@ Verdicts
    * - project checks (``make checks``)
      - 22 of 23 pass, the eleven bad-input twins among them;
        ``check-coupling`` fails at both levels, a listed miss
-   * - ``make excerpts``
+   * - ``make handoff``, ``make excerpts``
      - written (``runs/release-1.5/``)
 
 Mutants: the partition's catch 30 of 30 and 19 of 20 control ones. The

@@ -13,7 +13,7 @@ four times, schedules 64 queues by weighted round-robin, buffers each
 segment until its checksum is summed, rewrites the header and emits one
 128-bit word a cycle.
 
-![tso_top, routed, release 1.4](runs/tso_top.png)
+![tso_top, routed, release 1.5](runs/tso_top.png)
 
 The design is described in `doc/spec.rst` (specification, floorplan,
 clocking, power, scan), `doc/interface.rst` (ports, formats, registers,
@@ -23,6 +23,75 @@ tests that cover them), `doc/signoff.rst` (the project's own checks) and
 limitations and hand-off views for the chip).
 The runs are recorded in `runs/` (`runs/runs.csv` and one record per run
 that decided something).
+
+## Release 1.5
+
+Release 1.5 mends one fault that release 1.4's RTL (and release 1.3's) had
+against the interface: a frame behind one or more dropped segments stopped
+for a cycle after its first word while `txN_ready` was 1. The frame output
+now emits a frame's first word only once the frame's first payload word is
+in its payload FIFO; the specification's Frame output section says when a
+first word leaves and why the words after it follow one a cycle. The top
+bench's `poison` run ends with the two cases that failed on release 1.4's
+RTL (run record `runs/release-1.5.rst`). The segment rate at MSS 64 (42.23
+core cycles a segment) and the 64 KB send (4,381 cycles) are unchanged.
+
+Both levels were laid out again, and the flow needed three changes for the
+new layouts: the partition repairs `test_mode`'s net for slew after the
+routed timing repair (sign-off's electrical check had failed on it at
+338 ps against 320), and on the top's global routes the register files'
+read clocks are aligned again after the repair, and a forwarded clock that
+is late loses delay buffers while every port aims 7 ps earlier
+(`check-port-clocks` had failed on each in turn).
+
+The layouts were built and signed off with 4 threads at commit 7f3faa0,
+the partition's sign-off first (`make signoff-port`, then `make
+signoff-top`, both with `SIGNOFF_ARGS=--record`). The figures of this
+section and of the targets table come from those runs (`runs/release-1.5.rst`,
+excerpts in `runs/release-1.5/`). No fresh clone was built for this release.
+
+| target | goal | release 1.4 | release 1.5 |
+|---|---|---|---|
+| setup, hold at sign-off | +10 ps, +5 ps | partition +11.1, +8.4; top +26.1, +7.7 | partition +13.1, +8.2; top +18.1, +8.0, met |
+| flat setup (SS), hold (FF) | +10 ps, +5 ps | +15.4, +8.3 ps | +10.7, +8.3 ps, met |
+| the MAC's margins behind `macN_clk` | 0 ps | 13.7 ps (SS), 7.2 ps (FF) | 10.7 ps (SS), 9.5 ps (FF), met |
+| crosstalk estimate, partition (setup SS; hold SS, FF) | 0 ps | -14.4; +12.9, +2.4 ps | -9.9; +17.8, +3.3 ps, missed |
+| crosstalk estimate, top | 0 ps | -576.4; -68.1, -70.6 ps (shift hold -107.5, -92.2) | -567.0; -97.5, -76.8 ps (shift hold -91.4, -83.6), missed |
+| partition routed cells, spares included | 33,000 | 33,448 | 33,859 (140 spares), missed (pending) |
+| top routed cells, spares included | 34,500 | 31,380 | 31,453 (470 spares), met |
+| whole block, placed | 166,500 | 165,172 | 166,889, missed |
+| partition power at TT | 51.9 mW | 49.87 mW | 50.03 mW, met |
+| top power at TT, own cells | 293.6 mW, 12.37 mW | 282.0 mW, 11.68 mW | 283.3 mW, 12.34 mW, met |
+
+The partition's sign-off ends SIGNOFF OPEN: 27 checks pass, and only its
+cell goal is open, on the pending list. The top's ends SIGNOFF OPEN: 28
+checks pass, DRC, LVS, equivalence, crossings and its seven goals among
+them, and only `levels` is open, because the partition's own run is OPEN.
+Neither level is signed off. `make top-equiv` proves the top's final
+netlist EQUIVALENT to the RTL, and `make checks` passes 22 of 23, the
+eleven bad-input twins among them (`check-coupling` fails on the crosstalk
+estimate).
+
+Open in 1.5:
+
+- The partition's cell goal: 33,859 routed cells against 33,000, on the
+  pending list with its cause (3,625 hold cells against the crosstalk
+  estimate) and release 1.3's four attempts. The whole block places
+  166,889 cells against 166,500; release 1.4's layouts placed 165,172.
+- The crosstalk estimate is missed at both levels, and `check-coupling`
+  fails (partition -9.9 ps at `u_txout.ends_kept`, behind `tx_ready`).
+- The top's own power, 12.34 mW, is 0.03 mW under its goal.
+- The flow's new removal of a late forwarded clock's delay buffers did not
+  act in the release layout (every port gained buffers there); only the
+  7 ps aim did.
+- The frame output's rule rests on a timing argument (four credits over a
+  four-cycle loop in the segment buffer), read from the RTL and covered by
+  the bench's check of every frame; no assertion states it.
+
+The ECO stage (`flow/tso_top/eco.mk`, `flow/tso_top/eco.tcl`, `eco/`) is
+outside `make signoff` and CI. ECO 1 ran through it at commit 8f725f2
+(release 1.1); with no patch in `eco/` it stops at its comparison. The next
+ECO starts from release 1.5's routed top, held to `runs/release-1.5.sha256`.
 
 ## Release 1.4
 
@@ -36,8 +105,8 @@ that failed on release 1.3's RTL (run record `runs/release-1.4.rst`):
   cleared, which also gives every power-up at least four core edges in
   reset;
 - a frame that has started is never held by reports that are not taken,
-  nor by a template write: its words follow one a cycle while `txN_ready`
-  is 1;
+  nor by a template write (a frame behind dropped segments could still stop
+  after its first word; release 1.5 mends that);
 - every port keeps 8 tags that no other port can take;
 - the `DONE` of a send whose last segment is dropped follows the send's
   earlier frames.
@@ -95,13 +164,9 @@ Open in 1.4:
   between them in `tso_report` is untested; nothing asserts that the frame
   output's kept room stays under three; the report-latency check of
   `small_mss_rate` allows one fabric cycle and caught its mutant by one
-  cycle at a 0.995 ns fabric period; the pause after a frame's first word
-  that reports could cause was not reproduced on release 1.3's RTL.
-
-The ECO stage (`flow/tso_top/eco.mk`, `flow/tso_top/eco.tcl`, `eco/`) is
-outside `make signoff` and CI. ECO 1 ran through it at commit 8f725f2
-(release 1.1); with no patch in `eco/` it stops at its comparison. The next
-ECO starts from release 1.4's routed top, held to `runs/release-1.4.sha256`.
+  cycle at a 0.995 ns fabric period. The pause of a cycle after a frame's
+  first word that release 1.4 ascribed to reports came from a late first
+  payload word behind dropped segments; release 1.5 mends it, with a test.
 
 ## Release 1.3
 
@@ -279,6 +344,7 @@ folder and 4 threads, as its release run was:
 | 1.2 | 20603cb | `make signoff THREADS=4 SIGNOFF_ARGS=--record` | `make THREADS=4 gds-top` |
 | 1.3 | dd627af | `make signoff THREADS=4 SIGNOFF_ARGS=--release` | `make THREADS=4 gds-top` |
 | 1.4 | 4ccedb7 (the layouts of eadfbb2 and 8a93095) | `make signoff THREADS=4 SIGNOFF_ARGS=--record` | `make THREADS=4 gds-top` |
+| 1.5 | 7f3faa0 | `make signoff THREADS=4 SIGNOFF_ARGS=--record` | `make THREADS=4 gds-top` |
 
 At 8f725f2, `make THREADS=4 check-frozen-rebuild` holds the rebuilt release
 1.0 files to `runs/release-1.0.sha256`; for release 1.2, `make release-sums`
@@ -423,36 +489,37 @@ has not changed since.
 
 ## Targets
 
-Figures from the release 1.4 runs (partition at eadfbb2, top at 8a93095):
-sign-off figures from the sign-off command at each level, the others from
-`make checks` on the same layouts (`runs/release-1.4/` holds excerpts of
-their reports). Earlier releases' figures are in their sections above and in
-their run records.
+Figures from the release 1.5 runs (both levels at 7f3faa0): sign-off
+figures from the sign-off command at each level, the others from `make
+checks` on the same layouts (`runs/release-1.5/` holds excerpts of their
+reports). Earlier releases' figures are in their sections above and in their
+run records.
 
 | target | limit | measured |
 |---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV | 853 ps | partition +11.1 ps; top +26.1 ps |
-| hold at SS, TT and FF | 0 ps (release goal +5 ps) | partition +8.4 ps; top +7.7 ps |
-| flat timing across both levels, both modes, SS and FF | 0 ps (release goal +10 ps setup, +5 ps hold) | func setup +15.4 ps (SS), hold +8.3 ps (FF); shift hold +8.3 ps (FF) |
-| crosstalk estimate of the layout tool (`check-coupling`), both modes | release goal 0 ps | partition -14.4 ps setup, +2.4 ps hold; top -576.4 ps setup, -107.5 ps hold: missed |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV | 853 ps | partition +13.1 ps; top +18.1 ps |
+| hold at SS, TT and FF | 0 ps (release goal +5 ps) | partition +8.2 ps; top +8.0 ps |
+| flat timing across both levels, both modes, SS and FF | 0 ps (release goal +10 ps setup, +5 ps hold) | func setup +10.7 ps (SS), hold +8.3 ps (FF); shift hold +8.3 ps (FF) |
+| crosstalk estimate of the layout tool (`check-coupling`), both modes | release goal 0 ps | partition -9.9 ps setup, +3.3 ps hold; top -567.0 ps setup, -97.5 ps hold: missed |
 | 64 KB send at MSS 1,448 from first completion | 4,500 cycles | 4,381 cycles (bench workload run) |
-| partition cells | about 23,000 (release goal 33,000 routed) | 25,710 at synthesis, 33,448 routed with 140 spares: missed |
-| top cells | about 16,000 (release goal 34,500 routed) | 21,891 at synthesis, 31,380 routed with 470 spares |
-| whole block, placed | about 108,000 (release goal 166,500) | 165,172 |
-| SLVT share | 28% of cells | partition 8.8%; top 9.4% |
-| partition outline and utilization | 30,600 um2; 54% | 30,308 um2; 54.56% routed |
+| partition cells | about 23,000 (release goal 33,000 routed) | 25,604 at synthesis, 33,859 routed with 140 spares: missed |
+| top cells | about 16,000 (release goal 34,500 routed) | 21,934 at synthesis, 31,453 routed with 470 spares |
+| whole block, placed | about 108,000 (release goal 166,500) | 166,889: release goal missed |
+| SLVT share | 28% of cells | partition 9.7%; top 13.0% |
+| partition outline and utilization | 30,600 um2; 54% | 30,308 um2; 54.68% routed |
 | top bounding box | 344,000 um2 | 340,939 um2 |
-| static IR drop, VDD and VSS | 0.5% partition + 2.0% top | partition 0.25%, 0.31%; top 1.45%, 1.75%, with the partitions' current |
+| static IR drop, VDD and VSS | 0.5% partition + 2.0% top | partition 0.27%, 0.26%; top 1.45%, 1.76%, with the partitions' current |
 | PLL keep-out: no cell within 10 um, no signal wire over it | 0 | passes on the routed top (`check-floorplan-top`) |
 | clock-pin slew at TT | 60 ps | passes at both levels (sign-off `clocks`); figure not excerpted |
-| port registers around the mean arrival | 5% or 30 ps | top, flat, core 34.6 ps (SS), limit 42.65 ps; fabric 8.7 ps, limit 50 ps |
-| `macN_clk` against the frame registers | 30 ps, with the MAC's margins | -9.1 to +7.0 ps; the MAC's least margin 13.7 ps (SS), 7.2 ps (FF) |
-| power at TT on the workload | release goals 51.9 mW, 293.6 mW (12.37 mW own) | partition 49.87 mW; top 282.0 mW in all, 11.68 mW own |
+| port registers around the mean arrival | 5% or 30 ps | top, flat, core 27.7 ps (SS), limit 42.65 ps; fabric 9.7 ps (FF), limit 50 ps |
+| `macN_clk` against the frame registers | 30 ps, with the MAC's margins | -16.6 to -1.3 ps; the MAC's least margin 10.7 ps (SS), 9.5 ps (FF) |
+| power at TT on the workload | release goals 51.9 mW, 293.6 mW (12.37 mW own) | partition 50.03 mW; top 283.3 mW in all, 12.34 mW own |
 | bench coverage (lines and branches) | 90% | partition 99.8% and 99.6%; top 99.7% and 99.4% |
-| mutants caught | 85% all, 70% control | partition 96.7% and 95.0%; top 90.0% and 100% |
+| mutants caught | 85% all, 70% control | partition 100% and 95.0%; top 90.0% and 100% |
 
 The partition's flow times against the crosstalk estimate and keeps 3 ps of
-hold; the top's keeps 8 ps and times without the estimate. The flow holds
+hold, and repairs `test_mode`'s net for slew after its routed repair; the
+top's keeps 8 ps and times without the estimate. The flow holds
 `txN_ready` 5 ps, the top's scan inputs 35 ps and its host outputs 100 ps
 past the mean arrival, and puts one buffer at each partition's `tx_ready`
 pin after its repair; the partition takes `tx_ready` from the mean arrival
@@ -481,7 +548,7 @@ sign-off command on the partition and on the top (`make signoff-port`,
 read `build/tso_top` and `rtl/`. The frozen-rebuild check is not among
 them: it holds a rebuild to the sums of a frozen release, and a release run
 builds the release that it freezes. `make release-sums`, run in the release
-run after `make signoff`, writes `runs/release-1.4.sha256` for the next
+run after `make signoff`, writes `runs/release-1.5.sha256` for the next
 ECO's frozen start, and the check's twin runs on the build's own sums
 meanwhile.
 
@@ -513,7 +580,7 @@ This figure is the layout tool's estimate, read by the project's own check,
 and the sign-off command times no crosstalk.
 
 `make excerpts`, run after `make checks`, writes short excerpts of the run's
-reports into `runs/release-1.4/` (or `EXCERPTS_DIR`), one text file per topic:
+reports into `runs/release-1.5/` (or `EXCERPTS_DIR`), one text file per topic:
 sign-off timing, port budgets and forwarded clocks, the PLL control window,
 flat timing, IR drop, and the verdicts of sign-off and of the project's
 checks. Each file names the build files it was cut from. When a file or
