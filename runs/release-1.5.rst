@@ -104,7 +104,11 @@ Commands: at 7f3faa0, ``make THREADS=4 signoff-port SIGNOFF_ARGS=--record``
 The partition's layout files are the same at 55bf530 and 7f3faa0 (the
 commits between change the top's flow and the pending list), and the
 top's at 18a4b7f and 7f3faa0 (the pending list). ``make spares`` was
-not run for this release, and no fresh clone was built.
+not run for this release. A fresh clone of 810ffa6 (the same layout
+files), with an empty build folder, an empty environment and 4 threads
+(``make THREADS=4 gds-top``, 7 minutes), rebuilt all eight files of
+``runs/release-1.5.sha256`` byte for byte (``make check-frozen-rebuild``:
+eight lines OK); sign-off was not run on that clone.
 
 Verdicts
 ~~~~~~~~

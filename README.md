@@ -48,7 +48,11 @@ The layouts were built and signed off with 4 threads at commit 7f3faa0,
 the partition's sign-off first (`make signoff-port`, then `make
 signoff-top`, both with `SIGNOFF_ARGS=--record`). The figures of this
 section and of the targets table come from those runs (`runs/release-1.5.rst`,
-excerpts in `runs/release-1.5/`). No fresh clone was built for this release.
+excerpts in `runs/release-1.5/`). A fresh clone of 810ffa6, built with an
+empty build folder, an empty environment and 4 threads (`make THREADS=4
+gds-top`, 7 minutes), rebuilt both levels' synthesized netlists, final
+DEFs, netlists and SPEF files byte for byte (`make check-frozen-rebuild`
+against `runs/release-1.5.sha256`); sign-off was not run on that clone.
 
 | target | goal | release 1.4 | release 1.5 |
 |---|---|---|---|
