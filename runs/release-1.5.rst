@@ -108,7 +108,8 @@ not run for this release. A fresh clone of 810ffa6 (the same layout
 files), with an empty build folder, an empty environment and 4 threads
 (``make THREADS=4 gds-top``, 7 minutes), rebuilt all eight files of
 ``runs/release-1.5.sha256`` byte for byte (``make check-frozen-rebuild``:
-eight lines OK); sign-off was not run on that clone.
+eight lines OK); sign-off was not run on that clone. CI (``.ci/run`` with 4
+threads) passed on a clean clone of b7026f4 in 12 minutes.
 
 Verdicts
 ~~~~~~~~
